@@ -1,0 +1,67 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# added to each macro for the drop analysis
+[power.macro_mw]
+fakeregfile_128x64 = 2.0
+fakeregfile_64x64 = 1.2
+fakeregfile_32x46 = 0.8
+
+# core clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# register ring clock
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# fetch
+[[timing.port]]
+name = ["pred_*"]
+modes = ["func"]
+input_ns = [0.0, 0.810]
+output_ns = [0.0, 0.810]
+
+# register ring
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every other port, in every mode
+# redirect and update take their tighter budgets from each revision's own configuration
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# one block per cycle
+[[goal]]
+figure = "bench_blocks_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_redirect_cycles_max"
+max = 7
