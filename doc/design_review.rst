@@ -1,0 +1,157 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and this table keeps the result. Each finding is shown with the case that failed, its severity, the
+fix that the specification now carries or the reason for none, and the test or run that covers it.
+The bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After a one-cycle fetch stall the compare and select worked on unknown read data, because
+       the macros leave their read data undefined after an edge with the read enable low.
+     - serious
+     - The read enable stays high while the loop runs. On a stall the held block's row address is
+       presented again through a 2:1 mux on each read address (about 1,105 ps at SS with OCV, an
+       estimate on the typical macro model). The project's macro models drive unknown data on a
+       low read enable.
+     - ``bench run stalls`` (``+test=stalls +seed=2``), also on the synthesized netlist, and the
+       four-state reset simulation
+   * - R2
+     - Wrong-path blocks kept their ids, since only updates freed ids. After a few redirects every
+       id was taken and ``pred_valid`` stayed low for good.
+     - serious
+     - A taken redirect sets the allocator to ``redirect_id`` + 1 and frees every younger id,
+       including the block taken in the redirect's own cycle.
+     - ``bench run redirects`` (``+test=redirects +seed=3``), with the in-flight count checked
+       after each redirect
+   * - R3
+     - An id was freed when its update arrived, so a queued update could read a checkpoint that a
+       new block had already rewritten and train the wrong rows.
+     - serious
+     - An id is freed when its update has read its checkpoint, or when the update is dropped.
+     - ``bench run queue`` (``+test=queue +seed=7``), trained rows compared with the reference
+       model
+   * - R4
+     - With 32 blocks in flight the first block after a redirect found no id (about 200 cycles
+       against the limit of 7), and a lagging count let fetch take a 33rd block over a live
+       checkpoint.
+     - serious
+     - The in-flight limit is taken from registered state. Normal allocation stops at 31 ids
+       counting the block in the block register, and the 32nd is kept for block m.
+     - ``bench run limit`` (``+test=limit +seed=4``), with the redirect latency assertion
+   * - R5
+     - A later redirect for a block that an earlier redirect had already squashed restarted
+       recovery on the discarded path.
+     - serious
+     - A redirect is taken only when its id is in flight and, during a recovery, not younger than
+       the block under recovery. Any other redirect is ignored and counted.
+     - ``bench run redirects`` (``+test=redirects +seed=3``), back-to-back redirects in both age
+       orders and stale ids
+   * - R6
+     - A call that the target buffer missed left no return address at recovery, because the
+       redirect carries neither the call block's start nor its length. Every return up the chain
+       then mispredicted.
+     - serious
+     - Recovery of a call redirect pushes a placeholder marked with the block id, and that block's
+       update fills it. A return that meets an unfilled placeholder of a block still in flight
+       waits for the fill.
+     - ``bench run calls`` (``+test=calls +seed=5``), call and return chains from empty tables
+   * - R7
+     - Training formed the row of block j from j's own checkpoint, but j's exit is read with block
+       j-2's index and history, so the row that was read was never trained.
+     - serious
+     - A retire window keeps the records of the last two updated blocks with valid bits. Block j
+       is trained at j-2's index with j-1's path tag, and is counted and left untrained when a
+       record is missing.
+     - ``bench run training`` (``+test=training +seed=6``), compared entry by entry with the
+       reference model
+   * - R8
+     - A circular history of 512 bits lost its oldest true bits to wrong-path appends, so after a
+       rollback the folds removed wrong outgoing bits.
+     - serious
+     - The buffer holds 576 bits, 512 plus two for each block in flight, and its pointer is
+       checkpointed.
+     - ``bench run history`` (``+test=history +seed=8``), predictions compared with the model,
+       which folds the true history
+   * - R9
+     - The return-stack push and history bits of the block taken one cycle earlier could not be
+       bypassed from the block register, which by then held the next block. A one-block callee
+       returned to the outer caller.
+     - serious
+     - The accepted block's effects are held in a one-entry register beside the select, and the
+       loop and the hash bypass from it.
+     - ``bench run calls`` (``+test=calls +seed=5``), one-block and two-block callees with and
+       without stalls
+   * - R10
+     - Training had no source for the prediction metadata (way, provider, counters, useful bits),
+       since ``pred_*`` carries almost none and the tables' read ports serve prediction.
+     - serious
+     - The 17 bits of metadata are written with the checkpoint, in its spare bits, and read by the
+       update.
+     - ``bench run training`` (``+test=training +seed=6``)
+   * - R11
+     - ``pred_valid`` left a register at the north, so a redirect registered at the south could
+       not clear it in cycle 1. Fetch took a wrong-path block whose effects raced the restore.
+     - serious
+     - ``pred_valid`` is gated by the registered redirect (about 280 ps of the 402 ps available).
+       The block taken in cycle 0 is dropped by the core and its id freed, and the restore has
+       priority over its effects.
+     - ``bench run redirects`` (``+test=redirects +seed=3``), with the assertion that no block is
+       offered from cycle 1 until block m
+   * - R12
+     - Channels of 10 um could not hold five hold buffers per write input plus the write
+       registers (73% to 96% of their rows), and five per input added about 14,000 buffers.
+     - serious
+     - Three hold buffers per write input, about 8,600 in all. Channels shared by two pin edges
+       are about 14 um wide and those of one pin edge about 8 um, with the rows recomputed.
+     - ``runs/place-01.rst``, the placement run with channel density and hold-buffer count
+       reported
+   * - R13
+     - The loop budget used SLVT delays and left out the path-tag leg. At RVT the loop takes about
+       1,075 ps with OCV and leaves about 135 ps.
+     - minor
+     - The budget is restated from the kit's RVT figures, and the compare and select logic is
+       planned in SLVT within the 28% share.
+     - ``runs/place-01.rst``, the placed timing of the loop at SS
+   * - R14
+     - The south-east corner could not be both the update registers' site and the ECO's
+       low-density reserve, and base update pins spread over 93 um broke the rule that inputs are
+       registered near their pins.
+     - minor
+     - The update pins are clustered within about 20 um of the corner in both revisions, and the
+       reserve lies along the east edge north of the queue.
+     - ``runs/place-01.rst``, and the ECO revision's sign-off timing of the update inputs
+   * - R15
+     - The opening statement put the lookahead one block short.
+     - minor
+     - Restated so that block n's index, along the path through block n+1, describes block n+2.
+     - None needed
+   * - R16
+     - Transfers sent in the first cycles after a reset pin rises reached logic still held by the
+       synchronized reset.
+     - minor
+     - The first transfer taken is the one sampled at the third rising edge of the port's clock
+       after its reset pin rises, and the tests use that cycle.
+     - ``bench run core_reset`` (``+test=core_reset +seed=10``) and ``bench run ring_reset``
+       (``+test=ring_reset +seed=11``)
+   * - R17
+     - A dropped update also spoiled the training of the update two after it.
+     - minor
+     - Covered by the valid bits of R7.
+     - ``bench run training`` (``+test=training +seed=6``), a dropped update and the two after it
+   * - R18
+     - Conditional branches that a block passes not taken are never trained.
+     - minor
+     - None, because the tables describe block exits only. The interface states the limit, and
+       ``update_not_taken`` is unread.
+     - None

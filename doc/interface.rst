@@ -1,0 +1,1135 @@
+=======================
+Callander-BPU interface
+=======================
+
+Callander-BPU offers fetch one predicted block per cycle over a valid and ready handshake. It takes
+redirects from execution and one update per cycle from retire, and a register ring on its own clock
+reads and writes its control registers and counters. The core-side ports are sampled and driven at
+rising edges of ``clk``, and the ring ports at rising edges of ``ring_clk``. A cycle is numbered by
+the rising edge that ends it, so a transfer "at the pin in cycle c" is sampled at the edge that ends
+cycle c. The module has one parameter, ``RAS_DEPTH``, the depth of the return stack (32 unless the
+first synthesis sets another value within 16 to 48).
+
+Ports
+=====
+
+Budgets are input or output delays counted from the mean clock arrival at the port registers.
+Redirect and update budgets are given for the base revision and, in brackets, for the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 26 20
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     -
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - 500 ps
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - 500 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - 500 ps
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - west
+     - 500 ps, shift mode
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - west
+     - 500 ps, shift mode
+   * - ``pred_valid``
+     - out
+     - 1
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_ready``
+     - in
+     - 1
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_start``
+     - out
+     - 48
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_length``
+     - out
+     - 5
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_taken``
+     - out
+     - 1
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_kind``
+     - out
+     - 3
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_id``
+     - out
+     - 5
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_confidence``
+     - out
+     - 2
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``pred_source``
+     - out
+     - 2
+     - ``clk``
+     - north, centre third
+     - 810 ps
+   * - ``redirect_valid``
+     - in
+     - 1
+     - ``clk``
+     - south, west half
+     - 560 ps (685 ps)
+   * - ``redirect_start``
+     - in
+     - 48
+     - ``clk``
+     - south, west half
+     - 560 ps (685 ps)
+   * - ``redirect_id``
+     - in
+     - 5
+     - ``clk``
+     - south, west half
+     - 560 ps (685 ps)
+   * - ``redirect_taken``
+     - in
+     - 1
+     - ``clk``
+     - south, west half
+     - 560 ps (685 ps)
+   * - ``redirect_kind``
+     - in
+     - 3
+     - ``clk``
+     - south, west half
+     - 560 ps (685 ps)
+   * - ``redirect_exception``
+     - in
+     - 1
+     - ``clk``
+     - south, west half
+     - 560 ps (685 ps)
+   * - ``update_valid``
+     - in
+     - 1
+     - ``clk``
+     - south, near the south-east corner (east edge after the ECO)
+     - 500 ps (625 ps)
+   * - ``update_start``
+     - in
+     - 48
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_target``
+     - in
+     - 48
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_length``
+     - in
+     - 5
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_kind``
+     - in
+     - 3
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_taken``
+     - in
+     - 1
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_id``
+     - in
+     - 5
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_mispredict``
+     - in
+     - 1
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_exception``
+     - in
+     - 1
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_not_taken``
+     - in
+     - 3
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``update_reserved``
+     - in
+     - 9
+     - ``clk``
+     - as ``update_valid``
+     - 500 ps (625 ps)
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - 4 ns
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - west
+     - 4 ns
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - west
+     - 4 ns
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - west
+     - 4 ns
+
+Scan chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. ``scan_in`` is unread in
+the RTL and ``scan_out`` is tied low there, and the layout stitches the chains between them. With
+``scan_en`` low the scan outputs carry no meaning.
+
+Blocks
+======
+
+A block starts at byte address ``start`` and covers ``length`` + 1 bytes, with ``length`` from 0
+to 31. It ends at its exit branch, whose kind is not NONE, or at the window edge, where the kind is
+NONE and the length is 31. Addresses are 48-bit byte addresses, and all address arithmetic wraps
+modulo 2^48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 34 20 20
+
+   * - Kind
+     - Name
+     - Exit
+     - Taken
+     - Return stack
+   * - 0
+     - NONE
+     - window edge
+     - 0
+     -
+   * - 1
+     - COND
+     - conditional direct branch
+     - its direction
+     -
+   * - 2
+     - JUMP
+     - direct jump
+     - 1
+     -
+   * - 3
+     - CALL
+     - direct call
+     - 1
+     - push
+   * - 4
+     - RETURN
+     - return
+     - 1
+     - pop
+   * - 5
+     - INDIRECT
+     - indirect jump
+     - 1
+     -
+   * - 6
+     - INDIRECT_CALL
+     - indirect call
+     - 1
+     - push
+   * - 7
+     - reserved
+     - treated as JUMP
+     - 1
+     -
+
+The next start of a block is its target when it is taken and ``start + length + 1`` otherwise. For
+a RETURN with the return stack enabled, the target is the return-stack top. A push writes
+``start + length + 1`` of the calling block.
+
+Fetch port
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - ``pred_start[47:0]``
+     - Start address of the block
+   * - ``pred_length[4:0]``
+     - Length in bytes minus one
+   * - ``pred_taken``
+     - Predicted direction of the exit, as in the kind table
+   * - ``pred_kind[2:0]``
+     - Predicted exit kind
+   * - ``pred_id[4:0]``
+     - Block id, quoted by the redirect and the update of this block
+   * - ``pred_confidence[1:0]``
+     - Confidence of the direction, see below
+   * - ``pred_source[1:0]``
+     - Where the block's exit came from, see below
+
+The payload is 66 bits. A block is taken by fetch at a rising edge of ``clk`` at which
+``pred_valid`` and ``pred_ready`` are both high. ``pred_valid`` never depends on ``pred_ready`` in
+the same cycle. While ``pred_valid`` is low the payload carries no meaning. At the edge that takes a
+block the next block is loaded, so with ``pred_ready`` held high a block is taken in every cycle in
+which ``pred_valid`` is high. When ``pred_ready`` is low at an edge nothing moves, and the same block
+is offered in the next cycle. ``pred_ready`` acts in the cycle in which it is sampled, with no
+skid buffer.
+
+``pred_valid`` is high in a cycle when all of these hold:
+
+- The core is out of reset and the block register holds a block, which is the case from cycle 3
+  of the first redirect after a reset.
+- The cycle is not cycle 1 or 2 of a taken redirect.
+- The in-flight count N (see Block ids) is at most 29, or at most 30 when the block is block m of
+  a redirect recovery.
+- The block is not a return waiting for a placeholder fill (see Placeholders).
+
+Once ``pred_valid`` is high, it stays high and the payload stays unchanged until the block is
+taken, unless a taken redirect or a core reset intervenes, or a control write enables the return
+stack while the block is a return whose top is an unfilled placeholder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Source
+     - Meaning
+   * - 0
+     - Sequential, from the main tables with no target-buffer hit (also with the target buffer
+       disabled)
+   * - 1
+     - Target-buffer hit, direction from the base
+   * - 2
+     - Target-buffer hit, direction from a tagged table
+   * - 3
+     - Block m or m+1 of a redirect recovery, from the side lookup or sequential on its miss
+
+For sources 0 to 2 the confidence is taken from the counter that gave the direction (the provider
+below), as in this table. For source 3 it is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Provider counter
+     - ``pred_confidence``
+   * - 0 or 7
+     - 3
+   * - 1 or 6
+     - 2
+   * - 2 or 5
+     - 1
+   * - 3 or 4
+     - 0
+
+Block ids
+=========
+
+Ids are 5 bits and are allocated in order. ``alloc`` is the id of the block in the block register,
+which is the next id to be taken, and ``pred_id`` shows it. ``oldest`` is the oldest id that has
+been taken and not freed, and equals ``alloc`` when there is none. The in-flight count is
+N = (``alloc`` - ``oldest``) mod 32. It counts the accepted blocks from the oldest unfreed one, ids
+freed out of order included, and leaves out the block in the register. A block is in flight from
+the edge at which fetch takes it until its id is freed.
+
+An id is freed in these cases:
+
+- Its update has read its checkpoint.
+- Its update was dropped (queue full, flush sweep running, or updates disabled).
+- A taken redirect named an older block. The redirect frees every id younger than
+  ``redirect_id``.
+
+A free made in cycle c counts from cycle c+1. A free that is not of the oldest id waits until the
+ids before it are freed, and ``oldest`` then moves past all of them at once.
+
+The core must send exactly one update for every block that fetch took and that no redirect freed,
+in the order in which fetch took them. The block taken in cycle 0 of a taken redirect is younger
+than the redirected block, so the core drops it and sends no update for it. A redirect or an update
+that names a block must reach the pin no earlier than the cycle after the one in which fetch took
+that block, because the block's checkpoint is written in that cycle.
+
+Prediction
+==========
+
+This section defines the prediction exactly, so that a reference model can be written from it.
+
+History
+-------
+
+The global history h is a string of bits with h[0] the newest. For every block x that fetch takes,
+two bits are appended. The older bits move up by two, h[1] becomes ``taken`` of x, and h[0] becomes
+the XOR of bits 5 to 1 of the next start of x. H_k denotes the history with every block before
+block k appended, and not k itself. After a core reset and at a start redirect the history is all
+zeros.
+
+The design keeps the history in a circular buffer of 576 bits with a 10-bit pointer (0 to 575).
+This is the 512 bits that the hashes read plus two bits for each of 32 blocks in flight, so after
+every restore the folded histories are exactly those of the true history. The pointer is part of
+the checkpoint.
+
+A folded history of length L to width w has bit p equal to the XOR of h[i] over every i < L with
+i mod w = p. The history lengths are L1 = 16, L2 = 48, L3 = 160 and L4 = 512. The design keeps
+these folds, updated at each append:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fold
+     - Length
+     - Width
+   * - ``btbfold``
+     - L1
+     - 7
+   * - ``idxfold_t`` (t = 1 to 4)
+     - L_t
+     - 10
+   * - ``tagfold_t`` (t = 1 to 4)
+     - L_t
+     - 10
+
+Hashes
+------
+
+fold(x, w) is the XOR of consecutive w-bit slices of x, starting at bit 0, with the last slice
+padded with zeros. For a block k, s is ``start[47:1]`` of k (47 bits), and ``>>`` is a logical
+shift of that 47-bit value. The index of block k uses H_k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Value
+     - Bits
+     - Definition
+   * - ``btb_row``
+     - 7
+     - fold(s, 7) XOR ``btbfold``
+   * - ``base_idx``
+     - 10
+     - fold(s, 10). Bits 9:3 select the row and bits 2:0 the entry.
+   * - ``tag_idx_t``
+     - 10
+     - fold(s XOR (s >> t), 10) XOR ``idxfold_t``. Bits 9:3 select the row and bits 2:0 the
+       entry.
+   * - ``ptag``
+     - 11
+     - fold(``start[47:1]``, 11) XOR (``taken`` << 10), the path tag of block k
+   * - ``side_row``
+     - 6
+     - fold(``start[47:1]``, 6), the side lookup row of a block that starts at ``start``
+   * - ``side_tag``
+     - 14
+     - fold(``start[47:1]``, 14)
+
+The tables are read with the index of block n and their entries describe block n+2, tagged with
+the path through block n+1. A target-buffer entry's tag is ``ptag`` of n+1. A tagged table t
+entry's tag is bits 9:0 of ``ptag`` of n+1 XOR ``tagfold_t`` of H_n.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Table
+     - Macros and row
+     - Entry
+   * - Target buffer
+     - 8 x 128x64, one per way, row ``btb_row``
+     - [63] valid, [62:52] tag (11), [51:47] length, [46:44] kind, [43:0] target bits 43:0
+   * - Base
+     - 1 x 128x64, row ``base_idx[9:3]``
+     - 8 entries of 8 bits, entry e at [8e+7:8e]. [2:0] counter, [7:3] written 0.
+   * - Tagged table t (t = 1 to 4)
+     - 2 x 128x64, row ``tag_idx_t[9:3]``
+     - Entries 0 to 3 in the low macro and 4 to 7 in the high, entry e at bits [16(e mod 4)+15 :
+       16(e mod 4)] of its macro. [15] valid, [14:5] tag (10), [4:2] counter, [1:0] useful.
+   * - Side lookup
+     - 2 x 64x64 (bits 63:0 low, 127:64 high), row ``side_row``
+     - [127] valid, [126:113] tag (14), block m part [112:60], block m+1 part [59:7], [6:0]
+       written 0
+   * - Checkpoint
+     - 3 x 32x46 side by side (bits 45:0, 91:46, 137:92), row = block id
+     - 138 bits, below
+
+Each part of a side lookup entry holds an exit. The block m part has length [112:108], kind
+[107:105], taken [104] and target bits 43:0 at [103:60]. The block m+1 part has length [59:55],
+kind [54:52], taken [51] and target bits 43:0 at [50:7].
+
+A counter predicts taken when it is 4 or more. Target bits 47:44 are never stored. A predicted
+target takes them from the start of the block whose exit it is. A branch whose target differs from
+its block's start in these bits is therefore always mispredicted and resolved by a redirect.
+
+The checkpoint of block x is written in the cycle after fetch takes x and holds, from bit 0 up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Width
+     - Field
+   * - [6:0]
+     - 7
+     - ``btbfold`` of H_x
+   * - [46:7]
+     - 40
+     - ``idxfold_1`` to ``idxfold_4`` of H_x, ``idxfold_1`` lowest
+   * - [86:47]
+     - 40
+     - ``tagfold_1`` to ``tagfold_4`` of H_x, ``tagfold_1`` lowest
+   * - [96:87]
+     - 10
+     - History pointer of H_x
+   * - [102:97]
+     - 6
+     - Return-stack pointer before the effect of x
+   * - [103]
+     - 1
+     - ``btb_hit``
+   * - [106:104]
+     - 3
+     - ``btb_way``
+   * - [109:107]
+     - 3
+     - ``provider`` (0 base, 1 to 4 tagged table)
+   * - [112:110]
+     - 3
+     - ``provider_ctr``
+   * - [114:113]
+     - 2
+     - ``provider_useful``
+   * - [115]
+     - 1
+     - ``alt_taken``
+   * - [118:116]
+     - 3
+     - ``base_ctr``
+   * - [119]
+     - 1
+     - ``pred_taken``
+   * - [137:120]
+     - 18
+     - Written 0
+
+Bits 119:103 are the prediction metadata of x. ``btb_hit``, ``btb_way``, ``provider``,
+``alt_taken`` and ``pred_taken`` are those of the prediction as offered to fetch, under the
+controls in force. ``provider_ctr`` and ``provider_useful`` are the provider entry's fields as
+read, and ``base_ctr`` is the base counter as read. When the provider is the base,
+``provider_ctr`` is the base counter and ``provider_useful`` is 0. For blocks m and m+1 of a redirect recovery every metadata field is 0 except ``pred_taken``.
+
+Next block
+----------
+
+While the block register holds block n+1, the candidates read with the index of block n are
+examined to form block n+2, whose start is the next start of n+1.
+
+- The target buffer hits in the lowest way whose entry is valid and whose tag equals ``ptag`` of
+  n+1. Tagged table t hits when its entry is valid and its tag equals bits 9:0 of ``ptag`` of n+1
+  XOR ``tagfold_t`` of H_n.
+- The provider is the hitting tagged table with the largest t, or the base when none hits. The
+  alternate is the hitting tagged table next below the provider, or the base. The direction is the
+  provider's counter at 4 or more, and ``alt_taken`` is the alternate's.
+- On a target-buffer hit, block n+2 takes length and kind from the entry and its target from the
+  entry's bits 43:0 with bits 47:44 of its own start. Its ``taken`` is the direction for a COND and
+  follows the kind table otherwise.
+- On a miss, block n+2 has length 31, kind NONE and ``taken`` 0.
+
+A disabled table or one swept by a flush never hits, and a disabled base reads as counter 3 (see
+Control registers). The stall does not change any of this, because the held block's row is read
+again.
+
+Accepted blocks
+---------------
+
+When fetch takes block x, its effects are the history append and the return-stack action for its
+kind. They count for every later block, including the block taken in the next cycle, whose next
+start and index already see them. The checkpoint of x, written in the next cycle, holds the state
+before these effects.
+
+Return stack
+------------
+
+The return stack has ``RAS_DEPTH`` entries of a 48-bit address, a placeholder mark and a 5-bit id,
+and a 6-bit pointer p that names the top. A push sets p to (p + 1) mod ``RAS_DEPTH`` and writes the
+entry there. A pop sets p to (p - 1) mod ``RAS_DEPTH``. The top is the entry at p. The stack is
+circular, so a push beyond the depth overwrites the oldest entry and a pop below the bottom wraps.
+A core reset and a start redirect set p to 0 and clear every entry to address 0 without a mark.
+Only the pointer is checkpointed, so entries overwritten on a wrong path stay overwritten after a
+restore.
+
+Placeholders
+------------
+
+A redirect carries neither the start nor the length of the redirected block, so a CALL or
+INDIRECT_CALL redirect pushes a placeholder, an entry marked with ``redirect_id`` and no address.
+An update fills it. In the cycle after an update is at the pin, every marked entry that carries the
+update's id takes ``update_start + update_length + 1`` and loses its mark. This happens whether the
+update is later trained or dropped.
+
+A return waits for its address. When the block register holds a RETURN, the return stack is
+enabled, and the top (after the effects of every block before it) is a placeholder whose id is in
+flight, ``pred_valid`` stays low. An update at the pin in cycle u fills the entry in cycle u+1, and
+``pred_valid`` can be high from cycle u+2. When the placeholder's id is not in flight, because a
+later redirect freed it or the block's update has already read its checkpoint, the return does not
+wait and takes the target of its own entry, as with the return stack disabled. Cycles of
+this wait are left out of the throughput figure.
+
+Redirect port
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - ``redirect_start[47:0]``
+     - Start of the block that follows the redirected block on the resolved path (block m)
+   * - ``redirect_id[4:0]``
+     - Id of the redirected block x, the block whose exit was wrong
+   * - ``redirect_taken``
+     - Resolved direction of the exit of x
+   * - ``redirect_kind[2:0]``
+     - Resolved exit kind of x
+   * - ``redirect_exception``
+     - The redirect is caused by an exception in x and not by its exit
+
+The payload is 58 bits. A redirect is at the pin in cycle 0 when ``redirect_valid`` is high at the
+edge that ends cycle 0. It is registered there and examined in cycle 1. There is no ready signal,
+and one redirect can arrive in every cycle.
+
+Acceptance
+----------
+
+A redirect is taken when its id is in flight in cycle 1 and, while a recovery is under way, its id
+is not younger than the block under recovery. A recovery is under way from cycle 1 of a taken
+redirect until the cycle in which the block register holds its block m+1. An id is younger than
+another when its distance (id - ``oldest``) mod 32 is larger. Any other redirect is ignored. An
+ignored redirect is counted in counter 2 and has no other effect, although its checkpoint read
+still takes the read port in its cycle 1. Every taken redirect is counted in counter 1.
+
+The core must send a block's redirect no later than the block's update. A redirect that arrives
+after the update has freed the id is ignored.
+
+Recovery
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Behaviour
+   * - 0
+     - The redirect is at the pin. Fetch may still take the block on offer, which is on the old
+       path, and the core drops it.
+   * - 1
+     - ``pred_valid`` is low. ``alloc`` becomes ``redirect_id`` + 1 and every younger id is freed.
+       The checkpoint of ``redirect_id`` is read, and the side lookup is read at ``side_row`` of
+       ``redirect_start``.
+   * - 2
+     - ``pred_valid`` is low. The checkpoint restores the folded histories, the history pointer
+       and the return-stack pointer of H_x. The resolved exit is appended, with h[1] =
+       ``redirect_taken`` and h[0] the XOR of ``redirect_start[5:1]``. For a CALL or INDIRECT_CALL
+       a placeholder marked ``redirect_id`` is pushed, and for a RETURN the stack is popped. With
+       ``redirect_exception`` set nothing is appended and the stack is left alone. The restore
+       has priority over the effects of the block taken in cycle 0.
+   * - 3
+     - The block register holds block m, with start ``redirect_start`` and id ``redirect_id`` + 1.
+       ``pred_valid`` is high, subject to the in-flight limit and the placeholder wait.
+   * - m taken
+     - The block register holds block m+1 from the next cycle, with start the next start of m. The
+       index of block m goes to the main tables at the edge that takes m.
+   * - m+1 taken
+     - The block register holds block m+2, formed by the main tables from the index of m and the
+       path tag of m+1, and the loop goes on as before.
+
+The side lookup hits when the entry is valid, its tag equals ``side_tag`` of ``redirect_start``,
+the predictor is enabled and no flush sweep runs. On a hit, block m takes length, kind, ``taken``
+and target bits 43:0 from the block m part, and block m+1 from the block m+1 part. Each target
+takes bits 47:44 from its own block's start. On a miss, blocks m and m+1 both have length 31, kind
+NONE and ``taken`` 0. Both blocks show ``pred_source`` 3 and ``pred_confidence`` 0.
+
+A redirect therefore reaches the fetch port in 3 cycles, with two exceptions. When block m is a
+return whose top is an unfilled placeholder, it waits for the fill as above. When the redirect
+names a block m that fetch took as the 31st block in flight, N is 31 after the redirect, and the
+new block m waits until the oldest id is freed.
+
+A taken redirect during a recovery starts the sequence again from its own cycle 0, and what is left
+of the earlier recovery is abandoned. ``pred_valid`` stays low through cycles 1 and 2 of every taken
+redirect.
+
+Start after reset
+-----------------
+
+After a core reset the block register is empty and no block is in flight. A redirect registered
+while both hold is a start. It is taken whatever its id, the history is cleared, the return stack
+is emptied, ``oldest`` and ``alloc`` become ``redirect_id`` + 1, nothing is appended, the stack is
+left alone and no checkpoint is used. Its cycles are otherwise those of the table above, so block m
+is offered in cycle 3 with id ``redirect_id`` + 1.
+
+Update port
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Field
+     - Read
+     - Meaning
+   * - ``update_start[47:0]``
+     - yes
+     - Start of the retired block
+   * - ``update_target[47:0]``
+     - bits 43:0
+     - Resolved target of the exit. Bits 47:44 are unread, because the tables keep 44 target bits
+       and a predicted target takes bits 47:44 from its block's start.
+   * - ``update_length[4:0]``
+     - yes
+     - Length in bytes minus one
+   * - ``update_kind[2:0]``
+     - yes
+     - Resolved exit kind
+   * - ``update_taken``
+     - yes
+     - Resolved direction
+   * - ``update_id[4:0]``
+     - yes
+     - Block id
+   * - ``update_mispredict``
+     - yes
+     - Set when the block was redirected because its predicted exit, length, direction or target
+       was wrong
+   * - ``update_exception``
+     - yes
+     - The block ended in an exception and is not trained
+   * - ``update_not_taken[2:0]``
+     - no
+     - The core's record of conditional branches that the block passed not taken. Unread, because
+       the tables describe block exits only.
+   * - ``update_reserved[8:0]``
+     - no
+     - Reserved, driven 0
+
+The payload is 124 bits, of which 111 describe the block and its exit and 13 are exception,
+not-taken and reserved bits. The unit keeps its own prediction metadata by id, so the update does
+not echo it.
+
+Arrival and queue
+-----------------
+
+An update is at the pin in cycle u when ``update_valid`` is high at the edge that ends cycle u. It
+is registered there, and in cycle u+1 it is counted in counter 3 and fills any placeholder of its
+id. Then one of these applies:
+
+- When a flush sweep runs in cycle u+1, the update is dropped and counted in counter 5.
+- When updates are disabled, it is dropped and counted in counter 4.
+- Otherwise it waits for the checkpoint read port.
+
+In every cycle in which the read port is free, the oldest waiting update reads the checkpoint of
+its id, and its id is freed. An update registered in that cycle reads at once when no older update
+is waiting. The port is taken in cycle 1 of every registered redirect, taken or ignored. At the end
+of a cycle at most four updates can be waiting, and an update that would be the fifth is dropped
+and counted in counter 4. A dropped update frees its id in the cycle in which it is dropped.
+
+Training
+--------
+
+Block j is trained with the records of the two updates before it, j-1 and j-2. An update whose
+checkpoint was read leaves a valid record (the block's start and ``taken``, its checkpointed folds,
+its resolved exit and its ``update_mispredict``), even when it is not trained itself. A dropped
+update leaves an invalid record, and so do the updates that a core reset clears. Block j is
+trained when both records are valid and its ``update_exception`` is clear. Otherwise it is not
+trained and is counted in counter 4. A dropped update therefore also keeps the two updates after
+it from being trained, and the first two updates after a reset are never trained.
+
+The rows and indices come from record j-2, with its start and the folds of H_(j-2), by the hashes
+above. The target-buffer tag is ``ptag`` of j-1, and the tag for tagged table t is bits 9:0 of
+``ptag`` of j-1 XOR ``tagfold_t`` of H_(j-2). The metadata is that of block j. The writes are:
+
+- Target buffer. When ``update_kind`` is not NONE and either ``btb_hit`` is clear or
+  ``update_mispredict`` is set, way ``btb_way`` (on a hit) or the victim way (on a miss) of row
+  ``btb_row`` is written with valid, the tag, ``update_length``, ``update_kind`` and
+  ``update_target[43:0]``. The victim is a 3-bit counter, reset to 0, whose value is used and then
+  stepped by one at each write on a miss.
+- Direction, when ``update_kind`` is COND. The new counter is ``provider_ctr`` + 1 when
+  ``update_taken`` is set and ``provider_ctr`` - 1 otherwise, saturating at 7 and 0. With the base
+  as provider, base entry ``base_idx`` is written with the new counter and bits 7:3 zero. With
+  tagged table t as provider, the counter and useful fields of entry ``tag_idx_t`` are written.
+  The useful value steps up by one (to at most 3) when the provider's direction (``provider_ctr``
+  at 4 or more) equals ``update_taken`` and ``alt_taken`` differs from it, steps down by one (to
+  at least 0) when the provider's direction is wrong and ``alt_taken`` differs, and stays
+  otherwise.
+- Allocation, when ``update_kind`` is COND, ``pred_taken`` differs from ``update_taken`` and the
+  provider is below 4. With t = provider + 1, entry ``tag_idx_t`` of table t is written whole with
+  valid, its tag, counter 4 when taken or 3 when not, and useful 0.
+- Side lookup, when record j-2 has ``update_mispredict`` set, so that j-1 was the block m of a
+  redirect. The row ``side_row`` of j-1's start is written whole with valid, ``side_tag`` of
+  j-1's start, the exit of j-1 as the block m part and the exit of j as the block m+1 part. An exit
+  is written as its resolved length, kind, direction and target bits 43:0.
+
+Every write uses the macro's write mask, so only the named entry and fields change. The writes of
+an update are made in update order, so where two updates write one field the later value stays.
+They land within three cycles after the update's checkpoint read. A prediction that reads a row in
+the cycle of a write to it returns the old row.
+
+Not trained
+-----------
+
+The tables describe block exits only, so a conditional branch that a block passes not taken is
+never trained, and ``update_not_taken`` is not read. Nor are these trained: a block whose update
+has ``update_exception`` set, a dropped update and the two after it, the first two updates after a
+reset, and all updates while updates are disabled or a flush sweep runs.
+
+Flush sweep
+===========
+
+A flush request on the ring starts a sweep in the core. It writes zeros with full masks into rows 0
+to 127 of the target buffer, the base and the tagged tables, and rows 0 to 63 of the side lookup,
+one row in each of 128 cycles. The checkpoints and the return stack are not swept. While the sweep
+runs, predictions go on as with every table disabled, and each update registered is dropped,
+counted in counter 5, and its id freed.
+
+Updates that wait for the read port or are being trained when the sweep starts are either trained
+before the sweep or dropped and counted in counter 5, and which of the two is free. In either case
+every swept row holds zeros when the sweep ends. ``STATUS[0]`` reads 1 from the response of the
+flush request until the sweep has ended. A flush request that arrives while a sweep is pending or
+running starts no second one and is complete when that sweep ends.
+
+Register ring
+=============
+
+Flits and packets
+-----------------
+
+A flit is 16 bits, and one flit moves in each ``ring_clk`` cycle with ``ring_in_valid`` high. A
+packet is three flits in consecutive cycles: a header, the data low flit (bits 15:0 of a 32-bit
+value) and the data high flit (bits 31:16). After a ring reset the first flit is a header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Header bits
+     - Field
+   * - [15]
+     - Response (0 in a request)
+   * - [14:12]
+     - Node address
+   * - [11:10]
+     - Operation: 0 read register, 1 write register, 2 read counter, 3 flush
+   * - [9]
+     - Status (0 in a request)
+   * - [8]
+     - 0
+   * - [7:0]
+     - Register or counter index
+
+Node behaviour
+--------------
+
+This node's address is 1, set by the parameter ``NODE`` of ``bpu_ring``. Every flit leaves on
+``ring_out_data`` one ``ring_clk`` cycle after it arrives, and ``ring_out_valid`` follows
+``ring_in_valid`` by one cycle. A flit of a packet that is not a request to this node (a request
+to another node, or any response) leaves unchanged. A request to this node leaves as its response,
+with bit 15 of the header set, the status in bit 9 and the other header bits unchanged, and data
+flits that carry the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Operation
+     - Result
+   * - Read register
+     - The register's value, with bits 31:16 zero. An index other than 0 and 1 reads 0.
+   * - Write register
+     - Index 0 writes ``CONTROL`` from bits 8:0 of the data low flit once the data high flit has
+       arrived. Other indices are ignored. The data flits leave unchanged.
+   * - Read counter
+     - The 32-bit value of counter ``index``, both halves from one snapshot. Indices 8 to 255 read
+       0.
+   * - Flush
+     - Starts a flush sweep. The index is ignored and the data flits leave unchanged.
+
+Status is 1 when a read-counter or flush request finds the core in reset. Its data flits are then
+0 and nothing is done. Register reads and writes never need the core and always complete with
+status 0.
+
+Control registers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 52
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0
+     - ``CONTROL``
+     - read, write
+     - 0x1FF
+     - [0] predictor, [1] return stack, [2] update, [3] target buffer, [4] base, [8:5] tagged
+       tables 1 to 4
+   * - 1
+     - ``STATUS``
+     - read
+     - 0
+     - [0] flush pending or running, [1] core in reset
+
+A ``CONTROL`` bit enables its function when set. The bits act as follows when clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bit clear
+     - Effect
+   * - [0] predictor
+     - Every table is disabled, including the side lookup, so every block is sequential.
+   * - [1] return stack
+     - A return's next start is the target of its own entry, and no return waits for a
+       placeholder. Pushes, pops and fills go on.
+   * - [2] update
+     - Every update is dropped and counted in counter 4. Its id is freed and its record is invalid.
+       Placeholders are still filled.
+   * - [3] target buffer
+     - The target buffer never hits.
+   * - [4] base
+     - The base reads as counter 3, so with no tagged provider a COND exit is predicted not taken
+       with confidence 0.
+   * - [8:5] tagged table t
+     - Table t never hits and is neither provider nor alternate.
+
+Only bit 2 affects training. The other bits act on predictions only, and the tables go on being
+trained while they are disabled.
+
+Values cross between the clocks in a continuous request and acknowledge loop. A value written to
+``CONTROL`` takes effect in the core within eight ``ring_clk`` cycles after the data high flit
+arrives, and a counter read returns the count as it stood at most eight ``ring_clk`` cycles before
+its header arrived. With the core idle, a counter read is exact. ``STATUS[1]`` follows the core
+reset with the same delay.
+
+Counters
+--------
+
+The counters count in the core domain. They are 32 bits wide, wrap, and are cleared by the core
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Index
+     - Counts
+   * - 0
+     - Blocks taken by fetch, the block taken in cycle 0 of a redirect included
+   * - 1
+     - Redirects taken, starts included
+   * - 2
+     - Redirects ignored
+   * - 3
+     - Updates received
+   * - 4
+     - Updates not trained because the queue was full, a record was missing, the block had an
+       exception or updates were disabled
+   * - 5
+     - Updates dropped by a flush sweep
+   * - 6
+     - Blocks taken by fetch with a target-buffer hit (``pred_source`` 1 or 2)
+   * - 7
+     - Cycles with ``pred_ready`` high and ``pred_valid`` low
+
+Every update received is trained or counted in exactly one of counters 4 and 5.
+
+Ordering
+========
+
+These are the cases where two requests can meet on one address or resource, with the outcome or
+the statement that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Prediction read and training write to one row in the same cycle
+     - The read returns the old row. Reads from the next cycle see the write.
+   * - Two training writes to one field
+     - Made in update order, the later value stays.
+   * - A prediction read while an update's writes are pending
+     - The writes land within three cycles after the checkpoint read. A read in that window may
+       see the row before or after a write, and the order is free.
+   * - Redirect and update on the checkpoint read port
+     - The redirect reads in its cycle 1 and the waiting updates wait one cycle. An update that
+       would be the fifth waiting is dropped and counted in counter 4.
+   * - Redirect and update for the same block in the same cycle
+     - The redirect is examined while the id is still in flight and is taken. The update is then
+       read and trained as usual.
+   * - Update before the redirect of its block
+     - Not allowed. Once the update has freed the id, the redirect is ignored.
+   * - Redirect during a recovery
+     - Taken when it passes the acceptance rule, and then restarts the sequence. Otherwise
+       ignored.
+   * - Redirect in the cycle in which fetch takes a block
+     - The block taken in cycle 0 is freed in cycle 1. Its effects are overridden by the restore.
+   * - Redirect or update for a block in the cycle in which fetch takes it
+     - Not allowed, because the checkpoint is written in the next cycle.
+   * - Flush sweep and update
+     - Updates registered while the sweep runs are dropped (counter 5). For updates waiting or in
+       training at its start the order is free, and every swept row is zero when it ends.
+   * - Flush sweep and prediction
+     - Predictions during the sweep are made as with every table disabled.
+   * - Flush request during a sweep
+     - Starts no second sweep.
+   * - Ring access during a core reset
+     - Read-counter and flush requests complete with status 1, zero data and no action. Register
+       reads and writes complete as usual, and a ``CONTROL`` value written then reaches the core
+       after its reset ends. Within eight ``ring_clk`` cycles of either edge of the core reset the
+       outcome may be either, and the order is free.
+   * - ``CONTROL`` write and predictions
+     - The new value takes effect in some cycle within the crossing delay, and the order against
+       single predictions is free.
+   * - Placeholder fill and a return
+     - The return waits while the placeholder's id is in flight. A fill by an update at the pin in
+       cycle u lets the return be offered from cycle u+2 with the filled address. A fill of an
+       entry that is not the top changes only that entry.
+   * - Placeholder pushed after its block's update was registered
+     - The entry is never filled. A return that meets it waits only until that update has read
+       its checkpoint, and then takes the target of its own entry.
+
+Resets
+======
+
+Each reset input is asynchronous and passes a two-stage synchronizer in its own domain. A reset
+pin must stay low for at least two periods of its clock, with the clock running. No port takes a
+transfer while the logic behind it is in reset. The first transfer taken after a reset is the one
+sampled at the third rising edge of the clock after the reset pin rises. The edges are counted from
+the first rising edge that follows the rise of the pin by at least the synchronizer's setup time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - Reset
+     - Clock
+     - Ports behind it
+     - First transfer taken
+   * - ``rst_n``
+     - ``clk``
+     - ``pred_*``, ``redirect_*``, ``update_*``
+     - Sampled at the third rising edge of ``clk`` after ``rst_n`` rises
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``ring_in_*``, ``ring_out_*``
+     - Sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises
+
+``pred_valid`` is low in every cycle in which the synchronized core reset is high, and stays low
+after it until the start redirect offers block m. ``ring_out_valid`` is low in every cycle in which
+the synchronized ring reset is high. Transfers that meet a falling reset pin within the
+synchronizer's two cycles may or may not take effect, and all they start is cleared by the reset.
+
+Core reset alone
+----------------
+
+A core reset empties the block register, clears the ids, the history, the return stack, the update
+queue, the retire window records, the victim counter and the counters, and returns the core's
+controls to 0x1FF until the ring's values arrive. The tables and checkpoints keep their contents,
+except that training writes under way when the reset takes effect may be lost. The ring keeps
+running. Requests that need the core complete with status 1, and ``STATUS[1]`` reads 1.
+
+Ring reset alone
+----------------
+
+A ring reset clears the ring registers and the node. ``CONTROL`` returns to 0x1FF and
+``ring_out_valid`` is low. Flits and packets inside the node are lost, and a flush request that has
+not yet reached the core may be lost. The core keeps its last controls and its counters, and takes
+the defaults within eight ``ring_clk`` cycles after the ring leaves reset.
+
+After power-up
+--------------
+
+The tables are not cleared by a reset, and after power-up their contents are undefined. A flush
+is therefore requested over the ring once both domains are out of reset and ``STATUS[1]`` reads
+0. The start redirect may follow at once, because predictions during the sweep use no table
+contents.
