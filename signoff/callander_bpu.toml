@@ -1,0 +1,92 @@
+include = "signoff/callander_bpu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/callander_bpu.v"
+def = "build/final/callander_bpu.def"
+gds = "build/final/callander_bpu.gds"
+
+# register files, with the project's own models on the LEF pins
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/callander_bpu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/callander_bpu.sdc"]
+
+# redirect budget of the base revision
+[[timing.port]]
+name = ["redirect_*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, sampled by the two-stage chain core_reset on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, sampled by the two-stage chain ring_reset on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.second*"]
+modes = ["func"]
+reason = "synchronized core reset, read on ring_clk through ring.core_reset_sync as the core-in-reset flag"
+
+# register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.request*"]
+modes = ["func"]
+reason = "request toggle of the control bundle, into ring.core_side.request_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.core_side.acknowledge*"]
+modes = ["func"]
+reason = "acknowledge toggle of the counter snapshot, into ring.acknowledge_sync on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.sent_control*", "ring.sent_flush*", "ring.sent_fresh*"]
+modes = ["func"]
+reason = "control bundle, held from the request toggle until its acknowledge and taken on clk when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.core_side.snapshot*"]
+modes = ["func"]
+reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
