@@ -1,0 +1,121 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := callander_bpu
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SDC := constraints/$(TOP).sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+# the return stack depth comes from the RTL unless a trial gives it on the command line
+RAS_DEPTH ?=
+
+# build is a link made by hand, and make creates it as a folder only in a fresh clone
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACE_DEF := $(BUILD)/place/$(TOP).def
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+EQUIV_DIR := $(BUILD)/equivalence
+CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
+              $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
+MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
+SYNTH_RTL := $(filter-out rtl/models/%,$(RTL_FILES))
+
+# content stamps
+# A stage's stamp holds the hashes of its inputs and its settings, and is rewritten only when they change,
+# so that make redoes a stage on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+include tools/tools.mk
+include flow/layout.mk
+
+SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
+
+# the placed database comes with its DEF and netlist
+$(PLACE_DEF) $(PLACE_NETLIST): place ;
+
+.PHONY: all lint bench synth equivalence equivalence-synth early check-place ci signoff clean FORCE
+.PHONY: floorplan place check-floorplan
+
+.DEFAULT_GOAL := all
+all: synth
+
+$(BUILD):
+	mkdir -p $@
+
+$(DESIGN):
+	@echo "$(DESIGN) is missing: it names the RTL and the testbench" >&2
+	@exit 1
+
+# lint
+lint: $(DESIGN) | $(BUILD)
+	@mkdir -p $(BUILD)/lint
+	$(LINT_RUN)
+
+# testbench on the RTL
+bench: $(DESIGN) | $(BUILD)
+	@mkdir -p $(BUILD)/sim
+	$(BENCH_RUN)
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: $(DESIGN) $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE | $(BUILD)
+	$(call stamp,$(SYNTH_VERSION) RAS_DEPTH=$(RAS_DEPTH) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN)
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence of the last placed netlist and of the synthesized one with the RTL
+$(EQUIV_DIR)/place/inputs.sha256: $(PLACE_NETLIST) $(SYNTH_NETLIST) $(DESIGN) $(SYNTH_RTL) $(EQUIV_FILES) FORCE | $(BUILD)
+	$(call stamp,$(EQUIV_VERSION) RAS_DEPTH=$(RAS_DEPTH) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(EQUIV_DIR)/synth/inputs.sha256: $(SYNTH_NETLIST) $(DESIGN) $(SYNTH_RTL) $(EQUIV_FILES) FORCE | $(BUILD)
+	$(call stamp,$(EQUIV_VERSION) RAS_DEPTH=$(RAS_DEPTH) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(EQUIV_DIR)/%/proved: $(EQUIV_DIR)/%/inputs.sha256
+	rm -f $@
+	$(EQUIV_RUN)
+	touch $@
+
+$(EQUIV_DIR)/place/proved: EQUIV_NETLIST = $(PLACE_NETLIST)
+$(EQUIV_DIR)/synth/proved: EQUIV_NETLIST = $(SYNTH_NETLIST)
+
+equivalence: $(EQUIV_DIR)/place/proved
+
+equivalence-synth: $(EQUIV_DIR)/synth/proved
+
+# constraints, macros and supplies of the placed design
+check-place: $(PLACE_DEF) | $(BUILD)
+	@mkdir -p $(BUILD)/checks
+	$(PLACE_CHECK_RUN)
+
+# sign-off's early checks on the placed design
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
+
+ci: check-tools
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+signoff: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(CLEAN_DIRS)

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives the stage that each run
+reached and its main figures. Slack is at the slow corner (SS, 0.63 V, 100 C) and in ps, area is in
+square micrometres, and a dash marks a figure that the stage does not give. Every figure rests on the
+typical-only register-file views, so it is an estimate until sign-off times the routed design.
+
+=========  ===============  ==========  ==========  =========  ========  =====  ==================
+Run        Stage reached    WNS         TNS         Hold WNS   Overflow  DRC    Area
+=========  ===============  ==========  ==========  =========  ========  =====  ==================
+synth-01   synthesis        +2 (est.)   0 (est.)    \-         \-        \-     8,639 (3,255 cells)
+=========  ===============  ==========  ==========  =========  ========  =====  ==================
+
+The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
+Timed without buffering of the wide nets, the same netlist misses by 215 ps (TNS 7.2 ns), as the
+record synth-01 explains.
