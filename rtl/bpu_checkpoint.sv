@@ -40,7 +40,7 @@ module bpu_checkpoint
   assign write_data.metadata = '{predicted_taken: effect_taken, lookup: effect_lookup};
   assign write_data.ras_pointer = ras_pointer;
   assign write_data.history_pointer = history_pointer;
-  assign write_data.tagfold = folds.table_fold;
+  assign write_data.tagfold = folds.tag_fold;
   assign write_data.idxfold = folds.table_fold;
   assign write_data.btbfold = folds.btb_fold;
 

@@ -65,7 +65,7 @@ module bpu_dir
   typedef struct packed {
     logic [2:0]      base_entry;
     logic [3:0][2:0] tagged_entry;
-    logic [3:0][9:0] tagfold;
+    logic [3:0][8:0] tagfold;
   } entry_select_t;
 
   entry_select_t block_select;

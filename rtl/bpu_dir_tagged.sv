@@ -8,7 +8,7 @@ module bpu_dir_tagged
   input  logic          read_enable,
   input  logic [6:0]    read_row,
   input  logic [2:0]    read_entry,
-  input  logic [9:0]    read_tagfold,
+  input  logic [8:0]    read_tagfold,
   input  logic [9:0]    block_path_tag,
   input  logic          hit_enable,
 
@@ -112,7 +112,7 @@ module bpu_dir_tagged
 
   assign row_data = read_entry[2] ? high_data : low_data;
   assign entry = row_data[16*read_entry[1:0]+:16];
-  assign hit = hit_enable & entry.valid & ((entry.tag ^ read_tagfold) == block_path_tag);
+  assign hit = hit_enable & entry.valid & ((entry.tag ^ {1'b0, read_tagfold}) == block_path_tag);
   assign counter = entry.counter;
   assign useful = entry.useful;
 

@@ -143,7 +143,7 @@ module bpu_hash
 
   for (genvar t = 0; t < TAGGED_TABLES; t++) begin : g_index
     assign block_index.tagged_index[t] = tagged_index(block_address, current_folds.table_fold[t], t + 1);
-    assign block_index.tagfold[t] = current_folds.table_fold[t];
+    assign block_index.tagfold[t] = current_folds.tag_fold[t];
   end
 
   assign block_path_tag = path_tag(block_address, block_taken);

@@ -89,16 +89,17 @@ package bpu_pkg;
   } metadata_t;
 
   typedef struct packed {
+    logic [3:0][8:0] tag_fold;
     logic [3:0][9:0] table_fold;
     logic [6:0]      btb_fold;
   } history_fold_t;
 
   typedef struct packed {
-    logic [17:0]     spare;
+    logic [21:0]     spare;
     metadata_t       metadata;
     logic [5:0]      ras_pointer;
     logic [9:0]      history_pointer;
-    logic [3:0][9:0] tagfold;
+    logic [3:0][8:0] tagfold;
     logic [3:0][9:0] idxfold;
     logic [6:0]      btbfold;
   } checkpoint_t;
@@ -107,7 +108,7 @@ package bpu_pkg;
     logic [6:0]      btb_row;
     logic [9:0]      base_index;
     logic [3:0][9:0] tagged_index;
-    logic [3:0][9:0] tagfold;
+    logic [3:0][8:0] tagfold;
   } table_index_t;
 
   typedef struct packed {
@@ -188,6 +189,8 @@ package bpu_pkg;
     for (int t = 0; t < TAGGED_TABLES; t++) begin
       result.table_fold[t] = fold_append(folds.table_fold[t], 10, HISTORY_LENGTH[t], taken_bit,
                                          address_bit, leaving_newer[t], leaving_older[t]);
+      result.tag_fold[t] = 9'(fold_append({1'b0, folds.tag_fold[t]}, 9, HISTORY_LENGTH[t], taken_bit,
+                                          address_bit, leaving_newer[t], leaving_older[t]));
     end
     return result;
   endfunction

@@ -72,7 +72,7 @@ module bpu_ring #(
   logic            flush_busy_status;
   logic [31:0]     status_register;
 
-  assign flush_busy_status = flush_pending | (flush_toggle != acked_flush) | busy_copy;
+  assign flush_busy_status = flush_pending | (flush_toggle != acked_flush) | busy_copy | core_in_reset;
   assign status_register = {30'd0, core_in_reset, flush_busy_status};
 
   // request and acknowledge loop
@@ -111,10 +111,11 @@ module bpu_ring #(
   end
 
   // counter snapshot, cleared while the core is in reset
+  // The busy flag is set instead, because the core sweeps the tables as it leaves reset.
   always_ff @(posedge ring_clk) begin
     if (ring_rst || core_in_reset) begin
       counter_copy <= '0;
-      busy_copy <= 1'b0;
+      busy_copy <= core_in_reset;
     end else if (ready) begin
       counter_copy <= snapshot;
       busy_copy <= snapshot_busy;

@@ -86,11 +86,11 @@ module bpu_ring_core (
     .gated_clk   (snapshot_clock)
   );
 
-  // a flush that starts at this capture already reads as busy
+  // a flush that starts at this capture already reads as busy, and so does the sweep that follows a reset
   always_ff @(posedge snapshot_clock) begin
     if (rst) begin
       snapshot <= '0;
-      snapshot_busy <= 1'b0;
+      snapshot_busy <= 1'b1;
     end else begin
       snapshot <= count;
       snapshot_busy <= flush_busy | start_now;

@@ -84,7 +84,7 @@ module bpu_update
     logic [6:0]      btb_row;
     logic [9:0]      base_index;
     logic [3:0][9:0] tagged_index;
-    logic [3:0][9:0] tagfold;
+    logic [3:0][8:0] tagfold;
   } rows_t;
 
   // what the next block's training needs of this one
@@ -149,13 +149,15 @@ module bpu_update
   assign fill_address = fill_address_q;
 
   // flush sweep
+  // A core reset also starts the sweep, from row 0 in the first cycle after it releases, because the macros
+  // power up undefined. No row is written while the reset is high, since the write registers are held in reset.
   logic       busy_q;
   logic [1:0] busy_after_q;
   logic [6:0] sweep_row_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy_q <= 1'b0;
+      busy_q <= 1'b1;
       busy_after_q <= '0;
       sweep_row_q <= '0;
     end else begin
@@ -406,7 +408,8 @@ module bpu_update
     assign tagged_write_entry[t] = older_q.tagged_index[t][2:0];
     assign tagged_write_full[t] = tagged_allocate[t];
     assign tagged_write_data[t] = tagged_allocate[t]
-                                ? '{valid: 1'b1, tag: previous_path_q.path_tag[9:0] ^ older_q.tagfold[t],
+                                ? '{valid: 1'b1,
+                                    tag: previous_path_q.path_tag[9:0] ^ {1'b0, older_q.tagfold[t]},
                                     counter: retire_q.exit.taken ? 3'd4 : 3'd3, useful: 2'd0}
                                 : '{valid: 1'b0, tag: 10'd0, counter: new_counter, useful: new_useful};
   end
