@@ -26,6 +26,7 @@ module bpu_checkpoint
 
   output logic          redirect_in_flight,
   output logic          nothing_in_flight,
+  output logic [31:0]   ids_in_flight,
   output logic          room_accept,
   output logic          room_hold,
   output logic          room_hold_first
@@ -112,5 +113,9 @@ module bpu_checkpoint
   assign room_accept = ~taken_2 & ~taken_3;
   assign room_hold = ~taken_1 & ~taken_2;
   assign room_hold_first = ~taken_1;
+
+  // ids in flight next cycle, for the placeholder waits
+  // The frees of a taken redirect are left out, because a taken redirect holds the offer low anyway.
+  assign ids_in_flight = kept;
 
 endmodule

@@ -22,8 +22,13 @@ module bpu_ras
   input  logic [4:0]  fill_id,
   input  logic [47:0] fill_address,
 
+  input  logic [31:0] ids_in_flight,
+  input  logic [4:0]  allocate_id,
+
   output logic [47:0] top_address,
+  output logic        top_placeholder,
   output logic        top_waits,
+  output logic        taken_top_waits,
   output logic        second_waits,
   output logic        restore_top_waits,
   output logic [5:0]  pointer
@@ -46,10 +51,10 @@ module bpu_ras
   ras_entry_t [RAS_DEPTH-1:0] entries;
   logic [5:0]                 pointer_q;
 
-  // a placeholder still waits next cycle unless this cycle's update fills it
-  function automatic logic still_waits(input logic placeholder, input logic [4:0] entry_id, input logic valid,
-                                       input logic [4:0] id);
-    return placeholder & ~(valid & (entry_id == id));
+  // a placeholder still waits next cycle while its id stays in flight and this cycle's update does not fill it
+  function automatic logic still_waits(input logic placeholder, input logic [4:0] entry_id, input logic in_flight,
+                                       input logic valid, input logic [4:0] id);
+    return placeholder & in_flight & ~(valid & (entry_id == id));
   endfunction
 
   function automatic logic pick(input logic [RAS_DEPTH-1:0] bits, input logic [5:0] position);
@@ -76,16 +81,29 @@ module bpu_ras
   endfunction
 
   // entries seen one and two places below each position, so that the pointer selects without arithmetic
+  // The taken view also counts the id of the block in B as in flight, for the block after it.
   logic [RAS_DEPTH-1:0]       entry_waits;
   logic [RAS_DEPTH-1:0]       below_waits;
-  logic [RAS_DEPTH-1:0]       second_below_waits;
+  logic [RAS_DEPTH-1:0]       entry_taken_waits;
+  logic [RAS_DEPTH-1:0]       below_taken_waits;
+  logic [RAS_DEPTH-1:0]       second_below_taken_waits;
+  logic [RAS_DEPTH-1:0]       entry_placeholder;
+  logic [RAS_DEPTH-1:0]       below_placeholder;
   logic [RAS_DEPTH-1:0][47:0] entry_address;
   logic [RAS_DEPTH-1:0][47:0] below_address;
 
   for (genvar i = 0; i < RAS_DEPTH; i++) begin : g_view
-    assign entry_waits[i] = still_waits(entries[i].placeholder, entries[i].id, fill_valid, fill_id);
+    logic entry_in_flight;
+
+    assign entry_in_flight = ids_in_flight[entries[i].id];
+    assign entry_waits[i] = still_waits(entries[i].placeholder, entries[i].id, entry_in_flight, fill_valid, fill_id);
+    assign entry_taken_waits[i] = still_waits(entries[i].placeholder, entries[i].id,
+                                              entry_in_flight | (entries[i].id == allocate_id), fill_valid, fill_id);
     assign below_waits[i] = entry_waits[(i + RAS_DEPTH - 1) % RAS_DEPTH];
-    assign second_below_waits[i] = entry_waits[(i + RAS_DEPTH - 2) % RAS_DEPTH];
+    assign below_taken_waits[i] = entry_taken_waits[(i + RAS_DEPTH - 1) % RAS_DEPTH];
+    assign second_below_taken_waits[i] = entry_taken_waits[(i + RAS_DEPTH - 2) % RAS_DEPTH];
+    assign entry_placeholder[i] = entries[i].placeholder;
+    assign below_placeholder[i] = entries[(i + RAS_DEPTH - 1) % RAS_DEPTH].placeholder;
     assign entry_address[i] = entries[i].address;
     assign below_address[i] = entries[(i + RAS_DEPTH - 1) % RAS_DEPTH].address;
   end
@@ -95,19 +113,27 @@ module bpu_ras
   logic effect_pop;
   logic at_waits;
   logic below_1_waits;
-  logic below_2_waits;
+  logic at_taken_waits;
+  logic below_1_taken_waits;
+  logic below_2_taken_waits;
 
   assign effect_push = effect_valid & is_call(effect_kind);
   assign effect_pop = effect_valid & (effect_kind == KIND_RETURN);
   assign at_waits = pick(entry_waits, pointer_q);
   assign below_1_waits = pick(below_waits, pointer_q);
-  assign below_2_waits = pick(second_below_waits, pointer_q);
+  assign at_taken_waits = pick(entry_taken_waits, pointer_q);
+  assign below_1_taken_waits = pick(below_taken_waits, pointer_q);
+  assign below_2_taken_waits = pick(second_below_taken_waits, pointer_q);
 
   assign top_address = effect_push ? effect_return_address
                      : effect_pop ? pick_address(below_address, pointer_q)
                      : pick_address(entry_address, pointer_q);
+  assign top_placeholder = effect_push ? 1'b0
+                         : effect_pop ? pick(below_placeholder, pointer_q)
+                         : pick(entry_placeholder, pointer_q);
   assign top_waits = effect_push ? 1'b0 : effect_pop ? below_1_waits : at_waits;
-  assign second_waits = effect_push ? at_waits : effect_pop ? below_2_waits : below_1_waits;
+  assign taken_top_waits = effect_push ? 1'b0 : effect_pop ? below_1_taken_waits : at_taken_waits;
+  assign second_waits = effect_push ? at_taken_waits : effect_pop ? below_2_taken_waits : below_1_taken_waits;
 
   // recovery: pointer from the checkpoint, then the resolved exit's push or pop
   logic       restore_push;
@@ -129,7 +155,7 @@ module bpu_ras
     if (clear) begin
       restore_top_waits = 1'b0;
     end else if (restore_push) begin
-      restore_top_waits = ~restore_filled;
+      restore_top_waits = ~restore_filled & ids_in_flight[restore_id];
     end else if (restore_pop) begin
       restore_top_waits = pick(below_waits, restore_pointer);
     end else begin

@@ -35,7 +35,9 @@ module bpu_select
 
   input  logic        ras_enable,
   input  logic [47:0] ras_top_address,
+  input  logic        ras_top_placeholder,
   input  logic        ras_top_waits,
+  input  logic        ras_taken_top_waits,
   input  logic        ras_second_waits,
   input  logic        ras_restore_top_waits,
 
@@ -91,12 +93,13 @@ module bpu_select
   assign accept = pred_valid & pred_ready;
 
   // start of the block after B
+  // An unfilled placeholder holds no address, so a return that meets one whose id was freed takes its own target.
   logic [47:0] fall_through;
   logic [47:0] next_start;
 
   assign fall_through = block_q.start + {43'b0, block_q.length} + 48'd1;
   assign next_start = ~block_q.taken ? fall_through
-                    : ((block_q.kind == KIND_RETURN) && ras_enable) ? ras_top_address
+                    : ((block_q.kind == KIND_RETURN) && ras_enable && ~ras_top_placeholder) ? ras_top_address
                     : block_q.target;
 
   // candidate from the tables
@@ -158,7 +161,7 @@ module bpu_select
   logic offer_next;
 
   assign block_is_return = block_q.kind == KIND_RETURN;
-  assign after_accept_waits = is_call(block_q.kind) ? 1'b0 : block_is_return ? ras_second_waits : ras_top_waits;
+  assign after_accept_waits = is_call(block_q.kind) ? 1'b0 : block_is_return ? ras_second_waits : ras_taken_top_waits;
   assign offer_accept = room_accept & ~(ras_enable & candidate_is_return & after_accept_waits);
   assign offer_first = room_hold_first & ~(ras_enable & first_is_return & ras_restore_top_waits);
   assign offer_stall = valid_q & (first_q ? room_hold_first : room_hold)

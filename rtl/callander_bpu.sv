@@ -1,7 +1,7 @@
 module callander_bpu
   import bpu_pkg::*;
 #(
-  parameter int RAS_DEPTH = 32
+  parameter int RAS_DEPTH = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -139,7 +139,9 @@ module callander_bpu
   exit_t         side_second;
 
   logic [47:0]   ras_top_address;
+  logic          ras_top_placeholder;
   logic          ras_top_waits;
+  logic          ras_taken_top_waits;
   logic          ras_second_waits;
   logic          ras_restore_top_waits;
   logic [5:0]    ras_pointer;
@@ -160,6 +162,7 @@ module callander_bpu
   checkpoint_t   checkpoint_data;
   logic          redirect_in_flight;
   logic          nothing_in_flight;
+  logic [31:0]   ids_in_flight;
   logic          room_accept;
   logic          room_hold;
   logic          room_hold_first;
@@ -221,7 +224,9 @@ module callander_bpu
     .side_second           (side_second),
     .ras_enable            (ras_enable),
     .ras_top_address       (ras_top_address),
+    .ras_top_placeholder   (ras_top_placeholder),
     .ras_top_waits         (ras_top_waits),
+    .ras_taken_top_waits   (ras_taken_top_waits),
     .ras_second_waits      (ras_second_waits),
     .ras_restore_top_waits (ras_restore_top_waits),
     .redirect_pending      (redirect_pending),
@@ -344,8 +349,12 @@ module callander_bpu
     .fill_valid            (fill_valid),
     .fill_id               (fill_id),
     .fill_address          (fill_address),
+    .ids_in_flight         (ids_in_flight),
+    .allocate_id           (allocate_id),
     .top_address           (ras_top_address),
+    .top_placeholder       (ras_top_placeholder),
     .top_waits             (ras_top_waits),
+    .taken_top_waits       (ras_taken_top_waits),
     .second_waits          (ras_second_waits),
     .restore_top_waits     (ras_restore_top_waits),
     .pointer               (ras_pointer)
@@ -404,6 +413,7 @@ module callander_bpu
     .drop_id            (drop_id),
     .redirect_in_flight (redirect_in_flight),
     .nothing_in_flight  (nothing_in_flight),
+    .ids_in_flight      (ids_in_flight),
     .room_accept        (room_accept),
     .room_hold          (room_hold),
     .room_hold_first    (room_hold_first)
