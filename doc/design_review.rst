@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan,
-and this table keeps the result. Each finding is shown with the case that failed, its severity, the
+The plan was reviewed before design work against the requirements and the plan alone, and this
+table keeps the result. Each finding is shown with the case that failed, its severity, the
 fix that the specification now carries or the reason for none, and the test or run that covers it.
 The bench runs are named by their plusargs.
 
@@ -53,8 +53,9 @@ The bench runs are named by their plusargs.
      - A later redirect for a block that an earlier redirect had already squashed restarted
        recovery on the discarded path.
      - serious
-     - A redirect is taken only when its id is in flight and, during a recovery, not younger than
-       the block under recovery. Any other redirect is ignored and counted.
+     - A redirect is taken only when its block was taken by fetch before the redirect's own cycle
+       and is not yet freed, and, during a recovery, is not younger than the block under recovery.
+       Any other redirect is ignored and counted.
      - ``bench run redirects`` (``+test=redirects +seed=3``), back-to-back redirects in both age
        orders and stale ids
    * - R6
@@ -62,9 +63,10 @@ The bench runs are named by their plusargs.
        redirect carries neither the call block's start nor its length. Every return up the chain
        then mispredicted.
      - serious
-     - Recovery of a call redirect pushes a placeholder marked with the block id, and that block's
-       update fills it. A return that meets an unfilled placeholder of a block still in flight
-       waits for the fill.
+     - Recovery of a call redirect pushes a placeholder marked with the block id. That block's
+       update fills it when the update reaches the pin in the redirect's cycle or later. A return
+       waits on a placeholder only while its id is in flight. Once the id is freed, a return that
+       meets the placeholder takes its own target-buffer target.
      - ``bench run calls`` (``+test=calls +seed=5``), call and return chains from empty tables
    * - R7
      - Training formed the row of block j from j's own checkpoint, but j's exit is read with block
@@ -103,18 +105,19 @@ The bench runs are named by their plusargs.
      - ``pred_valid`` left a register at the north, so a redirect registered at the south could
        not clear it in cycle 1. Fetch took a wrong-path block whose effects raced the restore.
      - serious
-     - ``pred_valid`` is gated by the registered redirect (about 280 ps of the 402 ps available).
-       The block taken in cycle 0 is dropped by the core and its id freed, and the restore has
-       priority over its effects.
-     - ``bench run redirects`` (``+test=redirects +seed=3``), with the assertion that no block is
-       offered from cycle 1 until block m
+     - ``pred_valid`` is the offer register gated by the registered redirect valid (about 280 ps
+       of the 402 ps available), so every registered redirect, taken or ignored, lowers it in its
+       cycle 1. The block taken in cycle 0 is dropped by the core and its id freed, and the restore
+       has priority over its effects.
+     - ``bench run redirects`` (``+test=redirects +seed=3``), with the assertions that no block is
+       offered in cycle 1 of any redirect, nor from cycle 1 of a taken one until block m
    * - R12
      - Channels of 10 um could not hold five hold buffers per write input plus the write
        registers (73% to 96% of their rows), and five per input added about 14,000 buffers.
      - serious
      - Three hold buffers per write input, about 8,600 in all. Channels shared by two pin edges
        are about 14 um wide and those of one pin edge about 8 um, with the rows recomputed.
-     - ``runs/place-01.rst``, the placement run with channel density and hold-buffer count
+     - run record place-01, the placement run with channel density and hold-buffer count
        reported
    * - R13
      - The loop budget used SLVT delays and left out the path-tag leg. At RVT the loop takes about
@@ -122,7 +125,7 @@ The bench runs are named by their plusargs.
      - minor
      - The budget is restated from the kit's RVT figures, and the compare and select logic is
        planned in SLVT within the 28% share.
-     - ``runs/place-01.rst``, the placed timing of the loop at SS
+     - run record place-01, the placed timing of the loop at SS
    * - R14
      - The south-east corner could not be both the update registers' site and the ECO's
        low-density reserve, and base update pins spread over 93 um broke the rule that inputs are
@@ -130,7 +133,7 @@ The bench runs are named by their plusargs.
      - minor
      - The update pins are clustered within about 20 um of the corner in both revisions, and the
        reserve lies along the east edge north of the queue.
-     - ``runs/place-01.rst``, and the ECO revision's sign-off timing of the update inputs
+     - run record place-01, and the ECO revision's sign-off timing of the update inputs
    * - R15
      - The opening statement put the lookahead one block short.
      - minor

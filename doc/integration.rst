@@ -73,14 +73,16 @@ Clocks and resets
      - Low in functional mode, high in shift mode
 
 Each reset passes a two-stage synchronizer in its own domain, and either domain can be reset
-alone. The first transfer that the core-side ports take is the one sampled at the third rising
-edge of ``clk`` after ``rst_n`` rises. The first flit that the ring port takes is the one sampled
-at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The fetch port offers nothing
-after a core reset until the first redirect, which starts the unit.
+alone. The first redirect or update that the core takes is the one sampled at the third rising
+edge of ``clk`` after ``rst_n`` rises, and the first flit that the ring port takes is the one
+sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Flits sent before
+that are dropped, and a packet cut by a ring reset must be sent again whole. The fetch port offers
+nothing after a core reset until the first redirect, which starts the unit.
 
-The tables are not cleared by a reset. After power-up, once both resets have been released, the
-ring master must wait until ``STATUS[1]`` reads 0 and then request a flush. The core can send its
-first redirect at once, since predictions during the sweep do not use the tables.
+Every core reset starts a flush sweep that zeroes the tables, so the ring master need not request
+a flush after power-up, and ``STATUS`` shows when the sweep has ended. The core can send its first
+redirect at once, since predictions during the sweep use no table hits. Updates that arrive during
+the sweep are dropped untrained.
 
 Scan has nine chains. Chains 0 to 7 run on ``clk`` and chain 8 on ``ring_clk``, from
 ``scan_in[n]`` to ``scan_out[n]``.

@@ -7,8 +7,7 @@ redirects from execution and one update per cycle from retire, and a register ri
 reads and writes its control registers and counters. The core-side ports are sampled and driven at
 rising edges of ``clk``, and the ring ports at rising edges of ``ring_clk``. A cycle is numbered by
 the rising edge that ends it, so a transfer "at the pin in cycle c" is sampled at the edge that ends
-cycle c. The module has one parameter, ``RAS_DEPTH``, the depth of the return stack (32 unless the
-first synthesis sets another value within 16 to 48).
+cycle c. The module has one parameter, ``RAS_DEPTH``, the depth of the return stack, which is 48.
 
 Ports
 =====
@@ -351,14 +350,15 @@ skid buffer.
 
 - The core is out of reset and the block register holds a block, which is the case from cycle 3
   of the first redirect after a reset.
-- The cycle is not cycle 1 or 2 of a taken redirect.
+- The cycle is not cycle 1 of a registered redirect, taken or ignored, nor cycle 2 of a taken one.
 - The in-flight count N (see Block ids) is at most 29, or at most 30 when the block is block m of
   a redirect recovery.
 - The block is not a return waiting for a placeholder fill (see Placeholders).
 
 Once ``pred_valid`` is high, it stays high and the payload stays unchanged until the block is
-taken, unless a taken redirect or a core reset intervenes, or a control write enables the return
-stack while the block is a return whose top is an unfilled placeholder.
+taken, unless a redirect or a core reset intervenes, or a control write enables the return stack
+while the block is a return whose top is a placeholder that it waits for. An ignored redirect lowers
+``pred_valid`` in its cycle 1 only, and the same block is offered again in cycle 2.
 
 .. list-table::
    :header-rows: 1
@@ -367,17 +367,19 @@ stack while the block is a return whose top is an unfilled placeholder.
    * - Source
      - Meaning
    * - 0
-     - Sequential, from the main tables with no target-buffer hit (also with the target buffer
-       disabled)
+     - No target-buffer hit, so the block is sequential. This includes every block while hits
+       are forced off.
    * - 1
-     - Target-buffer hit, direction from the base
+     - Target-buffer hit with a COND exit whose direction came from the base, or a hit with any
+       other exit kind
    * - 2
-     - Target-buffer hit, direction from a tagged table
+     - Target-buffer hit with a COND exit whose direction came from a tagged table
    * - 3
      - Block m or m+1 of a redirect recovery, from the side lookup or sequential on its miss
 
-For sources 0 to 2 the confidence is taken from the counter that gave the direction (the provider
-below), as in this table. For source 3 it is 0.
+For a target-buffer hit with a COND exit, the confidence comes from the counter that gave the
+direction (the provider below), as in this table. Any other target-buffer hit has confidence 3, and
+a block without a hit, block m and block m+1 have confidence 0.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +409,7 @@ the edge at which fetch takes it until its id is freed.
 An id is freed in these cases:
 
 - Its update has read its checkpoint.
-- Its update was dropped (queue full, flush sweep running, or updates disabled).
+- Its update was dropped (queue full or flush sweep running).
 - A taken redirect named an older block. The redirect frees every id younger than
   ``redirect_id``.
 
@@ -434,10 +436,11 @@ the XOR of bits 5 to 1 of the next start of x. H_k denotes the history with ever
 block k appended, and not k itself. After a core reset and at a start redirect the history is all
 zeros.
 
-The design keeps the history in a circular buffer of 576 bits with a 10-bit pointer (0 to 575).
-This is the 512 bits that the hashes read plus two bits for each of 32 blocks in flight, so after
-every restore the folded histories are exactly those of the true history. The pointer is part of
-the checkpoint.
+The design keeps the history in a circular buffer of 576 bits, which is the 512 bits that the
+hashes read plus two bits for each of 32 blocks in flight, so after every restore the folded
+histories are exactly those of the true history. The buffer holds 288 pairs, and its 10-bit
+pointer is twice the pair index, so bit 0 of the pointer is always 0. The pointer is part of the
+checkpoint.
 
 A folded history of length L to width w has bit p equal to the XOR of h[i] over every i < L with
 i mod w = p. The history lengths are L1 = 16, L2 = 48, L3 = 160 and L4 = 512. The design keeps
@@ -458,7 +461,7 @@ these folds, updated at each append:
      - 10
    * - ``tagfold_t`` (t = 1 to 4)
      - L_t
-     - 10
+     - 9
 
 Hashes
 ------
@@ -496,7 +499,7 @@ shift of that 47-bit value. The index of block k uses H_k.
 
 The tables are read with the index of block n and their entries describe block n+2, tagged with
 the path through block n+1. A target-buffer entry's tag is ``ptag`` of n+1. A tagged table t
-entry's tag is bits 9:0 of ``ptag`` of n+1 XOR ``tagfold_t`` of H_n.
+entry's tag is bits 9:0 of ``ptag`` of n+1 XOR ``tagfold_t`` of H_n zero-extended to 10 bits.
 
 Tables
 ------
@@ -549,48 +552,51 @@ The checkpoint of block x is written in the cycle after fetch takes x and holds,
    * - [46:7]
      - 40
      - ``idxfold_1`` to ``idxfold_4`` of H_x, ``idxfold_1`` lowest
-   * - [86:47]
-     - 40
+   * - [82:47]
+     - 36
      - ``tagfold_1`` to ``tagfold_4`` of H_x, ``tagfold_1`` lowest
-   * - [96:87]
+   * - [92:83]
      - 10
      - History pointer of H_x
-   * - [102:97]
+   * - [98:93]
      - 6
      - Return-stack pointer before the effect of x
-   * - [103]
+   * - [99]
      - 1
      - ``btb_hit``
-   * - [106:104]
+   * - [102:100]
      - 3
      - ``btb_way``
-   * - [109:107]
+   * - [105:103]
      - 3
-     - ``provider`` (0 base, 1 to 4 tagged table)
-   * - [112:110]
+     - ``provider`` (0 base, 1 to 4 tagged table, 7 direction not read)
+   * - [108:106]
      - 3
      - ``provider_ctr``
-   * - [114:113]
+   * - [110:109]
      - 2
      - ``provider_useful``
-   * - [115]
+   * - [111]
      - 1
      - ``alt_taken``
-   * - [118:116]
+   * - [114:112]
      - 3
      - ``base_ctr``
-   * - [119]
+   * - [115]
      - 1
      - ``pred_taken``
-   * - [137:120]
-     - 18
-     - Written 0
+   * - [137:116]
+     - 22
+     - Spare, written 0
 
-Bits 119:103 are the prediction metadata of x. ``btb_hit``, ``btb_way``, ``provider``,
+Bits 115:99 are the prediction metadata of x. ``btb_hit``, ``btb_way``, ``provider``,
 ``alt_taken`` and ``pred_taken`` are those of the prediction as offered to fetch, under the
 controls in force. ``provider_ctr`` and ``provider_useful`` are the provider entry's fields as
 read, and ``base_ctr`` is the base counter as read. When the provider is the base,
-``provider_ctr`` is the base counter and ``provider_useful`` is 0. For blocks m and m+1 of a redirect recovery every metadata field is 0 except ``pred_taken``.
+``provider_ctr`` is the base counter and ``provider_useful`` is 0. Provider code 7 means that the
+direction was not read from the tables. It is recorded for blocks m and m+1 of a redirect
+recovery, whose other metadata fields are then 0 except ``pred_taken``, and for every block
+predicted while hits are forced off (see Next block).
 
 Next block
 ----------
@@ -599,8 +605,8 @@ While the block register holds block n+1, the candidates read with the index of 
 examined to form block n+2, whose start is the next start of n+1.
 
 - The target buffer hits in the lowest way whose entry is valid and whose tag equals ``ptag`` of
-  n+1. Tagged table t hits when its entry is valid and its tag equals bits 9:0 of ``ptag`` of n+1
-  XOR ``tagfold_t`` of H_n.
+  n+1. Tagged table t hits when its entry is valid and its tag equals the tag formed for n+2 as
+  given under Hashes.
 - The provider is the hitting tagged table with the largest t, or the base when none hits. The
   alternate is the hitting tagged table next below the provider, or the base. The direction is the
   provider's counter at 4 or more, and ``alt_taken`` is the alternate's.
@@ -609,9 +615,11 @@ examined to form block n+2, whose start is the next start of n+1.
   follows the kind table otherwise.
 - On a miss, block n+2 has length 31, kind NONE and ``taken`` 0.
 
-A disabled table or one swept by a flush never hits, and a disabled base reads as counter 3 (see
-Control registers). The stall does not change any of this, because the held block's row is read
-again.
+Hits are forced off while the predictor bit of ``CONTROL`` is clear, while a flush sweep runs and
+for two cycles after it. Then the target buffer, the tagged tables and the side lookup all read as
+misses, every block is sequential and its provider code is 7. A disabled table never hits, and a
+disabled base reads as given under Control registers. The stall does not change any of this,
+because the held block's row is read again.
 
 Accepted blocks
 ---------------
@@ -628,26 +636,31 @@ The return stack has ``RAS_DEPTH`` entries of a 48-bit address, a placeholder ma
 and a 6-bit pointer p that names the top. A push sets p to (p + 1) mod ``RAS_DEPTH`` and writes the
 entry there. A pop sets p to (p - 1) mod ``RAS_DEPTH``. The top is the entry at p. The stack is
 circular, so a push beyond the depth overwrites the oldest entry and a pop below the bottom wraps.
-A core reset and a start redirect set p to 0 and clear every entry to address 0 without a mark.
-Only the pointer is checkpointed, so entries overwritten on a wrong path stay overwritten after a
-restore.
+A core reset and a start redirect set p to 0 and clear every entry to address 0 without a mark, so
+a return that pops an empty stack predicts address 0. Only the pointer is checkpointed, so pushes
+on a wrong path can overwrite entries at or below the restored top, and those entries stay
+overwritten after the restore.
 
 Placeholders
 ------------
 
-A redirect carries neither the start nor the length of the redirected block, so a CALL or
-INDIRECT_CALL redirect pushes a placeholder, an entry marked with ``redirect_id`` and no address.
-An update fills it. In the cycle after an update is at the pin, every marked entry that carries the
-update's id takes ``update_start + update_length + 1`` and loses its mark. This happens whether the
-update is later trained or dropped.
+A redirect carries neither the start nor the length of the redirected block, so the recovery of a
+CALL or INDIRECT_CALL redirect pushes a placeholder, an entry marked with ``redirect_id`` and no
+address. An update with that id, of any kind, fills it with ``update_start + update_length + 1``
+and clears the mark, whether the update is later trained or dropped. The fill is registered twice
+after the pin, so an update at the pin in cycle u fills the entry in cycle u+2. Only an update that
+reaches the pin in the redirect's cycle 0 or later fills the placeholder, and one that arrives
+earlier leaves it unfilled for good.
 
-A return waits for its address. When the block register holds a RETURN, the return stack is
-enabled, and the top (after the effects of every block before it) is a placeholder whose id is in
-flight, ``pred_valid`` stays low. An update at the pin in cycle u fills the entry in cycle u+1, and
-``pred_valid`` can be high from cycle u+2. When the placeholder's id is not in flight, because a
-later redirect freed it or the block's update has already read its checkpoint, the return does not
-wait and takes the target of its own entry, as with the return stack disabled. Cycles of
-this wait are left out of the throughput figure.
+A return waits on a placeholder only while the placeholder's id is in flight. When the block
+register holds a RETURN, the return stack is enabled, and the top (after the effects of every block
+before it) is an unfilled placeholder whose id is in flight, ``pred_valid`` stays low. A return
+waiting on a fill by an update at the pin in cycle u is offered from cycle u+3 with the filled
+address. Once the id has been freed, because a later redirect freed it or the block's update has
+read its checkpoint, the entry no longer makes a return wait. A return that meets it takes the
+target of its own prediction, from its target-buffer entry (or the side lookup for blocks m and
+m+1), as with the return stack disabled. Cycles of this wait are left out of the throughput
+figure.
 
 Redirect port
 =============
@@ -676,12 +689,18 @@ and one redirect can arrive in every cycle.
 Acceptance
 ----------
 
-A redirect is taken when its id is in flight in cycle 1 and, while a recovery is under way, its id
-is not younger than the block under recovery. A recovery is under way from cycle 1 of a taken
-redirect until the cycle in which the block register holds its block m+1. An id is younger than
-another when its distance (id - ``oldest``) mod 32 is larger. Any other redirect is ignored. An
-ignored redirect is counted in counter 2 and has no other effect, although its checkpoint read
-still takes the read port in its cycle 1. Every taken redirect is counted in counter 1.
+A redirect is examined in its cycle 1 and taken when both of these hold:
+
+- Fetch took the block ``redirect_id`` before the redirect's cycle 0, and its id has not been
+  freed. A redirect for the block that fetch takes in the redirect's own cycle 0 is ignored.
+- No recovery is under way, or ``redirect_id`` is not younger than the block under recovery. A
+  recovery is under way from cycle 2 of a taken redirect until the cycle in which the block
+  register holds its block m+1. An id is younger than another when its distance (id - ``oldest``)
+  mod 32 is larger.
+
+Any other redirect is ignored and counted in counter 2. Like every registered redirect it lowers
+``pred_valid`` and takes the checkpoint read port in its cycle 1, and it has no other effect. Every
+taken redirect is counted in counter 1.
 
 The core must send a block's redirect no later than the block's update. A redirect that arrives
 after the update has freed the id is ignored.
@@ -699,7 +718,8 @@ Recovery
      - The redirect is at the pin. Fetch may still take the block on offer, which is on the old
        path, and the core drops it.
    * - 1
-     - ``pred_valid`` is low. ``alloc`` becomes ``redirect_id`` + 1 and every younger id is freed.
+     - ``pred_valid`` is low, as in cycle 1 of every registered redirect. ``alloc`` becomes
+       ``redirect_id`` + 1 and every younger id is freed.
        The checkpoint of ``redirect_id`` is read, and the side lookup is read at ``side_row`` of
        ``redirect_start``.
    * - 2
@@ -720,28 +740,29 @@ Recovery
        path tag of m+1, and the loop goes on as before.
 
 The side lookup hits when the entry is valid, its tag equals ``side_tag`` of ``redirect_start``,
-the predictor is enabled and no flush sweep runs. On a hit, block m takes length, kind, ``taken``
+and hits are not forced off. On a hit, block m takes length, kind, ``taken``
 and target bits 43:0 from the block m part, and block m+1 from the block m+1 part. Each target
 takes bits 47:44 from its own block's start. On a miss, blocks m and m+1 both have length 31, kind
-NONE and ``taken`` 0. Both blocks show ``pred_source`` 3 and ``pred_confidence`` 0.
+NONE and ``taken`` 0. Both blocks have source 3 and provider code 7, as given under Fetch port and
+Tables.
 
 A redirect therefore reaches the fetch port in 3 cycles, with two exceptions. When block m is a
 return whose top is an unfilled placeholder, it waits for the fill as above. When the redirect
 names a block m that fetch took as the 31st block in flight, N is 31 after the redirect, and the
 new block m waits until the oldest id is freed.
 
-A taken redirect during a recovery starts the sequence again from its own cycle 0, and what is left
-of the earlier recovery is abandoned. ``pred_valid`` stays low through cycles 1 and 2 of every taken
-redirect.
+A redirect taken during a recovery, including one at the pin in cycle 1 or 2 of an earlier taken
+redirect, starts the sequence again from its own cycle 0, and what is left of the earlier recovery
+is abandoned.
 
 Start after reset
 -----------------
 
 After a core reset the block register is empty and no block is in flight. A redirect registered
-while both hold is a start. It is taken whatever its id, the history is cleared, the return stack
-is emptied, ``oldest`` and ``alloc`` become ``redirect_id`` + 1, nothing is appended, the stack is
-left alone and no checkpoint is used. Its cycles are otherwise those of the table above, so block m
-is offered in cycle 3 with id ``redirect_id`` + 1.
+while both hold is a start. It is taken whatever its id. The history is cleared, every return-stack
+entry is cleared to address 0 with p set to 0, ``oldest`` and ``alloc`` become ``redirect_id`` + 1,
+nothing is appended or pushed, and no checkpoint is used. Its cycles are otherwise those of the
+table above, so block m is offered in cycle 3 with id ``redirect_id`` + 1.
 
 Update port
 ===========
@@ -795,54 +816,67 @@ Arrival and queue
 -----------------
 
 An update is at the pin in cycle u when ``update_valid`` is high at the edge that ends cycle u. It
-is registered there, and in cycle u+1 it is counted in counter 3 and fills any placeholder of its
-id. Then one of these applies:
+is registered there and counted in counter 3 in cycle u+1, and it fills any placeholder of its id
+in cycle u+2 (see Placeholders). In cycle u+1 one of these applies:
 
-- When a flush sweep runs in cycle u+1, the update is dropped and counted in counter 5.
-- When updates are disabled, it is dropped and counted in counter 4.
-- Otherwise it waits for the checkpoint read port.
+- When a flush sweep runs, the update is dropped and counted in counter 5.
+- When four updates are waiting and none of them reads its checkpoint in that cycle, the update is
+  dropped and counted in counter 4.
+- Otherwise it joins the queue at the end of the cycle.
 
-In every cycle in which the read port is free, the oldest waiting update reads the checkpoint of
-its id, and its id is freed. An update registered in that cycle reads at once when no older update
-is waiting. The port is taken in cycle 1 of every registered redirect, taken or ignored. At the end
-of a cycle at most four updates can be waiting, and an update that would be the fifth is dropped
-and counted in counter 4. A dropped update frees its id in the cycle in which it is dropped.
+A dropped update frees its id in the cycle in which it is dropped. In every cycle in which the read
+port is free, the oldest waiting update reads the checkpoint of its id, and its id is freed. The
+earliest read is therefore in cycle u+2. The port is taken in cycle 1 of every registered redirect,
+taken or ignored. With updates disabled, updates still pass through the queue, read their
+checkpoints and free their ids.
 
 Training
 --------
 
 Block j is trained with the records of the two updates before it, j-1 and j-2. An update whose
 checkpoint was read leaves a valid record (the block's start and ``taken``, its checkpointed folds,
-its resolved exit and its ``update_mispredict``), even when it is not trained itself. A dropped
-update leaves an invalid record, and so do the updates that a core reset clears. Block j is
-trained when both records are valid and its ``update_exception`` is clear. Otherwise it is not
-trained and is counted in counter 4. A dropped update therefore also keeps the two updates after
-it from being trained, and the first two updates after a reset are never trained.
+its resolved exit, its ``update_mispredict`` and its ``update_exception``), even when it is not
+trained itself, and an update with ``update_exception`` set leaves a valid record too. A dropped
+update leaves an invalid record, and so do the updates that a core reset clears. A drop is carried
+with the next update that joins the queue, so the window keeps the order of the updates.
+
+Block j is trained when all of these hold, and otherwise it is counted in counter 4:
+
+- The records of j-1 and j-2 are valid.
+- Neither j nor j-1 has ``update_exception`` set.
+- Updates are enabled.
+- No flush sweep runs in the cycle after j reads its checkpoint, in which j is trained.
+
+A dropped update therefore also keeps the two updates after it from being trained, and the first
+two updates after a reset are never trained.
 
 The rows and indices come from record j-2, with its start and the folds of H_(j-2), by the hashes
 above. The target-buffer tag is ``ptag`` of j-1, and the tag for tagged table t is bits 9:0 of
-``ptag`` of j-1 XOR ``tagfold_t`` of H_(j-2). The metadata is that of block j. The writes are:
+``ptag`` of j-1 XOR ``tagfold_t`` of H_(j-2) zero-extended to 10 bits. The metadata is that of
+block j. A table disabled in ``CONTROL`` is not written. The writes are:
 
 - Target buffer. When ``update_kind`` is not NONE and either ``btb_hit`` is clear or
   ``update_mispredict`` is set, way ``btb_way`` (on a hit) or the victim way (on a miss) of row
   ``btb_row`` is written with valid, the tag, ``update_length``, ``update_kind`` and
   ``update_target[43:0]``. The victim is a 3-bit counter, reset to 0, whose value is used and then
   stepped by one at each write on a miss.
-- Direction, when ``update_kind`` is COND. The new counter is ``provider_ctr`` + 1 when
-  ``update_taken`` is set and ``provider_ctr`` - 1 otherwise, saturating at 7 and 0. With the base
-  as provider, base entry ``base_idx`` is written with the new counter and bits 7:3 zero. With
-  tagged table t as provider, the counter and useful fields of entry ``tag_idx_t`` are written.
-  The useful value steps up by one (to at most 3) when the provider's direction (``provider_ctr``
-  at 4 or more) equals ``update_taken`` and ``alt_taken`` differs from it, steps down by one (to
-  at least 0) when the provider's direction is wrong and ``alt_taken`` differs, and stays
-  otherwise.
+- Direction, when ``update_kind`` is COND and the provider code is 0 to 4. The new counter is
+  ``provider_ctr`` + 1 when ``update_taken`` is set and ``provider_ctr`` - 1 otherwise,
+  saturating at 7 and 0. With the base as provider, base entry ``base_idx`` is written with the
+  new counter and bits 7:3 zero. With tagged table t as provider, the counter and useful fields of
+  entry ``tag_idx_t`` are written. The useful value steps up by one (to at most 3) when the
+  provider's direction (``provider_ctr`` at 4 or more) equals ``update_taken`` and ``alt_taken``
+  differs from it, steps down by one (to at least 0) when the provider's direction is wrong and
+  ``alt_taken`` differs, and stays otherwise.
 - Allocation, when ``update_kind`` is COND, ``pred_taken`` differs from ``update_taken`` and the
-  provider is below 4. With t = provider + 1, entry ``tag_idx_t`` of table t is written whole with
-  valid, its tag, counter 4 when taken or 3 when not, and useful 0.
+  provider code is 0 to 3. With t = provider + 1, entry ``tag_idx_t`` of table t is written whole
+  with valid, its tag, counter 4 when taken or 3 when not, and useful 0.
 - Side lookup, when record j-2 has ``update_mispredict`` set, so that j-1 was the block m of a
   redirect. The row ``side_row`` of j-1's start is written whole with valid, ``side_tag`` of
   j-1's start, the exit of j-1 as the block m part and the exit of j as the block m+1 part. An exit
   is written as its resolved length, kind, direction and target bits 43:0.
+
+A block with provider code 7 therefore trains only the target buffer and the side lookup.
 
 Every write uses the macro's write mask, so only the named entry and fields change. The writes of
 an update are made in update order, so where two updates write one field the later value stays.
@@ -853,24 +887,26 @@ Not trained
 -----------
 
 The tables describe block exits only, so a conditional branch that a block passes not taken is
-never trained, and ``update_not_taken`` is not read. Nor are these trained: a block whose update
-has ``update_exception`` set, a dropped update and the two after it, the first two updates after a
-reset, and all updates while updates are disabled or a flush sweep runs.
+never trained, and ``update_not_taken`` is not read. The training rules above also leave these
+untrained: an update with ``update_exception`` set and the update after it, a dropped update and
+the two after it, the first two updates after a reset, the updates already queued when a flush
+sweep starts, every update dropped by a sweep, and all updates while updates are disabled.
 
 Flush sweep
 ===========
 
-A flush request on the ring starts a sweep in the core. It writes zeros with full masks into rows 0
-to 127 of the target buffer, the base and the tagged tables, and rows 0 to 63 of the side lookup,
-one row in each of 128 cycles. The checkpoints and the return stack are not swept. While the sweep
-runs, predictions go on as with every table disabled, and each update registered is dropped,
-counted in counter 5, and its id freed.
+Every core reset starts a flush sweep, and so does a flush request on the ring. The sweep begins in
+the first cycle after the synchronized core reset releases, or a few cycles after the ring's flush
+response. It writes zeros with full masks into rows 0 to 127 of the target buffer, the base and the
+tagged tables, and rows 0 to 63 of the side lookup, one row a cycle, so it lasts 128 cycles. Two
+more cycles follow in which the last row is read back, and hits stay forced off through them. The
+checkpoints and the return stack are not swept.
 
-Updates that wait for the read port or are being trained when the sweep starts are either trained
-before the sweep or dropped and counted in counter 5, and which of the two is free. In either case
-every swept row holds zeros when the sweep ends. ``STATUS[0]`` reads 1 from the response of the
-flush request until the sweep has ended. A flush request that arrives while a sweep is pending or
-running starts no second one and is complete when that sweep ends.
+While the sweep runs, every update registered is dropped, counted in counter 5 and its id freed,
+and it still fills its placeholder. Updates already queued when the sweep starts read their
+checkpoints and free their ids but are not trained. Every swept row holds zeros when the sweep
+ends. A flush request that arrives while a sweep is pending or running starts no second one and is
+complete when that sweep ends.
 
 Register ring
 =============
@@ -929,8 +965,10 @@ flits that carry the result.
      - Starts a flush sweep. The index is ignored and the data flits leave unchanged.
 
 Status is 1 when a read-counter or flush request finds the core in reset. Its data flits are then
-0 and nothing is done. Register reads and writes never need the core and always complete with
-status 0.
+0 and nothing is done. The ring sees the core in reset from about the third ``ring_clk`` edge after
+the synchronized core reset rises until about the third edge after it falls, so a request near
+either edge can complete either way. Register reads and writes never need the core and always
+complete with status 0.
 
 Control registers
 -----------------
@@ -953,8 +991,8 @@ Control registers
    * - 1
      - ``STATUS``
      - read
-     - 0
-     - [0] flush pending or running, [1] core in reset
+     -
+     - [0] flush busy, [1] core in reset
 
 A ``CONTROL`` bit enables its function when set. The bits act as follows when clear:
 
@@ -965,35 +1003,40 @@ A ``CONTROL`` bit enables its function when set. The bits act as follows when cl
    * - Bit clear
      - Effect
    * - [0] predictor
-     - Every table is disabled, including the side lookup, so every block is sequential.
+     - Hits are forced off in the target buffer, the tagged tables and the side lookup, so every
+       block is sequential with provider code 7. Training goes on.
    * - [1] return stack
-     - A return's next start is the target of its own entry, and no return waits for a
+     - A return's next start is the target of its own prediction, and no return waits for a
        placeholder. Pushes, pops and fills go on.
    * - [2] update
-     - Every update is dropped and counted in counter 4. Its id is freed and its record is invalid.
-       Placeholders are still filled.
+     - Updates pass through the queue and free their ids, but nothing is trained, and each is
+       counted in counter 4. Placeholders are still filled.
    * - [3] target buffer
-     - The target buffer never hits.
+     - The target buffer neither hits nor is trained.
    * - [4] base
-     - The base reads as counter 3, so with no tagged provider a COND exit is predicted not taken
-       with confidence 0.
+     - The base reads as counter 4 and is not trained, so with no tagged provider a COND exit is
+       predicted taken with confidence 0.
    * - [8:5] tagged table t
-     - Table t never hits and is neither provider nor alternate.
+     - Table t never hits, is neither provider nor alternate, and is neither trained nor allocated.
 
-Only bit 2 affects training. The other bits act on predictions only, and the tables go on being
-trained while they are disabled.
+The side lookup has no enable of its own.
+
+``STATUS[0]`` reads 1 while a flush sweep is pending or running, which includes the core being in
+reset and the sweep that follows it. For a ring request it reads 1 from the flush response until
+the sweep ends. ``STATUS[1]`` reads 1 while the core is in reset, as seen through a synchronizer on
+``ring_clk``. ``STATUS`` therefore reads 3 during a core reset, 1 while the sweep that follows it
+runs, and 0 after that.
 
 Values cross between the clocks in a continuous request and acknowledge loop. A value written to
 ``CONTROL`` takes effect in the core within eight ``ring_clk`` cycles after the data high flit
-arrives, and a counter read returns the count as it stood at most eight ``ring_clk`` cycles before
-its header arrived. With the core idle, a counter read is exact. ``STATUS[1]`` follows the core
-reset with the same delay.
+arrives. The counter snapshots lag the core by up to one round trip of the loop, about three
+``ring_clk`` cycles, and with the core idle a counter read is exact.
 
 Counters
 --------
 
 The counters count in the core domain. They are 32 bits wide, wrap, and are cleared by the core
-reset.
+reset. The ring's copy reads 0 while the ring sees the core in reset.
 
 .. list-table::
    :header-rows: 1
@@ -1010,8 +1053,9 @@ reset.
    * - 3
      - Updates received
    * - 4
-     - Updates not trained because the queue was full, a record was missing, the block had an
-       exception or updates were disabled
+     - Updates not trained because the queue was full, a record was missing, the block or the one
+       before it had an exception, updates were disabled, or the update was queued when a flush
+       sweep started
    * - 5
      - Updates dropped by a flush sweep
    * - 6
@@ -1019,7 +1063,10 @@ reset.
    * - 7
      - Cycles with ``pred_ready`` high and ``pred_valid`` low
 
-Every update received is trained or counted in exactly one of counters 4 and 5.
+Every update received is trained or counted in exactly one of counters 4 and 5. Counters 0, 6 and 7
+count one cycle after their event, and counter 7 is taken from registered copies of ``pred_ready``
+and ``pred_valid``. When two counter 4 events meet in one cycle, one of them is counted a cycle
+later.
 
 Ordering
 ========
@@ -1041,11 +1088,12 @@ the statement that the order is free.
      - The writes land within three cycles after the checkpoint read. A read in that window may
        see the row before or after a write, and the order is free.
    * - Redirect and update on the checkpoint read port
-     - The redirect reads in its cycle 1 and the waiting updates wait one cycle. An update that
-       would be the fifth waiting is dropped and counted in counter 4.
+     - The redirect reads in its cycle 1, taken or ignored, and the waiting updates wait one cycle.
+       An update registered in a cycle in which four wait and none reads is dropped and counted in
+       counter 4.
    * - Redirect and update for the same block in the same cycle
-     - The redirect is examined while the id is still in flight and is taken. The update is then
-       read and trained as usual.
+     - The redirect is examined while the id is still in flight and is taken. The update fills the
+       placeholder of a call redirect, and is then read and trained as usual.
    * - Update before the redirect of its block
      - Not allowed. Once the update has freed the id, the redirect is ignored.
    * - Redirect during a recovery
@@ -1053,39 +1101,41 @@ the statement that the order is free.
        ignored.
    * - Redirect in the cycle in which fetch takes a block
      - The block taken in cycle 0 is freed in cycle 1. Its effects are overridden by the restore.
-   * - Redirect or update for a block in the cycle in which fetch takes it
+   * - Redirect for a block in the cycle in which fetch takes it
+     - The redirect is ignored and counted in counter 2.
+   * - Update for a block in the cycle in which fetch takes it
      - Not allowed, because the checkpoint is written in the next cycle.
    * - Flush sweep and update
-     - Updates registered while the sweep runs are dropped (counter 5). For updates waiting or in
-       training at its start the order is free, and every swept row is zero when it ends.
+     - Updates registered while the sweep runs are dropped (counter 5). Updates queued when it
+       starts are read but not trained (counter 4). Every swept row is zero when the sweep ends.
    * - Flush sweep and prediction
-     - Predictions during the sweep are made as with every table disabled.
+     - No table hits during the sweep and the two cycles after it.
    * - Flush request during a sweep
      - Starts no second sweep.
    * - Ring access during a core reset
      - Read-counter and flush requests complete with status 1, zero data and no action. Register
        reads and writes complete as usual, and a ``CONTROL`` value written then reaches the core
-       after its reset ends. Within eight ``ring_clk`` cycles of either edge of the core reset the
-       outcome may be either, and the order is free.
+       after its reset ends. Near either edge of the core reset, as given under Node behaviour,
+       the outcome may be either, and the order is free.
    * - ``CONTROL`` write and predictions
      - The new value takes effect in some cycle within the crossing delay, and the order against
        single predictions is free.
    * - Placeholder fill and a return
      - The return waits while the placeholder's id is in flight. A fill by an update at the pin in
-       cycle u lets the return be offered from cycle u+2 with the filled address. A fill of an
+       cycle u lets the return be offered from cycle u+3 with the filled address. A fill of an
        entry that is not the top changes only that entry.
-   * - Placeholder pushed after its block's update was registered
-     - The entry is never filled. A return that meets it waits only until that update has read
-       its checkpoint, and then takes the target of its own entry.
+   * - Update at the pin before the cycle 0 of its block's call redirect
+     - The placeholder is never filled. A return that meets it waits only until that update has
+       read its checkpoint, and then takes the target of its own prediction.
 
 Resets
 ======
 
 Each reset input is asynchronous and passes a two-stage synchronizer in its own domain. A reset
 pin must stay low for at least two periods of its clock, with the clock running. No port takes a
-transfer while the logic behind it is in reset. The first transfer taken after a reset is the one
-sampled at the third rising edge of the clock after the reset pin rises. The edges are counted from
-the first rising edge that follows the rise of the pin by at least the synchronizer's setup time.
+transfer while the logic behind it is in reset. The edges below are rising edges of the reset's
+own clock, with e1 the first that follows the rise of the pin by at least the synchronizer's setup
+time. The synchronized reset is low from e2.
 
 .. list-table::
    :header-rows: 1
@@ -1098,38 +1148,42 @@ the first rising edge that follows the rise of the pin by at least the synchroni
    * - ``rst_n``
      - ``clk``
      - ``pred_*``, ``redirect_*``, ``update_*``
-     - Sampled at the third rising edge of ``clk`` after ``rst_n`` rises
+     - Redirect and update transfers sampled at e3. Fetch transfers start with block m of the
+       start redirect.
    * - ``ring_rst_n``
      - ``ring_clk``
      - ``ring_in_*``, ``ring_out_*``
-     - Sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises
+     - The flit sampled at e3. Flits at e1 and e2 are dropped.
 
 ``pred_valid`` is low in every cycle in which the synchronized core reset is high, and stays low
-after it until the start redirect offers block m. ``ring_out_valid`` is low in every cycle in which
-the synchronized ring reset is high. Transfers that meet a falling reset pin within the
-synchronizer's two cycles may or may not take effect, and all they start is cleared by the reset.
+after it until the start redirect offers block m. With the start redirect sampled at e3,
+``pred_valid`` rises after e5 and the first fetch transfer is at e6. ``ring_out_valid`` is low in
+every cycle in which the synchronized ring reset is high. Transfers that meet a falling reset pin
+within the synchronizer's two cycles may or may not take effect, and all they start is cleared by
+the reset.
 
 Core reset alone
 ----------------
 
 A core reset empties the block register, clears the ids, the history, the return stack, the update
 queue, the retire window records, the victim counter and the counters, and returns the core's
-controls to 0x1FF until the ring's values arrive. The tables and checkpoints keep their contents,
-except that training writes under way when the reset takes effect may be lost. The ring keeps
-running. Requests that need the core complete with status 1, and ``STATUS[1]`` reads 1.
+controls to 0x1FF until the ring's values arrive. It also starts a flush sweep (see Flush sweep),
+so the tables hold zeros when the sweep ends. The checkpoints keep their contents. The ring keeps
+running, requests that need the core complete with status 1, and ``STATUS`` reads as given under
+Control registers.
 
 Ring reset alone
 ----------------
 
 A ring reset clears the ring registers and the node. ``CONTROL`` returns to 0x1FF and
-``ring_out_valid`` is low. Flits and packets inside the node are lost, and a flush request that has
-not yet reached the core may be lost. The core keeps its last controls and its counters, and takes
-the defaults within eight ``ring_clk`` cycles after the ring leaves reset.
+``ring_out_valid`` is low. Flits and packets inside the node are lost, and a packet cut by a ring
+reset must be sent again whole. A flush request that has not yet reached the core may be lost. The
+core keeps its last controls and its counters, and takes the defaults within eight ``ring_clk``
+cycles after the ring leaves reset.
 
 After power-up
 --------------
 
-The tables are not cleared by a reset, and after power-up their contents are undefined. A flush
-is therefore requested over the ring once both domains are out of reset and ``STATUS[1]`` reads
-0. The start redirect may follow at once, because predictions during the sweep use no table
-contents.
+The tables power up undefined, and the sweep that the core reset starts clears them, so no flush
+request is needed. ``STATUS[0]`` reads 1 until that first sweep ends. The start
+redirect can be sent at e3, because predictions during the sweep use no table hits.

@@ -67,8 +67,7 @@ Every macro sits behind a wrapper (``regfile_128x64``, ``regfile_64x64``, ``regf
 clock gates and synchronizers have their own wrappers (``bpu_clock_gate``, ``bpu_sync``,
 ``bpu_reset_sync``). The project writes its own simulation models of the macros to the LEF pins,
 because the kit's models of the 128x64 and 64x64 register files have other ports. Both clock pins
-of a macro take ``clk``. ``RAS_DEPTH`` is 32 until the first synthesis, which sets it within 16 to
-48 to bring the cell count nearest 50,000.
+of a macro take ``clk``. ``RAS_DEPTH`` is 48, as derived under Cell count below.
 
 Clocks, modes and resets
 ========================
@@ -163,22 +162,30 @@ true ones.
 Redirect recovery
 -----------------
 
-A redirect is registered at its pin in cycle 0. In cycle 1 the registered redirect holds
-``pred_valid`` low, sets the allocator back, reads the checkpoint of the redirected block and reads
-the side lookup. In cycle 2 the checkpoint restores the histories and the return-stack pointer and
-the resolved exit is appended. In cycle 3 B holds block m, the first block of the new path, and
-``pred_valid`` is high. The side lookup supplies the exits of blocks m and m+1, and from block m+2
-the loop runs from the tables again. A redirect therefore reaches the fetch port in 3 cycles
-against the specification's limit of 7.
+A redirect is registered at its pin in cycle 0. ``pred_valid`` is the offer register gated by the
+registered redirect valid, so every registered redirect, taken or ignored, holds it low in cycle 1
+and takes the checkpoint read port in that cycle. A taken redirect also sets the allocator back and
+reads the side lookup in cycle 1. In cycle 2 the checkpoint restores the histories and the
+return-stack pointer. The resolved exit's history bits go in through the same bypass as an
+accepted block's effects, so block m's index sees them. In cycle 3 B holds block m, the first block
+of the new path, and ``pred_valid`` is high. The side lookup supplies the exits of blocks m and m+1,
+and from block m+2 the loop runs from the tables again. A redirect therefore reaches the fetch port
+in 3 cycles against the specification's limit of 7.
 
 Update
 ------
 
-An update is registered at its pin, fills any return-stack placeholder of its id, and waits in a
-queue of four for the checkpoint read port, which a redirect takes first. A retire window keeps the
+An update is registered at its pin, fills any return-stack placeholder of its id through a second
+register, because the return stack sits far from the update pins, and waits in a queue of four for
+the checkpoint read port, which a redirect takes first. A retire window keeps the
 records of the last two updated blocks, so that block j is trained at the index of block j-2 with
 the path tag of block j-1, which is where its exit was read. Counters, tags and allocations are
 written through the macros' write masks, from write registers beside each macro group.
+
+The macros power up undefined, so every core reset starts the flush sweep in the update unit as
+the synchronized reset releases, and a ring request can start it later. The sweep writes zeros
+into one row of every table a cycle. Predictions read no table hits while it runs and for two
+cycles after it, so undefined read data never reaches B.
 
 Floorplan
 =========
@@ -432,11 +439,29 @@ synthesized area fixes the outline at RTL freeze.
 Cell count
 ----------
 
-The estimate is about 50,000 cells before hold buffers. Of these, the return stack is about 4,000
-at a depth of 32, the update unit about 12,000, and the target buffer and direction compare about
-8,000. Hold buffering at the macro write inputs adds about 8,600, for about 58,600 in all. The cells
-are counted at the first synthesis, and ``RAS_DEPTH`` is then set within 16 to 48, at about 125
-cells an entry, to come nearest 50,000 before hold buffers.
+The planned count is about 50,000 cells before hold buffers, and it rests on estimates. Of these,
+the return stack is about 4,000 at a depth of 32, the update unit about 12,000, and the target
+buffer and direction compare about 8,000. Hold buffering at the macro write inputs adds about
+8,600, for about 58,600 in all.
+
+``RAS_DEPTH`` is the depth within 16 to 48 whose synthesized count comes nearest the planned
+count. The first synthesis, before the placeholder rule took its present form, gave these counts
+(run record synth-01, first synthesis, section Cell count):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``RAS_DEPTH``
+     - Standard cells
+   * - 16
+     - 18,079
+   * - 32
+     - 21,258
+   * - 48
+     - 24,224
+
+Every depth in the range falls well short of the planned count, and 48 comes nearest.
 
 Channels and hold buffers
 -------------------------
