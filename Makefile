@@ -20,7 +20,7 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_DIR := $(BUILD)/equivalence
 CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
-              $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff
+              $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
@@ -38,7 +38,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 
-SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
 
 # the placed database comes with its DEF and netlist
 $(PLACE_DEF) $(PLACE_NETLIST): place ;

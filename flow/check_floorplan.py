@@ -6,7 +6,7 @@ import tomllib
 import traceback
 from pathlib import Path
 
-from design_data import pin_edge, read_lef, unit_of
+from design_data import min_channel, pin_edge, read_lef, unit_of
 
 EPSILON = 0.005
 FLIPPED = {"N": False, "FS": False, "FN": True, "S": True}
@@ -194,9 +194,8 @@ def check_outline(report, floorplan, cells, targets):
     return core
 
 
-def check_macros(report, design, macros, core, targets):
+def check_macros(report, design, macros, core, targets, cells):
     layout = targets["macros"]
-    tolerance = layout["channel_tolerance_um"]
     problems = []
     for macro in macros:
         x1, y1, x2, y2 = macro["box"]
@@ -220,31 +219,27 @@ def check_macros(report, design, macros, core, targets):
     wrong = [m["name"] for m in macros if m["pin_side"] not in ("west", "east")]
     report.item("macro pin edges upright", not wrong, ", ".join(wrong[:3]))
 
-    # pin edges: a shared channel, a single channel, or open space; never a back
+    # pin edges: a channel shared with facing pins, a channel along the core edge, or open space; never a back
     problems = []
-    reach = 2 * layout["shared_channel_um"]
+    narrowest = min_channel(cells, targets)
+    reach = layout["open_space_um"]
     shared = single = open_space = 0
     for macro in macros:
         gap, other = facing(macro, macros, core, macro["pin_side"])
-        if other is None:
-            if gap < reach and abs(gap - layout["single_channel_um"]) > tolerance and gap > EPSILON:
-                problems.append(f"{macro['name']} has {gap:.2f} um to the core edge")
-            elif gap <= EPSILON:
-                problems.append(f"{macro['name']} has its pins on the core edge")
-            elif gap < reach:
-                single += 1
-            else:
-                open_space += 1
-        elif gap >= reach:
+        if gap >= reach:
             open_space += 1
-        elif other["pin_side"] != ("east" if macro["pin_side"] == "west" else "west"):
+        elif other is None and gap <= EPSILON:
+            problems.append(f"{macro['name']} has its pins on the core edge")
+        elif other is not None and other["pin_side"] != ("east" if macro["pin_side"] == "west" else "west"):
             problems.append(f"{macro['name']} faces the back of {other['name']} at {gap:.2f} um")
-        elif abs(gap - layout["shared_channel_um"]) > tolerance:
-            problems.append(f"{macro['name']} shares a channel of {gap:.2f} um with {other['name']}")
+        elif gap < narrowest - EPSILON:
+            problems.append(f"{macro['name']} has a channel of {gap:.2f} um, under {narrowest:.2f}")
+        elif other is None:
+            single += 1
         else:
             shared += 1
-    report.item("pin edges face a channel or the centre", not problems, "; ".join(problems[:4]))
-    report.figure("pin edges on shared, single and open channels", f"{shared}, {single}, {open_space}")
+    report.item("pin edges face a channel or open space", not problems, "; ".join(problems[:4]))
+    report.figure("pin edges on shared and edge channels and open space", f"{shared}, {single}, {open_space}")
 
     # backs: against another back, on the core edge, or free
     problems = []
@@ -262,11 +257,37 @@ def check_macros(report, design, macros, core, targets):
     report.item("pairs back to back", not problems, "; ".join(problems[:4]))
     report.figure("back-to-back pairs", pairs // 2)
 
-    # flush: too close to the edge for a row between, with the pins on their tracks
-    north = [m for m in macros if unit_of(m["name"]) == "btb"]
+    # regions: the target buffer flush with the north edge, the direction tables in one row below it, the side
+    # lookup and the checkpoint in the south-west
+    units = {}
+    for macro in macros:
+        units.setdefault(unit_of(macro["name"]), []).append(macro)
+    north = units.get("btb", [])
     low = [m["name"] for m in north if core[3] - m["box"][3] > layout["halo_um"]]
     report.item("target buffer macros flush with the north edge", len(north) == 8 and not low,
                 f"{len(north)} found" + (f", {', '.join(low[:2])} below it" if low else ""))
+    second = units.get("dir", [])
+    rows = {round(m["box"][1], 3) for m in second}
+    below = bool(north) and all(m["box"][3] < min(n["box"][1] for n in north) for m in second)
+    report.item("direction macros in one row below the north row", len(second) == 9 and len(rows) == 1 and below,
+                f"{len(second)} found in {len(rows)} rows")
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    south_west = units.get("side", []) + units.get("checkpoint", [])
+    away = [m["name"] for m in south_west if m["box"][2] > middle[0] or m["box"][3] > middle[1]]
+    report.item("side lookup and checkpoint in the south-west", len(south_west) == 5 and not away,
+                f"{len(south_west)} found" + (f", outside: {', '.join(away[:2])}" if away else ""))
+
+
+def channels_of(macros, core, reach):
+    # the stretch in front of each pin edge that is narrower than open space
+    channels = set()
+    for macro in macros:
+        gap, _ = facing(macro, macros, core, macro["pin_side"])
+        if gap < reach:
+            x1, y1, x2, y2 = macro["box"]
+            box = (x1 - gap, y1, x1, y2) if macro["pin_side"] == "west" else (x2, y1, x2 + gap, y2)
+            channels.add(tuple(round(v, 3) for v in box))
+    return sorted(channels, key=lambda c: (-c[1], c[0]))
 
 
 def check_keepouts(report, design, macros, core, targets):
@@ -286,12 +307,8 @@ def check_keepouts(report, design, macros, core, targets):
     soft = [b[1:] for b in design.blockages if b[0] == "soft"]
     bare = []
     mouths = 0
-    for macro in macros:
-        gap, other = facing(macro, macros, core, macro["pin_side"])
-        if gap > layout["shared_channel_um"] + layout["channel_tolerance_um"]:
-            continue
-        x1, y1, x2, y2 = macro["box"]
-        channel = (x1 - gap, y1, x1, y2) if macro["pin_side"] == "west" else (x2, y1, x2 + gap, y2)
+    for channel in channels_of(macros, core, layout["open_space_um"]):
+        _, y1, _, y2 = channel
         ends = []
         if y1 > core[1] + halo:
             ends.append((channel[0], y1, channel[2], y1 + layout["mouth_depth_um"]))
@@ -301,7 +318,7 @@ def check_keepouts(report, design, macros, core, targets):
             mouths += 1
             covered = sum(overlap(end, box) for box in soft)
             if covered < 0.5 * (end[2] - end[0]) * (end[3] - end[1]):
-                bare.append(f"{macro['name']} at y {end[1]:.1f}")
+                bare.append(f"channel at x {channel[0]:.1f}, y {end[1]:.1f}")
     report.item("soft blockages over the channel mouths", mouths > 0 and not bare,
                 f"{mouths} mouths" + (f", bare: {'; '.join(bare[:3])}" if bare else ""))
 
@@ -548,15 +565,7 @@ def placed_figures(report, design, cells, macros, core, reserve, targets):
             return None
         return sum(overlap(box, b) for b in boxes) / rows
 
-    layout = targets["macros"]
-    channels = set()
-    for macro in macros:
-        gap, _ = facing(macro, macros, core, macro["pin_side"])
-        if gap <= layout["shared_channel_um"] + layout["channel_tolerance_um"]:
-            x1, y1, x2, y2 = macro["box"]
-            box = (x1 - gap, y1, x1, y2) if macro["pin_side"] == "west" else (x2, y1, x2 + gap, y2)
-            channels.add(tuple(round(v, 3) for v in box))
-    for channel in sorted(channels, key=lambda c: (-c[1], c[0])):
+    for channel in channels_of(macros, core, targets["macros"]["open_space_um"]):
         value = density(channel)
         if value is not None:
             report.figure(f"channel {channel[0]:.1f}..{channel[2]:.1f} x {channel[1]:.1f}..{channel[3]:.1f} density",
@@ -586,7 +595,7 @@ def main():
         print(f"floorplan {args.floorplan}, placed {args.placed}")
         core = check_outline(report, floorplan, cells, targets)
         macros = macro_boxes(placed, cells, lef_side)
-        check_macros(report, placed, macros, core, targets)
+        check_macros(report, placed, macros, core, targets, cells)
         reserve = check_keepouts(report, placed, macros, core, targets)
         check_pins(report, placed, targets)
         check_chains(report, placed, cells, targets)

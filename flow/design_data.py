@@ -100,6 +100,33 @@ def read_netlist(path):
     return ports, instances
 
 
+def read_connections(path):
+    # every instance with the nets on its pins, bus pins as lists in declaration order; constants stay as written
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", Path(path).read_text(), flags=re.S)
+    instances = {}
+    statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+    for match in statement.finditer(text):
+        master, name, body = match.groups()
+        if master in KEYWORDS:
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{.*?\}|(?:\\\S+\s)|[^()]*?)\s*\)", body, re.S):
+            value = pin.group(2).strip()
+            nets = value[1:-1].split(",") if value.startswith("{") else [value]
+            pins[pin.group(1)] = [net.strip().lstrip("\\") for net in nets if net.strip()]
+        instances[name.lstrip("\\")] = (master, pins)
+    return instances
+
+
+def min_channel(cells, targets):
+    # the halo on both sides, and rows that take one scan register, its hold buffers and two endcaps
+    rules = targets["channels"]
+    flop = cells[targets["scan"]["twins"]["DFFHQNx1"] + "_ASAP7_75t_R"]["size"][0]
+    buffer = cells[rules["hold_buffer"]]["size"][0]
+    tap = cells[targets["outline"]["tap_cell"]]["size"][0]
+    return 2 * targets["macros"]["halo_um"] + flop + rules["hold_buffers_per_input"] * buffer + 2 * tap
+
+
 def unit_of(name):
     # the top-level instance that holds a macro
     top = re.split(r"(?<!\\)[./]", name)[0]

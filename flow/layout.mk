@@ -7,12 +7,14 @@ PICTURE_TOOL ?= openroad
 
 FLOORPLAN_DIR := $(LAYOUT_BUILD)/floorplan
 PLACE_DIR := $(LAYOUT_BUILD)/place
+FINAL_DIR := $(LAYOUT_BUILD)/final
+LAYOUT_FINAL := $(FINAL_DIR)/callander_bpu.def $(FINAL_DIR)/callander_bpu.gds
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef \
   fakeregfile_64x64.lef fakeregfile_32x46.lef)
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/design_data.py $(LAYOUT_TARGETS) flow/settings.tcl \
   flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl
 
 # a stage runs in the place-and-route tool, with its log beside its results
 define run_stage
@@ -29,7 +31,12 @@ place-picture: $(PLACE_DIR)/callander_bpu.png
 
 LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
 
-$(FLOORPLAN_DIR)/callander_bpu.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOORPLAN_SCRIPTS)
+# a stage is redone when the content of its inputs or its settings change, not their dates
+$(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOORPLAN_SCRIPTS) $(LAYOUT_LEFS) \
+  $(PLATFORM_DIR)/openRoad/make_tracks.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(FLOORPLAN_DIR)/callander_bpu.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	mkdir -p $(FLOORPLAN_DIR)/plan
 	$(LAYOUT_PYTHON) flow/floorplan.py --netlist $(LAYOUT_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --targets $(LAYOUT_TARGETS) --out $(FLOORPLAN_DIR)/plan
@@ -37,13 +44,21 @@ $(FLOORPLAN_DIR)/callander_bpu.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOO
 	  --targets $(LAYOUT_TARGETS) --out $(FLOORPLAN_DIR)/plan
 	$(call run_stage,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
-$(PLACE_DIR)/callander_bpu.odb: $(FLOORPLAN_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(PLACE_SCRIPTS)
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(PLACE_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(PLACE_DIR)/callander_bpu.odb: $(PLACE_DIR)/inputs.sha256
 	mkdir -p $(PLACE_DIR)
 	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log)
 
 $(PLACE_DIR)/callander_bpu.png: $(PLACE_DIR)/callander_bpu.odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/callander_bpu.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# the routed design that sign-off reads; the stages after placement are not part of the flow yet
+$(LAYOUT_FINAL):
+	@echo "$@ is missing: the flow ends at placement, so sign-off has no routed design to read" >&2
+	@exit 1
 
 # the floorplan and scan rules, on the placed design; CHECK_PLACED_DEF can name a damaged copy
 CHECK_PLACED_DEF ?= $(PLACE_DIR)/callander_bpu.def

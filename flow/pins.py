@@ -53,10 +53,12 @@ def main():
     if missing:
         fail(f"{len(missing)} ports belong to no interface, such as {missing[0]}")
 
-    # the redirect pins start east of the south-west macros and their channel
+    # the redirect pins start a channel's width east of the south-west macros, and the west pins keep clear of
+    # every macro whose channel runs along the west edge
     south_west_end = max(m["x"] + m["width"] for m in plan["macros"] if m["y"] < plan["core"][1] + 2.2)
-    redirect_start = south_west_end + targets["macros"]["single_channel_um"]
-    west = free_stretches(plan, targets["macros"]["single_channel_um"] + 1.0, targets["macros"]["halo_um"])
+    redirect_start = south_west_end + plan["min_channel_um"]
+    reach = max(channel["width"] for channel in plan["channels"]) + 1.0
+    west = free_stretches(plan, reach, targets["macros"]["halo_um"])
     if not west:
         fail("no free stretch on the west edge")
 

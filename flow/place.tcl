@@ -6,9 +6,21 @@ read_libraries
 read_db $::env(LAYOUT_FLOORPLAN)
 read_sdc $::env(LAYOUT_SDC)
 set_wire_values
+set_dont_use $dont_use_cells
 
-# global placement
+# global placement, with the input registers held beside their pins and each channel capped at its planned
+# occupancy, which keeps the rest of its rows for the hold buffers; the caps come off before legalization,
+# since a cap over a channel's endcaps fails the placement check
+source $flow_dir/port_registers.tcl
+source $::env(LAYOUT_PLAN)/channels.tcl
+set caps [lmap channel $channels {create_blockage -region $channel -max_density $channel_density}]
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
+}
 
 # scan chains by place, then the global placement as CI reads it
 source $flow_dir/scan_stitch.tcl
@@ -36,7 +48,6 @@ report_worst_slack
 report_checks -path_delay max -group_path_count 5 > $out/paths.txt
 
 # density of the channels between macros, of which the hold buffers will take a share
-source $::env(LAYOUT_PLAN)/channels.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 proc overlap {box x1 y1 x2 y2} {

@@ -48,3 +48,6 @@ set pin_layers_vertical M5
 
 # placement
 set place_density 0.60
+
+# cells that repairs may not take: the platform's weakest sizes, which synthesis leaves out as well
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}

@@ -10,8 +10,12 @@ typical-only register-file views, so it is an estimate until sign-off times the 
 Run        Stage reached    WNS         TNS         Hold WNS   Overflow  DRC    Area
 =========  ===============  ==========  ==========  =========  ========  =====  ==================
 synth-01   synthesis        +2 (est.)   0 (est.)    \-         \-        \-     8,639 (3,255 cells)
+place-01   placement        +25         0           -9 (FF)    1         \-     10,315 (4,765 cells)
 =========  ===============  ==========  ==========  =========  ========  =====  ==================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
 Timed without buffering of the wide nets, the same netlist misses by 215 ps (TNS 7.2 ns), as the
 record synth-01 explains.
+
+The placement figures are taken with ideal clocks and placement wire estimates. Its hold figure is the
+worst before any hold repair, and its overflow comes from a trial global route of the placed design.
