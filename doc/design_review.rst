@@ -115,10 +115,10 @@ The bench runs are named by their plusargs.
      - Channels of 10 um could not hold five hold buffers per write input plus the write
        registers (73% to 96% of their rows), and five per input added about 14,000 buffers.
      - serious
-     - Three hold buffers per write input, about 8,600 in all. Channels shared by two pin edges
-       are about 14 um wide and those of one pin edge about 8 um, with the rows recomputed.
-     - run record place-01, the placement run with channel density and hold-buffer count
-       reported
+     - Three hold buffers per live write pin. Each channel's width is derived from its write
+       registers and those buffers at 44% occupancy, 6.4 to 12.3 um. The hold-buffer estimate
+       (486 to 1,165 buffers, on ideal clocks) is several times below that allowance.
+     - run record place-01, with the channel occupancy and the hold-buffer estimate
    * - R13
      - The loop budget used SLVT delays and left out the path-tag leg. At RVT the loop takes about
        1,075 ps with OCV and leaves about 135 ps.

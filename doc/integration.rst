@@ -11,9 +11,11 @@ floorplan and budgets in the Callander-BPU specification.
 Pins and edges
 ==============
 
-The outline is a 3:2 rectangle with the long side north, about 186 by 124 um of core until the
-synthesized area fixes it at RTL freeze (estimate). The LEF abstract gives every pin's layer and
-position.
+The outline is a 3:2 rectangle with the long side north. The die measures 175.392 by 116.910 um
+and the core, 2.16 um inside it, 171.072 by 112.590 um, sized from the synthesized area (run record
+place-01). Pins on the north and south edges are on M5 and those on the west edge on M4. Positions
+below are along the edge from its west or south end, and the LEF abstract gives every pin's layer
+and position.
 
 .. list-table::
    :header-rows: 1
@@ -24,21 +26,21 @@ position.
      - Edge
    * - Fetch: ``pred_valid``, ``pred_ready``, ``pred_*`` payload
      - 68
-     - North, centre third
+     - North, 58.5 to 116.9 um, the middle third
    * - Redirect: ``redirect_valid``, ``redirect_*`` payload
      - 59
-     - South, west half
+     - South, 66.9 to 87.7 um
    * - Update: ``update_valid``, ``update_*`` payload
      - 125
-     - South, within about 20 um of the south-east corner. East edge near the same corner in the
-       ECO revision.
+     - South, 155.4 to 175.4 um, the last 20 um before the south-east corner. East edge near
+       the same corner in the ECO revision.
    * - Register ring: ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
      - 34
-     - West
+     - West, 32.2 to 77.9 um
    * - Clocks, resets and test: ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 23
-     - West
+     - West, 32.2 to 77.9 um
    * - Supplies
      -
      - M8 straps over the whole block

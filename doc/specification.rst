@@ -193,59 +193,312 @@ Floorplan
 Outline
 -------
 
-The outline is a 3:2 rectangle with the long side north, sized so that the standard cells after
-scan insertion, the tap cells and the macros fill 52% of the core. The core size is derived under
-Budgets below. It is about 186 by 124 um (estimate), and the synthesized area fixes the outline at
-RTL freeze.
+The outline is a 3:2 rectangle with the long side north. It is sized from the synthesized netlist
+so that the standard cells after scan insertion, the tap cells and the macros fill 52% of the
+core, and the core lies 2.16 um inside the die on every side. At a ``RAS_DEPTH`` of 48 the sizing
+takes these areas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, 25,782 as synthesized
+     - 3,958
+   * - Growth of the 6,172 flip-flops into scan flip-flops
+     - 450
+   * - Tap and endcap cells
+     - 150
+   * - Macros
+     - 5,550
+   * - Total
+     - 10,108
+
+The macros are the 17 register files of 128x64 at 8.36 by 33.6 um (4,775 um2 in all), the two of
+64x64 at 8.36 by 28.0 um (468 um2) and the three of 32x46 at 6.08 by 16.8 um (306 um2). The taps
+are counted at one every 25 um in alternate rows, with two endcaps for every piece of a row left
+between the macros, and the pieces are counted again on the arrangement. At 52% the core needs
+about 19,440 um2. Of the row counts that stay within half a point of 52%, the one that brings the
+north macro row closest to the north edge is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Core
+     - 171.072 by 112.590 um, 417 rows of 3,168 sites
+   * - Die
+     - 175.392 by 116.910 um
+   * - Utilization at the floorplan
+     - 52.35% (run record place-01)
+
+The floorplan and scan check accepts 51% to 53% and a die within 1% of 3:2. Hold buffers are not
+part of the sizing. They are added after the clock tree, and the largest estimate under Channels
+below (1,165 buffers, 85 um2, on ideal clocks) raises the utilization by less than half a point. Coordinates in
+this section are in um from the south-west corner of the die.
 
 Regions
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 34 66
 
    * - Region
      - Contents
-   * - North centre, about 60 by 35 um
+   * - Select region, north centre, x 49.2 to 126.1, from the foot of the north row to the core
+       edge (76.9 by 34.8 um)
      - Block register B, next-block select, fetch pins, return-stack top and pointer
-   * - North row, either side of the centre
-     - The 8 target buffer macros, four a side, flush with the north edge
-   * - Second row
-     - The 9 direction macros, with the per-table tag compare beside them
-   * - Centre, below the select
-     - Hash unit, global and folded histories, return-stack array
-   * - South, west half
-     - Redirect pins and registers, side lookup macros, checkpoint macros
-   * - South-east
-     - Update pins within about 20 um of the corner, update registers and queue beside them
-   * - East edge, north of the update unit
-     - Placement density kept below the average, as a reserve for the ECO
-   * - West
+   * - North row, y 79.9 to 113.5, either side of the select region
+     - The 8 target buffer macros, four a side
+   * - Second row, y 36.7 to 70.3
+     - The 9 direction macros, with the tag compare of each tagged table in its channel
+   * - Centre, x 81.3 to 113.5, between the two parts of the second row
+     - Lower part of the select, hash unit, global and folded histories, return-stack array
+   * - South-west corner
+     - Side lookup and checkpoint macros, redirect registers east of the checkpoint, redirect
+       pins
+   * - South-east corner
+     - Update pins within 20 um of the corner, update registers and queue beside them
+   * - East edge, between the update unit and the second row
+     - ECO reserve
+   * - West, between the side lookup and the north row
      - Ring node, counters, synchronizers, clock, reset, ring and test pins
+
+The floorplan fixes the macros, the keep-outs and the pins. The standard cells are placed by
+global placement and settle into these regions through their connections, except the registers of
+the inputs that feed only registers, which are held in the rows beside their pins.
 
 The fetch interface sits at the north centre because the loop register drives ``pred_*`` on the
 same 65% budget on which ``pred_ready`` arrives. The loop's macros cannot all sit at the north
 edge, so the target buffer takes the north row, nearest the select, and the direction tables the
 row below.
 
-Macro rows and channels
------------------------
+Macro arrangement
+-----------------
 
-Every macro stands with its long side vertical. A macro has all its signal pins on one long edge
-(M4), so every pin edge faces a channel or the centre region, and no pin edge faces another macro's
-back. Macros in pairs stand back to back. A channel shared by two pin edges is about 14 um wide,
-and one that serves a single pin edge about 8 um. The channels hold the write registers and the
-hold buffers of the macro write inputs. Soft blockages keep other logic out of the channel mouths,
-and a halo keeps the power grid off the macro pins.
+Every macro stands with its long side vertical and has all its signal pins on one long edge (M4).
+Every pin edge faces a channel or open space, and no pin edge faces another macro's back. Macros
+that do not face each other stand back to back, in nine pairs. Each row of macros stands on the
+placement row nearest its intended height at which the macro pins land on their M4 tracks. The
+table gives each group from west to east, with the side of each pin edge in parentheses.
 
-On each side of the north centre the row is an 8 um channel, a back-to-back pair (16.7 um), a
-shared 14 um channel and a second pair whose inner pin edge faces the centre. That is 55.4 um, and
-about 57 um with halos, so the north row takes about 174 um of the 186 um width. The second row
-has four macros on one side (about 58 um) and five on the other (about 70 um). The five-macro side
-is on the west, so the gap left for the hash unit and the lower part of the select is centred a few
-um east of the outline's centre. The two rows take about 70 um of the height, which leaves about
-54 um for the centre and south regions.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Group
+     - Macros and channels, west to east
+     - Extent (x)
+   * - North row, west part
+     - Edge channel, way 0 (west), way 1 (east), shared channel, way 2 (west), way 3 (east, on
+       the select region)
+     - 2.2 to 49.2
+   * - North row, east part
+     - Way 4 (west, on the select region), way 5 (east), shared channel, way 6 (west), way 7
+       (east), edge channel
+     - 126.1 to 173.2
+   * - Second row, west part
+     - Table 1 low half (east), channel, table 1 high half (west), table 2 low half (east),
+       channel, table 2 high half (west)
+     - 29.9 to 81.3
+   * - Second row, east part
+     - Base (west, on the centre), table 3 low half (east), channel, table 3 high half (west),
+       table 4 low half (east), channel, table 4 high half (west)
+     - 113.5 to 173.2
+   * - South-west, from y 2.2
+     - Side lookup low half (east), channel, side lookup high half (west), checkpoint 0 (east),
+       channel, checkpoint 1 (west), checkpoint 2 (east, toward the redirect registers)
+     - 2.2 to 60.5
+
+The target buffer takes the north row, flush with the north edge, because its read data enters the
+loop and the select sits at the north centre beside the fetch pins. Ways 3 and 4 have their pins
+on the select region, and the outer ways 0 and 7 face a channel along the core edge. The select
+region between the two parts is 76.9 um wide, and the floorplan script fails if it is narrower
+than 60 um.
+
+The direction tables form the second row. The two halves of each tagged table face each other
+across the channel that holds their tag compare and write registers. The base has its back on
+table 3 and its pins on the centre, where the provider select takes its output. The row is split
+around the centre, 32.1 um wide under the select region, which holds the lower part of the select
+and the hash. The script fails if the centre is narrower than 20 um, the width below which a pin
+edge no longer counts as facing open space. Tables 1 and 2 start where the side lookup ends, and
+the east part stands flush with the east edge.
+
+The side lookup macros are 28 um tall and cannot stand under the second row. With 10% less
+standard-cell area only 32.4 um are left below the row, and the macros need 28 um and a gap above
+them for their nets. They stand in the south-west corner, their pin edges facing each other across
+one channel and their backs on the west edge and on the checkpoint. The checkpoint macros (16.8
+um) stand beside them under the second row. A redirect reads both the checkpoint and the side
+lookup in its cycle 1, so both groups sit next to the redirect pins and registers. The first two
+checkpoint macros face each other, and the third faces the redirect registers.
+
+Channels
+--------
+
+A channel holds the write registers of the macros that face it and the hold buffers of their live
+write pins. A write register that also drives another channel's macros is counted by its share of
+the pins it drives, as a scan flip-flop with the inverters and buffers between it and the pins.
+The hold allowance is three ``BUFx2_ASAP7_75t_R`` (0.073 um2 each) for every live write pin in the
+netlist. The rows of a channel must take that area at 44% occupancy over the macro height, the
+middle of the 36% to 52% expected with the compare and way-select logic beside each group. A 2 um
+halo on each side keeps the vias of the pin wires to M5 and M6 clear of cells. The width is
+therefore 4 um plus the area divided by 0.44 times the macro height, rounded up to the site grid.
+The narrowest channel is 6.38 um, the two halos and rows that take one scan flip-flop (1.35 um),
+its three buffers (0.81 um) and two endcaps (0.22 um) side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 14 13
+
+   * - Channel
+     - Write pins
+     - Registers
+     - Area (um2)
+     - Width (um)
+     - Occupancy
+   * - Target buffer, along the core edge (two)
+     - 72
+     - 19
+     - 23.4
+     - 6.43 (narrowest)
+     - 29%
+   * - Target buffer, ways 1 and 2, ways 5 and 6
+     - 144
+     - 38
+     - 46.8
+     - 7.18
+     - 44%
+   * - Side lookup
+     - 142
+     - 135
+     - 86.2
+     - 11.02
+     - 44%
+   * - Checkpoint
+     - 103
+     - 95
+     - 61.4
+     - 12.31
+     - 44%
+   * - Tagged table halves (four)
+     - 272
+     - 33
+     - 73.0
+     - 8.96
+     - 44%
+
+The channels serve 1,765 of the netlist's 2,035 live write pins. The write registers of ways 3 and
+4, the base and checkpoint 2 stand in the open space that their pin edges face.
+
+A macro write input needs 58 ps of hold after its clock at FF, the hold uncertainty included, and
+a write register gives 53 ps through its clock to output and inverter (run record place-01, an
+estimate, since the macro's hold comes from its typical-only view). With up to 20 ps of skew
+between a write register and its macro, about 25 ps must be added at worst. Two buffers of about
+15 ps each give that, and the channels are sized for three, 5,295 buffers for the pins they serve.
+Run record place-01 estimates 486 hold buffers in all, 215 of them at macro write inputs, with
+ideal clocks at FF, and 1,165 and 436 with 20 ps more latency at the register-file clock pins.
+These figures are estimates, because they rest on ideal clocks and on the typical-only
+register-file views, and the routed run gives the final count.
+
+During global placement each channel is held to 44% density, and a soft blockage 3 um deep covers
+each of the 14 open channel ends (mouths) to keep other logic out. Rows stop 2 um from every
+macro, and no M5 strap of the power grid runs over a pin edge. Run record place-01 shows 6.6% to
+28.4% of the channel rows used before hold buffers.
+
+Row gaps
+--------
+
+The gap between the north row and the second row carries the nets that leave each target buffer
+group for the centre: the group's distinct read and write inputs and the selected entry, 146 nets.
+The gap over the checkpoint carries the checkpoint's inputs and its read word, 173 nets. Half of
+the horizontal M4 and M6 tracks are taken as free for them, 18.2 tracks an um, so the north gap
+needs 8.0 um and the gap over the checkpoint 9.5 um. The second row stands on the first placement
+row at least 8.0 um below the north row at which its pins meet their tracks, which gives a north
+gap of 9.6 um. The gap over the checkpoint is what remains below the second row, 17.8 um, and the
+floorplan script fails if it is under 9.5 um.
+
+ECO reserve
+-----------
+
+The ECO reserve is a soft blockage 20 um wide along the east edge. It runs from 22 um above the
+south edge of the core, clear of the update registers, up to the halo of the second row (x 153.2
+to 173.2, y 24.2 to 34.7, 10.6 um tall). Placement leaves it empty, and the ECO can still use it.
+It must take buffers for 4% of the 25,782 synthesized cells (1,031 ``BUFx2_ASAP7_75t_R``) at half
+density, which needs 7.5 um of height over its width, and the floorplan script fails if it is
+shorter. Run record place-01 measures 0.8% density in the reserve against an average of 41.9%.
+
+Pins
+----
+
+Pins on the north and south edges are on M5 and those on the west edge on M4, each on its own
+track. The base revision carries no pin on the east edge. Positions are along the edge from its
+west or south end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 42
+
+   * - Interface
+     - Edge
+     - Stretch (um)
+     - Derived from
+   * - Fetch (``pred_*``)
+     - North
+     - 58.5 to 116.9
+     - The middle third of the edge, inside the select region
+   * - Redirect (``redirect_*``)
+     - South
+     - 66.9 to 87.7
+     - One narrowest channel east of the last checkpoint macro (60.5) to the middle of the edge
+   * - Update (``update_*``)
+     - South
+     - 155.4 to 175.4
+     - The last 20 um before the south-east corner
+   * - Ring, clocks, resets and test
+     - West
+     - 32.2 to 77.9
+     - The stretch of the edge with no macro or channel within 13.3 um (the widest channel and 1
+       um), between the halos of the side lookup and the north row
+
+Size margin
+-----------
+
+The floorplan script lays the same arrangement out again for 90% and 110% of the standard-cell
+area and fails if any of its checks fails for either. The netlist can therefore change by 10% in
+either direction before the arrangement must change. Run record place-01 gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 12 18 18
+
+   * - Standard-cell area
+     - Core (um)
+     - Select (um)
+     - Centre (um)
+     - Gaps (um)
+     - ECO reserve height (um)
+   * - 90%
+     - 167.4 by 110.2
+     - 73.2
+     - 28.5
+     - 9.6 and 15.6
+     - 8.4
+   * - 100%
+     - 171.1 by 112.6
+     - 76.9
+     - 32.1
+     - 9.6 and 17.8
+     - 10.6
+   * - 110%
+     - 175.9 by 115.8
+     - 81.8
+     - 37.0
+     - 9.6 and 22.1
+     - 14.9
 
 ECO provisions
 --------------
@@ -253,11 +506,12 @@ ECO provisions
 The ECO moves the update bus to the east edge in the same bit order, tightens the redirect input
 budget to 685 ps and the update budget to 625 ps, and must keep the clock tree, the macros, the
 outline and the other pins as they are, adding or moving at most 4% of the standard-cell instances
-(about 2,300 of an estimated 58,600). The base revision therefore carries no pin on the east edge,
-clusters the update pins and registers near the south-east corner so that the moved pins stay near
-their registers, and keeps the density along the east edge north of them below the average. The
-base configuration states the redirect budget of 560 ps itself, and the ECO's states 685 ps and
-625 ps, because the locked limits hold only the 500 ps floor for these inputs.
+(about 1,150 of the 28,777 in the placed design of run record place-01). The base revision
+therefore carries no pin on the east edge, clusters the update pins and registers near the
+south-east corner so that the moved pins stay near their registers, and keeps the ECO reserve free
+along the east edge north of them. The base configuration states the redirect budget of 560 ps
+itself, and the ECO's states 685 ps and 625 ps, because the locked limits hold only the 500 ps
+floor for these inputs.
 
 Clocking
 ========
@@ -347,7 +601,7 @@ output leaves a register, except ``pred_valid``, which is also gated by the regi
 Budgets
 =======
 
-Every figure in this section is an estimate made before placement, at SS with RVT cells from the
+Every timing figure in this section is an estimate made before placement, at SS with RVT cells from the
 kit's Liberty, with 5% OCV and the 10% derate on the macros. The macros have typical timing models
 only, so the figures that contain a macro's read delay, setup or hold rest on the derated typical
 model and stay estimates after placement as well. A macro reads in 218
@@ -397,7 +651,8 @@ Loop path
 
 The loop takes about 1,025 ps, and 1,075 ps with OCV (estimate), which leaves about 135 ps of the
 1,212 ps. That margin is thin at RVT, so the compare and select logic is planned in SLVT cells.
-They are about 8,000 cells, 14% of the estimated 58,600, against the specification's 28%.
+In the placed design of run record place-01 SLVT cells are 4.8% of 28,777, against the
+specification's 28%.
 
 Stall path
 ----------
@@ -425,24 +680,11 @@ registered at their pins. A 560 ps redirect budget leaves 652 ps for the path fr
 register, and 685 ps after the ECO leaves 527 ps. The update budget of 500 ps leaves 712 ps, and
 625 ps after the ECO leaves 587 ps. The ring's 4 ns budget on a 10 ns clock leaves 5.96 ns.
 
-Core size
----------
-
-The macros take 5,550 um2. The 17 register files of 128x64 measure 8.36 by 33.6 um (4,775 um2 in
-all), the two of 64x64 measure 8.36 by 28.0 um (468 um2) and the three of 32x46 measure 6.08 by
-16.8 um (306 um2). The standard cells after scan insertion, with the tap cells, are estimated at
-6,500 um2, about 50,000 cells at 0.13 um2 on average. At 52% the core needs (6,500 + 5,550) / 0.52
-= 23,170 um2, which as a 3:2 rectangle is about 186 by 124 um. The hold buffers, added after
-the clock tree, bring the utilization to about 54%. All of these are estimates until the
-synthesized area fixes the outline at RTL freeze.
-
 Cell count
 ----------
 
-The planned count is about 50,000 cells before hold buffers, and it rests on estimates. Of these,
-the return stack is about 4,000 at a depth of 32, the update unit about 12,000, and the target
-buffer and direction compare about 8,000. Hold buffering at the macro write inputs adds about
-8,600, for about 58,600 in all.
+The plan counted about 50,000 standard cells before hold buffers, an estimate made before any
+synthesis.
 
 ``RAS_DEPTH`` is the depth within 16 to 48 whose synthesized count comes nearest the planned
 count. The first synthesis, before the placeholder rule took its present form, gave these counts
@@ -461,21 +703,11 @@ count. The first synthesis, before the placeholder rule took its present form, g
    * - 48
      - 24,224
 
-Every depth in the range falls well short of the planned count, and 48 comes nearest.
-
-Channels and hold buffers
--------------------------
-
-A macro's write inputs must hold for 50 ps after its clock, 55 ps with the 10% derate, plus 8 ps of
-hold uncertainty. A write register at FF gives about 35 ps from clock to output, and up to 20 ps of
-skew between the register and the macro must be allowed for, so about 48 ps must be added, which
-three buffers of about 15 ps each give. The write inputs number 136 on each 128x64 macro, 135 on
-each 64x64 and 98 on each 32x46, 2,876 in all, so three buffers each come to about 8,600 (estimate).
-
-A shared channel of 14 um beside two 128x64 macros offers 470 um2. It takes 816 hold buffers (about
-48 um2) and up to 272 write-register flip-flops (about 99 um2 as scan flip-flops), 31% of its area,
-and 36% to 52% with the compare and way-select logic placed beside each group (estimate). The
-placement run reports the channel density and the hold-buffer count.
+Every depth in the range falls well short of the planned count, and 48 comes nearest. With the
+present RTL at 48, synthesis gives 25,782 standard cells of 3,958 um2, of which 6,172 are
+flip-flops (run record place-01), and these figures size the outline. Placement adds taps,
+endcaps, ties and the buffers of its repairs, for 28,777 cells in the placed design. The hold
+buffers come on top, 486 to 1,165 by the estimate given under Channels in the floorplan.
 
 Power
 -----
