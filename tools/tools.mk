@@ -7,7 +7,11 @@ KIT_GROUPS := SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_S
               AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(KIT_GROUPS))))
 MACRO_LIBS := $(addprefix $(KIT_LIB_DIR)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeregfile_32x46.lib)
-export PLATFORM_DIR SLOW_LIBS MACRO_LIBS THREADS
+
+# typical and fast corner views of the same cells
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS THREADS
 
 # synthesis
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
@@ -34,6 +38,15 @@ PLACE_CHECK_RUN = tools/check_place $(PLACE_DEF) $(SDC) $(BUILD)/checks $(wildca
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RUN = python3 tools/bench.py $(DESIGN) $(BUILD)/sim $(MACRO_MODELS) $(SIM_CELLS)
+
+# own checks in four states; the kit ships cell models for RVT alone, so netlists run from a copy renamed to RVT
+KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SCAN_RUN = poppy sim --top scan_shift_tb -nospecify --threads $(THREADS) $(SCAN_DIR)/scan_shift_tb.sv \
+             $(SCAN_DIR)/netlist.v $(MACRO_MODELS) $(addprefix -v ,$(KIT_MODELS))
+RESET_RTL_RUN = poppy sim --top reset_check_tb --threads $(THREADS) checks/reset_tb.sv $(RESET_RTL) $(MACRO_MODELS) \
+                  -v $(SIM_CELLS)
+RESET_NETLIST_RUN = poppy sim --top reset_check_tb -nospecify --threads $(THREADS) checks/reset_tb.sv \
+                      $(RESET_DIR)/netlist.v $(MACRO_MODELS) $(addprefix -v ,$(KIT_MODELS))
 
 # the tools that the image provides
 TOOL_COMMANDS := python3 signoff gatesyn laypnr eqcheck poppy openroad verilator
