@@ -41,10 +41,11 @@ include flow/layout.mk
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
 
 # the placed database comes with its DEF and netlist
-$(PLACE_DEF) $(PLACE_NETLIST): place ;
+$(PLACE_DEF) $(PLACE_NETLIST) $(BUILD)/place/scan_chains.txt: place ;
 
 .PHONY: all lint bench synth equivalence equivalence-synth early check-place ci signoff clean FORCE
 .PHONY: floorplan place check-floorplan
+.PHONY: checks check-scan check-reset check-slvt
 
 .DEFAULT_GOAL := all
 all: synth
@@ -99,6 +100,45 @@ equivalence-synth: $(EQUIV_DIR)/synth/proved
 check-place: $(PLACE_DEF) | $(BUILD)
 	@mkdir -p $(BUILD)/checks
 	$(PLACE_CHECK_RUN)
+
+# own checks on the RTL and the last netlist; CHECK_NETLIST names the final netlist once the flow writes it
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_NETLIST ?= $(PLACE_NETLIST)
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_DIR = $(CHECKS_DIR)/scan
+RESET_RTL ?= $(SYNTH_RTL)
+RESET_NETLIST ?= $(CHECK_NETLIST)
+RESET_DIR = $(CHECKS_DIR)/reset
+SLVT_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
+SLVT_LIMIT := 28
+KIT_CELL_RENAME := s/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g
+
+checks: check-scan check-reset check-slvt
+
+# scan shift through every chain
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_bench.py | $(BUILD)
+	@mkdir -p $(SCAN_DIR)
+	python3 checks/scan_bench.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(KIT_MODELS) --out $(SCAN_DIR)
+	@start=$$(date +%s); $(SCAN_RUN) > $(SCAN_DIR)/scan.log 2>&1 || { tail -n 25 $(SCAN_DIR)/scan.log; exit 1; }; \
+	  tail -n 2 $(SCAN_DIR)/scan.log; echo "scan shift: $$(( $$(date +%s) - start )) s"
+	@grep -qx 'SCAN PASS' $(SCAN_DIR)/scan.log
+
+# no unknown control output after reset, on the RTL and on the netlist
+check-reset: checks/reset_tb.sv $(RESET_RTL) $(MACRO_MODELS) $(RESET_NETLIST) | $(BUILD)
+	@mkdir -p $(RESET_DIR)
+	@start=$$(date +%s); $(RESET_RTL_RUN) > $(RESET_DIR)/rtl.log 2>&1 || { tail -n 25 $(RESET_DIR)/rtl.log; exit 1; }; \
+	  tail -n 3 $(RESET_DIR)/rtl.log; echo "reset on the RTL: $$(( $$(date +%s) - start )) s"
+	@grep -qx 'RESET PASS' $(RESET_DIR)/rtl.log
+	sed -E '$(KIT_CELL_RENAME)' $(RESET_NETLIST) > $(RESET_DIR)/netlist.v
+	@start=$$(date +%s); $(RESET_NETLIST_RUN) > $(RESET_DIR)/netlist.log 2>&1 || { tail -n 25 $(RESET_DIR)/netlist.log; exit 1; }; \
+	  tail -n 3 $(RESET_DIR)/netlist.log; echo "reset on $(RESET_NETLIST): $$(( $$(date +%s) - start )) s"
+	@grep -qx 'RESET PASS' $(RESET_DIR)/netlist.log
+
+# SLVT share of the standard cells
+check-slvt: $(SLVT_NETLISTS) checks/slvt_share.py | $(BUILD)
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/slvt_share.py --design $(DESIGN) --limit $(SLVT_LIMIT) $(SLVT_NETLISTS) | tee $(CHECKS_DIR)/slvt.txt
 
 # sign-off's early checks on the placed design
 early: $(PLACE_DEF)
