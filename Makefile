@@ -153,6 +153,7 @@ ci: check-tools
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) checks
 
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG)

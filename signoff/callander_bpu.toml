@@ -90,3 +90,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+# the project's own checks, each made to fail once on a damaged input
+[[fault]]
+name = "fetch_pin_east"
+build = "python3 tests/faults/fetch_pin_east.py build/place/callander_bpu.def build/place/fetch_pin_east.def"
+command = "make -o place -o build/synth/callander_bpu.v check-floorplan CHECK_PLACED_DEF=build/place/fetch_pin_east.def"
+says = "FAIL"
+needs = ["build/place/callander_bpu.def", "build/place/callander_bpu.odb", "build/floorplan/callander_bpu.def", "build/synth/callander_bpu.v"]
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/faults/scan_chain.py broken build/place/callander_bpu.v build/place/scan_chains.txt"
+command = "make -o place -o build/synth/callander_bpu.v check-scan"
+says = "SCAN FAIL"
+needs = ["build/place/callander_bpu.v", "build/place/scan_chains.txt", "build/synth/callander_bpu.v"]
+
+[[fault]]
+name = "scan_chain_swapped"
+build = "python3 tests/faults/scan_chain.py swapped build/place/callander_bpu.v build/place/scan_chains.txt"
+command = "make -o place -o build/synth/callander_bpu.v check-scan"
+says = "SCAN FAIL"
+needs = ["build/place/callander_bpu.v", "build/place/scan_chains.txt", "build/synth/callander_bpu.v"]
+
+[[fault]]
+name = "valid_without_reset"
+build = "python3 tests/faults/select_valid_reset.py rtl/bpu_select.sv"
+command = "make -o place -o build/synth/callander_bpu.v check-reset"
+says = "RESET FAIL"
+needs = ["build/place/callander_bpu.v", "build/synth/callander_bpu.v"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/slvt_rename.py build/place/callander_bpu.v"
+command = "make -o place -o build/synth/callander_bpu.v check-slvt"
+says = "SLVT FAIL"
+needs = ["build/place/callander_bpu.v", "build/synth/callander_bpu.v"]
