@@ -27,6 +27,7 @@ module bpu_ring #(
   logic [8:0]      sent_control;
   logic            sent_flush;
   logic            sent_fresh;
+  logic            sent_live;
   logic [7:0][31:0] snapshot;
   logic            snapshot_busy;
   logic            core_in_reset;
@@ -40,6 +41,7 @@ module bpu_ring #(
     .sent_control  (sent_control),
     .sent_flush    (sent_flush),
     .sent_fresh    (sent_fresh),
+    .sent_live     (sent_live),
     .acknowledge   (acknowledge),
     .snapshot      (snapshot),
     .snapshot_busy (snapshot_busy),
@@ -76,6 +78,8 @@ module bpu_ring #(
   assign status_register = {30'd0, core_in_reset, flush_busy_status};
 
   // request and acknowledge loop
+  // A bundle held by the ring reset is marked not live, so the core keeps its last controls until
+  // the first bundle launched after the ring leaves reset.
   logic ready;
   logic flip;
   logic flush_toggle_next;
@@ -98,6 +102,7 @@ module bpu_ring #(
       sent_control <= 9'h1ff;
       sent_flush <= 1'b0;
       sent_fresh <= 1'b1;
+      sent_live <= 1'b0;
       launched <= 1'b0;
       acked_flush <= 1'b0;
     end else if (ready) begin
@@ -105,6 +110,7 @@ module bpu_ring #(
       sent_control <= control_register;
       sent_flush <= flush_toggle_next;
       sent_fresh <= fresh_next;
+      sent_live <= 1'b1;
       launched <= 1'b1;
       acked_flush <= sent_flush;
     end
@@ -133,11 +139,15 @@ module bpu_ring #(
   logic        refused;
   logic [15:0] held;
   logic        refuse_now;
+  logic        echo;
 
   assign header = ring_in_valid & (position == 2'd0);
   assign data_low = ring_in_valid & (position == 2'd1);
   assign here = ~ring_in_data[15] & (ring_in_data[14:12] == NODE);
   assign refuse_now = ring_in_data[11] & core_in_reset;
+
+  // a write and an accepted flush send their data flits back unchanged
+  assign echo = (operation == WRITE_REGISTER) | ((operation == FLUSH) & ~refused);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -227,9 +237,9 @@ module bpu_ring #(
       ring_out_valid <= ring_in_valid;
       if (header && here)
         ring_out_data <= {1'b1, ring_in_data[14:10], refuse_now, ring_in_data[8:0]};
-      else if (data_low && request_here && operation != WRITE_REGISTER)
+      else if (data_low && request_here && !echo)
         ring_out_data <= result[15:0];
-      else if (ring_in_valid && position == 2'd2 && request_here && operation != WRITE_REGISTER)
+      else if (ring_in_valid && position == 2'd2 && request_here && !echo)
         ring_out_data <= held;
       else
         ring_out_data <= ring_in_data;

@@ -6,6 +6,7 @@ module bpu_ring_core (
   input  logic [8:0]      sent_control,
   input  logic            sent_flush,
   input  logic            sent_fresh,
+  input  logic            sent_live,
   output logic            acknowledge,
   output logic [7:0][31:0] snapshot,
   output logic            snapshot_busy,
@@ -45,7 +46,8 @@ module bpu_ring_core (
       flush_start <= start_now;
       if (capture) begin
         acknowledge <= request_synced;
-        control <= sent_control;
+        if (sent_live)
+          control <= sent_control;
         flush_seen <= sent_flush;
         primed <= 1'b1;
       end

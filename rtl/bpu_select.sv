@@ -89,7 +89,8 @@ module bpu_select
   logic       second_hit_q;
   exit_t      second_exit_q;
 
-  assign pred_valid = offer_q & ~redirect_pending;
+  // rst masks the offer in the first cycle of a reset, before offer_q has cleared
+  assign pred_valid = offer_q & ~redirect_pending & ~rst;
   assign accept = pred_valid & pred_ready;
 
   // start of the block after B

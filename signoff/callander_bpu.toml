@@ -74,7 +74,7 @@ reason = "acknowledge toggle of the counter snapshot, into ring.acknowledge_sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring.sent_control*", "ring.sent_flush*", "ring.sent_fresh*"]
+from = ["ring.sent_control*", "ring.sent_flush*", "ring.sent_fresh*", "ring.sent_live*"]
 modes = ["func"]
 reason = "control bundle, held from the request toggle until its acknowledge and taken on clk when the synchronized request differs from the acknowledge"
 
