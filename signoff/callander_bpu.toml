@@ -126,3 +126,17 @@ build = "python3 tests/faults/slvt_rename.py build/place/callander_bpu.v"
 command = "make -o place -o build/synth/callander_bpu.v check-slvt"
 says = "SLVT FAIL"
 needs = ["build/place/callander_bpu.v", "build/synth/callander_bpu.v"]
+
+[[fault]]
+name = "macro_overlap"
+build = "python3 tests/faults/place_faults.py macro_overlap build/place/callander_bpu.def build/place/macro_overlap.def"
+command = "make -o place -o build/synth/callander_bpu.v check-place PLACE_DEF=build/place/macro_overlap.def"
+says = "illegal macro"
+needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]
+
+[[fault]]
+name = "constraint_unmatched"
+build = "python3 tests/faults/place_faults.py sdc_unmatched constraints/callander_bpu.sdc build/place/sdc_unmatched.sdc"
+command = "make -o place -o build/synth/callander_bpu.v check-place SDC=build/place/sdc_unmatched.sdc"
+says = "constraint matches nothing"
+needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]
