@@ -32,6 +32,8 @@ EQUIV_RUN = tools/eqcheck $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(@D) '$(RAS_DEPT
 # placed design checks
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 PLACE_CHECK_RUN = tools/check_place $(PLACE_DEF) $(SDC) $(BUILD)/checks $(wildcard $(BUILD)/floorplan/*.log $(BUILD)/place/*.log)
 
 # simulation
