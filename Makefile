@@ -20,7 +20,8 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_DIR := $(BUILD)/equivalence
 CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
-              $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place
+              $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place \
+              $(BUILD)/cts $(BUILD)/route $(BUILD)/final
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
@@ -44,7 +45,7 @@ SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
 $(PLACE_DEF) $(PLACE_NETLIST) $(BUILD)/place/scan_chains.txt: place ;
 
 .PHONY: all lint bench synth equivalence equivalence-synth early check-place ci signoff clean FORCE
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place check-floorplan cts route final views
 .PHONY: checks check-scan check-reset check-slvt
 
 .DEFAULT_GOAL := all
@@ -156,7 +157,7 @@ ci: check-tools
 	$(MAKE) checks
 
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(CLEAN_DIRS)

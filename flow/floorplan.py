@@ -11,6 +11,7 @@ from design_data import (UNITS, min_channel, natural_key, odb_name, pin_edge, re
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
+BACK_TO_BACK_SPACING = 0.018
 WRITE_PINS = ("wen_in", "waddr_in", "wdata_in", "wmask_in")
 READ_INPUTS = ("ren_in", "raddr_in")
 
@@ -224,15 +225,24 @@ def place_run(items, anchor, start, y, core, cells, lef_side):
     # items run west to east: ("channel", size) or (instance, master, pin side); anchor "west" starts at start,
     # "east" ends at start
     widths = [item[1]["width"] if item[0] == "channel" else cells[item[1]]["size"][0] for item in items]
-    x = snap_up(start, core[0], SITE_WIDTH) if anchor == "west" else snap_down(start - sum(widths), core[0], SITE_WIDTH)
+    # Macros that stand back to back keep their M1 to M3 obstructions a spacing apart, since the site grid alone
+    # leaves them 10 nm apart. Each such pair costs one site more.
+    pairs = sum(1 for first, second in zip(items, items[1:]) if first[0] != "channel" and second[0] != "channel")
+    x = snap_up(start, core[0], SITE_WIDTH) if anchor == "west" else \
+        snap_down(start - sum(widths) - pairs * SITE_WIDTH, core[0], SITE_WIDTH)
     placed = []
     channels = []
+    previous = None
     for item, width in zip(items, widths):
         if item[0] == "channel":
             channels.append((x, width, item[1]))
             x += width
+            previous = item
             continue
         name, master, side = item
+        if previous is not None and previous[0] != "channel":
+            x += BACK_TO_BACK_SPACING
+        previous = item
         x = snap_up(x, core[0], SITE_WIDTH)
         orient = "R0" if side == lef_side[master] else "MY"
         placed.append({"name": name, "master": master, "x": round(x, 4), "y": round(y, 4),

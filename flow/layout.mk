@@ -7,14 +7,25 @@ PICTURE_TOOL ?= openroad
 
 FLOORPLAN_DIR := $(LAYOUT_BUILD)/floorplan
 PLACE_DIR := $(LAYOUT_BUILD)/place
+CTS_DIR := $(LAYOUT_BUILD)/cts
+ROUTE_DIR := $(LAYOUT_BUILD)/route
 FINAL_DIR := $(LAYOUT_BUILD)/final
 LAYOUT_FINAL := $(FINAL_DIR)/callander_bpu.def $(FINAL_DIR)/callander_bpu.gds
+VIEW_DIR := $(FINAL_DIR)/views
+VIEW_FILES := $(FINAL_DIR)/callander_bpu_ss.lib $(FINAL_DIR)/callander_bpu_tt.lib $(FINAL_DIR)/callander_bpu_ff.lib
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef \
   fakeregfile_64x64.lef fakeregfile_32x46.lef)
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/design_data.py $(LAYOUT_TARGETS) flow/settings.tcl \
   flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl $(LAYOUT_HOOKS)
+FINAL_SCRIPTS := flow/settings.tcl flow/finish.tcl $(LAYOUT_HOOKS)
+GDS_SCRIPTS := flow/gds.py
+GDS_RUN ?= $(or $(PYTHON_EXE),python3)
+VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl $(LAYOUT_HOOKS)
+ROUTE_THREADS ?= $(THREADS)
 
 # a stage runs in the place-and-route tool, with its log beside its results
 define run_stage
@@ -23,11 +34,16 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(2)
 endef
 
-.PHONY: floorplan place place-picture check-floorplan
+.PHONY: floorplan place place-picture check-floorplan cts route final views route-picture
 
 floorplan: $(FLOORPLAN_DIR)/callander_bpu.odb
 place: $(PLACE_DIR)/callander_bpu.odb
 place-picture: $(PLACE_DIR)/callander_bpu.png
+cts: $(CTS_DIR)/callander_bpu.odb
+route: $(ROUTE_DIR)/callander_bpu.odb
+final: $(LAYOUT_FINAL)
+views: $(VIEW_FILES)
+route-picture: $(ROUTE_DIR)/callander_bpu.png
 
 LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
 
@@ -55,10 +71,70 @@ $(PLACE_DIR)/callander_bpu.png: $(PLACE_DIR)/callander_bpu.odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/callander_bpu.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-# the routed design that sign-off reads; the stages after placement are not part of the flow yet
-$(LAYOUT_FINAL):
-	@echo "$@ is missing: the flow ends at placement, so sign-off has no routed design to read" >&2
-	@exit 1
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(CTS_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(CTS_DIR)/callander_bpu.odb: $(CTS_DIR)/inputs.sha256
+	mkdir -p $(CTS_DIR)
+	$(call run_stage,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(ROUTE_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+# the router's thread count stays out of the stamp, so that a run at more threads is not redone
+$(ROUTE_DIR)/callander_bpu.odb: $(ROUTE_DIR)/inputs.sha256
+	mkdir -p $(ROUTE_DIR)
+	$(call run_stage,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+$(ROUTE_DIR)/callander_bpu.png: $(ROUTE_DIR)/callander_bpu.odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTE_DIR)/callander_bpu.def PICTURE_PNG=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1
+
+# final database, netlist, constraints, parasitics and abstract
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(FINAL_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(FINAL_DIR)/callander_bpu.def: $(FINAL_DIR)/inputs.sha256
+	mkdir -p $(FINAL_DIR)
+	$(call run_stage,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+$(FINAL_DIR)/callander_bpu.odb $(FINAL_DIR)/callander_bpu.v $(FINAL_DIR)/callander_bpu.sdc \
+  $(FINAL_DIR)/callander_bpu.spef $(FINAL_DIR)/callander_bpu.lef: $(FINAL_DIR)/callander_bpu.def ;
+
+# GDS, with the kit's cells read from the platform
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(FINAL_DIR)/gds.sha256: $(FINAL_DIR)/callander_bpu.def $(GDS_SCRIPTS) $(GDS_CELLS) $(GDS_TECH) $(LAYOUT_LEFS) FORCE
+	$(call stamp,$(GDS_RUN))
+
+$(FINAL_DIR)/callander_bpu.gds: $(FINAL_DIR)/gds.sha256
+	@start=$$(date +%s); \
+	if ! $(GDS_RUN) flow/gds.py --def $(FINAL_DIR)/callander_bpu.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS)) --tech $(GDS_TECH) --empty 'fakeregfile_.*' --out $@ > $(FINAL_DIR)/gds.log 2>&1; \
+	then tail -n 20 $(FINAL_DIR)/gds.log; echo "flow/gds.py failed, see $(FINAL_DIR)/gds.log"; exit 1; fi; \
+	echo "flow/gds.py: $$(( $$(date +%s) - start )) s" | tee -a $(FINAL_DIR)/gds.log
+
+# timing models, one session a corner, from the hand-off constraints without their input drivers
+$(VIEW_DIR)/model.sdc: $(FINAL_DIR)/callander_bpu.def
+	@mkdir -p $(VIEW_DIR)
+	@grep -v '^set_driving_cell' $(FINAL_DIR)/callander_bpu.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(VIEW_DIR)/inputs.sha256: $(VIEW_DIR)/model.sdc $(FINAL_DIR)/callander_bpu.def $(VIEW_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(FINAL_DIR)/callander_bpu_%.lib: $(VIEW_DIR)/inputs.sha256
+	$(call run_stage,flow/views.tcl,$(VIEW_DIR)/$*.log)
+
+$(FINAL_DIR)/callander_bpu_ss.lib: export VIEW_LIBS := $(SLOW_LIBS)
+$(FINAL_DIR)/callander_bpu_tt.lib: export VIEW_LIBS := $(TYPICAL_LIBS)
+$(FINAL_DIR)/callander_bpu_ff.lib: export VIEW_LIBS := $(FAST_LIBS)
+$(FINAL_DIR)/callander_bpu_ss.lib: export VIEW_OUT := $(FINAL_DIR)/callander_bpu_ss.lib
+$(FINAL_DIR)/callander_bpu_tt.lib: export VIEW_OUT := $(FINAL_DIR)/callander_bpu_tt.lib
+$(FINAL_DIR)/callander_bpu_ff.lib: export VIEW_OUT := $(FINAL_DIR)/callander_bpu_ff.lib
+$(VIEW_FILES): export VIEW_DATABASE := $(FINAL_DIR)/callander_bpu.odb
+$(VIEW_FILES): export VIEW_SDC := $(VIEW_DIR)/model.sdc
+$(VIEW_FILES): export VIEW_SPEF := $(FINAL_DIR)/callander_bpu.spef
 
 # the floorplan and scan rules, on the placed design; CHECK_PLACED_DEF can name a damaged copy
 CHECK_PLACED_DEF ?= $(PLACE_DIR)/callander_bpu.def
@@ -73,3 +149,11 @@ $(FLOORPLAN_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(FLOORPLAN_DIR)
 $(PLACE_DIR)/callander_bpu.odb: export LAYOUT_FLOORPLAN := $(FLOORPLAN_DIR)/callander_bpu.odb
 $(PLACE_DIR)/callander_bpu.odb: export LAYOUT_PLAN := $(FLOORPLAN_DIR)/plan
 $(PLACE_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(PLACE_DIR)
+$(CTS_DIR)/callander_bpu.odb $(ROUTE_DIR)/callander_bpu.odb $(FINAL_DIR)/callander_bpu.def: export LAYOUT_SDC := $(LAYOUT_SDC)
+$(CTS_DIR)/callander_bpu.odb: export LAYOUT_PLACED := $(PLACE_DIR)/callander_bpu.odb
+$(CTS_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(CTS_DIR)
+$(ROUTE_DIR)/callander_bpu.odb: export LAYOUT_CLOCKED := $(CTS_DIR)/callander_bpu.odb
+$(ROUTE_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(ROUTE_DIR)
+$(ROUTE_DIR)/callander_bpu.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
+$(FINAL_DIR)/callander_bpu.def: export LAYOUT_ROUTED := $(ROUTE_DIR)/callander_bpu.odb
+$(FINAL_DIR)/callander_bpu.def: export LAYOUT_OUT := $(FINAL_DIR)

@@ -6,12 +6,17 @@ reached and its main figures. Slack is at the slow corner (SS, 0.63 V, 100 C) an
 square micrometres, and a dash marks a figure that the stage does not give. Every figure rests on the
 typical-only register-file views, so it is an estimate until sign-off times the routed design.
 
-=========  ===============  ==========  ==========  =========  ========  =====  ==================
-Run        Stage reached    WNS         TNS         Hold WNS   Overflow  DRC    Area
-=========  ===============  ==========  ==========  =========  ========  =====  ==================
-synth-01   synthesis        +2 (est.)   0 (est.)    \-         \-        \-     8,639 (3,255 cells)
-place-01   placement        +25         0           -9 (FF)    1         \-     10,315 (4,765 cells)
-=========  ===============  ==========  ==========  =========  ========  =====  ==================
+==========  ==============  =========  ========  ========  ========  =====  =====================
+Run         Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
+==========  ==============  =========  ========  ========  ========  =====  =====================
+synth-01    synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
+place-01    placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
+cts-01      clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
+route-01    detailed route  +9         0         +10 (FF)  10        2,544  10,746
+route-02    routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
+signoff-01  sign-off        +31        0         +4 (FF)   \-        0      10,778
+signoff-02  sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+==========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
 Timed without buffering of the wide nets, the same netlist misses by 215 ps (TNS 7.2 ns), as the
@@ -19,3 +24,10 @@ record synth-01 explains.
 
 The placement figures are taken with ideal clocks and placement wire estimates. Its hold figure is the
 worst before any hold repair, and its overflow comes from a trial global route of the placed design.
+
+The clock tree figures are those after repair, on placement wire estimates, and those of route-01 after
+the repair on the global routes. Overflow counts the gcell edges over their adjusted capacity at the end of
+global routing, each by one track and with free tracks left. The figures of route-02 come from the flow's
+own extraction of the routed design, and those of the sign-off runs from the sign-off command, whose hold
+figure is the worst of SS, TT and FF. DRC counts the router's violations, and in the sign-off runs also
+the layout deck's markers beyond those that stock blocks show.
