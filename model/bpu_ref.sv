@@ -12,13 +12,13 @@ package bpu_ref_pkg;
 
   localparam bit [8:0] CONTROL_DEFAULT = 9'h1FF;
 
-  // the smallest depth the return stack may be given
-  localparam int STACK_DEPTH_MIN = 16;
+  localparam int RAS_DEPTH = 48;
 
   localparam int RULE_ALWAYS  = 0;
   localparam int RULE_PATTERN = 1;
   localparam int RULE_BIASED  = 2;
   localparam int RULE_COPY    = 3;
+  localparam int RULE_LOOP    = 4;
 
   localparam int STYLE_MIXED   = 0;
   localparam int STYLE_LOOPS   = 1;
@@ -311,11 +311,17 @@ package bpu_ref_pkg;
     bit [47:0] leaves [$];
     bit [47:0] callees [$];
     bit [47:0] sources [$];
+    bit [47:0] deep;
+    bit [47:0] short_callees [$];
+    int        indirect_percent;
+    int        side_call_percent;
     int        branches;
 
-    function new(bit [63:0] seed, int style);
+    function new(bit [63:0] seed, int style, int indirect_percent, int side_call_percent);
       this.seed = seed;
       this.style = style;
+      this.indirect_percent = indirect_percent;
+      this.side_call_percent = side_call_percent;
       random = new(seed ^ 64'h5151);
       branches = 0;
       build();
@@ -424,6 +430,16 @@ package bpu_ref_pkg;
         branch.pattern[i] = 1'b1;
     endfunction
 
+    // a one-block loop that runs past the history of every table but the longest
+    function void long_loop();
+      bit [47:0] end_address;
+      bpu_branch branch;
+      end_address = add(random.range(0, 27), KIND_COND, place);
+      branch = branch_at[end_address];
+      branch.rule = RULE_LOOP;
+      branch.period = random.range(81, 110);
+    endfunction
+
     function void call(bit [47:0] callee);
       void'(add(gap(), KIND_CALL, callee));
     endfunction
@@ -496,6 +512,66 @@ package bpu_ref_pkg;
       return start;
     endfunction
 
+    // one level of a nest: a direct call, sometimes a full window after it, then the return
+    function bit [47:0] nest_level(bit [47:0] callee);
+      bit [47:0] start;
+      start = place;
+      call(callee);
+      if (random.chance(40))
+        place += 48'd32;
+      void'(add(random.range(0, 20), KIND_RETURN, '0));
+      place += 48'(random.range(0, 40));
+      return start;
+    endfunction
+
+    // a level that calls one of two copies of the next level through an indirect call, so the
+    // nest keeps its depth while the call is mispredicted
+    function bit [47:0] indirect_level(bit [47:0] callee);
+      bit [47:0] first;
+      bit [47:0] second;
+      bit [47:0] start;
+      bit [47:0] end_address;
+      bpu_branch branch;
+      first = nest_level(callee);
+      second = nest_level(callee);
+      start = place;
+      end_address = add(random.range(0, 20), KIND_INDIRECT_CALL, first);
+      branch = branch_at[end_address];
+      branch.target_count = 2;
+      branch.targets[0] = first;
+      branch.targets[1] = second;
+      branch.period = random.range(2, 3);
+      branch.choice = random.next();
+      if (branch.choice[1:0] == branch.choice[3:2])
+        branch.choice[2] = ~branch.choice[2];
+      if (random.chance(40))
+        place += 48'd32;
+      void'(add(random.range(0, 20), KIND_RETURN, '0));
+      place += 48'(random.range(0, 40));
+      return start;
+    endfunction
+
+    // a level that first calls one of two short functions through an indirect call, then the next level
+    function bit [47:0] side_call_level(bit [47:0] callee);
+      bit [47:0] start;
+      bit [47:0] end_address;
+      bpu_branch branch;
+      start = place;
+      end_address = add(random.range(0, 20), KIND_INDIRECT_CALL, short_callees[0]);
+      branch = branch_at[end_address];
+      branch.target_count = 2;
+      branch.targets[0] = short_callees[0];
+      branch.targets[1] = short_callees[1];
+      branch.period = random.range(2, 3);
+      branch.choice = random.next();
+      if (branch.choice[1:0] == branch.choice[3:2])
+        branch.choice[2] = ~branch.choice[2];
+      call(callee);
+      void'(add(random.range(0, 20), KIND_RETURN, '0));
+      place += 48'(random.range(0, 40));
+      return start;
+    endfunction
+
     function bit [47:0] longer();
       bit [47:0] start;
       start = place;
@@ -511,7 +587,15 @@ package bpu_ref_pkg;
     function void build();
       int plan [$];
       bit [47:0] callee;
-      place = {4'h5, 24'h000000, 20'(random.next() & 64'hFF000)};
+      bit [47:0] main_base;
+      bit [47:0] function_base;
+      int        depth;
+      // the functions sit far from the main code, with bits 43:20 of the two regions complementary,
+      // so return addresses and targets toggle every address bit; bits 47:44 are shared, because
+      // a predicted target takes them from its block
+      main_base = {4'(random.next()), 24'(random.next()), 4'h0, 4'(random.next()), 12'h000};
+      function_base = {main_base[47:44], ~main_base[43:20], 4'h0, 4'(random.next()), 12'h000};
+      place = function_base;
 
       // functions first
       if (style == STYLE_MIXED || style == STYLE_CALLS) begin
@@ -524,16 +608,29 @@ package bpu_ref_pkg;
         if (style == STYLE_CALLS)
           callees.push_back(chain(callee));
         callees.push_back(longer());
-        place += 48'(random.range(64, 300));
+        // a nest of functions almost as deep as the return stack, with some indirect levels
+        repeat (2) short_callees.push_back(two_block());
+        deep = leaf();
+        depth = style == STYLE_CALLS ? random.range(30, 44) : random.range(40, 46);
+        for (int level = depth; level > 0; level--) begin
+          if (random.chance(side_call_percent))
+            deep = side_call_level(deep);
+          else if (level > 1 && random.chance(indirect_percent)) begin
+            deep = indirect_level(deep);
+            level--;
+          end else
+            deep = nest_level(deep);
+        end
       end
+      place = main_base;
       entry = place;
 
       // each style has a fixed mix of segments in a random order
       case (style)
         STYLE_LOOPS:   plan = '{4, 4, 4, 3, 3, 3, 6, 0, 0};
-        STYLE_CALLS:   plan = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 6, 0, 9};
-        STYLE_HISTORY: plan = '{2, 2, 2, 2, 2, 0, 3, 6, 10, 10, 10, 0, 6, 10, 10, 3, 10, 2, 10};
-        default:       plan = '{1, 1, 1, 1, 2, 3, 3, 5, 5, 5, 7, 8, 6, 6, 0};
+        STYLE_CALLS:   plan = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 6, 0, 9, 11};
+        STYLE_HISTORY: plan = '{2, 2, 2, 2, 2, 0, 3, 12, 6, 10, 10, 10, 0, 12, 6, 10, 10, 3, 10, 2, 12, 10};
+        default:       plan = '{1, 1, 1, 1, 2, 3, 3, 5, 5, 5, 7, 8, 6, 6, 0, 11};
       endcase
       // the history style keeps its order, so sources come before the branches that copy them
       for (int i = plan.size() - 1; i > 0 && style != STYLE_HISTORY; i--) begin
@@ -557,6 +654,8 @@ package bpu_ref_pkg;
           7:  indirect_jump();
           8:  indirect_call();
           9:  cond_skip(RULE_ALWAYS);
+          11: call(deep);
+          12: long_loop();
           default: copy_cond();
         endcase
       end
@@ -572,6 +671,7 @@ package bpu_ref_pkg;
           return int'(value % 64'd100) < branch.bias;
         end
         RULE_COPY: return branch_at[branch.source].last_taken ^ branch.invert;
+        RULE_LOOP: return branch.count % branch.period != branch.period - 1;
         default: return 1'b1;
       endcase
     endfunction
@@ -824,9 +924,7 @@ package bpu_ref_pkg;
     endfunction
   endclass
 
-  // return stack with an unbounded pointer; entries more than the smallest depth apart could
-  // share a slot in the design, so the model gives up certainty there
-
+  // return stack, circular as in the design
   typedef struct packed {
     bit [47:0] address;
     bit        marked;
@@ -835,41 +933,21 @@ package bpu_ref_pkg;
   } stack_entry_t;
 
   class bpu_return_stack;
-    stack_entry_t entries [int];
+    stack_entry_t entries [RAS_DEPTH];
     int pointer;
-    int lowest;
-    int highest;
-    bit aliased;
 
     function new();
       clear();
     endfunction
 
     function void clear();
-      entries.delete();
+      foreach (entries[i])
+        entries[i] = '{address: '0, marked: 0, id: '0, certain: 1};
       pointer = 0;
-      lowest = 0;
-      highest = 0;
-      aliased = 0;
-    endfunction
-
-    function void touch(int index);
-      if (index < lowest)
-        lowest = index;
-      if (index > highest)
-        highest = index;
-      if (highest - lowest >= STACK_DEPTH_MIN)
-        aliased = 1;
     endfunction
 
     function stack_entry_t read(int index);
-      stack_entry_t entry;
-      entry = '{address: '0, marked: 0, id: '0, certain: 1};
-      if (entries.exists(index))
-        entry = entries[index];
-      if (aliased)
-        entry.certain = 0;
-      return entry;
+      return entries[index];
     endfunction
 
     function stack_entry_t top();
@@ -877,19 +955,16 @@ package bpu_ref_pkg;
     endfunction
 
     function void push(stack_entry_t entry);
-      pointer++;
-      touch(pointer);
+      pointer = (pointer + 1) % RAS_DEPTH;
       entries[pointer] = entry;
     endfunction
 
     function void pop();
-      pointer--;
-      touch(pointer);
+      pointer = (pointer + RAS_DEPTH - 1) % RAS_DEPTH;
     endfunction
 
     function void restore(int value);
       pointer = value;
-      touch(pointer);
     endfunction
 
     function void fill(bit [4:0] id, bit [47:0] address);

@@ -15,6 +15,8 @@ module callander_bpu_tb;
   int      style;
   int      run_cycles;
   int      warm_blocks;
+  int      nest_indirect_percent;
+  int      nest_side_call_percent;
   bit      ready_to_run;
 
   logic        clk = 1'b0;
@@ -221,6 +223,11 @@ module callander_bpu_tb;
   int          owed_sent_cycle = -1;
   int          meant_ignored_cycle = -1;
   bit          same_cycle_update = 0;
+  bit          early_update = 0;
+  int          early_update_percent = 0;
+  bit          late_update = 0;
+  int          unknown_cycles = 0;
+  int          late_update_percent = 0;
   int          same_cycle_percent = 0;
   bit          retired_with_redirect = 0;
   longint      retired_with_redirect_seq = 0;
@@ -324,6 +331,11 @@ module callander_bpu_tb;
     owed.kind = truth.kind;
     owed.exception = random.chance(exception_percent);
     owed_cycle = cycle + random.range(redirect_low, redirect_high);
+    // a call's update sometimes goes one cycle ahead of its redirect, which leaves the placeholder unfilled
+    early_update = pushes(owed.kind) && !owed.exception && !sweep_pending && random.chance(early_update_percent);
+    // or one cycle after it, behind the updates of two older blocks held back until then, so the
+    // fill lands while the block's id is still in flight and the callee's first blocks are offered
+    late_update = !early_update && pushes(owed.kind) && random.chance(late_update_percent);
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d: redirect owed for id %0d, start %h, phase %0d", cycle, owed.id, owed.start, phase);
     if (owed_cycle <= flight[index].accepted_cycle)
@@ -479,10 +491,10 @@ module callander_bpu_tb;
       meant_ignored_cycle = item.expect_ignored ? cycle : -1;
       return item.redirect;
     end
-    if (owed_valid && !owed_sent && cycle >= owed_cycle) begin
+    if (owed_valid && !owed_sent && cycle >= owed_cycle && !early_update) begin
       owed_sent = 1;
       owed_sent_cycle = cycle;
-      same_cycle_update = random.chance(same_cycle_percent);
+      same_cycle_update = !late_update && random.chance(same_cycle_percent);
       inject_after_owed();
       return owed;
     end
@@ -516,6 +528,34 @@ module callander_bpu_tb;
     item.redirect = random_redirect(flight[random.range(index + 1, flight.size() - 1)].id);
     item.expect_ignored = 1;
     injections.push_front(item);
+  endfunction
+
+  // a return that waits on a placeholder whose id a later block reuses can hide that block's
+  // successor from the model, whose stack is unsure after a redirect; a redirect of the block
+  // with its own next start then lets it retire and fill the placeholder
+  function void unblock_successor();
+    int index;
+    injection_t item;
+    index = flight.size() - 1;
+    if (exact_mode || index < 0 || !path_ok || flight[index].successor_known || flight[index].seq < 0 ||
+        owed_valid || injections.size() > 0 || redirect_in_progress() ||
+        (model.expected_valid() == 1 && !draining)) begin
+      unknown_cycles = 0;
+      return;
+    end
+    unknown_cycles++;
+    if (unknown_cycles < 40 || flight[index].accepted_cycle >= cycle)
+      return;
+    unknown_cycles = 0;
+    item.cycle = cycle;
+    item.expect_ignored = 0;
+    item.redirect = '0;
+    item.redirect.valid = 1;
+    item.redirect.id = flight[index].id;
+    item.redirect.start = path_at(flight[index].seq).next;
+    item.redirect.taken = path_at(flight[index].seq).taken;
+    item.redirect.kind = path_at(flight[index].seq).kind;
+    injections.push_back(item);
   endfunction
 
   function void plan_injection();
@@ -591,19 +631,31 @@ module callander_bpu_tb;
       return 0;
     // the update may meet its own redirect at the pins
     if (flight[index].mispredicted && !flight[index].redirect_done &&
-        !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[index].id))
+        !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[index].id) &&
+        !early_due(index) && !late_due(index))
       return 0;
     if (flight[index].accepted_cycle >= cycle)
       return 0;
     // its redirect is examined in this cycle, and the bench still needs the entry for it
-    if (model.registered_redirect.valid && model.registered_redirect.id == flight[index].id)
+    if (model.registered_redirect.valid && model.registered_redirect.id == flight[index].id && !late_due(index))
       return 0;
     foreach (injections[i])
       if (injections[i].redirect.id == flight[index].id)
         return 0;
-    if (owed_valid && owed.id == flight[index].id && !(owed_sent && owed_sent_cycle == cycle && same_cycle_update))
+    if (owed_valid && owed.id == flight[index].id && !(owed_sent && owed_sent_cycle == cycle && same_cycle_update) &&
+        !early_due(index) && !late_due(index))
       return 0;
     return 1;
+  endfunction
+
+  function bit late_due(int index);
+    return late_update && owed_valid && owed_sent && owed_sent_cycle == cycle - 1 && owed.id == flight[index].id &&
+           index == 0 && model.registered_redirect.valid && model.registered_redirect == owed;
+  endfunction
+
+  function bit early_due(int index);
+    return early_update && owed_valid && !owed_sent && owed.id == flight[index].id && index == 0 &&
+           cycle >= owed_cycle - 1 && !sweep_pending && fetch_enable;
   endfunction
 
   function update_t make_update();
@@ -619,6 +671,10 @@ module callander_bpu_tb;
     u.id = flight[0].id;
     u.mispredict = flight[0].mispredicted;
     u.exception = random.chance(exception_percent);
+    if (early_due(0)) begin
+      early_update = 0;
+      owed_cycle = cycle + 1;
+    end
     if (owed_valid && owed.id == flight[0].id) begin
       retired_with_redirect = 1;
       retired_with_redirect_seq = flight[0].seq;
@@ -661,10 +717,13 @@ module callander_bpu_tb;
         return none;
     end else begin
       if (cycle < flight[0].retire_cycle && !draining &&
-          !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[0].id))
+          !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[0].id) &&
+          !early_due(0) && !late_due(0))
         return none;
     end
     if (model.waiting_count() >= 3)
+      return none;
+    if (late_update && owed_valid && !owed_sent && cycle < owed_cycle - 1)
       return none;
     return make_update();
   endfunction
@@ -844,6 +903,7 @@ module callander_bpu_tb;
     r = '0;
     u = '0;
     if (!(cycle >= core_fall_cycle && cycle < core_fall_cycle + 2) && !core_held) begin
+      unblock_successor();
       ready = choose_ready();
       if (fetch_enable && !draining && (!exact_mode || phase == 0))
         plan_injection();
@@ -1457,32 +1517,35 @@ module callander_bpu_tb;
     quiet_update_counters("after updates are enabled again");
     wait_core(1200);
 
-    // flush in mid-traffic: updates only while the sweep surely runs, and none as it may end
-    retire_enable = 0;
-    wait_core(40);
-    ring_transfer(3, 0, 32'h1234_5678, response);
-    begin
-      int waited;
-      waited = 0;
-      while (model.sweep != 1 && waited < 400) begin
-        wait_core(1);
-        waited++;
-      end
-      retire_enable = 1;
-      // a second request while the sweep runs starts nothing
-      ring_transfer(3, 5, 32'h0, response);
-      while (model.sweep == 1)
-        wait_core(1);
+    // flushes in mid-traffic with a warm target buffer, whose hits must stay off during each sweep;
+    // updates go only while the sweep surely runs, and none as it may end
+    repeat (4) begin
       retire_enable = 0;
-      while (sweep_pending)
-        wait_core(1);
-      quiet_update_counters("after a flush");
-      wait_core(400);
-      retire_enable = 1;
-      wait_core(300);
-      quiet_update_counters("after updates resume from a flush");
+      wait_core(40);
+      ring_transfer(3, 0, 32'h1234_5678, response);
+      begin
+        int waited;
+        waited = 0;
+        while (model.sweep != 1 && waited < 400) begin
+          wait_core(1);
+          waited++;
+        end
+        retire_enable = 1;
+        // a second request while the sweep runs starts nothing
+        ring_transfer(3, 5, 32'h0, response);
+        while (model.sweep == 1)
+          wait_core(1);
+        retire_enable = 0;
+        while (sweep_pending)
+          wait_core(1);
+        quiet_update_counters("after a flush");
+        wait_core(400);
+        retire_enable = 1;
+        wait_core(300);
+        quiet_update_counters("after updates resume from a flush");
+      end
+      wait_core(3000);
     end
-    wait_core(3000);
     foreign_percent = 0;
   endtask
 
@@ -1558,6 +1621,8 @@ module callander_bpu_tb;
     style = STYLE_MIXED;
     run_cycles = 12000;
     warm_blocks = 300;
+    nest_indirect_percent = 8;
+    nest_side_call_percent = 8;
     case (test_name)
       "workload": begin
         exact_mode = 0;
@@ -1567,6 +1632,10 @@ module callander_bpu_tb;
         retire_low = 2;
         retire_high = 8;
         run_cycles = 16000;
+        nest_indirect_percent = 2;
+        nest_side_call_percent = 2;
+        early_update_percent = 20;
+        late_update_percent = 20;
       end
       "stalls": begin
         style = STYLE_LOOPS;
@@ -1594,6 +1663,8 @@ module callander_bpu_tb;
         stall_longest = 4;
         run_cycles = 30000;
         warm_blocks = 1500;
+        nest_indirect_percent = 0;
+        nest_side_call_percent = 0;
       end
       "training": begin
         exception_percent = 4;
@@ -1607,13 +1678,20 @@ module callander_bpu_tb;
       end
       "history": begin
         style = STYLE_HISTORY;
-        run_cycles = 16000;
+        stall_percent = 20;
+        stall_longest = 4;
+        run_cycles = 60000;
       end
       "ring", "core_reset", "ring_reset": begin
         exact_mode = 0;
         stall_percent = 5;
         stall_longest = 3;
-        run_cycles = 0;
+        run_cycles = 60000;
+        same_cycle_percent = 20;
+        late_update_percent = 40;
+        early_update_percent = 50;
+        nest_indirect_percent = 0;
+        nest_side_call_percent = test_name == "ring" ? 30 : 100;
       end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
@@ -1627,7 +1705,7 @@ module callander_bpu_tb;
     if (failures != 0)
       bench_fail($sformatf("model: folded history self-test failed %0d times", failures));
 
-    code = new(seed_value ^ 64'hC0FFEE, style);
+    code = new(seed_value ^ 64'hC0FFEE, style, nest_indirect_percent, nest_side_call_percent);
     model = new(exact_mode);
     ring_model = new();
     ready_to_run = 1;
@@ -1646,8 +1724,9 @@ module callander_bpu_tb;
       "ring":       test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
-      default:      run_episodes(run_cycles);
+      default:      ;
     endcase
+    run_episodes(run_cycles);
 
     drain_and_count();
     finish_run();
