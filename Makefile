@@ -156,8 +156,10 @@ ci: check-tools
 	$(MAKE) check-floorplan
 	$(MAKE) checks
 
+# the full sign-off run, then the project's own checks on the final netlist; RECORD=1 renews runs/signoff.csv
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
+	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; exit $$status
 
 clean:
 	rm -rf $(CLEAN_DIRS)
