@@ -147,7 +147,7 @@ early: $(PLACE_DEF)
 
 ci: check-tools
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-place

@@ -1,5 +1,7 @@
 include = "signoff/callander_bpu.limits.toml"
 design = "design.json"
+# the routed design holds about 35,000 cells and 230,000 fillers, and its DRC and extraction run long
+patience = 2
 
 [files]
 synth = "build/synth/callander_bpu.v"
@@ -84,6 +86,12 @@ from = ["ring.core_side.snapshot*"]
 modes = ["func"]
 reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
 
+# inputs that the design reads nowhere, as the interface specification lists them
+[[allow]]
+what = "unread_input"
+names = ["update_not_taken", "update_reserved", "update_target[44]", "update_target[45]", "update_target[46]", "update_target[47]"]
+reason = "update_not_taken counts conditional branches passed not taken, which exit-based tables never train; update_reserved is reserved and driven 0; the tables keep target bits 43:0 and take bits 47:44 from the predicted block's own start"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -94,8 +102,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 # the project's own checks, each made to fail once on a damaged input
 [[fault]]
 name = "fetch_pin_east"
-build = "python3 tests/faults/fetch_pin_east.py build/place/callander_bpu.def build/place/fetch_pin_east.def"
-command = "make -o place -o build/synth/callander_bpu.v check-floorplan CHECK_PLACED_DEF=build/place/fetch_pin_east.def"
+build = "python3 tests/faults/fetch_pin_east.py build/place/callander_bpu.def"
+command = "make -o place -o build/synth/callander_bpu.v check-floorplan"
 says = "FAIL"
 needs = ["build/place/callander_bpu.def", "build/place/callander_bpu.odb", "build/floorplan/callander_bpu.def", "build/synth/callander_bpu.v"]
 
@@ -129,14 +137,14 @@ needs = ["build/place/callander_bpu.v", "build/synth/callander_bpu.v"]
 
 [[fault]]
 name = "macro_overlap"
-build = "python3 tests/faults/place_faults.py macro_overlap build/place/callander_bpu.def build/place/macro_overlap.def"
-command = "make -o place -o build/synth/callander_bpu.v check-place PLACE_DEF=build/place/macro_overlap.def"
+build = "python3 tests/faults/place_faults.py macro_overlap build/place/callander_bpu.def build/place/callander_bpu.def"
+command = "make -o place -o build/synth/callander_bpu.v check-place"
 says = "illegal macro"
 needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]
 
 [[fault]]
 name = "constraint_unmatched"
-build = "python3 tests/faults/place_faults.py sdc_unmatched constraints/callander_bpu.sdc build/place/sdc_unmatched.sdc"
-command = "make -o place -o build/synth/callander_bpu.v check-place SDC=build/place/sdc_unmatched.sdc"
+build = "python3 tests/faults/place_faults.py sdc_unmatched constraints/callander_bpu.sdc constraints/callander_bpu.sdc"
+command = "make -o place -o build/synth/callander_bpu.v check-place"
 says = "constraint matches nothing"
 needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]

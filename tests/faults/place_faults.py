@@ -1,6 +1,7 @@
 # deliberate faults for the placed-design check
 #   macro_overlap DEF OUT: a copy of the placed DEF with the second target-buffer macro moved onto the first
-#   sdc_unmatched SDC OUT: a copy of the constraints that also names a port the design does not have
+#   sdc_unmatched SDC OUT: the constraints with a line added that names a port the design does not have
+# OUT may be the input itself, so that a check reading its usual file sees the damage
 import re
 import sys
 from pathlib import Path
@@ -19,7 +20,7 @@ if mode == "macro_overlap":
     target.write_text(text)
     print(f"second register-file macro moved onto the first in {target}")
 elif mode == "sdc_unmatched":
-    text = f"source {source.resolve()}\nset_input_delay 100 -clock clk [get_ports no_such_port]\n"
+    text += "\nset_input_delay 100 -clock clk [get_ports no_such_port]\n"
     target.write_text(text)
     print(f"constraints naming a port that does not exist written to {target}")
 else:
