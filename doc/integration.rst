@@ -11,11 +11,12 @@ floorplan and budgets in the Callander-BPU specification.
 Pins and edges
 ==============
 
-The outline is a 3:2 rectangle with the long side north. The die measures 175.392 by 116.910 um
-and the core, 2.16 um inside it, 171.072 by 112.590 um, sized from the synthesized area (run record
-place-01). Pins on the north and south edges are on M5 and those on the west edge on M4. Positions
-below are along the edge from its west or south end, and the LEF abstract gives every pin's layer
-and position.
+The outline is a 3:2 rectangle with the long side north. The die measures 177.012 by 117.990 um
+and the core, 2.16 um inside it, 172.692 by 113.670 um, sized from the synthesized area of the
+frozen RTL (run record signoff-03). Pins on the north and south edges are on M5 and those on the
+west edge on M4. Positions below are pin centres along the edge from its west or south end in the
+signed-off design, each group within the stretch that the specification reserves for it. The LEF
+abstract gives every pin's layer and position.
 
 .. list-table::
    :header-rows: 1
@@ -26,21 +27,21 @@ and position.
      - Edge
    * - Fetch: ``pred_valid``, ``pred_ready``, ``pred_*`` payload
      - 68
-     - North, 58.5 to 116.9 um, the middle third
+     - North, 59.1 to 97.5 um, in the middle third (59.0 to 118.0 um)
    * - Redirect: ``redirect_valid``, ``redirect_*`` payload
      - 59
-     - South, 66.9 to 87.7 um
+     - South, 67.0 to 88.4 um
    * - Update: ``update_valid``, ``update_*`` payload
      - 125
-     - South, 155.4 to 175.4 um, the last 20 um before the south-east corner. East edge near
+     - South, 157.1 to 176.2 um, in the last 20 um before the south-east corner. East edge near
        the same corner in the ECO revision.
    * - Register ring: ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
      - 34
-     - West, 32.2 to 77.9 um
+     - West, 47.7 to 52.0 um
    * - Clocks, resets and test: ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 23
-     - West, 32.2 to 77.9 um
+     - West, 32.2 to 79.4 um
    * - Supplies
      -
      - M8 straps over the whole block
@@ -60,7 +61,8 @@ Clocks and resets
      - Requirement
    * - ``clk``
      - Core clock
-     - 1.25 ns in functional mode, 10 ns in shift mode. Insertion delay at most 350 ps.
+     - 1.25 ns in functional mode, 10 ns in shift mode. Insertion delay at most 350 ps, 206 ps
+       at SS in the signed-off design (run record signoff-03).
    * - ``ring_clk``
      - Register ring clock, asynchronous to ``clk``
      - 10 ns in both modes
@@ -172,8 +174,11 @@ Macros and power
 
 The macro powers, 38.8 mW in all, are added to the standard cells' power from the workload's
 activity for the static drop analysis. The drop is at most 3% of the supply on each rail (21 mV at
-0.7 V), measured from the block's M8 supply pins. Whatever drop the core and chip grids add above
-those pins must be budgeted at those levels, because the drops add.
+0.7 V), measured from the block's M8 supply pins. The signed-off design takes 143.1 mW on the
+workload and drops 2.87% (20.1 mV) on VDD and 2.44% on VSS (run record signoff-03), both estimates,
+since the register files' power comes from their Liberty views and the figures above. Whatever drop
+the core and chip grids add above those pins must be budgeted at those levels, because the drops
+add.
 
 The macros have typical timing models only. The block's timing is signed off with a 10% derate on
 them, so the figures of any path through a macro, including the setup of ``pred_ready`` in the

@@ -204,22 +204,22 @@ takes these areas:
 
    * - Item
      - Area (um2)
-   * - Standard cells, 25,782 as synthesized
-     - 3,958
-   * - Growth of the 6,172 flip-flops into scan flip-flops
+   * - Standard cells, 25,953 as synthesized
+     - 3,972
+   * - Growth of the 6,173 flip-flops into scan flip-flops
      - 450
    * - Tap and endcap cells
-     - 150
+     - 149
    * - Macros
      - 5,550
    * - Total
-     - 10,108
+     - 10,121
 
 The macros are the 17 register files of 128x64 at 8.36 by 33.6 um (4,775 um2 in all), the two of
 64x64 at 8.36 by 28.0 um (468 um2) and the three of 32x46 at 6.08 by 16.8 um (306 um2). The taps
 are counted at one every 25 um in alternate rows, with two endcaps for every piece of a row left
 between the macros, and the pieces are counted again on the arrangement. At 52% the core needs
-about 19,440 um2. Of the row counts that stay within half a point of 52%, the one that brings the
+about 19,460 um2. Of the row counts that stay within half a point of 52%, the one that brings the
 north macro row closest to the north edge is taken.
 
 .. list-table::
@@ -229,16 +229,19 @@ north macro row closest to the north edge is taken.
    * - Item
      - Value
    * - Core
-     - 171.072 by 112.590 um, 417 rows of 3,168 sites
+     - 172.692 by 113.670 um, 421 rows of 3,198 sites
    * - Die
-     - 175.392 by 116.910 um
+     - 177.012 by 117.990 um
    * - Utilization at the floorplan
-     - 52.35% (run record place-01)
+     - 51.44%, with 4,548 um2 of standard cells after the scan swap and the taps
+   * - Utilization of the signed-off design
+     - 55.09%, with 33,738 standard cells of 5,139 um2 besides the taps
 
-The floorplan and scan check accepts 51% to 53% and a die within 1% of 3:2. Hold buffers are not
-part of the sizing. They are added after the clock tree, and the largest estimate under Channels
-below (1,165 buffers, 85 um2, on ideal clocks) raises the utilization by less than half a point. Coordinates in
-this section are in um from the south-west corner of the die.
+These figures are those of the frozen RTL (run record signoff-03). The floorplan and scan check
+accepts 51% to 53% and a die within 1% of 3:2. Hold buffers are not part of the sizing. They are
+added after the clock tree, and with the clock tree, the port buffers and the timing repairs they
+raise the utilization from 51.44% at the floorplan to 55.09% in the signed-off design. Coordinates
+in this section are in um from the south-west corner of the die.
 
 Regions
 -------
@@ -249,14 +252,14 @@ Regions
 
    * - Region
      - Contents
-   * - Select region, north centre, x 49.2 to 126.1, from the foot of the north row to the core
-       edge (76.9 by 34.8 um)
+   * - Select region, north centre, x 49.3 to 127.7, from the foot of the north row to the core
+       edge (78.3 by 33.8 um)
      - Block register B, next-block select, fetch pins, return-stack top and pointer
-   * - North row, y 79.9 to 113.5, either side of the select region
+   * - North row, y 82.1 to 115.7, either side of the select region
      - The 8 target buffer macros, four a side
-   * - Second row, y 36.7 to 70.3
+   * - Second row, y 38.9 to 72.5
      - The 9 direction macros, with the tag compare of each tagged table in its channel
-   * - Centre, x 81.3 to 113.5, between the two parts of the second row
+   * - Centre, x 81.4 to 115.0, between the two parts of the second row
      - Lower part of the select, hash unit, global and folded histories, return-stack array
    * - South-west corner
      - Side lookup and checkpoint macros, redirect registers east of the checkpoint, redirect
@@ -296,34 +299,34 @@ table gives each group from west to east, with the side of each pin edge in pare
    * - North row, west part
      - Edge channel, way 0 (west), way 1 (east), shared channel, way 2 (west), way 3 (east, on
        the select region)
-     - 2.2 to 49.2
+     - 2.2 to 49.3
    * - North row, east part
      - Way 4 (west, on the select region), way 5 (east), shared channel, way 6 (west), way 7
        (east), edge channel
-     - 126.1 to 173.2
+     - 127.7 to 174.8
    * - Second row, west part
      - Table 1 low half (east), channel, table 1 high half (west), table 2 low half (east),
        channel, table 2 high half (west)
-     - 29.9 to 81.3
+     - 29.9 to 81.4
    * - Second row, east part
      - Base (west, on the centre), table 3 low half (east), channel, table 3 high half (west),
        table 4 low half (east), channel, table 4 high half (west)
-     - 113.5 to 173.2
+     - 115.0 to 174.8
    * - South-west, from y 2.2
      - Side lookup low half (east), channel, side lookup high half (west), checkpoint 0 (east),
        channel, checkpoint 1 (west), checkpoint 2 (east, toward the redirect registers)
-     - 2.2 to 60.5
+     - 2.2 to 60.6
 
 The target buffer takes the north row, flush with the north edge, because its read data enters the
 loop and the select sits at the north centre beside the fetch pins. Ways 3 and 4 have their pins
 on the select region, and the outer ways 0 and 7 face a channel along the core edge. The select
-region between the two parts is 76.9 um wide, and the floorplan script fails if it is narrower
+region between the two parts is 78.3 um wide, and the floorplan script fails if it is narrower
 than 60 um.
 
 The direction tables form the second row. The two halves of each tagged table face each other
 across the channel that holds their tag compare and write registers. The base has its back on
 table 3 and its pins on the centre, where the provider select takes its output. The row is split
-around the centre, 32.1 um wide under the select region, which holds the lower part of the select
+around the centre, 33.6 um wide under the select region, which holds the lower part of the select
 and the hash. The script fails if the centre is narrower than 20 um, the width below which a pin
 edge no longer counts as facing open space. Tables 1 and 2 start where the side lookup ends, and
 the east part stands flush with the east edge.
@@ -402,12 +405,13 @@ between a write register and its macro, about 25 ps must be added at worst. Two 
 Run record place-01 estimates 486 hold buffers in all, 215 of them at macro write inputs, with
 ideal clocks at FF, and 1,165 and 436 with 20 ps more latency at the register-file clock pins.
 These figures are estimates, because they rest on ideal clocks and on the typical-only
-register-file views, and the routed run gives the final count.
+register-file views. The signed-off design holds 3,701 hold buffers in all (run record signoff-03),
+fewer than the 5,295 for which the channels are sized.
 
 During global placement each channel is held to 44% density, and a soft blockage 3 um deep covers
 each of the 14 open channel ends (mouths) to keep other logic out. Rows stop 2 um from every
-macro, and no M5 strap of the power grid runs over a pin edge. Run record place-01 shows 6.6% to
-28.4% of the channel rows used before hold buffers.
+macro, and no M5 strap of the power grid runs over a pin edge. In the placement of run record
+signoff-03 the channels use 6.8% to 26.0% of their rows before hold buffers.
 
 Row gaps
 --------
@@ -418,58 +422,71 @@ The gap over the checkpoint carries the checkpoint's inputs and its read word, 1
 the horizontal M4 and M6 tracks are taken as free for them, 18.2 tracks an um, so the north gap
 needs 8.0 um and the gap over the checkpoint 9.5 um. The second row stands on the first placement
 row at least 8.0 um below the north row at which its pins meet their tracks, which gives a north
-gap of 9.6 um. The gap over the checkpoint is what remains below the second row, 17.8 um, and the
+gap of 9.6 um. The gap over the checkpoint is what remains below the second row, 19.9 um, and the
 floorplan script fails if it is under 9.5 um.
 
 ECO reserve
 -----------
 
 The ECO reserve is a soft blockage 20 um wide along the east edge. It runs from 22 um above the
-south edge of the core, clear of the update registers, up to the halo of the second row (x 153.2
-to 173.2, y 24.2 to 34.7, 10.6 um tall). Placement leaves it empty, and the ECO can still use it.
-It must take buffers for 4% of the 25,782 synthesized cells (1,031 ``BUFx2_ASAP7_75t_R``) at half
-density, which needs 7.5 um of height over its width, and the floorplan script fails if it is
-shorter. Run record place-01 measures 0.8% density in the reserve against an average of 41.9%.
+south edge of the core, clear of the update registers, up to the halo of the second row (x 154.9
+to 174.9, y 24.2 to 36.9, 12.7 um tall). Placement leaves it empty, and the ECO can still use it.
+It must take buffers for 4% of the 25,953 synthesized cells (1,038 ``BUFx2_ASAP7_75t_R``) at half
+density, which needs 7.6 um of height over its width, and the floorplan script fails if it is
+shorter. The placement of run record signoff-03 leaves 0.9% density in the reserve against an
+average of 40.5%.
 
 Pins
 ----
 
 Pins on the north and south edges are on M5 and those on the west edge on M4, each on its own
 track. The base revision carries no pin on the east edge. Positions are along the edge from its
-west or south end.
+west or south end. Pin placement keeps each interface within its stretch, and the last column
+gives where the pins of the signed-off design lie (run record signoff-03).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 20 42
+   :widths: 20 10 16 38 16
 
    * - Interface
      - Edge
      - Stretch (um)
      - Derived from
+     - Pins (um)
    * - Fetch (``pred_*``)
      - North
-     - 58.5 to 116.9
+     - 59.0 to 118.0
      - The middle third of the edge, inside the select region
+     - 59.1 to 97.5
    * - Redirect (``redirect_*``)
      - South
-     - 66.9 to 87.7
-     - One narrowest channel east of the last checkpoint macro (60.5) to the middle of the edge
+     - 66.9 to 88.5
+     - One narrowest channel east of the last checkpoint macro (60.6) to the middle of the edge
+     - 67.0 to 88.4
    * - Update (``update_*``)
      - South
-     - 155.4 to 175.4
+     - 157.0 to 177.0
      - The last 20 um before the south-east corner
-   * - Ring, clocks, resets and test
+     - 157.1 to 176.2
+   * - Ring
      - West
-     - 32.2 to 77.9
+     - 32.2 to 80.1
      - The stretch of the edge with no macro or channel within 13.3 um (the widest channel and 1
        um), between the halos of the side lookup and the north row
+     - 47.7 to 52.0
+   * - Clocks, resets and test
+     - West
+     - 32.2 to 80.1
+     - As the ring
+     - 32.2 to 79.4
 
 Size margin
 -----------
 
 The floorplan script lays the same arrangement out again for 90% and 110% of the standard-cell
 area and fails if any of its checks fails for either. The netlist can therefore change by 10% in
-either direction before the arrangement must change. Run record place-01 gives these figures:
+either direction before the arrangement must change. For the frozen netlist the script gives
+these figures (run record signoff-03):
 
 .. list-table::
    :header-rows: 1
@@ -483,20 +500,20 @@ either direction before the arrangement must change. Run record place-01 gives t
      - ECO reserve height (um)
    * - 90%
      - 167.4 by 110.2
-     - 73.2
-     - 28.5
+     - 73.0
+     - 28.3
      - 9.6 and 15.6
      - 8.4
    * - 100%
-     - 171.1 by 112.6
-     - 76.9
-     - 32.1
-     - 9.6 and 17.8
-     - 10.6
+     - 172.7 by 113.7
+     - 78.3
+     - 33.6
+     - 9.6 and 19.9
+     - 12.7
    * - 110%
      - 175.9 by 115.8
-     - 81.8
-     - 37.0
+     - 81.5
+     - 36.8
      - 9.6 and 22.1
      - 14.9
 
@@ -506,7 +523,7 @@ ECO provisions
 The ECO moves the update bus to the east edge in the same bit order, tightens the redirect input
 budget to 685 ps and the update budget to 625 ps, and must keep the clock tree, the macros, the
 outline and the other pins as they are, adding or moving at most 4% of the standard-cell instances
-(about 1,150 of the 28,777 in the placed design of run record place-01). The base revision
+(about 1,350 of the 33,738 in the signed-off design of run record signoff-03). The base revision
 therefore carries no pin on the east edge, clusters the update pins and registers near the
 south-east corner so that the moved pins stay near their registers, and keeps the ECO reserve free
 along the east edge north of them. The base configuration states the redirect budget of 560 ps
@@ -598,6 +615,51 @@ Port budgets count from the mean clock arrival at the port registers. Every inpu
 redirect, update and ring interfaces goes straight into a register placed near its pin. Every
 output leaves a register, except ``pred_valid``, which is also gated by the registered redirect.
 
+Measured at sign-off
+--------------------
+
+The base revision passed the sign-off command and the project's own checks (run record
+signoff-03). Figures of paths through a register file, the power and the drop rest on the
+typical-only register-file views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Item
+     - Limit
+     - Measured
+   * - Setup at SS
+     - 0 ps
+     - +24.7 ps, ``pred_ready`` to a direction table's read address (the stall path)
+   * - Hold at SS, TT and FF
+     - 0 ps
+     - +33.9, +18.3 and +9.6 ps
+   * - Insertion delay (mean clock arrival at the port registers, SS)
+     - 350 ps
+     - 206 ps
+   * - Skew at the port registers, SS
+     - 62.5 ps
+     - 19.1 ps
+   * - Slew at the register clock pins, TT
+     - 60 ps
+     - 28.3 ps
+   * - Static IR drop
+     - 3%
+     - 2.87% (20.1 mV) on VDD, 2.44% on VSS
+   * - Power on the workload run, TT
+     -
+     - 143.1 mW
+   * - SLVT cells
+     - 28%
+     - 1.2% of the final netlist
+   * - Throughput
+     - 1.0 blocks per cycle
+     - 1.0 blocks per cycle
+   * - Redirect latency
+     - 7 cycles
+     - 3 cycles
+
 Budgets
 =======
 
@@ -651,8 +713,8 @@ Loop path
 
 The loop takes about 1,025 ps, and 1,075 ps with OCV (estimate), which leaves about 135 ps of the
 1,212 ps. That margin is thin at RVT, so the compare and select logic is planned in SLVT cells.
-In the placed design of run record place-01 SLVT cells are 4.8% of 28,777, against the
-specification's 28%.
+In the signed-off design SLVT cells are 1.2% of 33,738, and 2.2% of the synthesized netlist,
+against the specification's 28% (run record signoff-03).
 
 Stall path
 ----------
@@ -704,14 +766,16 @@ count. The first synthesis, before the placeholder rule took its present form, g
      - 24,224
 
 Every depth in the range falls well short of the planned count, and 48 comes nearest. With the
-present RTL at 48, synthesis gives 25,782 standard cells of 3,958 um2, of which 6,172 are
-flip-flops (run record place-01), and these figures size the outline. Placement adds taps,
-endcaps, ties and the buffers of its repairs, for 28,777 cells in the placed design. The hold
-buffers come on top, 486 to 1,165 by the estimate given under Channels in the floorplan.
+frozen RTL at 48, synthesis gives 25,953 standard cells of 3,972 um2, of which 6,173 are
+flip-flops, and these figures size the outline. The clock tree, the port buffers, the hold buffers
+and the timing repairs bring the signed-off design to 33,738 standard cells besides the taps and
+the fill, 3,701 of them hold buffers (run record signoff-03).
 
 Power
 -----
 
 The macros add 17 x 2.0 + 2 x 1.2 + 3 x 0.8 = 38.8 mW to the standard cells' power, which comes
 from the activity of the workload run. At the typical supply of 0.7 V the 3% limit allows 21 mV of
-static drop on each rail. The standard cells' power has not been measured yet.
+static drop on each rail. On the workload run the signed-off design takes 143.1 mW at TT, of
+which 136.7 mW is the register files' power as their Liberty views and the figures above give it
+(run record signoff-03), so the power and the drop are estimates.

@@ -16,6 +16,7 @@ route-01    detailed route  +9         0         +10 (FF)  10        2,544  10,7
 route-02    routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
 signoff-01  sign-off        +31        0         +4 (FF)   \-        0      10,778
 signoff-02  sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-03  sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
 ==========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.

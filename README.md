@@ -9,29 +9,40 @@ the first two blocks after a redirect, a 48-entry return stack, and history chec
 flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MHz, with 22 register-file
 macros. The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
 
-![Placed design: target buffer along the north edge, direction tables in a split second row, side lookup
-and checkpoint in the south-west corner](runs/place-01.png)
+![Routed design: target buffer along the north edge, direction tables in a split second row, side lookup
+and checkpoint in the south-west corner](runs/signoff-03.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and the flow through placement are in place; the
-clock tree, routing, GDS and the full sign-off run are not yet done, and RTL freeze has not been declared.
-Open items stand in `signoff/pending`. Figures below come from commit 03561ef unless a row says otherwise.
+The base revision is **signed off**: the full run of the sign-off command (`make signoff`, run record
+signoff-03, commit 7eb2283) gave SIGNOFF PASS with 29 checks passed and four not applicable (frozen,
+antenna, rebuilt, levels), and the project's own checks passed on the final netlist. Nothing stands in
+`signoff/pending`. The ECO revision (update bus to the east edge, tighter redirect and update budgets) is not
+yet built.
+
+RTL freeze is declared at commit f0aa546. Synthesis gives 25,953 standard cells (6,173 registers) of
+3,972 um2, 4,548 um2 of standard cells after the scan swap and taps, and 5,550 um2 of macros; at 52%
+starting utilization the core is 172.692 x 113.670 um and the die 177.012 x 117.990 um. Later RTL changes need
+a reason from a report, a review or a failing test.
+
+Figures are from the sign-off run signoff-03 on commit 7eb2283 unless a row names another run. The register
+files have typical-only timing views, so every timing figure that involves them is an estimate (a 10% derate
+stands in for their corners).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +25.2 ps, TNS 0, ideal clocks after placement (estimate) | place-01 |
-| Hold at SS and FF | not measured after a clock tree; before any repair, worst -6.3 ps at SS | place-01 |
-| Insertion delay at most 350 ps | no clock tree yet | |
-| Fetch: ready in 810 ps, prediction out 810 ps | `pred_ready` to B +50.3 ps, to the table read address +81.6 ps (estimate) | place-01 |
-| Redirect input 560 ps; update input 500 ps | met at placement (estimate) | place-01 |
-| Ring 4 ns in and out | met at placement (estimate) | place-01 |
-| Outline 3:2, long side north, 52% starting utilization | core 171.1 x 112.6 um, 52.35% | place-01 |
-| About 50,000 standard cells; `RAS_DEPTH` nearest within 16 to 48 | 25,782 cells at `RAS_DEPTH` 48 (24,224 in the first synthesis; 21,258 at 32) | place-01, synth-01 |
-| SLVT at most 28% of cells | 4.8% | place-01 |
-| One block per cycle | see the bench figures in `signoff/pending` | |
-| Redirect reaches fetch in at most 7 cycles | 3 cycles by design | |
-| Static IR drop 3% per rail; signals on M1 to M7 | not yet measured (no grid analysis, no routing) | |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +24.7 ps (the `pred_ready` stall path) | signoff-03 |
+| Hold at SS and FF, 8 ps uncertainty | +33.9 ps at SS, +9.6 ps at FF (+18.3 ps at TT) | signoff-03 |
+| Insertion delay at most 350 ps | 206 ps mean clock arrival at SS | signoff-03 |
+| Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 19.1 ps | signoff-03 |
+| Outline 3:2, long side north, 52% starting utilization | die 177.012 x 117.990 um, 51.44% at the floorplan (check accepts 52 +-1), 55.09% routed | signoff-03 |
+| About 50,000 standard cells; `RAS_DEPTH` nearest within 16 to 48 | 25,953 synthesized at `RAS_DEPTH` 48 (21,258 at 32, 18,079 at 16); 33,738 placed with the clock tree and hold buffers | synth-01, signoff-03 |
+| SLVT at most 28% of cells | 1.2% of the final netlist | signoff-03 |
+| Static IR drop 3% per rail, with the macros' power | 2.87% (20.1 mV) at 143.1 mW on the workload | signoff-03 |
+| Signals on M1 to M7 | M2 to M7 used, none above M7 | route-02 |
+| One block per cycle | 1.0 blocks per cycle in the workload run | signoff-03 |
+| Redirect reaches fetch in at most 7 cycles | 3 cycles | signoff-03 |
+| Functional and scan-shift modes, full scan, clock gating | both modes timed; 9 chains, 6,173 scan flops, shift simulation with 0 mismatches | signoff-03 |
 
 ## Building and testing
 
@@ -39,11 +50,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesis, the layout flow through
-placement, the placed-design checks, the equivalence proof of the placed netlist against the RTL, the
-sign-off command's early checks on the placed DEF, and the floorplan and scan check. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout
+flow through placement, the placed-design checks, the equivalence proof of the placed netlist against the RTL, the
+sign-off command's early checks on the placed DEF, the floorplan and scan check, and the project's own
+scan, reset and SLVT checks. Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
-`make early`, `make check-floorplan`, and `make signoff` (the full sign-off run, outside CI).
+`make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
+`make views`, and `make signoff` (the full sign-off run and the own checks on the final netlist, outside
+CI; `RECORD=1` renews `runs/signoff.csv`).
 
 `build/` holds every result and is rebuilt by make from committed files; a stage is redone when the
 content of its inputs changes.
