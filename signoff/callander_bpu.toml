@@ -86,6 +86,11 @@ from = ["ring.core_side.snapshot*"]
 modes = ["func"]
 reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
 
+# insertion delay of the core clock, the specification's 350 ps
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
 # inputs that the design reads nowhere, as the interface specification lists them
 [[allow]]
 what = "unread_input"
