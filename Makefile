@@ -156,9 +156,11 @@ ci: check-tools
 	$(MAKE) check-floorplan
 	$(MAKE) checks
 
-# the full sign-off run, then the project's own checks on the final netlist; RECORD=1 renews runs/signoff.csv
+# the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
+# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv
 signoff: $(SIGNOFF_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
+	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; exit $$status
 
 clean:
