@@ -201,7 +201,7 @@ floorplan and scan rules                  every item passed in the faults check'
                                           40.5% placed, channels at 6.8% to 26.0% before hold buffers
 placed-design check                       constraints, macros and supplies clean, in the same run
 insertion delay                           206.4 ps mean arrival at SS against 350 ps, read from the
-                                          report; no check of this run compares the two
+                                          report; the clean-checkout run below holds it as a goal
 ========================================  =================================================================
 
 Not checked
@@ -218,6 +218,23 @@ shift mode, and equivalence was proved with ``scan_en`` low only and left out th
 scan shift check covers.
 
 The margins are small: +24.7 ps of setup at SS on the ``pred_ready`` stall path, +9.6 ps of hold at FF, and
-a static drop of 2.87% against 3%. The run was made in the working build folder, not from a clean
-checkout, so synthesis, the floorplan and placement were taken as current and not rebuilt. The ECO revision
-has no configuration yet and was not part of this run.
+a static drop of 2.87% against 3%. The ECO revision has no configuration yet and was not part of this run.
+
+Repeated from a clean checkout
+------------------------------
+
+The run above was made in the working build folder, so synthesis, the floorplan and placement were taken
+as current. ``make signoff`` was then run from a clean checkout of commit 3dff85d, which adds the insertion
+delay goal (at most 350 ps), with an empty build folder and an empty HOME. Every stage was rebuilt, and the
+whole run took 16 minutes:
+
+::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 13 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS callander_bpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure equalled this run's (setup +24.716 ps, hold +9.639 ps, 25,953 synthesized cells, 143.14 mW),
+and the own checks passed again on its final netlist (SCAN PASS, RESET PASS on the RTL and the netlist,
+SLVT PASS).

@@ -14,9 +14,9 @@ and checkpoint in the south-west corner](runs/signoff-03.png)
 
 ## Status
 
-The base revision is **signed off**: the full run of the sign-off command (`make signoff`, run record
-signoff-03, commit 7eb2283) gave SIGNOFF PASS with 29 checks passed and four not applicable (frozen,
-antenna, rebuilt, levels), and the project's own checks passed on the final netlist. Nothing stands in
+The base revision is **signed off**: `make signoff` from a clean checkout of commit 3dff85d rebuilt every
+stage to GDS and gave SIGNOFF PASS with 30 checks passed and four not applicable (frozen, antenna,
+rebuilt, levels), and the project's own checks passed on the final netlist (run record signoff-03). Nothing stands in
 `signoff/pending`. The ECO revision (update bus to the east edge, tighter redirect and update budgets) is not
 yet built.
 
