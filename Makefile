@@ -7,7 +7,8 @@ TOP := callander_bpu
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC := constraints/$(TOP).sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+# the ECO revision's constraints feed only the ECO's stages
+SDC_FILES := $(sort $(filter-out %_eco.sdc,$(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
 
 # the return stack depth comes from the RTL unless a trial gives it on the command line
 RAS_DEPTH ?=
@@ -38,6 +39,7 @@ endef
 
 include tools/tools.mk
 include flow/layout.mk
+include eco/eco.mk
 
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
 
@@ -157,11 +159,12 @@ ci: check-tools
 	$(MAKE) checks
 
 # the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
-# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv
+# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The ECO revision's sign-off follows.
 signoff: $(SIGNOFF_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
 	  $(MAKE) check-floorplan || status=1; \
-	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; exit $$status
+	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 clean:
 	rm -rf $(CLEAN_DIRS)

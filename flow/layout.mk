@@ -45,7 +45,7 @@ final: $(LAYOUT_FINAL)
 views: $(VIEW_FILES)
 route-picture: $(ROUTE_DIR)/callander_bpu.png
 
-LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC) %_eco.sdc,$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
 
 # a stage is redone when the content of its inputs or its settings change, not their dates
 $(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOORPLAN_SCRIPTS) $(LAYOUT_LEFS) \

@@ -17,6 +17,7 @@ route-02    routed          +22        0         +10 (FF)  8         0      10,8
 signoff-01  sign-off        +31        0         +4 (FF)   \-        0      10,778
 signoff-02  sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
 signoff-03  sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+eco-01      ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
 ==========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -32,3 +33,6 @@ global routing, each by one track and with free tracks left. The figures of rout
 own extraction of the routed design, and those of the sign-off runs from the sign-off command, whose hold
 figure is the worst of SS, TT and FF. DRC counts the router's violations, and in the sign-off runs also
 the layout deck's markers beyond those that stock blocks show.
+
+The ECO run eco-01 starts from the routed design of signoff-03 and is timed with the ECO revision's
+budgets of 685 ps for redirect and 625 ps for update.
