@@ -17,8 +17,16 @@ and checkpoint in the south-west corner](runs/signoff-03.png)
 The base revision is **signed off**: `make signoff` from a clean checkout of commit 3dff85d rebuilt every
 stage to GDS and gave SIGNOFF PASS with 30 checks passed and four not applicable (frozen, antenna,
 rebuilt, levels), and the project's own checks passed on the final netlist (run record signoff-03). Nothing stands in
-`signoff/pending`. The ECO revision (update bus to the east edge, tighter redirect and update budgets) is not
-yet built.
+`signoff/pending`.
+
+The ECO revision, built by a script on the base's routed database (`make eco`), moves the update bus to the
+east edge in the same bit order and takes the tighter budgets (redirect 685 ps, update 625 ps). Its own
+sign-off configuration gave SIGNOFF PASS with 29 checks passed, against a frozen clock tree: 453 clock
+buffers and gates unchanged, 0 cells added, removed or resized and 109 moved, 0.32% of the instances against
+the 4% allowed (run record eco-01, commit 9226844). The scan shift, reset and SLVT checks passed on its final
+netlist. Still open for the ECO revision: its run has not been repeated from a clean checkout, the
+floorplan and scan rule check still expects the update pins on the south edge and was not run on it, and
+its configuration plants no faults of its own.
 
 RTL freeze is declared at commit f0aa546. Synthesis gives 25,953 standard cells (6,173 registers) of
 3,972 um2, 4,548 um2 of standard cells after the scan swap and taps, and 5,550 um2 of macros; at 52%
@@ -35,6 +43,7 @@ stands in for their corners).
 | Hold at SS and FF, 8 ps uncertainty | +33.9 ps at SS, +9.6 ps at FF (+18.3 ps at TT) | signoff-03 |
 | Insertion delay at most 350 ps | 206 ps mean clock arrival at SS | signoff-03 |
 | Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 19.1 ps | signoff-03 |
+| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | update setup +281.6 ps, redirect +342.6 ps at SS; tree unchanged; 109 cells moved (0.32%) | eco-01 |
 | Outline 3:2, long side north, 52% starting utilization | die 177.012 x 117.990 um, 51.44% at the floorplan (check accepts 52 +-1), 55.09% routed | signoff-03 |
 | About 50,000 standard cells; `RAS_DEPTH` nearest within 16 to 48 | 25,953 synthesized at `RAS_DEPTH` 48 (21,258 at 32, 18,079 at 16); 33,738 placed with the clock tree and hold buffers | synth-01, signoff-03 |
 | SLVT at most 28% of cells | 1.2% of the final netlist | signoff-03 |
