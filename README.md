@@ -21,7 +21,8 @@ rebuilt, levels), and the project's own checks passed on the final netlist (run 
 
 The ECO revision, built by a script on the base's routed database (`make eco`), moves the update bus to the
 east edge in the same bit order and takes the tighter budgets (redirect 685 ps, update 625 ps). Its own
-sign-off configuration gave SIGNOFF PASS with 29 checks passed, against a frozen clock tree: 453 clock
+sign-off configuration gave SIGNOFF PASS with 30 checks passed (`make eco-signoff`, the record included),
+against a frozen clock tree: 453 clock
 buffers and gates unchanged, 0 cells added, removed or resized and 109 moved, 0.32% of the instances against
 the 4% allowed (run record eco-01, commit 9226844). The scan shift, reset and SLVT checks passed on its final
 netlist. Still open for the ECO revision: its run has not been repeated from a clean checkout, the
