@@ -127,12 +127,15 @@ leaves a register. ``pred_ready`` is the exception on the input side, because it
 prediction loop in the cycle in which it arrives, and ``pred_valid`` on the output side, because it
 is also gated by the registered redirect.
 
-Ring node address
-=================
+Ring position
+=============
 
-The unit's ring node has address 1, set by the parameter ``NODE`` of ``bpu_ring`` and fixed in the
-netlist. The node adds one ``ring_clk`` cycle to every flit that passes it, whether the flit is
-addressed to it or not.
+The ring node has no address of its own. A request names its node by a hop count, the number of
+nodes that it passes first, and each node that passes it on reduces the count by one. Every copy
+of the unit therefore uses the same netlist, and the ring's master sends a request for the k-th
+node in ring order with hop count k - 1. The count has 7 bits, so one ring serves up to 128 nodes.
+Each node adds one ``ring_clk`` cycle to every flit that passes it, whether the flit is for it or
+not.
 
 Macros and power
 ================

@@ -412,6 +412,7 @@ An id is freed in these cases:
 - Its update was dropped (queue full or flush sweep running).
 - A taken redirect named an older block. The redirect frees every id younger than
   ``redirect_id``.
+- A start (see Starts) frees every id.
 
 A free made in cycle c counts from cycle c+1. A free that is not of the oldest id waits until the
 ids before it are freed, and ``oldest`` then moves past all of them at once.
@@ -646,21 +647,26 @@ Placeholders
 
 A redirect carries neither the start nor the length of the redirected block, so the recovery of a
 CALL or INDIRECT_CALL redirect pushes a placeholder, an entry marked with ``redirect_id`` and no
-address. An update with that id, of any kind, fills it with ``update_start + update_length + 1``
-and clears the mark, whether the update is later trained or dropped. The fill is registered twice
-after the pin, so an update at the pin in cycle u fills the entry in cycle u+2. Only an update that
-reaches the pin in the redirect's cycle 0 or later fills the placeholder, and one that arrives
-earlier leaves it unfilled for good.
+address. A placeholder is live from its push until it is filled or its id is freed by a redirect.
+An update with its id, of any kind, fills a live placeholder with ``update_start + update_length +
+1`` and clears the mark, whether the update is later trained or dropped. The fill is registered
+twice after the pin, so an update at the pin in cycle u fills the entry in cycle u+2. An update
+that reaches the pin in the redirect's cycle 0 or later fills the placeholder, including one whose
+fill meets the push in cycle 2. One that arrives earlier is not allowed (see Acceptance).
 
-A return waits on a placeholder only while the placeholder's id is in flight. When the block
-register holds a RETURN, the return stack is enabled, and the top (after the effects of every block
-before it) is an unfilled placeholder whose id is in flight, ``pred_valid`` stays low. A return
-waiting on a fill by an update at the pin in cycle u is offered from cycle u+3 with the filled
-address. Once the id has been freed, because a later redirect freed it or the block's update has
-read its checkpoint, the entry no longer makes a return wait. A return that meets it takes the
-target of its own prediction, from its target-buffer entry (or the side lookup for blocks m and
-m+1), as with the return stack disabled. Cycles of this wait are left out of the throughput
-figure.
+A taken redirect that frees a placeholder's id, because the id is younger than ``redirect_id``,
+kills the placeholder in the cycle of the free. This includes a placeholder pushed in that same
+cycle by the recovery of an earlier redirect. A killed placeholder keeps its mark but is never
+filled, so a later block that is given the same id cannot fill it with its own address.
+
+A return waits on a placeholder only while the placeholder is live and its id is in flight. When
+the block register holds a RETURN, the return stack is enabled, and the top (after the effects of
+every block before it) is such a placeholder, ``pred_valid`` stays low. A return waiting on a fill
+by an update at the pin in cycle u is offered from cycle u+3 with the filled address. A return
+that meets a placeholder that does not make it wait, because it was killed or its id was freed
+otherwise, takes the target of its own prediction, from its target-buffer entry (or the side
+lookup for blocks m and m+1), as with the return stack disabled. Cycles of this wait are left out
+of the throughput figure.
 
 Redirect port
 =============
@@ -680,7 +686,8 @@ Redirect port
    * - ``redirect_kind[2:0]``
      - Resolved exit kind of x
    * - ``redirect_exception``
-     - The redirect is caused by an exception in x and not by its exit
+     - The redirect is caused by an exception or interrupt taken in x and not by its exit (see
+       Exceptions and interrupts)
 
 The payload is 58 bits. A redirect is at the pin in cycle 0 when ``redirect_valid`` is high at the
 edge that ends cycle 0. It is registered there and examined in cycle 1. There is no ready signal,
@@ -689,7 +696,8 @@ and one redirect can arrive in every cycle.
 Acceptance
 ----------
 
-A redirect is examined in its cycle 1 and taken when both of these hold:
+A redirect is examined in its cycle 1. It is taken when it is a start (see Starts), and otherwise
+when both of these hold:
 
 - Fetch took the block ``redirect_id`` before the redirect's cycle 0, and its id has not been
   freed. A redirect for the block that fetch takes in the redirect's own cycle 0 is ignored.
@@ -704,6 +712,15 @@ taken redirect is counted in counter 1.
 
 The core must send a block's redirect no later than the block's update. A redirect that arrives
 after the update has freed the id is ignored.
+
+A redirect from a younger block that reaches the pin after an older block's redirect is ignored
+by the rule above. Inside one block no such rule can work, because no redirect field gives the
+position of the instruction in the block. So once an instruction of a block has sent a redirect,
+the core must send no redirect from a younger instruction of the same block. Two redirects with the
+same id can still reach the pin when an older branch of a block resolves after a younger one. The
+later redirect then comes from the older instruction. It passes the acceptance rule, because an
+equal id is not younger, and restarts the recovery toward its own block m. The design follows the
+later of two redirects for one block in either order.
 
 Recovery
 --------
@@ -755,14 +772,43 @@ A redirect taken during a recovery, including one at the pin in cycle 1 or 2 of 
 redirect, starts the sequence again from its own cycle 0, and what is left of the earlier recovery
 is abandoned.
 
-Start after reset
------------------
+Starts
+------
 
-After a core reset the block register is empty and no block is in flight. A redirect registered
-while both hold is a start. It is taken whatever its id. The history is cleared, every return-stack
-entry is cleared to address 0 with p set to 0, ``oldest`` and ``alloc`` become ``redirect_id`` + 1,
-nothing is appended or pushed, and no checkpoint is used. Its cycles are otherwise those of the
-table above, so block m is offered in cycle 3 with id ``redirect_id`` + 1.
+A registered redirect is a start in two cases. After a core reset, while the block register is
+empty and no block is in flight, every redirect is a start. At any time, a redirect with
+``redirect_exception`` set whose id is not in flight is a start, where a block that fetch takes in
+the redirect's own cycle 0 does not count as in flight. A start is taken whatever its id. The history is cleared, every return-stack entry is
+cleared to address 0 with p set to 0, every id is freed, ``oldest`` and ``alloc`` become
+``redirect_id`` + 1, nothing is appended or pushed, and no checkpoint is used. A block that fetch
+takes in the start's cycle 0 is freed with the rest, and the core drops it. The cycles are
+otherwise those of the table above, with blocks m and m+1 from the side lookup, so block m is
+offered in cycle 3 with id ``redirect_id`` + 1.
+
+Updates that are still waiting in the queue when a start is taken read their checkpoints and are
+trained as usual, although their ids are already free. Their ids cannot be given out again before
+they are read. At most six updates are between the pin and the read port, so the allocator must
+give out at least 25 other ids first, and fetch takes a block only in a cycle in which no redirect
+holds the read port, which is also a cycle in which a waiting update reads. A redirect without ``redirect_exception`` whose id is not in flight is
+ignored, because it can only come from a block that has already been freed.
+
+Exceptions and interrupts
+-------------------------
+
+The core takes exceptions and interrupts at retire. It sends them as a redirect with
+``redirect_exception`` set, ``redirect_start`` at the handler and ``redirect_id`` naming block x,
+the oldest block that has not retired, in which the exception or interrupt is taken. An interrupt
+taken ahead of the first instruction of x counts as taken in x. The redirect follows the acceptance
+rule and the recovery above, with nothing appended and the return stack left alone, so block m sees
+the history and the return stack as they were before x. Every id younger than x is freed. Block x
+stays in flight, and the core must still send its update, with ``update_exception`` set. That
+update frees the id and, like the update after it, is not trained.
+
+When every block that fetch took has retired, no block can be named. The core then names an id that
+is not in flight, the one after the id of the last block that it retired, and the redirect is a
+start as given above, whether or not the block register holds a block and whether or not the last
+updates are still waiting in the queue. The history and the return stack restart from zero, as
+after a reset.
 
 Update port
 ===========
@@ -926,26 +972,31 @@ value) and the data high flit (bits 31:16). After a ring reset the first flit is
      - Field
    * - [15]
      - Response (0 in a request)
-   * - [14:12]
-     - Node address
-   * - [11:10]
+   * - [14:8]
+     - Hop count, the number of nodes that the request passes before the node that takes it
+   * - [7:6]
      - Operation: 0 read register, 1 write register, 2 read counter, 3 flush
-   * - [9]
+   * - [5]
      - Status (0 in a request)
-   * - [8]
+   * - [4]
      - 0
-   * - [7:0]
+   * - [3:0]
      - Register or counter index
 
 Node behaviour
 --------------
 
-This node's address is 1, set by the parameter ``NODE`` of ``bpu_ring``. Every flit leaves on
-``ring_out_data`` one ``ring_clk`` cycle after it arrives, and ``ring_out_valid`` follows
-``ring_in_valid`` by one cycle. A flit of a packet that is not a request to this node (a request
-to another node, or any response) leaves unchanged. A request to this node leaves as its response,
-with bit 15 of the header set, the status in bit 9 and the other header bits unchanged, and data
-flits that carry the result.
+Nodes are addressed by their position on the ring, so every copy of the unit has the same netlist
+and no pin sets an address. Every flit leaves on ``ring_out_data`` one ``ring_clk`` cycle after it
+arrives, and ``ring_out_valid`` follows ``ring_in_valid`` by one cycle. A request whose hop count
+is 0 is for this node, and it leaves as its response, with bit 15 of the header set, the status in
+bit 5 and the other header bits unchanged, and data flits that carry the result. A request with a
+hop count above 0 leaves with its hop count reduced by one and is otherwise unchanged, and so are
+its data flits. A response leaves unchanged.
+
+The ring's master therefore sends a request for the k-th node after it with hop count k - 1, up to
+128 nodes. A request that comes back to the master still marked as a request named a position
+beyond the last node.
 
 .. list-table::
    :header-rows: 1
@@ -959,7 +1010,7 @@ flits that carry the result.
      - Index 0 writes ``CONTROL`` from bits 8:0 of the data low flit once the data high flit has
        arrived. Other indices are ignored. The data flits leave unchanged.
    * - Read counter
-     - The 32-bit value of counter ``index``, both halves from one snapshot. Indices 8 to 255 read
+     - The 32-bit value of counter ``index``, both halves from one snapshot. Indices 8 to 15 read
        0.
    * - Flush
      - Starts a flush sweep. The index is ignored and the data flits leave unchanged.
@@ -1121,12 +1172,22 @@ the statement that the order is free.
      - The new value takes effect in some cycle within the crossing delay, and the order against
        single predictions is free.
    * - Placeholder fill and a return
-     - The return waits while the placeholder's id is in flight. A fill by an update at the pin in
-       cycle u lets the return be offered from cycle u+3 with the filled address. A fill of an
-       entry that is not the top changes only that entry.
-   * - Update at the pin before the cycle 0 of its block's call redirect
-     - The placeholder is never filled. A return that meets it waits only until that update has
-       read its checkpoint, and then takes the target of its own prediction.
+     - The return waits while the placeholder is live and its id is in flight. A fill by an update
+       at the pin in cycle u lets the return be offered from cycle u+3 with the filled address. A
+       fill of an entry that is not the top changes only that entry.
+   * - Call redirect and the update of its block in cycles 0 to 2
+     - The update fills the placeholder, in cycle 2 together with its push when the update is at
+       the pin in cycle 0, and the return after the callee does not wait.
+   * - Redirect that frees a placeholder's id, and the push of that placeholder
+     - The placeholder is killed, whether it is already in the stack or pushed in the cycle of the
+       free. It is never filled, and a return that meets it takes its own prediction's target.
+   * - Kill and fill of one placeholder in the same cycle
+     - Not allowed, because a block whose id a redirect frees sends no update. The kill wins.
+   * - Two redirects with the same id
+     - The later one is taken and restarts the recovery. The core sends the later one only from an
+       older instruction of the block.
+   * - Exception redirect whose id is not in flight
+     - A start, also while updates still wait in the queue.
 
 Resets
 ======

@@ -60,7 +60,8 @@ each have their own sign-off configuration, and both include the same locked lim
        sweep
      -
    * - ``bpu_ring``
-     - Ring node, control registers, event counters, crossing to the core clock
+     - Ring node addressed by hop count, control registers, event counters, crossing to the core
+       clock
      -
 
 Every macro sits behind a wrapper (``regfile_128x64``, ``regfile_64x64``, ``regfile_32x46``), and
@@ -155,7 +156,8 @@ Each accepted block has a 5-bit id from a circular allocator, and its checkpoint
 histories, history pointer, return-stack pointer and the prediction metadata that training needs)
 is written under that id. Normal allocation stops at 31 ids counting the block in B, so
 ``pred_valid`` never depends on ``pred_ready`` in the same cycle, and the 32nd id is kept for the
-first block after a redirect. The history buffer holds 576 bits, the 512-bit window plus two bits
+first block after a redirect. A second redirect before any retirement finds that id taken too, so
+its block m waits until the oldest id is freed, and two live blocks never share an id. The history buffer holds 576 bits, the 512-bit window plus two bits
 for each of 32 blocks in flight, so that after a rollback the bits leaving the window are still the
 true ones.
 
@@ -171,6 +173,17 @@ accepted block's effects, so block m's index sees them. In cycle 3 B holds block
 of the new path, and ``pred_valid`` is high. The side lookup supplies the exits of blocks m and m+1,
 and from block m+2 the loop runs from the tables again. A redirect therefore reaches the fetch port
 in 3 cycles against the specification's limit of 7.
+
+A call that the target buffer missed is resolved by a redirect that carries no return address, so
+the recovery pushes a placeholder marked with the block's id, which the block's update fills. A
+redirect that frees that id kills the placeholder, including one pushed in the same cycle, so that
+a later block given the same id cannot fill it.
+
+Exceptions and interrupts come from retire and name the oldest block that has not retired, which
+still sends its update. When nothing is left to name, the core names the id after the last block
+that it retired, and an exception redirect whose id is not in flight is a start, as after a reset. Each node on the register ring takes a request whose hop count
+is 0 and passes any other on with the count reduced by one, so every copy of the unit uses the same
+netlist.
 
 Update
 ------
