@@ -27,6 +27,7 @@ module bpu_checkpoint
   output logic          redirect_in_flight,
   output logic          nothing_in_flight,
   output logic [31:0]   ids_in_flight,
+  output logic [31:0]   younger_ids,
   output logic          room_accept,
   output logic          room_hold,
   output logic          room_hold_first
@@ -77,6 +78,7 @@ module bpu_checkpoint
     end
   end
 
+  // a start frees every id, the block taken in its cycle 0 included
   always_comb begin
     in_flight_next = in_flight & ~freed;
     if (redirect_start) begin
@@ -85,6 +87,8 @@ module bpu_checkpoint
       in_flight_next = in_flight_next & ~younger;
     end
   end
+
+  assign younger_ids = younger;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,9 +99,9 @@ module bpu_checkpoint
   end
 
   // the block taken in the redirect's own cycle is younger than any redirect target, and its checkpoint
-  // is written only as the redirect reads, so it does not count here
+  // is written only as the redirect reads, so it counts neither for the id nor against a start
   assign redirect_in_flight = in_flight_q[redirect_id];
-  assign nothing_in_flight = ~|in_flight;
+  assign nothing_in_flight = ~|in_flight_q;
 
   // room for another block next cycle
   logic [31:0] kept;

@@ -23,6 +23,8 @@ module bpu_ras
   input  logic [47:0] fill_address,
 
   input  logic [31:0] ids_in_flight,
+  input  logic        kill_valid,
+  input  logic [31:0] kill_ids,
   input  logic [4:0]  allocate_id,
 
   output logic [47:0] top_address,
@@ -36,6 +38,7 @@ module bpu_ras
 
   typedef struct packed {
     logic        placeholder;
+    logic        live;
     logic [4:0]  id;
     logic [47:0] address;
   } ras_entry_t;
@@ -51,10 +54,12 @@ module bpu_ras
   ras_entry_t [RAS_DEPTH-1:0] entries;
   logic [5:0]                 pointer_q;
 
-  // a placeholder still waits next cycle while its id stays in flight and this cycle's update does not fill it
-  function automatic logic still_waits(input logic placeholder, input logic [4:0] entry_id, input logic in_flight,
+  // a live placeholder still waits next cycle while its id stays in flight and this cycle's update does not fill it
+  // Live entries are always placeholders. A kill is left out here, because the redirect that kills holds
+  // the offer low in that cycle.
+  function automatic logic still_waits(input logic live, input logic [4:0] entry_id, input logic in_flight,
                                        input logic valid, input logic [4:0] id);
-    return placeholder & in_flight & ~(valid & (entry_id == id));
+    return live & in_flight & ~(valid & (entry_id == id));
   endfunction
 
   function automatic logic pick(input logic [RAS_DEPTH-1:0] bits, input logic [5:0] position);
@@ -96,8 +101,8 @@ module bpu_ras
     logic entry_in_flight;
 
     assign entry_in_flight = ids_in_flight[entries[i].id];
-    assign entry_waits[i] = still_waits(entries[i].placeholder, entries[i].id, entry_in_flight, fill_valid, fill_id);
-    assign entry_taken_waits[i] = still_waits(entries[i].placeholder, entries[i].id,
+    assign entry_waits[i] = still_waits(entries[i].live, entries[i].id, entry_in_flight, fill_valid, fill_id);
+    assign entry_taken_waits[i] = still_waits(entries[i].live, entries[i].id,
                                               entry_in_flight | (entries[i].id == allocate_id), fill_valid, fill_id);
     assign below_waits[i] = entry_waits[(i + RAS_DEPTH - 1) % RAS_DEPTH];
     assign below_taken_waits[i] = entry_taken_waits[(i + RAS_DEPTH - 1) % RAS_DEPTH];
@@ -141,6 +146,7 @@ module bpu_ras
   logic [5:0] restore_push_pointer;
   logic [5:0] restore_pop_pointer;
   logic       restore_filled;
+  logic       restore_killed;
   ras_entry_t placeholder_entry;
 
   assign restore_push = ~restore_exception & is_call(restore_kind);
@@ -148,8 +154,9 @@ module bpu_ras
   assign restore_push_pointer = pointer_up(restore_pointer);
   assign restore_pop_pointer = pointer_down(restore_pointer);
   assign restore_filled = fill_valid & (fill_id == restore_id);
-  assign placeholder_entry = '{placeholder: ~restore_filled, id: restore_id,
-                               address: restore_filled ? fill_address : 48'd0};
+  assign restore_killed = kill_valid & kill_ids[restore_id];
+  assign placeholder_entry = '{placeholder: ~restore_filled | restore_killed, live: ~restore_filled & ~restore_killed,
+                               id: restore_id, address: restore_filled ? fill_address : 48'd0};
 
   always_comb begin
     if (clear) begin
@@ -197,14 +204,16 @@ module bpu_ras
     logic restore_write;
     logic push_write;
     logic fill_write;
+    logic kill_write;
     logic entry_enable;
     logic entry_clk;
     ras_entry_t value_q;
 
     assign restore_write = restore & restore_push & (restore_push_pointer == 6'(i));
     assign push_write = ~restore & effect_push & (push_pointer == 6'(i));
-    assign fill_write = fill_valid & value_q.placeholder & (value_q.id == fill_id);
-    assign entry_enable = rst | clear | restore_write | push_write | fill_write;
+    assign fill_write = fill_valid & value_q.live & (value_q.id == fill_id);
+    assign kill_write = kill_valid & value_q.live & kill_ids[value_q.id];
+    assign entry_enable = rst | clear | restore_write | push_write | fill_write | kill_write;
 
     bpu_clock_gate entry_gate (
       .clk         (clk),
@@ -219,9 +228,10 @@ module bpu_ras
       end else if (restore_write) begin
         value_q <= placeholder_entry;
       end else if (push_write) begin
-        value_q <= '{placeholder: 1'b0, id: 5'd0, address: effect_return_address};
+        value_q <= '{placeholder: 1'b0, live: 1'b0, id: 5'd0, address: effect_return_address};
       end else begin
-        value_q <= '{placeholder: 1'b0, id: value_q.id, address: fill_address};
+        // a kill keeps the mark, so the address written under it is never read
+        value_q <= '{placeholder: kill_write, live: 1'b0, id: value_q.id, address: fill_address};
       end
     end
 

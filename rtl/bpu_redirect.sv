@@ -77,7 +77,7 @@ module bpu_redirect (
   assign new_age = allocate_id - id_q - 5'd1;
   assign recover_age = allocate_id - recover_id_q - 5'd1;
 
-  assign start = ~block_valid & nothing_in_flight;
+  assign start = (nothing_in_flight & ~block_valid) | (exception_q & ~in_flight);
   assign taken = valid_q & (start | (in_flight & (~recovering | (new_age >= recover_age))));
 
   assign event_taken = taken;

@@ -1,6 +1,4 @@
-module bpu_ring #(
-  parameter logic [2:0] NODE = 3'd1
-) (
+module bpu_ring (
   input  logic        ring_clk,
   input  logic        ring_rst,
   input  logic        ring_in_valid,
@@ -135,7 +133,7 @@ module bpu_ring #(
   logic        here;
   logic        request_here;
   logic [1:0]  operation;
-  logic [7:0]  index;
+  logic [3:0]  index;
   logic        refused;
   logic [15:0] held;
   logic        refuse_now;
@@ -143,8 +141,8 @@ module bpu_ring #(
 
   assign header = ring_in_valid & (position == 2'd0);
   assign data_low = ring_in_valid & (position == 2'd1);
-  assign here = ~ring_in_data[15] & (ring_in_data[14:12] == NODE);
-  assign refuse_now = ring_in_data[11] & core_in_reset;
+  assign here = ~ring_in_data[15] & (ring_in_data[14:8] == 7'd0);
+  assign refuse_now = ring_in_data[7] & core_in_reset;
 
   // a write and an accepted flush send their data flits back unchanged
   assign echo = (operation == WRITE_REGISTER) | ((operation == FLUSH) & ~refused);
@@ -154,7 +152,7 @@ module bpu_ring #(
       position <= 2'd0;
       request_here <= 1'b0;
       operation <= READ_REGISTER;
-      index <= 8'd0;
+      index <= 4'd0;
       refused <= 1'b0;
     end else if (ring_in_valid) begin
       if (position == 2'd2)
@@ -163,8 +161,8 @@ module bpu_ring #(
         position <= position + 2'd1;
       if (header) begin
         request_here <= here;
-        operation <= ring_in_data[11:10];
-        index <= ring_in_data[7:0];
+        operation <= ring_in_data[7:6];
+        index <= ring_in_data[3:0];
         refused <= here & refuse_now;
       end
     end
@@ -176,15 +174,15 @@ module bpu_ring #(
   logic [31:0] result;
 
   always_comb begin
-    if (index == 8'd0)
+    if (index == 4'd0)
       register_value = {23'd0, control_register};
-    else if (index == 8'd1)
+    else if (index == 4'd1)
       register_value = status_register;
     else
       register_value = '0;
   end
 
-  assign counter_value = index[7:3] == 5'd0 ? counter_copy[index[2:0]] : '0;
+  assign counter_value = index[3] ? '0 : counter_copy[index[2:0]];
 
   always_comb begin
     if (refused || operation == FLUSH)
@@ -208,14 +206,14 @@ module bpu_ring #(
   always_ff @(posedge ring_clk) begin
     if (ring_rst)
       control_register <= 9'h1ff;
-    else if (ring_in_valid && position == 2'd2 && request_here && operation == WRITE_REGISTER && index == 8'd0)
+    else if (ring_in_valid && position == 2'd2 && request_here && operation == WRITE_REGISTER && index == 4'd0)
       control_register <= held[8:0];
   end
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst)
       flush_pending <= 1'b0;
-    else if (header && here && ring_in_data[11:10] == FLUSH && !refuse_now)
+    else if (header && here && ring_in_data[7:6] == FLUSH && !refuse_now)
       flush_pending <= 1'b1;
     else if (flip)
       flush_pending <= 1'b0;
@@ -236,7 +234,9 @@ module bpu_ring #(
     end else begin
       ring_out_valid <= ring_in_valid;
       if (header && here)
-        ring_out_data <= {1'b1, ring_in_data[14:10], refuse_now, ring_in_data[8:0]};
+        ring_out_data <= {1'b1, ring_in_data[14:6], refuse_now, ring_in_data[4:0]};
+      else if (header && !ring_in_data[15])
+        ring_out_data <= {1'b0, ring_in_data[14:8] - 7'd1, ring_in_data[7:0]};
       else if (data_low && request_here && !echo)
         ring_out_data <= result[15:0];
       else if (ring_in_valid && position == 2'd2 && request_here && !echo)

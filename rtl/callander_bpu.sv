@@ -71,9 +71,7 @@ module callander_bpu
   logic       flush_busy;
   logic [7:0] events;
 
-  bpu_ring #(
-    .NODE (3'd1)
-  ) ring (
+  bpu_ring ring (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
     .ring_in_valid  (ring_in_valid),
@@ -163,6 +161,7 @@ module callander_bpu
   logic          redirect_in_flight;
   logic          nothing_in_flight;
   logic [31:0]   ids_in_flight;
+  logic [31:0]   younger_ids;
   logic          room_accept;
   logic          room_hold;
   logic          room_hold_first;
@@ -350,6 +349,8 @@ module callander_bpu
     .fill_id               (fill_id),
     .fill_address          (fill_address),
     .ids_in_flight         (ids_in_flight),
+    .kill_valid            (redirect_accepted & ~redirect_is_start),
+    .kill_ids              (younger_ids),
     .allocate_id           (allocate_id),
     .top_address           (ras_top_address),
     .top_placeholder       (ras_top_placeholder),
@@ -414,6 +415,7 @@ module callander_bpu
     .redirect_in_flight (redirect_in_flight),
     .nothing_in_flight  (nothing_in_flight),
     .ids_in_flight      (ids_in_flight),
+    .younger_ids        (younger_ids),
     .room_accept        (room_accept),
     .room_hold          (room_hold),
     .room_hold_first    (room_hold_first)
