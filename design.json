@@ -69,7 +69,8 @@
       "+test=history +seed=8",
       "+test=ring +seed=9",
       "+test=core_reset +seed=10",
-      "+test=ring_reset +seed=11"
+      "+test=ring_reset +seed=11",
+      "+test=exceptions +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

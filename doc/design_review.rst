@@ -158,3 +158,84 @@ The bench runs are named by their plusargs.
      - None, because the tables describe block exits only. The interface states the limit, and
        ``update_not_taken`` is unread.
      - None
+
+Second review
+=============
+
+A second review of the plan worked the cases below through the plan and the requirements. Each case
+became a directed test, which was run on the design as it then stood (RTL freeze f0aa546) and again
+after any fix. The last column names the test and says whether it failed on f0aa546. The other runs
+failed there as well, because the ring header had changed, so only the directed verdicts count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R19
+     - A call that the target buffer missed is redirected and pushes a placeholder, and then an
+       older block's redirect squashes it and restores the pointer below that entry's push. The
+       return on the correct path meets the placeholder. The plan lets it wait for a fill that never
+       comes. The design as it stood did not wait, because the id was no longer in flight, but once a
+       later block was given the same id, a return that met the stale placeholder waited for that
+       block's update and took its unrelated address.
+     - serious
+     - A placeholder is live from its push until it is filled or a redirect frees its id. The free
+       kills it, also when the push falls in the same cycle. A killed placeholder is never filled and
+       makes no return wait, and the return takes its own prediction's target.
+     - ``bench run calls`` (``+test=calls +seed=5``), the squashed call with the older redirect six
+       cycles later and in its cycle 1, and a sweep over every stack position. The case as written
+       passed on f0aa546, the reuse of the id failed there.
+   * - R20
+     - The oldest block's call redirect and its update arrive together or one cycle apart, so the
+       update is registered before recovery pushes the placeholder, and the return after the
+       callee would wait for good.
+     - serious
+     - None needed. The fill is taken in cycle u+2, and a fill that meets the push in cycle 2 is
+       pushed as a filled entry. The interface requires a block's redirect no later than its update.
+     - ``bench run calls`` (``+test=calls +seed=5``), the update in cycles 0 to 3 of the call
+       redirect. Passed on f0aa546.
+   * - R21
+     - An exception or interrupt has no block to name when every fetched block has retired. The
+       redirect was ignored while the block register held a block, so the handler was never
+       fetched.
+     - serious
+     - Exceptions and interrupts come from retire and name the oldest block not retired, which
+       still sends its update with ``update_exception``. An exception redirect whose id is not in
+       flight is a start, so with nothing left to name the core names the id after the last
+       block that it retired. The plan's leak of the named id does not arise, because
+       that block still retires, and no exit is appended for an exception.
+     - ``bench run exceptions`` (``+test=exceptions +seed=12``), an exception on the oldest block,
+       and interrupts with nothing in flight, with the last updates still queued and with the
+       waiting block taken in cycle 0. The interrupts failed on f0aa546.
+   * - R22
+     - Two redirects from one block, the younger branch first, carry the same id. The second is not
+       younger, so it restarts recovery, and the correct path is lost when they come in the other
+       order.
+     - serious
+     - The interface forbids a redirect from an instruction younger than one of the same block
+       that has already redirected. The design follows the later of two redirects for one block,
+       which the rule makes the older branch.
+     - ``bench run redirects`` (``+test=redirects +seed=3``), the older branch one to five cycles
+       after the younger. Passed on f0aa546. The testbench checks its own stimulus against the rule,
+       and the check was seen to fail on a stimulus that breaks it.
+   * - R23
+     - A second redirect before any retirement, with every id taken, gives block m the id of the
+       oldest live block.
+     - serious
+     - None needed. Block m is offered only while the in-flight count is at most 30, so it waits
+       until the oldest id is freed, and no two live blocks share an id.
+     - ``bench run limit`` (``+test=limit +seed=4``), four redirects in a row with updates held
+       back. Passed on f0aa546.
+   * - R24
+     - Every copy of the block has the same ring address in its netlist, so on a ring through
+       several cores the first node takes every request.
+     - serious
+     - Nodes are addressed by position. A request carries a hop count, a node takes it at zero and
+       passes it on with the count reduced by one otherwise, so every copy has the same netlist.
+     - ``bench run ring`` (``+test=ring +seed=9``), the unit between two ring nodes of the
+       testbench, with requests for each of the three. Failed on f0aa546.

@@ -928,6 +928,7 @@ package bpu_ref_pkg;
   typedef struct packed {
     bit [47:0] address;
     bit        marked;
+    bit        live;
     bit [4:0]  id;
     bit        certain;
   } stack_entry_t;
@@ -942,7 +943,7 @@ package bpu_ref_pkg;
 
     function void clear();
       foreach (entries[i])
-        entries[i] = '{address: '0, marked: 0, id: '0, certain: 1};
+        entries[i] = '{address: '0, marked: 0, live: 0, id: '0, certain: 1};
       pointer = 0;
     endfunction
 
@@ -969,10 +970,18 @@ package bpu_ref_pkg;
 
     function void fill(bit [4:0] id, bit [47:0] address);
       foreach (entries[i])
-        if (entries[i].marked && entries[i].id == id) begin
+        if (entries[i].marked && entries[i].live && entries[i].id == id) begin
           entries[i].marked = 0;
+          entries[i].live = 0;
           entries[i].address = address;
         end
+    endfunction
+
+    // a killed placeholder keeps its mark, but no fill or wait follows it any more
+    function void kill(bit [31:0] ids);
+      foreach (entries[i])
+        if (entries[i].marked && entries[i].live && ids[entries[i].id])
+          entries[i].live = 0;
     endfunction
   endclass
 
@@ -1094,6 +1103,7 @@ package bpu_ref_pkg;
     longint     update_order;
     record_t    records [longint];
     int         last_read_cycle;
+    int         side_write_cycle [64];
     int         trained;
 
     // controls and sweep as the core sees them
@@ -1141,6 +1151,8 @@ package bpu_ref_pkg;
       exact_blocks = 0;
       loose_blocks = 0;
       last_read_cycle = -100;
+      foreach (side_write_cycle[i])
+        side_write_cycle[i] = -100;
       trained = 0;
       snapshot_next = 0;
       foreach (snapshots[i]) begin
@@ -1237,7 +1249,8 @@ package bpu_ref_pkg;
       return 5'(id - oldest) > 5'(other - oldest);
     endfunction
 
-    // a free made in this cycle counts from the next
+    // a free made in this cycle counts from the next; an update that waited in the queue through a
+    // start frees an id that the start has already freed, so an id outside the range is left alone
     function void free_id(bit [4:0] id);
       if (!(5'(id - oldest) < 5'(alloc - oldest)))
         return;
@@ -1258,7 +1271,7 @@ package bpu_ref_pkg;
       top = stack.top();
       if (!top.certain)
         return 2;
-      if (!top.marked)
+      if (!top.marked || !top.live)
         return 0;
       return in_flight(top.id) ? 1 : 0;
     endfunction
@@ -1283,6 +1296,11 @@ package bpu_ref_pkg;
       return return_wait() == 0 ? 1 : 2;
     endfunction
 
+    // a block taken in the redirect's own cycle 0 does not count
+    function bit in_flight_before_cycle0(bit [4:0] id);
+      return in_flight(id) && !(cycle0_accepted && id == cycle0_id);
+    endfunction
+
     // the registered redirect is examined in its cycle 1
     function void begin_cycle(int cycle_number, realtime time_now);
       cycle = cycle_number;
@@ -1292,10 +1310,12 @@ package bpu_ref_pkg;
       offer_expected = 0;
       if (in_reset || !registered_redirect.valid)
         return;
-      if (!holds)
+      // starts: any redirect after a core reset, and an exception redirect whose id is not in flight
+      if (!holds && in_flight_count() == 0)
         decided_start = 1;
-      else if (in_flight(registered_redirect.id) &&
-               !(cycle0_accepted && registered_redirect.id == cycle0_id) &&
+      else if (registered_redirect.exception && !in_flight_before_cycle0(registered_redirect.id))
+        decided_start = 1;
+      else if (in_flight_before_cycle0(registered_redirect.id) &&
                !(recovering && younger(registered_redirect.id, recovery_id)))
         decided_taken = 1;
     endfunction
@@ -1449,8 +1469,8 @@ package bpu_ref_pkg;
       m_side_hit = 0;
       m_side = '0;
       if (exact && forced_state() != 2) begin
-        if (cycle <= last_read_cycle + 3)
-          fail("bench: side lookup read while training writes may land");
+        if (cycle <= side_write_cycle[side_row(start)] + 3)
+          fail("bench: side lookup read while a training write to its row may land");
         m_side_hit = tables.side_lookup(start, forced_state() == 1, entry);
         m_side = entry;
         pending_m.exit_known = 1;
@@ -1566,6 +1586,14 @@ package bpu_ref_pkg;
       outcome.redirect = registered_redirect;
 
       if (decided_start || decided_taken) begin
+        // a kill and a fill in one cycle are not allowed, and the kill wins
+        if (decided_taken) begin
+          bit [31:0] squashed;
+          squashed = '0;
+          for (bit [4:0] id = registered_redirect.id + 5'd1; id != alloc; id++)
+            squashed[id] = 1'b1;
+          stack.kill(squashed);
+        end
         apply_fills();
         if (accepted)
           fail("block taken in cycle 1 of a taken redirect");
@@ -1598,7 +1626,7 @@ package bpu_ref_pkg;
           if (!registered_redirect.exception) begin
             history = history_append(history, registered_redirect.taken, ^registered_redirect.start[5:1]);
             if (pushes(registered_redirect.kind))
-              stack.push('{address: '0, marked: 1, id: registered_redirect.id, certain: 1});
+              stack.push('{address: '0, marked: 1, live: 1, id: registered_redirect.id, certain: 1});
             else if (registered_redirect.kind == KIND_RETURN)
               stack.pop();
           end
@@ -1648,7 +1676,7 @@ package bpu_ref_pkg;
             append_taken = b.block_exit.taken;
           end
           if (pushes(b.block_exit.kind)) begin
-            stack.push('{address: b.start + 48'(b.block_exit.length) + 48'd1, marked: 0, id: '0,
+            stack.push('{address: b.start + 48'(b.block_exit.length) + 48'd1, marked: 0, live: 0, id: '0,
                          certain: 1});
             pushed_now = 1;
           end else if (b.block_exit.kind == KIND_RETURN)
@@ -1765,6 +1793,8 @@ package bpu_ref_pkg;
             tables.train(record_2.start, record_2.history, record_2.mispredict, record_1.start,
                          record_1.taken, record_1.length, record_1.kind, record_1.target, update,
                          checkpoint.meta, control);
+            if (record_2.mispredict)
+              side_write_cycle[side_row(record_1.start)] = cycle;
             if (record_2.mispredict && (second_cycle || (holds && b.is_m)) &&
                 side_row(record_1.start) == side_row(second_cycle ? pending_m.start : b.start))
               m_side_dirty = 1;
@@ -1830,6 +1860,12 @@ package bpu_ref_pkg;
   localparam int RING_PASS     = 0;
   localparam int RING_HEADER   = 1;
   localparam int RING_DATA     = 2;
+  localparam int RING_FORWARD  = 3;
+
+  localparam bit [1:0] RING_READ_REGISTER  = 2'd0;
+  localparam bit [1:0] RING_WRITE_REGISTER = 2'd1;
+  localparam bit [1:0] RING_READ_COUNTER   = 2'd2;
+  localparam bit [1:0] RING_FLUSH          = 2'd3;
 
   typedef struct packed {
     bit        valid;
@@ -1839,16 +1875,32 @@ package bpu_ref_pkg;
     bit        high_half;
   } ring_flit_t;
 
+  function automatic bit [15:0] ring_header(bit [6:0] hops, bit [1:0] operation, bit [3:0] index);
+    return {1'b0, hops, operation, 1'b0, 1'b0, index};
+  endfunction
+
+  function automatic bit [6:0] ring_hops(bit [15:0] header);
+    return header[14:8];
+  endfunction
+
+  function automatic bit [1:0] ring_operation(bit [15:0] header);
+    return header[7:6];
+  endfunction
+
+  function automatic bit [3:0] ring_index(bit [15:0] header);
+    return header[3:0];
+  endfunction
+
+  // a request with hop count 0 is taken here, one with a larger count leaves with the count
+  // reduced by one, and a response passes
   class bpu_ring_model;
     bit [8:0]  control;
     int        position;
     bit [15:0] header;
     bit        addressed;
     bit [15:0] data_low;
-    bit [2:0]  node;
 
     function new();
-      node = 3'd1;
       reset();
     endfunction
 
@@ -1874,9 +1926,13 @@ package bpu_ref_pkg;
       case (position)
         0: begin
           header = data;
-          addressed = !data[15] && data[14:12] == node;
+          addressed = !data[15] && ring_hops(data) == 7'd0;
           if (addressed)
             out.role = RING_HEADER;
+          else if (!data[15]) begin
+            out.role = RING_FORWARD;
+            out.data = {data[15], ring_hops(data) - 7'd1, data[7:0]};
+          end
           out.header = data;
         end
         1: begin
@@ -1891,7 +1947,7 @@ package bpu_ref_pkg;
             out.role = RING_DATA;
           out.header = header;
           out.high_half = 1;
-          if (addressed && header[11:10] == 2'd1 && header[7:0] == 8'd0) begin
+          if (addressed && ring_operation(header) == RING_WRITE_REGISTER && ring_index(header) == 4'd0) begin
             control = data_low[8:0];
             wrote = 1;
           end
@@ -1899,6 +1955,46 @@ package bpu_ref_pkg;
       endcase
       position = (position + 1) % 3;
       return wrote;
+    endfunction
+  endclass
+
+  // another node on the ring, with CONTROL alone and no core behind it
+  class bpu_ring_node extends bpu_ring_model;
+    bit        out_valid;
+    bit [15:0] out_data;
+    int        taken;
+
+    function new();
+      super.new();
+      out_valid = 0;
+      out_data = '0;
+      taken = 0;
+    endfunction
+
+    function bit [15:0] result(ring_flit_t flit);
+      bit [31:0] value;
+      if (flit.role == RING_HEADER) begin
+        taken++;
+        return {1'b1, flit.header[14:0]};
+      end
+      if (flit.role != RING_DATA)
+        return flit.data;
+      value = {flit.data, data_low};
+      if (ring_operation(flit.header) == RING_READ_REGISTER)
+        value = ring_index(flit.header) == 4'd0 ? 32'(control) : 32'd0;
+      else if (ring_operation(flit.header) == RING_READ_COUNTER)
+        value = 32'd0;
+      return flit.high_half ? value[31:16] : value[15:0];
+    endfunction
+
+    // one ring cycle: what leaves now, and what arrives for the next
+    function void step(bit valid, bit [15:0] data, output bit leave_valid, output bit [15:0] leave_data);
+      ring_flit_t flit;
+      leave_valid = out_valid;
+      leave_data = out_data;
+      void'(arrive(valid, data, flit));
+      out_valid = valid;
+      out_data = valid ? result(flit) : 16'h0;
     endfunction
   endclass
 

@@ -105,6 +105,12 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
 
 # the project's own checks, each made to fail once on a damaged input
+# the testbench's own check that no block sends a second redirect from a younger instruction
+[[fault]]
+name = "forbidden_redirect_order"
+patch = "tests/faults/forbidden_redirect_order.patch"
+fails = "bench"
+
 [[fault]]
 name = "fetch_pin_east"
 build = "python3 tests/faults/fetch_pin_east.py build/place/callander_bpu.def"

@@ -113,10 +113,17 @@ module callander_bpu_tb;
     bit        status;
   } response_t;
 
+  typedef struct {
+    int        tag;
+    bit [15:0] header;
+    bit [31:0] data;
+    int        nodes;
+  } sent_t;
+
   // register ring master state
   packet_t     ring_queue [$];
   response_t   ring_answers [int];
-  int          ring_tags [$];
+  sent_t       ring_sent [$];
   int          ring_next_tag = 1;
   int          background_percent = 0;
   int          ring_cycle_count = 0;
@@ -136,6 +143,15 @@ module callander_bpu_tb;
   bit          ring_held = 1;
   int          ring_checked_flits = 0;
   int          foreign_percent = 0;
+
+  // other nodes in series with the unit
+  bpu_ring_node node_ahead;
+  bpu_ring_node node_after;
+  bit          use_ahead = 0;
+  bit          use_after = 0;
+  int          receive_position = 0;
+  bit [15:0]   receive_header;
+  bit [15:0]   receive_low;
 
   // flush sweep schedule as the core may see it
   typedef struct {
@@ -201,11 +217,13 @@ module callander_bpu_tb;
     bit        successor_known;
     bit        mispredicted;
     bit        redirect_done;
+    bit        exception_taken;
   } flight_t;
 
   typedef struct {
     int        cycle;
     redirect_t redirect;
+    int        offset;
     bit        expect_ignored;
   } injection_t;
 
@@ -219,12 +237,11 @@ module callander_bpu_tb;
   bit          owed_valid = 0;
   bit          owed_sent = 0;
   redirect_t   owed;
+  int          owed_offset = -1;
   int          owed_cycle = 0;
   int          owed_sent_cycle = -1;
   int          meant_ignored_cycle = -1;
   bit          same_cycle_update = 0;
-  bit          early_update = 0;
-  int          early_update_percent = 0;
   bit          late_update = 0;
   int          unknown_cycles = 0;
   int          late_update_percent = 0;
@@ -258,6 +275,35 @@ module callander_bpu_tb;
   bit          draining = 0;
   bit          pause_fetch = 0;
 
+  // directed cases
+  typedef struct {
+    bit [4:0]  id;
+    bit [47:0] start;
+    bit [4:0]  length;
+    bit [2:0]  kind;
+    bit        taken;
+    bit [47:0] target;
+    bit        mispredict;
+    bit        exception;
+  } retire_t;
+
+  bit          directed = 0;
+  bit          directed_ready = 0;
+  redirect_t   directed_redirect = '0;
+  int          directed_offset = -1;
+  update_t     directed_update = '0;
+  pred_t       directed_shown = '0;
+  accepted_t   directed_block = '0;
+  retire_t     directed_flight [$];
+  bit [4:0]    last_retired_id = '0;
+  string       case_name = "";
+  int          case_errors = 0;
+  int          case_errors_at = 0;
+  string       case_verdicts [$];
+  bit [47:0]   address_cursor = '0;
+  bit [63:0]   rows_used = '0;
+  bit          forbidden_order = 0;
+
   // episodes: fetch with static tables, then train with fetch stalled
   int          phase = 0;
   int          phase_blocks = 0;
@@ -270,6 +316,8 @@ module callander_bpu_tb;
   bit          burst_active = 0;
   int          burst_start = 0;
   redirect_t   burst_redirect;
+  int          burst_offset = -1;
+  int          chosen_offset = -1;
 
   // reset bookkeeping
   int          core_fall_cycle = -100;
@@ -288,6 +336,7 @@ module callander_bpu_tb;
   int          injected = 0;
   int          ignored_seen = 0;
   int          taken_seen = 0;
+  int          exceptions_seen = 0;
   int          bursts = 0;
   int          updates_sent = 0;
   int          exception_updates = 0;
@@ -330,12 +379,12 @@ module callander_bpu_tb;
     owed.taken = truth.taken;
     owed.kind = truth.kind;
     owed.exception = random.chance(exception_percent);
+    owed_offset = int'(truth.length);
     owed_cycle = cycle + random.range(redirect_low, redirect_high);
-    // a call's update sometimes goes one cycle ahead of its redirect, which leaves the placeholder unfilled
-    early_update = pushes(owed.kind) && !owed.exception && !sweep_pending && random.chance(early_update_percent);
-    // or one cycle after it, behind the updates of two older blocks held back until then, so the
-    // fill lands while the block's id is still in flight and the callee's first blocks are offered
-    late_update = !early_update && pushes(owed.kind) && random.chance(late_update_percent);
+    // a call's update sometimes goes one cycle after its redirect, behind the updates of two older
+    // blocks held back until then, so the fill lands while the block's id is still in flight and the
+    // callee's first blocks are offered
+    late_update = pushes(owed.kind) && random.chance(late_update_percent);
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace %0d: redirect owed for id %0d, start %h, phase %0d", cycle, owed.id, owed.start, phase);
     if (owed_cycle <= flight[index].accepted_cycle)
@@ -356,6 +405,7 @@ module callander_bpu_tb;
     entry.successor_known = 0;
     entry.mispredicted = 0;
     entry.redirect_done = 0;
+    entry.exception_taken = 0;
     entry.seq = -1;
     last_accept_cycle = cycle;
     if (phase == 0)
@@ -420,6 +470,8 @@ module callander_bpu_tb;
       return;
     end
     taken_seen++;
+    if (outcome.redirect.exception)
+      exceptions_seen++;
     if (outcome.start) begin
       flight.delete();
       path_ok = 1;
@@ -472,15 +524,34 @@ module callander_bpu_tb;
     end
   endfunction
 
+  // once an instruction has redirected, no younger one of its block may, so a block's redirects
+  // come from offsets that never grow; -1 is a redirect from no known instruction of a block in flight
+  int          redirect_order [32];
+
+  function void redirect_order_check(redirect_t r, int offset);
+    if (!r.valid || offset < 0)
+      return;
+    if (redirect_order[r.id] >= 0)
+      assert (offset <= redirect_order[r.id])
+      else
+        bench_fail($sformatf("forbidden redirect order: the bench sent a redirect for id %0d from offset %0d after one from its older instruction at offset %0d",
+                             r.id, offset, redirect_order[r.id]));
+    if (redirect_order[r.id] < 0 || offset < redirect_order[r.id])
+      redirect_order[r.id] = offset;
+  endfunction
+
   // redirects from the execution side and from the test's injections
 
   function redirect_t choose_redirect();
     redirect_t none;
     none = '0;
+    chosen_offset = -1;
     if (!fetch_enable && !burst_active && !draining)
       return none;
-    if (burst_active && cycle - burst_start < 12)
+    if (burst_active && cycle - burst_start < 12) begin
+      chosen_offset = burst_offset;
       return burst_redirect;
+    end
     // an exact run keeps the side lookup read apart from training writes
     if (exact_mode && (cycle <= model.last_read_cycle + 4 || (phase == 1 && !draining)))
       return none;
@@ -489,13 +560,20 @@ module callander_bpu_tb;
       injected++;
       item = injections.pop_front();
       meant_ignored_cycle = item.expect_ignored ? cycle : -1;
+      chosen_offset = item.offset;
       return item.redirect;
     end
-    if (owed_valid && !owed_sent && cycle >= owed_cycle && !early_update) begin
+    if (owed_valid && !owed_sent && cycle >= owed_cycle) begin
       owed_sent = 1;
       owed_sent_cycle = cycle;
       same_cycle_update = !late_update && random.chance(same_cycle_percent);
+      // exceptions are taken at retire, so only the oldest block that has not retired takes one
+      if (owed.exception && flight_index(owed.id) != 0)
+        owed.exception = 0;
+      if (owed.exception)
+        flight[0].exception_taken = 1;
       inject_after_owed();
+      chosen_offset = owed_offset;
       return owed;
     end
     return none;
@@ -511,7 +589,7 @@ module callander_bpu_tb;
       r.start = 48'hFFFF_FFFF_FF80 + 48'(random.below(120));
     r.taken = random.next() & 1;
     r.kind = 3'(random.below(8));
-    r.exception = random.chance(20);
+    r.exception = 0;
     return r;
   endfunction
 
@@ -526,6 +604,7 @@ module callander_bpu_tb;
       return;
     item.cycle = cycle + 1;
     item.redirect = random_redirect(flight[random.range(index + 1, flight.size() - 1)].id);
+    item.offset = -1;
     item.expect_ignored = 1;
     injections.push_front(item);
   endfunction
@@ -555,6 +634,7 @@ module callander_bpu_tb;
     item.redirect.start = path_at(flight[index].seq).next;
     item.redirect.taken = path_at(flight[index].seq).taken;
     item.redirect.kind = path_at(flight[index].seq).kind;
+    item.offset = int'(path_at(flight[index].seq).length);
     injections.push_back(item);
   endfunction
 
@@ -567,6 +647,7 @@ module callander_bpu_tb;
       return;
     choice = random.below(5);
     item.cycle = cycle;
+    item.offset = -1;
     item.expect_ignored = 0;
     case (choice)
       0: begin
@@ -614,7 +695,10 @@ module callander_bpu_tb;
         item.redirect.start = path_at(flight[index].seq).next;
         item.redirect.taken = path_at(flight[index].seq).taken;
         item.redirect.kind = path_at(flight[index].seq).kind;
-        item.redirect.exception = random.chance(25);
+        item.offset = int'(path_at(flight[index].seq).length);
+        item.redirect.exception = index == 0 && random.chance(25);
+        if (item.redirect.exception)
+          flight[0].exception_taken = 1;
       end
     endcase
     injections.push_back(item);
@@ -632,7 +716,7 @@ module callander_bpu_tb;
     // the update may meet its own redirect at the pins
     if (flight[index].mispredicted && !flight[index].redirect_done &&
         !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[index].id) &&
-        !early_due(index) && !late_due(index))
+        !late_due(index))
       return 0;
     if (flight[index].accepted_cycle >= cycle)
       return 0;
@@ -643,7 +727,7 @@ module callander_bpu_tb;
       if (injections[i].redirect.id == flight[index].id)
         return 0;
     if (owed_valid && owed.id == flight[index].id && !(owed_sent && owed_sent_cycle == cycle && same_cycle_update) &&
-        !early_due(index) && !late_due(index))
+        !late_due(index))
       return 0;
     return 1;
   endfunction
@@ -651,11 +735,6 @@ module callander_bpu_tb;
   function bit late_due(int index);
     return late_update && owed_valid && owed_sent && owed_sent_cycle == cycle - 1 && owed.id == flight[index].id &&
            index == 0 && model.registered_redirect.valid && model.registered_redirect == owed;
-  endfunction
-
-  function bit early_due(int index);
-    return early_update && owed_valid && !owed_sent && owed.id == flight[index].id && index == 0 &&
-           cycle >= owed_cycle - 1 && !sweep_pending && fetch_enable;
   endfunction
 
   function update_t make_update();
@@ -670,11 +749,7 @@ module callander_bpu_tb;
     u.taken = truth.taken;
     u.id = flight[0].id;
     u.mispredict = flight[0].mispredicted;
-    u.exception = random.chance(exception_percent);
-    if (early_due(0)) begin
-      early_update = 0;
-      owed_cycle = cycle + 1;
-    end
+    u.exception = random.chance(exception_percent) || flight[0].exception_taken;
     if (owed_valid && owed.id == flight[0].id) begin
       retired_with_redirect = 1;
       retired_with_redirect_seq = flight[0].seq;
@@ -718,7 +793,7 @@ module callander_bpu_tb;
     end else begin
       if (cycle < flight[0].retire_cycle && !draining &&
           !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[0].id) &&
-          !early_due(0) && !late_due(0))
+          !late_due(0))
         return none;
     end
     if (model.waiting_count() >= 3)
@@ -787,6 +862,7 @@ module callander_bpu_tb;
           burst_redirect.taken = path_at(flight[flight.size() - 1].seq).taken;
           burst_redirect.kind = path_at(flight[flight.size() - 1].seq).kind;
           burst_redirect.exception = 1'b0;
+          burst_offset = int'(path_at(flight[flight.size() - 1].seq).length);
         end
       end
     end else begin
@@ -826,6 +902,7 @@ module callander_bpu_tb;
     outcome_t    outcome;
     bit          judged;
     int          expected;
+    int          offset;
 
     cycle++;
     if (!ready_to_run)
@@ -848,6 +925,8 @@ module callander_bpu_tb;
     end
     if (cycle == core_fall_cycle + 2) begin
       model.reset_core();
+      foreach (redirect_order[i])
+        redirect_order[i] = -1;
       flight.delete();
       owed_valid = 0;
       injections.delete();
@@ -902,14 +981,26 @@ module callander_bpu_tb;
     ready = 0;
     r = '0;
     u = '0;
+    offset = -1;
     if (!(cycle >= core_fall_cycle && cycle < core_fall_cycle + 2) && !core_held) begin
-      unblock_successor();
-      ready = choose_ready();
-      if (fetch_enable && !draining && (!exact_mode || phase == 0))
-        plan_injection();
-      r = choose_redirect();
-      u = choose_update();
+      if (directed) begin
+        ready = directed_ready;
+        r = directed_redirect;
+        offset = directed_offset;
+        u = directed_update;
+      end else begin
+        unblock_successor();
+        ready = choose_ready();
+        if (fetch_enable && !draining && (!exact_mode || phase == 0))
+          plan_injection();
+        r = choose_redirect();
+        offset = chosen_offset;
+        u = choose_update();
+      end
     end
+    directed_redirect = '0;
+    directed_offset = -1;
+    directed_update = '0;
     if (request_start && (cycle == core_rise_cycle + 2 || !core_held) && !(cycle < core_rise_cycle + 2)) begin
       request_start = 0;
       r = '0;
@@ -919,6 +1010,7 @@ module callander_bpu_tb;
       r.taken = random.next() & 1;
       r.kind = 3'(random.below(8));
       r.exception = random.next() & 1;
+      offset = -1;
       ready = 1;
     end
     if (request_start_early && cycle == core_rise_cycle + 1) begin
@@ -930,6 +1022,7 @@ module callander_bpu_tb;
       r.start = path_at(retired_seq).start + 48'h40;
     end
 
+    redirect_order_check(r, offset);
     pred_ready = ready;
     redirect_valid = r.valid;
     redirect_start = r.start;
@@ -955,11 +1048,22 @@ module callander_bpu_tb;
                pred_confidence, phase, owed_valid, path_ok, model.expected_valid(), model.in_flight_count(), model.oldest, model.decided_taken, r.valid, r.id, r.start, r.kind,
                r.exception, u.valid, u.id, u.start, u.kind);
     model.step(ready, pred_valid === 1'b1 && judged, r, u, block, outcome);
-    on_outcome(outcome);
     if (block.accepted)
-      on_accept(block);
-    successor_check();
-    episode_control(pred_valid === 1'b1);
+      redirect_order[block.id] = -1;
+    if (outcome.taken && outcome.start)
+      foreach (redirect_order[i])
+        redirect_order[i] = -1;
+    if (directed) begin
+      directed_shown = shown;
+      directed_shown.valid = pred_valid === 1'b1 && judged;
+      directed_block = block;
+    end else begin
+      on_outcome(outcome);
+      if (block.accepted)
+        on_accept(block);
+      successor_check();
+      episode_control(pred_valid === 1'b1);
+    end
 
     if (!model.holds || model.in_reset)
       last_accept_cycle = cycle;
@@ -1081,17 +1185,18 @@ module callander_bpu_tb;
     data = ring_out_data;
     header = ring_expected.header;
     case (ring_expected.role)
-      RING_PASS: begin
+      RING_PASS, RING_FORWARD: begin
         if (data !== ring_expected.data)
-          bench_fail($sformatf("ring flit %h passed as %h", ring_expected.data, data));
+          bench_fail($sformatf("ring flit %h left as %h, expected %h", header, data, ring_expected.data));
       end
       RING_HEADER: begin
         ring_observed_header = data;
-        if ({data[15], data[14:10], data[8:0]} !== {1'b1, header[14:10], header[8:0]})
+        if ({data[15:6], data[4:0]} !== {1'b1, header[14:6], header[4:0]})
           bench_fail($sformatf("ring response header %h for request %h", data, header));
-        rule = (header[11:10] == 2'd2 || header[11:10] == 2'd3) ? core_reset_status(ring_header_time) : 0;
-        if (!status_allows(rule, data[9]))
-          bench_fail($sformatf("ring response status %b for request %h, expected %0d", data[9], header, rule));
+        rule = (ring_operation(header) == RING_READ_COUNTER || ring_operation(header) == RING_FLUSH) ?
+               core_reset_status(ring_header_time) : 0;
+        if (!status_allows(rule, data[5]))
+          bench_fail($sformatf("ring response status %b for request %h, expected %0d", data[5], header, rule));
       end
       RING_DATA: begin
         if (!ring_expected.high_half) begin
@@ -1100,47 +1205,45 @@ module callander_bpu_tb;
           return;
         end
         value = {data, ring_observed_low};
-        if (ring_observed_header[9]) begin
+        if (ring_observed_header[5]) begin
           if (value != 0)
             bench_fail($sformatf("ring response %h with status 1 carries data %h", ring_observed_header, value));
         end else begin
-          case (header[11:10])
-            2'd0: begin
-              if (header[7:0] == 8'd0) begin
+          case (ring_operation(header))
+            RING_READ_REGISTER: begin
+              if (ring_index(header) == 4'd0) begin
                 if (value != {23'b0, ring_model.control})
                   bench_fail($sformatf("CONTROL read %h, expected %h", value, ring_model.control));
-              end else if (header[7:0] == 8'd1) begin
+              end else if (ring_index(header) == 4'd1) begin
                 if (value[31:2] != 0 ||
                     !status_allows(flush_busy_status(ring_header_time), value[0]) ||
                     !status_allows(core_reset_status(ring_header_time), value[1]))
                   bench_fail($sformatf("STATUS read %h", value));
               end else if (value != 0)
-                bench_fail($sformatf("register %0d read %h, expected 0", header[7:0], value));
+                bench_fail($sformatf("register %0d read %h, expected 0", ring_index(header), value));
             end
-            2'd1, 2'd3: begin
+            RING_WRITE_REGISTER, RING_FLUSH: begin
               if (value != {ring_expected.data, ring_sent_low})
                 bench_fail($sformatf("ring request %h data %h left as %h", header, {ring_expected.data, ring_sent_low}, value));
             end
             default: begin
-              if (header[7:0] >= 8'd8) begin
+              if (ring_index(header) >= 4'd8) begin
                 if (value != 0)
-                  bench_fail($sformatf("counter %0d read %h, expected 0", header[7:0], value));
+                  bench_fail($sformatf("counter %0d read %h, expected 0", ring_index(header), value));
               end else begin
-                model.counter_window(int'(header[7:0]), ring_header_time - CROSSING_NS - MARGIN_NS,
+                model.counter_window(int'(ring_index(header)), ring_header_time - CROSSING_NS - MARGIN_NS,
                                      ring_header_time + 2.0 * period_ns, low_count, high_count,
                                      reset_seen, found);
                 if (!found)
                   bench_fail("bench: no counter history for a ring read");
                 else if ((reset_seen && 64'(value) > high_count) ||
                          (!reset_seen && (64'(value) < low_count || 64'(value) > high_count)))
-                  bench_fail($sformatf("counter %0d read %0d, expected %0d to %0d", header[7:0], value,
+                  bench_fail($sformatf("counter %0d read %0d, expected %0d to %0d", ring_index(header), value,
                                        low_count, high_count));
               end
             end
           endcase
         end
-        if (ring_tags.size() > 0)
-          ring_answers[ring_tags.pop_front()] = '{header: ring_observed_header, data: value, status: ring_observed_header[9]};
       end
       default: ;
     endcase
@@ -1173,7 +1276,8 @@ module callander_bpu_tb;
     if (ring_cycle_count == ring_fall_cycle + 2) begin
       ring_model.reset();
       ring_position = 0;
-      ring_tags.delete();
+      ring_sent.delete();
+      receive_position = 0;
     end
     if (ring_cycle_count == ring_rise_cycle + 2) begin
       ring_held = 0;
@@ -1183,6 +1287,8 @@ module callander_bpu_tb;
     // the flit driven last cycle shows now
     if (ring_expected_judged)
       ring_check_output();
+    if (!ring_held)
+      ring_receive();
 
     valid = 0;
     data = '0;
@@ -1197,14 +1303,14 @@ module callander_bpu_tb;
         valid = 1;
         data = ring_current.header;
         ring_position = 1;
-        if (ring_current.tag != 0)
-          ring_tags.push_back(ring_current.tag);
+        note_sent(ring_current);
       end else if (ring_position == 0 && random.chance(foreign_percent)) begin
         ring_current = foreign_packet();
         ring_gap_left = random.below(3);
         valid = 1;
         data = ring_current.header;
         ring_position = 1;
+        note_sent(ring_current);
       end else if (ring_position == 1) begin
         valid = 1;
         data = ring_current.low;
@@ -1215,6 +1321,8 @@ module callander_bpu_tb;
         ring_position = 0;
       end
     end
+    if (use_ahead)
+      node_ahead.step(valid, data, valid, data);
     ring_in_valid = valid;
     ring_in_data = valid ? data : 16'(random.next());
 
@@ -1230,7 +1338,7 @@ module callander_bpu_tb;
         ring_header_time = arrival;
       if (wrote && core_reset_status(arrival) == 0)
         model.set_control(ring_model.control, cycle + int'((CROSSING_NS + MARGIN_NS + 10.0) / period_ns) + 2);
-      if (out.role == RING_DATA && out.high_half && out.header[11:10] == 2'd3 &&
+      if (out.role == RING_DATA && out.high_half && ring_operation(out.header) == RING_FLUSH &&
           core_reset_status(ring_header_time) == 0)
         note_flush(arrival, ring_header_time);
     end
@@ -1238,6 +1346,58 @@ module callander_bpu_tb;
 
   always @(negedge ring_clk)
     ring_cycle();
+
+  function void note_sent(packet_t p);
+    sent_t sent;
+    sent.tag = p.tag;
+    sent.header = p.header;
+    sent.data = {p.high, p.low};
+    sent.nodes = int'(use_ahead) + 1 + int'(use_after);
+    ring_sent.push_back(sent);
+  endfunction
+
+  // packets back at the master, after the unit and the node after it
+  function void ring_receive();
+    bit        valid;
+    bit [15:0] data;
+    sent_t     sent;
+    bit [31:0] value;
+    bit [15:0] expected;
+    valid = ring_out_valid === 1'b1;
+    data = ring_out_data;
+    if (use_after)
+      node_after.step(valid, data, valid, data);
+    if (!valid)
+      return;
+    case (receive_position)
+      0: receive_header = data;
+      1: receive_low = data;
+      default: begin
+        value = {data, receive_low};
+        if (ring_sent.size() == 0)
+          bench_fail($sformatf("ring packet %h came back to the master, which never sent it", receive_header));
+        else begin
+          sent = ring_sent.pop_front();
+          // a request comes back as a response when some node took it, else with the count spent
+          if (sent.header[15])
+            expected = sent.header;
+          else if (int'(ring_hops(sent.header)) < sent.nodes)
+            expected = {1'b1, 7'd0, sent.header[7:6], receive_header[5], sent.header[4:0]};
+          else
+            expected = {1'b0, ring_hops(sent.header) - 7'(sent.nodes), sent.header[7:0]};
+          if (receive_header !== expected)
+            bench_fail($sformatf("ring packet sent with header %h came back as %h, expected %h", sent.header,
+                                 receive_header, expected));
+          if (expected[15] == sent.header[15] && value !== sent.data)
+            bench_fail($sformatf("ring packet %h that no node took came back with data %h, sent %h",
+                                 sent.header, value, sent.data));
+          if (sent.tag != 0)
+            ring_answers[sent.tag] = '{header: receive_header, data: value, status: receive_header[5]};
+        end
+      end
+    endcase
+    receive_position = (receive_position + 1) % 3;
+  endfunction
 
   function void note_flush(realtime arrival, realtime header_time);
     busy_t busy;
@@ -1274,11 +1434,15 @@ module callander_bpu_tb;
     busy_list[busy_list.size() - 1].maybe_to = time_of(first_cycle + 130) + CROSSING_NS + MARGIN_NS;
   endfunction
 
+  // packets of the ring that the unit only passes on: responses, and requests for nodes after it
   function packet_t foreign_packet();
     packet_t p;
     p.header = 16'(random.next());
-    if (p.header[15] == 1'b0 && p.header[14:12] == 3'd1)
-      p.header[14:12] = 3'd2 + 3'(random.below(6));
+    if (!p.header[15]) begin
+      p.header[4] = 1'b0;
+      if (ring_hops(p.header) <= 7'(use_ahead))
+        p.header[14:8] = 7'(use_ahead) + 7'd1 + 7'(random.below(3));
+    end
     p.low = 16'(random.next());
     p.high = 16'(random.next());
     p.gap = 0;
@@ -1296,9 +1460,14 @@ module callander_bpu_tb;
     return p;
   endfunction
 
+  // a request for the unit, whose position is after the node ahead of it when that is in
   function packet_t ring_request(int op, int index, bit [31:0] value);
+    return ring_request_at(int'(use_ahead), op, index, value);
+  endfunction
+
+  function packet_t ring_request_at(int hops, int op, int index, bit [31:0] value);
     packet_t p;
-    p.header = {1'b0, 3'd1, 2'(op), 1'b0, 1'b0, 8'(index)};
+    p.header = ring_header(7'(hops), 2'(op), 4'(index));
     p.low = value[15:0];
     p.high = value[31:16];
     p.gap = random.below(3);
@@ -1308,9 +1477,13 @@ module callander_bpu_tb;
   endfunction
 
   task automatic ring_transfer(int op, int index, bit [31:0] value, output response_t response);
+    ring_transfer_at(int'(use_ahead), op, index, value, response);
+  endtask
+
+  task automatic ring_transfer_at(int hops, int op, int index, bit [31:0] value, output response_t response);
     packet_t p;
     int waited;
-    p = ring_request(op, index, value);
+    p = ring_request_at(hops, op, index, value);
     ring_queue.push_back(p);
     waited = 0;
     while (!ring_answers.exists(p.tag) && waited < 400) begin
@@ -1350,7 +1523,7 @@ module callander_bpu_tb;
     response_t response;
     bit [31:0] status;
     int polls;
-    ring_transfer(3, random.below(256), 32'(random.next()), response);
+    ring_transfer(3, random.below(16), 32'(random.next()), response);
     if (response.status)
       bench_fail("flush request answered with status 1");
     ring_read(0, 1, status);
@@ -1402,7 +1575,6 @@ module callander_bpu_tb;
     if (value[1:0] != 2'b00)
       bench_fail($sformatf("STATUS still reads %0d long after the core reset", value[1:0]));
     flush_tables();
-    start_core();
   endtask
 
   task automatic start_core();
@@ -1461,6 +1633,1185 @@ module callander_bpu_tb;
     return warm_correct == 0 ? 0.0 : real'(warm_right) / real'(warm_correct);
   endfunction
 
+  // directed cases, each from a core reset of its own so that one failure does not carry into the next
+
+  function void case_begin(string name);
+    case_name = name;
+    case_errors = 0;
+    case_errors_at = total_errors();
+    $display("directed %s: begins at cycle %0d", name, cycle);
+  endfunction
+
+  function void case_check(bit condition, string text);
+    if (condition)
+      return;
+    case_errors++;
+    bench_errors++;
+    $display("ERROR %0t cycle %0d: %s: %s", $realtime, cycle, case_name, text);
+  endfunction
+
+  function void case_end();
+    int others;
+    string verdict;
+    others = total_errors() - case_errors_at - case_errors;
+    if (case_errors == 0 && others == 0)
+      verdict = $sformatf("directed %s: PASS", case_name);
+    else
+      verdict = $sformatf("directed %s: FAIL, %0d of its own checks and %0d other errors", case_name, case_errors,
+                          others);
+    $display("%s", verdict);
+    case_verdicts.push_back(verdict);
+  endfunction
+
+  // one core cycle, with the stimulus set before it and its results read after it
+  task automatic tick();
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // the tables are read for a block taken now only when no training write can still land
+  task automatic quiet();
+    int waited;
+    waited = 0;
+    while ((model.waiting_count() > 0 || model.registered_update.valid || cycle <= model.last_read_cycle + 5) &&
+           waited < 200) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  // a start whose side lookup row no other start of the case uses, nor the start that follows it
+  function bit [47:0] fresh_start(int after);
+    bit [47:0] start;
+    int tries;
+    tries = 0;
+    do begin
+      address_cursor += 48'h2C4;
+      start = address_cursor;
+      tries++;
+    end while ((rows_used[side_row(start)] || rows_used[side_row(start + 48'(after))]) && tries < 500);
+    rows_used[side_row(start)] = 1'b1;
+    rows_used[side_row(start + 48'(after))] = 1'b1;
+    return start;
+  endfunction
+
+  function void drive_redirect(bit [4:0] id, bit [47:0] start, bit [2:0] kind, bit taken, bit exception, int offset);
+    directed_redirect = '0;
+    directed_redirect.valid = 1;
+    directed_redirect.id = id;
+    directed_redirect.start = start;
+    directed_redirect.kind = kind;
+    directed_redirect.taken = taken;
+    directed_redirect.exception = exception;
+    directed_offset = offset;
+  endfunction
+
+  function void drive_update(retire_t block);
+    directed_update = '0;
+    directed_update.valid = 1;
+    directed_update.start = block.start;
+    directed_update.target = block.target;
+    directed_update.length = block.length;
+    directed_update.kind = block.kind;
+    directed_update.taken = block.taken;
+    directed_update.id = block.id;
+    directed_update.mispredict = block.mispredict;
+    directed_update.exception = block.exception;
+  endfunction
+
+  // the oldest block in flight retires in the next cycle
+  function void drive_oldest_update();
+    if (directed_flight.size() == 0) begin
+      case_check(0, "bench: no block in flight to retire");
+      return;
+    end
+    last_retired_id = directed_flight[0].id;
+    drive_update(directed_flight.pop_front());
+  endfunction
+
+  function void note_take(accepted_t block);
+    foreach (directed_flight[i])
+      case_check(directed_flight[i].id != block.id,
+                 $sformatf("id %0d given to the block at %h while an older block in flight holds it", block.id,
+                           block.start));
+    directed_flight.push_back('{id: block.id, start: block.start, length: block.length, kind: block.kind,
+                                taken: block.taken, target: block.start + 48'(block.length) + 48'd1,
+                                mispredict: 0, exception: 0});
+  endfunction
+
+  task automatic take(output accepted_t block);
+    int waited;
+    if (!model.b.is_m)
+      quiet();
+    directed_ready = 1;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!directed_block.accepted && waited < 60);
+    directed_ready = 0;
+    block = directed_block;
+    if (!block.accepted)
+      case_check(0, "no block was offered to fetch within 60 cycles");
+    else
+      note_take(block);
+  endtask
+
+  // ticks until a block is offered, so after a redirect the count is the redirect's cycle
+  task automatic await_offer(int limit, output int waited);
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!directed_shown.valid && waited < limit);
+    if (directed_shown.valid && directed_flight.size() > 0 && directed_flight[$].taken && !directed_flight[$].mispredict)
+      directed_flight[$].target = directed_shown.start;
+  endtask
+
+  // the exit at offset resolves against the prediction, and younger blocks leave the flight
+  function void resolve_flight(bit [4:0] id, bit [47:0] next, bit [2:0] kind, bit taken, int offset, bit exception);
+    int index;
+    index = -1;
+    foreach (directed_flight[i])
+      if (directed_flight[i].id == id)
+        index = i;
+    if (index < 0) begin
+      case_check(0, $sformatf("bench: redirect for id %0d, which the case has not in flight", id));
+      return;
+    end
+    while (directed_flight.size() > index + 1)
+      void'(directed_flight.pop_back());
+    if (exception) begin
+      directed_flight[index].exception = 1;
+      return;
+    end
+    directed_flight[index].length = 5'(offset);
+    directed_flight[index].kind = kind;
+    directed_flight[index].taken = taken;
+    directed_flight[index].target = taken ? next : next + 48'h40;
+    directed_flight[index].mispredict = 1;
+  endfunction
+
+  // a redirect from the instruction at offset, at the pin in the cycle this returns in
+  task automatic resolve(bit [4:0] id, bit [47:0] next, bit [2:0] kind, bit taken, int offset);
+    drive_redirect(id, next, kind, taken, 0, offset);
+    resolve_flight(id, next, kind, taken, offset, 0);
+    tick();
+  endtask
+
+  task automatic retire_all();
+    int waited;
+    waited = 0;
+    while (directed_flight.size() > 0 && waited < 400) begin
+      if (model.waiting_count() < 3)
+        drive_oldest_update();
+      tick();
+      waited++;
+    end
+    quiet();
+  endtask
+
+  // counters read with the core quiet are exact
+  task automatic check_counters(string when);
+    bit [31:0] value;
+    repeat (100)
+      tick();
+    for (int index = 0; index < 8; index++) begin
+      ring_read(2, index, value);
+      if (model.count_low[index] == model.count_high[index])
+        case_check(value == model.count_low[index][31:0],
+                   $sformatf("counter %0d reads %0d %s, expected %0d", index, value, when, model.count_low[index]));
+    end
+    tick();
+  endtask
+
+  function bit side_holds(bit [47:0] start, bit [2:0] kind);
+    bit [127:0] entry;
+    entry = model.tables.side[side_row(start)];
+    return entry[127] && entry[126:113] == side_tag(start) && entry[107:105] == kind;
+  endfunction
+
+  task automatic restart_core();
+    bit [4:0]  id;
+    bit [47:0] start;
+    int        waited;
+    directed_flight.delete();
+    directed_ready = 0;
+    request_core_low = 1;
+    wait_core(6);
+    request_core_high = 1;
+    wait_core(3);
+    while (core_held || sweep_pending)
+      wait_core(1);
+    tick();
+    address_cursor = 48'h0000_3A6C_0000 + 48'(random.below(64)) * 48'h1_0000;
+    rows_used = '0;
+    start = fresh_start(0);
+    // after a core reset any redirect is a start
+    id = 5'(random.below(32));
+    drive_redirect(id, start, 3'(random.below(8)), random.next() & 1, random.next() & 1, -1);
+    tick();
+    await_offer(10, waited);
+    case_check(waited == 3 && directed_shown.start == start && directed_shown.id == id + 5'd1,
+               $sformatf("start after a core reset: block m offered in cycle %0d at %h with id %0d, expected cycle 3 at %h with id %0d",
+                         waited, directed_shown.start, directed_shown.id, start, id + 5'd1));
+  endtask
+
+  // a side lookup entry, trained as the core would: a jump to the start is mispredicted, the block
+  // there and the block after it resolve, and the three updates train it
+  task automatic train_side(bit [47:0] start, bit [4:0] length, bit [2:0] kind, bit taken, bit [47:0] target,
+                            bit [4:0] second_length, bit [2:0] second_kind, bit [47:0] second_target);
+    accepted_t block;
+    bit [47:0] second;
+    take(block);
+    quiet();
+    resolve(block.id, start, KIND_JUMP, 1, block.length < 7 ? int'(block.length) : 7);
+    take(block);
+    second = taken ? target : start + 48'(length) + 48'd1;
+    resolve(block.id, second, kind, taken, int'(length));
+    take(block);
+    if (second_kind != KIND_NONE)
+      resolve(block.id, second_target, second_kind, 1, int'(second_length));
+    retire_all();
+    case_check(side_holds(start, kind), $sformatf("bench: the side lookup entry for %h was not trained", start));
+  endtask
+
+  // a call the target buffer missed, whose update goes with its redirect, leaves a filled entry
+  task automatic outer_call(bit [47:0] callee, output bit [47:0] return_address);
+    accepted_t block;
+    take(block);
+    quiet();
+    drive_redirect(block.id, callee, KIND_CALL, 1, 0, 12);
+    resolve_flight(block.id, callee, KIND_CALL, 1, 12, 0);
+    drive_oldest_update();
+    tick();
+    return_address = block.start + 48'd13;
+  endtask
+
+  // block 4 ends in a branch, block 5 on its path in a return and block 6 in a call that the target
+  // buffer missed, and 6 redirects before 4 frees its id
+  task automatic case_squashed_call(bit reuse, int delay);
+    accepted_t block;
+    accepted_t block4;
+    accepted_t block5;
+    accepted_t block6;
+    accepted_t reused;
+    bit [47:0] function_start;
+    bit [47:0] own_target;
+    bit [47:0] correct;
+    bit [47:0] alternate;
+    bit [47:0] callee;
+    bit [47:0] return_address;
+    int        waited;
+    case_begin($sformatf("placeholder of a squashed call, %s, block 4 redirecting %s",
+                         reuse ? string'("its id given to a later block") : string'("return on the correct path"),
+                         delay == 1 ? string'("in cycle 1 of the call redirect") :
+                         $sformatf("%0d cycles after the call redirect", delay)));
+    restart_core();
+    function_start = fresh_start(11);
+    train_side(function_start, 5'd10, KIND_COND, 0, '0, 5'd5, KIND_RETURN, fresh_start(0));
+    correct = fresh_start(0);
+    own_target = fresh_start(0);
+    train_side(correct, 5'd6, KIND_RETURN, 1, own_target, 5'd31, KIND_NONE, '0);
+    alternate = fresh_start(32);
+    callee = fresh_start(0);
+
+    outer_call(function_start, return_address);
+    take(block4);
+    take(block5);
+    case_check(block4.kind == KIND_COND && block5.kind == KIND_RETURN,
+               "bench: blocks 4 and 5 were not predicted as a branch and a return");
+    take(block6);
+    case_check(block6.start == return_address,
+               $sformatf("block 6 starts at %h, expected %h from the top of the return stack", block6.start,
+                         return_address));
+
+    resolve(block6.id, callee, KIND_CALL, 1, 9);
+    for (int c = 1; c < delay; c++)
+      tick();
+    resolve(block4.id, reuse ? alternate : correct, KIND_COND, 1, 10);
+
+    if (!reuse) begin
+      await_offer(12, waited);
+      case_check(waited == 3 && directed_shown.start == correct && directed_shown.kind == KIND_RETURN,
+                 $sformatf("the return on the correct path was offered in cycle %0d at %h, expected cycle 3 at %h",
+                           waited, directed_shown.start, correct));
+      take(block);
+      await_offer(6, waited);
+      case_check(directed_shown.start == own_target,
+                 $sformatf("the return that meets the killed placeholder went to %h, expected its own target %h",
+                           directed_shown.start, own_target));
+    end else begin
+      take(block);
+      take(reused);
+      case_check(reused.id == block6.id, $sformatf("bench: the later block got id %0d, not %0d", reused.id, block6.id));
+      resolve(reused.id, correct, KIND_JUMP, 1, 3);
+      await_offer(12, waited);
+      case_check(waited == 3 && directed_shown.start == correct && directed_shown.kind == KIND_RETURN,
+                 $sformatf("the return that meets the stale placeholder was offered in cycle %0d at %h, expected cycle 3 at %h without waiting for the block that reuses the id",
+                           waited, directed_shown.start, correct));
+      // the reusing block retires while the return is held, and its update must not fill the stale entry
+      retire_all();
+      repeat (4)
+        tick();
+      take(block);
+      await_offer(6, waited);
+      case_check(directed_shown.start == own_target,
+                 $sformatf("the return that meets the stale placeholder went to %h, expected its own target %h and not the fill %h of the block that reuses the id",
+                           directed_shown.start, own_target, reused.start + 48'd4));
+    end
+    retire_all();
+    case_end();
+  endtask
+
+  // block r, the oldest in flight, ends in a call that the target buffer missed, its update follows
+  // the call redirect by 0 to 3 cycles, and the callee is a return
+  task automatic case_update_behind_call();
+    accepted_t block;
+    accepted_t call;
+    bit [47:0] callee;
+    int        offered;
+    int        expected;
+    case_begin("update close behind its call redirect, setup");
+    restart_core();
+    callee = fresh_start(0);
+    train_side(callee, 5'd4, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    case_end();
+    for (int u = 0; u <= 3; u++) begin
+      case_begin($sformatf("update close behind its call redirect, update in cycle %0d", u));
+      take(call);
+      case_check(directed_flight.size() == 1, "bench: block r is not the oldest in flight");
+      drive_redirect(call.id, callee, KIND_CALL, 1, 0, 13);
+      resolve_flight(call.id, callee, KIND_CALL, 1, 13, 0);
+      if (u == 0)
+        drive_oldest_update();
+      tick();
+      offered = -1;
+      for (int c = 1; c <= 20 && offered < 0; c++) begin
+        if (c == u)
+          drive_oldest_update();
+        tick();
+        if (directed_shown.valid)
+          offered = c;
+      end
+      expected = u + 3 > 3 ? u + 3 : 3;
+      case_check(offered == expected && directed_shown.kind == KIND_RETURN && directed_shown.start == callee,
+                 offered < 0 ? string'("the callee's return waited on the placeholder and was never offered") :
+                 $sformatf("the callee's return was offered in cycle %0d at %h, expected cycle %0d at %h", offered,
+                           directed_shown.start, expected, callee));
+      take(block);
+      await_offer(6, offered);
+      case_check(directed_shown.start == call.start + 48'd14,
+                 $sformatf("the callee's return went to %h, expected the call's start + length + 1 = %h",
+                           directed_shown.start, call.start + 48'd14));
+      retire_all();
+      case_end();
+    end
+  endtask
+
+  // x, the oldest block in flight, takes an exception, and its exit is a call that must push nothing;
+  // with queued set, the two blocks before x retire in the two cycles before the redirect, so their
+  // updates still wait and x is not the oldest id in flight
+  task automatic case_exception_oldest(bit queued);
+    accepted_t block;
+    accepted_t oldest;
+    bit [47:0] handler;
+    bit [47:0] function_start;
+    bit [47:0] return_address;
+    longint unsigned untrained;
+    int        waited;
+    case_begin(queued ? string'("exception redirect on the oldest block not retired, the updates before it still queued") :
+               string'("exception redirect on the oldest block"));
+    restart_core();
+    handler = fresh_start(0);
+    train_side(handler, 5'd8, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    function_start = fresh_start(0);
+    outer_call(function_start, return_address);
+    if (queued) begin
+      take(block);
+      take(block);
+    end
+    take(oldest);
+    take(block);
+    take(block);
+    if (queued) begin
+      drive_oldest_update();
+      tick();
+      drive_oldest_update();
+      tick();
+    end
+    drive_redirect(oldest.id, handler, KIND_CALL, 1, 1, 0);
+    resolve_flight(oldest.id, handler, KIND_CALL, 1, 0, 1);
+    tick();
+    if (queued)
+      case_check(model.waiting_count() > 0 && model.in_flight(last_retired_id) && model.oldest != oldest.id,
+                 "bench: no update of an older block waits when the exception is examined");
+    await_offer(12, waited);
+    case_check(waited == 3 && directed_shown.start == handler && directed_shown.id == oldest.id + 5'd1 &&
+               directed_shown.source == 2'd3,
+               $sformatf("the handler's first block was offered in cycle %0d at %h with id %0d, expected cycle 3 at %h with id %0d",
+                         waited, directed_shown.start, directed_shown.id, handler, oldest.id + 5'd1));
+    case_check(directed_shown.kind == KIND_RETURN, "bench: the handler's first block was not predicted as a return");
+    take(block);
+    await_offer(6, waited);
+    case_check(directed_shown.start == return_address,
+               $sformatf("the return after the exception went to %h, expected %h from the stack as it was before x",
+                         directed_shown.start, return_address));
+    // x still retires, with update_exception, and neither its update nor the next one is trained
+    untrained = model.count_low[4];
+    retire_all();
+    case_check(model.count_low[4] == untrained + 2, "bench: the model trained the exception update or the one after it");
+    case_end();
+    if (queued)
+      return;
+    case_begin("exception redirect on the oldest block, counters read over the ring");
+    check_counters("after the exception update");
+    case_end();
+  endtask
+
+  // an interrupt after every block has retired and every update has read its checkpoint, with a block
+  // waiting in the block register; the core names the id after the last block retired, which is the
+  // waiting block's
+  task automatic case_interrupt_idle(bit take_in_cycle0);
+    accepted_t block;
+    pred_t     waiting;
+    bit [47:0] handler;
+    bit [47:0] return_address;
+    bit [4:0]  id;
+    int        waited;
+    case_begin(take_in_cycle0 ? string'("interrupt with nothing in flight, waiting block taken in its cycle 0") :
+               string'("interrupt with nothing in flight and a block waiting"));
+    restart_core();
+    handler = fresh_start(0);
+    train_side(handler, 5'd3, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    outer_call(fresh_start(0), return_address);
+    take(block);
+    take(block);
+    retire_all();
+    await_offer(10, waited);
+    waiting = directed_shown;
+    case_check(waiting.valid && model.in_flight_count() == 0, "bench: no block waiting with nothing in flight");
+
+    if (!take_in_cycle0) begin
+      drive_redirect(block.id, fresh_start(0), KIND_JUMP, 1, 0, -1);
+      tick();
+      tick();
+      case_check(!directed_shown.valid, "a redirect without exception left pred_valid high in its cycle 1");
+      tick();
+      case_check(directed_shown.valid && directed_shown.start == waiting.start && directed_shown.id == waiting.id,
+                 $sformatf("a redirect without exception, with nothing in flight, was not ignored: cycle 2 shows %b %h id %0d, expected the waiting block %h id %0d",
+                           directed_shown.valid, directed_shown.start, directed_shown.id, waiting.start, waiting.id));
+      tick();
+    end
+
+    quiet();
+    id = last_retired_id + 5'd1;
+    case_check(id == waiting.id, $sformatf("bench: the waiting block holds id %0d, not %0d after the last block retired",
+                                           waiting.id, id));
+    drive_redirect(id, handler, 3'(random.below(8)), random.next() & 1, 1, -1);
+    directed_ready = take_in_cycle0;
+    tick();
+    directed_ready = 0;
+    if (take_in_cycle0)
+      case_check(directed_block.accepted, "bench: the waiting block was not taken in the interrupt's cycle 0");
+    tick();
+    case_check(!directed_shown.valid, "pred_valid high in cycle 1 of the interrupt");
+    tick();
+    case_check(!directed_shown.valid,
+               $sformatf("the interrupt was not taken as a start: cycle 2 offers %h with id %0d", directed_shown.start,
+                         directed_shown.id));
+    tick();
+    case_check(directed_shown.valid && directed_shown.start == handler && directed_shown.id == id + 5'd1 &&
+               directed_shown.source == 2'd3,
+               $sformatf("the handler's first block is not offered in cycle 3 of the start: %b %h id %0d, expected %h id %0d",
+                         directed_shown.valid, directed_shown.start, directed_shown.id, handler, id + 5'd1));
+    take(block);
+    await_offer(6, waited);
+    case_check(directed_shown.start == 48'h0,
+               $sformatf("the handler's return went to %h, expected 0 from the return stack cleared by the start",
+                         directed_shown.start));
+    retire_all();
+    case_end();
+  endtask
+
+  // an interrupt in the cycle after the last update, whose checkpoint read still waits, so the unit
+  // still has its id in flight; the core names the id after that block, and the interrupt is a start.
+  // only the waiting update trains the handler's third block as a call, at the index of the handler's
+  // first block with the history cleared, so the call is seen only when the update is trained and
+  // the start has cleared the history
+  task automatic case_interrupt_queued(bit take_in_cycle0);
+    accepted_t block;
+    accepted_t first;
+    accepted_t second;
+    accepted_t third;
+    bit [47:0] handler;
+    bit [47:0] callee;
+    bit [4:0]  id;
+    int        waited;
+    case_begin(take_in_cycle0 ? string'("interrupt right after the last update, its update still queued, waiting block taken in cycle 0") :
+               string'("interrupt right after the last update, its update still queued"));
+    restart_core();
+    handler = fresh_start(0);
+    train_side(handler, 5'd3, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    callee = fresh_start(0);
+
+    // first start at the handler, with nothing in flight
+    quiet();
+    drive_redirect(last_retired_id + 5'd1, handler, KIND_JUMP, 1, 1, -1);
+    tick();
+    await_offer(8, waited);
+    take(first);
+    take(second);
+    take(third);
+    case_check(first.start == handler && second.start == 48'h0 && third.start == 48'h20 && third.kind == KIND_NONE,
+               $sformatf("bench: the handler's blocks after the first start are at %h %h %h, kind %0d, expected %h 0 20 with a sequential third",
+                         first.start, second.start, third.start, third.kind, handler));
+    resolve(third.id, callee, KIND_CALL, 1, 5);
+    await_offer(8, waited);
+
+    // the three blocks retire in consecutive cycles, and the interrupt follows the last update
+    for (int i = 0; i < 3; i++) begin
+      drive_oldest_update();
+      tick();
+    end
+    id = last_retired_id + 5'd1;
+    case_check(id == directed_shown.id && directed_shown.start == callee,
+               $sformatf("bench: the waiting block at %h holds id %0d, expected the callee with id %0d", directed_shown.start,
+                         directed_shown.id, id));
+    drive_redirect(id, handler, 3'(random.below(8)), random.next() & 1, 1, -1);
+    directed_ready = take_in_cycle0;
+    tick();
+    directed_ready = 0;
+    if (take_in_cycle0)
+      case_check(directed_block.accepted, "bench: the waiting block was not taken in the interrupt's cycle 0");
+    case_check(model.waiting_count() > 0 && model.in_flight(third.id),
+               "bench: the last update no longer waits when the interrupt is examined");
+    tick();
+    case_check(!directed_shown.valid, "pred_valid high in cycle 1 of the interrupt");
+    tick();
+    case_check(!directed_shown.valid,
+               $sformatf("the interrupt was not taken as a start: cycle 2 offers %h with id %0d", directed_shown.start,
+                         directed_shown.id));
+    tick();
+    case_check(directed_shown.valid && directed_shown.start == handler && directed_shown.id == id + 5'd1 &&
+               directed_shown.source == 2'd3,
+               $sformatf("the handler's first block is not offered in cycle 3 of the start: %b %h id %0d, expected %h id %0d",
+                         directed_shown.valid, directed_shown.start, directed_shown.id, handler, id + 5'd1));
+
+    // the handler's blocks once the waiting update has trained
+    quiet();
+    take(block);
+    await_offer(6, waited);
+    case_check(directed_shown.start == 48'h0,
+               $sformatf("the handler's return went to %h, expected 0 from the return stack cleared by the start, not %h",
+                         directed_shown.start, third.start + 48'd6));
+    take(block);
+    await_offer(6, waited);
+    case_check(directed_shown.start == 48'h20 && directed_shown.kind == KIND_CALL && directed_shown.length == 5'd5 &&
+               directed_shown.source == 2'd1,
+               $sformatf("the handler's third block is at %h with kind %0d, length %0d and source %0d, expected the call at 20 with length 5 from the target buffer",
+                         directed_shown.start, directed_shown.kind, directed_shown.length, directed_shown.source));
+    take(block);
+    retire_all();
+    check_counters("after a start with an update queued");
+    case_end();
+  endtask
+
+  // a younger branch of block b redirects first, the older branch of the same block later
+  task automatic case_two_redirects();
+    accepted_t block;
+    accepted_t early;
+    bit [47:0] older_target;
+    bit [47:0] younger_target;
+    bit [47:0] expected;
+    bit        swap;
+    bit        younger_seen;
+    int        delays [4];
+    int        waited;
+    delays = '{1, 2, 3, 5};
+    case_begin("two redirects from one block, setup");
+    restart_core();
+    case_end();
+    foreach (delays[d]) begin
+      if (forbidden_order && d == 0)
+        case_begin("two redirects from one block in the forbidden order, younger branch 1 cycle after the older");
+      else
+        case_begin($sformatf("two redirects from one block, older branch %0d cycle%s after the younger", delays[d],
+                             delays[d] == 1 ? string'("") : string'("s")));
+      take(block);
+      older_target = fresh_start(0);
+      younger_target = fresh_start(0);
+      // the forbidden order, older first, once on request so that the stimulus check is seen to fire
+      swap = forbidden_order && d == 0;
+      expected = swap ? younger_target : older_target;
+      if (swap)
+        drive_redirect(block.id, older_target, KIND_COND, 1, 0, 4);
+      else
+        drive_redirect(block.id, younger_target, KIND_JUMP, 1, 0, 20);
+      tick();
+      younger_seen = 0;
+      for (int c = 1; c < delays[d]; c++) begin
+        directed_ready = c == 3;
+        tick();
+        directed_ready = 0;
+        if (directed_block.accepted) begin
+          early = directed_block;
+          note_take(early);
+        end
+      end
+      if (swap)
+        drive_redirect(block.id, younger_target, KIND_JUMP, 1, 0, 20);
+      else
+        drive_redirect(block.id, older_target, KIND_COND, 1, 0, 4);
+      resolve_flight(block.id, expected, swap ? KIND_JUMP : KIND_COND, 1, swap ? 20 : 4, 0);
+      tick();
+      for (int c = 1; c <= 3; c++) begin
+        tick();
+        if (directed_shown.valid && directed_shown.start == (swap ? older_target : younger_target))
+          younger_seen = 1;
+      end
+      case_check(directed_shown.valid && directed_shown.start == expected && directed_shown.id == block.id + 5'd1 &&
+                 directed_shown.source == 2'd3,
+                 $sformatf("cycle 3 of the later redirect offers %b %h with id %0d, expected block m at %h with id %0d",
+                           directed_shown.valid, directed_shown.start, directed_shown.id, expected, block.id + 5'd1));
+      case_check(!younger_seen, "block m of the earlier redirect was offered after the later redirect");
+      take(block);
+      take(block);
+      retire_all();
+      case_end();
+    end
+  endtask
+
+  // the unit full to the id limit with retirement held back, redirects on its youngest block and
+  // on each block m in turn
+  task automatic case_full_occupancy();
+    accepted_t block;
+    bit [4:0]  youngest;
+    int        waited;
+    int        first_update;
+    int        offered;
+    case_begin("repeated redirects at full occupancy");
+    restart_core();
+    for (int i = 0; i < 30; i++)
+      take(block);
+    for (int c = 0; c < 4; c++) begin
+      tick();
+      case_check(!directed_shown.valid, "a block is offered with 30 blocks in flight");
+    end
+    youngest = directed_flight[29].id;
+    for (int round = 0; round < 4; round++) begin
+      // later redirects of the youngest block come from older branches of it
+      resolve(youngest, fresh_start(0), KIND_COND, 1, 24 - 6 * round);
+      await_offer(8, waited);
+      case_check(waited == 3 && directed_shown.id == youngest + 5'd1,
+                 $sformatf("block m of the redirect on the youngest block offered in cycle %0d with id %0d, expected cycle 3 with id %0d",
+                           waited, directed_shown.id, youngest + 5'd1));
+      take(block);
+      resolve(block.id, fresh_start(0), KIND_JUMP, 1, 9);
+      for (int c = 1; c <= 8; c++) begin
+        tick();
+        case_check(!directed_shown.valid,
+                   $sformatf("block m offered in cycle %0d of a redirect on block m with 31 blocks in flight", c));
+      end
+    end
+
+    // the first update frees the oldest id, and the waiting block m is offered from then on
+    first_update = -1;
+    offered = -1;
+    while (directed_flight.size() > 0) begin
+      if (model.waiting_count() < 3) begin
+        drive_oldest_update();
+        if (first_update < 0)
+          first_update = cycle + 1;
+      end
+      tick();
+      if (directed_shown.valid && offered < 0)
+        offered = cycle;
+    end
+    quiet();
+    case_check(offered == first_update + 3,
+               $sformatf("the waiting block m was offered in cycle %0d, expected %0d, the cycle after the first update frees the oldest id",
+                         offered, first_update + 3));
+    for (int i = 0; i < 6; i++)
+      take(block);
+    retire_all();
+    case_end();
+    case_begin("repeated redirects at full occupancy, counters read over the ring");
+    check_counters("after the repeated redirects at full occupancy");
+    case_end();
+  endtask
+
+  // a CONTROL value written over the ring, once it surely acts in the core
+  task automatic set_control(bit [8:0] value);
+    ring_write(0, 32'(value));
+    while (model.control_settle >= cycle)
+      tick();
+    tick();
+  endtask
+
+  // a live placeholder at every position of the return stack, and a killed one whose id a later
+  // block takes, one position deeper in each round; training is off so that the tables stay put
+  task automatic case_stack_positions();
+    accepted_t block;
+    accepted_t call;
+    accepted_t block4;
+    accepted_t block5;
+    accepted_t block6;
+    accepted_t reused;
+    bit [47:0] callee;
+    bit [47:0] function_start;
+    bit [47:0] correct;
+    bit [47:0] own_target;
+    bit [47:0] alternate;
+    bit [47:0] deeper;
+    bit [47:0] top_address;
+    int        offered;
+    int        expected;
+    int        position;
+    case_begin("placeholders at every return-stack position");
+    restart_core();
+    callee = fresh_start(0);
+    train_side(callee, 5'd4, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    function_start = fresh_start(11);
+    train_side(function_start, 5'd10, KIND_COND, 0, '0, 5'd5, KIND_RETURN, fresh_start(0));
+    correct = fresh_start(0);
+    own_target = fresh_start(0);
+    train_side(correct, 5'd6, KIND_RETURN, 1, own_target, 5'd31, KIND_NONE, '0);
+    alternate = fresh_start(32);
+    deeper = fresh_start(0);
+    set_control(9'h1FB);
+    outer_call(deeper, top_address);
+
+    for (int level = 1; level <= RAS_DEPTH && case_errors < 6; level++) begin
+      position = level % RAS_DEPTH;
+
+      // a live placeholder one above the top, filled by an update 0 to 3 cycles behind its redirect
+      take(call);
+      drive_redirect(call.id, callee, KIND_CALL, 1, 0, 13);
+      resolve_flight(call.id, callee, KIND_CALL, 1, 13, 0);
+      tick();
+      offered = -1;
+      for (int c = 1; c <= 20 && offered < 0; c++) begin
+        if (c == 1 + level % 3)
+          drive_oldest_update();
+        tick();
+        if (directed_shown.valid)
+          offered = c;
+      end
+      expected = 1 + level % 3 + 3;
+      case_check(offered == expected,
+                 $sformatf("position %0d: the return on a live placeholder was offered in cycle %0d, expected %0d",
+                           (position + 1) % RAS_DEPTH, offered, expected));
+      take(block);
+      await_offer(6, offered);
+      case_check(directed_shown.start == call.start + 48'd14,
+                 $sformatf("position %0d: the return on a live placeholder went to %h, expected the fill %h",
+                           (position + 1) % RAS_DEPTH, directed_shown.start, call.start + 48'd14));
+      retire_all();
+
+      // a killed placeholder at the top, and a later block with its id in flight
+      take(block);
+      resolve(block.id, function_start, KIND_JUMP, 1, 2);
+      take(block4);
+      take(block5);
+      take(block6);
+      case_check(block6.start == top_address && block4.kind == KIND_COND && block5.kind == KIND_RETURN &&
+                 block6.kind != KIND_CALL && block6.kind != KIND_RETURN && block6.kind != KIND_INDIRECT_CALL,
+                 $sformatf("position %0d: bench: blocks 4 to 6 at %h %h %h with kinds %0d %0d %0d, expected block 6 at %h",
+                           position, block4.start, block5.start, block6.start, block4.kind, block5.kind, block6.kind,
+                           top_address));
+      resolve(block6.id, deeper, KIND_CALL, 1, 9);
+      tick();
+      resolve(block4.id, alternate, KIND_COND, 1, 10);
+      await_offer(8, offered);
+      take(block);
+      take(reused);
+      resolve(reused.id, correct, KIND_JUMP, 1, 3);
+      await_offer(12, offered);
+      case_check(offered == 3 && directed_shown.start == correct,
+                 $sformatf("position %0d: the return on a killed placeholder whose id a later block holds was offered in cycle %0d, expected 3",
+                           position, offered));
+      retire_all();
+      take(block);
+      await_offer(6, offered);
+      case_check(directed_shown.start == own_target,
+                 $sformatf("position %0d: the return on a killed placeholder went to %h, expected its own target %h",
+                           position, directed_shown.start, own_target));
+      retire_all();
+
+      // one position deeper
+      outer_call(deeper, top_address);
+      outer_call(deeper, top_address);
+    end
+    retire_all();
+    set_control(9'h1FF);
+    case_end();
+  endtask
+
+  // block m of the last redirect, a return whose top is the live placeholder of block call, waits
+  // until the update of call fills it, and then returns to the fill
+  task automatic expect_fill_wait(accepted_t call, int position, string path);
+    accepted_t block;
+    int        offered;
+    offered = -1;
+    for (int c = 1; c <= 6; c++) begin
+      tick();
+      if (directed_shown.valid && offered < 0)
+        offered = c;
+    end
+    case_check(offered < 0,
+               $sformatf("position %0d, %s: the return on a live placeholder was offered in cycle %0d, before its fill",
+                         position, path, offered));
+    drive_oldest_update();
+    tick();
+    offered = -1;
+    for (int c = 1; c <= 8 && offered < 0; c++) begin
+      tick();
+      if (directed_shown.valid)
+        offered = c;
+    end
+    case_check(offered == 3 && directed_shown.kind == KIND_RETURN,
+               $sformatf("position %0d, %s: the return on a live placeholder was offered %0d cycles after the fill's update, expected 3",
+                         position, path, offered));
+    take(block);
+    await_offer(6, offered);
+    case_check(directed_shown.start == call.start + 48'd14,
+               $sformatf("position %0d, %s: the return on a live placeholder went to %h, expected the fill %h", position,
+                         path, directed_shown.start, call.start + 48'd14));
+    retire_all();
+  endtask
+
+  // at every return-stack position: block m a return that must wait on a live placeholder at the
+  // restored top, after a redirect that neither pushes nor pops and after one that pops, and two
+  // returns taken back to back, the second meeting a killed placeholder below the first
+  task automatic case_restore_positions();
+    accepted_t block;
+    accepted_t call;
+    accepted_t inner;
+    accepted_t outer;
+    accepted_t first;
+    accepted_t second;
+    bit [47:0] back;
+    bit [47:0] twice;
+    bit [47:0] own_target;
+    bit [47:0] popping;
+    bit [47:0] deeper;
+    bit [47:0] top_address;
+    int        position;
+    int        waited;
+    int        taken_at;
+    case_begin("returns on live and killed placeholders after restores, at every return-stack position");
+    restart_core();
+    back = fresh_start(0);
+    train_side(back, 5'd4, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    twice = fresh_start(0);
+    own_target = fresh_start(0);
+    train_side(twice, 5'd4, KIND_RETURN, 1, fresh_start(0), 5'd6, KIND_RETURN, own_target);
+    popping = fresh_start(0);
+    train_side(popping, 5'd5, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    deeper = fresh_start(0);
+    set_control(9'h1FB);
+    outer_call(deeper, top_address);
+    retire_all();
+
+    for (int level = 0; level < RAS_DEPTH && case_errors < 6; level++) begin
+      position = model.stack.pointer;
+
+      // a jump redirect restores the top to a live placeholder
+      take(call);
+      resolve(call.id, deeper, KIND_CALL, 1, 13);
+      take(inner);
+      resolve(inner.id, back, KIND_JUMP, 1, 0);
+      expect_fill_wait(call, (position + 1) % RAS_DEPTH, "jump redirect");
+
+      // a return redirect pops to a live placeholder
+      take(call);
+      resolve(call.id, deeper, KIND_CALL, 1, 13);
+      take(inner);
+      resolve(inner.id, deeper + 48'h100, KIND_CALL, 1, 13);
+      take(block);
+      resolve(block.id, back, KIND_RETURN, 1, 0);
+      expect_fill_wait(call, (position + 1) % RAS_DEPTH, "return redirect");
+
+      // block outer pops the top, the call after it is squashed by the redirect of outer, and the
+      // second of two returns meets the killed placeholder under the first
+      take(block);
+      quiet();
+      drive_redirect(block.id, popping, KIND_JUMP, 1, 0, 2);
+      resolve_flight(block.id, popping, KIND_JUMP, 1, 2, 0);
+      drive_oldest_update();
+      tick();
+      take(outer);
+      take(inner);
+      case_check(outer.kind == KIND_RETURN && inner.start == top_address,
+                 $sformatf("position %0d: bench: blocks at %h %h with kind %0d, expected a return and the top %h", position,
+                           outer.start, inner.start, outer.kind, top_address));
+      resolve(inner.id, deeper, KIND_CALL, 1, 9);
+      if (level % 2 == 0)
+        tick();
+      resolve(outer.id, twice, KIND_CALL, 1, 3);
+      drive_oldest_update();
+      tick();
+      await_offer(8, waited);
+      quiet();
+      directed_ready = 1;
+      taken_at = -1;
+      for (int c = 0; c < 4 && taken_at < 0; c++) begin
+        tick();
+        if (directed_block.accepted) begin
+          first = directed_block;
+          note_take(first);
+          taken_at = cycle;
+        end
+      end
+      tick();
+      directed_ready = 0;
+      second = directed_block;
+      if (second.accepted)
+        note_take(second);
+      case_check(taken_at > 0 && second.accepted && first.kind == KIND_RETURN && second.kind == KIND_RETURN &&
+                 second.start == outer.start + 48'd4,
+                 $sformatf("position %0d: bench: the two returns were not taken back to back from %h", position,
+                           outer.start + 48'd4));
+      await_offer(6, waited);
+      case_check(directed_shown.start == own_target,
+                 $sformatf("position %0d: the second of two returns, on a killed placeholder, went to %h, expected its own target %h",
+                           (position + 1) % RAS_DEPTH, directed_shown.start, own_target));
+      retire_all();
+
+      // one position deeper
+      outer_call(deeper, top_address);
+      outer_call(deeper, top_address);
+    end
+    retire_all();
+    set_control(9'h1FF);
+    case_end();
+  endtask
+
+  // blocks taken and retired until the id after the last block retired is the one given, so that an
+  // interrupt with every block retired names it
+  task automatic retire_up_to(bit [4:0] named);
+    accepted_t block;
+    bit [4:0]  last;
+    forever begin
+      last = directed_flight.size() > 0 ? directed_flight[$].id : last_retired_id;
+      if (last + 5'd1 == named || case_errors >= 6)
+        break;
+      take(block);
+      if (directed_flight.size() >= 16)
+        retire_all();
+    end
+    retire_all();
+  endtask
+
+  // nested call redirects leave live placeholders, which later redirects must neither kill nor
+  // lose; two rounds for each first id put every id at every position of the return stack
+  task automatic case_nested_placeholders();
+    accepted_t block;
+    accepted_t chain [$];
+    bit [47:0] back;
+    bit [47:0] deeper;
+    bit [47:0] handler;
+    bit [47:0] return_address;
+    bit [47:0] fill;
+    int        depth;
+    int        offered;
+    int        waited;
+    int        position;
+    depth = 24;
+    case_begin("nested call redirects, a live placeholder at every pairing of position and id");
+    restart_core();
+    back = fresh_start(0);
+    train_side(back, 5'd4, KIND_RETURN, 1, fresh_start(0), 5'd31, KIND_NONE, '0);
+    deeper = fresh_start(0);
+    handler = fresh_start(0);
+    set_control(9'h1FB);
+    for (int round = 0; round < 64 && case_errors < 6; round++) begin
+      // an interrupt with nothing in flight starts from an empty stack with the round's first id
+      retire_up_to(5'(round / 2));
+      quiet();
+      drive_redirect(last_retired_id + 5'd1, handler, KIND_JUMP, 1, 1, -1);
+      tick();
+      await_offer(8, waited);
+      case_check(directed_shown.valid && directed_shown.id == 5'(round / 2) + 5'd1,
+                 $sformatf("round %0d: the handler's first block has id %0d, expected %0d", round, directed_shown.id,
+                           5'(round / 2) + 5'd1));
+      for (int k = 0; k < (round % 2) * depth; k++)
+        outer_call(deeper, return_address);
+
+      chain.delete();
+      take(block);
+      quiet();
+      for (int j = 1; j <= depth; j++) begin
+        chain.push_back(block);
+        drive_redirect(block.id, j == depth ? back : deeper + 48'(j) * 48'h100, KIND_CALL, 1, 0, 13);
+        resolve_flight(block.id, j == depth ? back : deeper + 48'(j) * 48'h100, KIND_CALL, 1, 13, 0);
+        tick();
+        if (j < depth)
+          take(block);
+      end
+
+      // the return at the bottom waits for the youngest fill
+      offered = -1;
+      while (directed_flight.size() > 0) begin
+        if (model.waiting_count() < 3)
+          drive_oldest_update();
+        tick();
+        if (directed_shown.valid && offered < 0)
+          offered = cycle;
+      end
+      if (offered < 0)
+        await_offer(20, waited);
+      case_check(directed_shown.valid && directed_shown.start == back && directed_shown.kind == KIND_RETURN &&
+                 (offered < 0 || offered > cycle - 3),
+                 $sformatf("round %0d: the return on the youngest placeholder at position %0d was offered in cycle %0d, before the fill",
+                           round, ((round % 2) * depth + depth) % RAS_DEPTH, offered));
+      take(block);
+
+      // each return in turn takes its own call's fill
+      for (int j = depth; j >= 1; j--) begin
+        position = ((round % 2) * depth + j) % RAS_DEPTH;
+        fill = chain[j - 1].start + 48'd14;
+        await_offer(6, waited);
+        case_check(directed_shown.valid && directed_shown.start == fill,
+                   $sformatf("round %0d: the return on the placeholder at position %0d with id %0d went to %h, expected its fill %h",
+                             round, position, chain[j - 1].id, directed_shown.start, fill));
+        if (j == 1)
+          break;
+        if (directed_flight.size() > 16)
+          retire_all();
+        take(block);
+        resolve(block.id, back, KIND_JUMP, 1, 0);
+        await_offer(6, waited);
+        case_check(waited == 3 && directed_shown.start == back,
+                   $sformatf("round %0d: the return on the filled entry at position %0d was offered in cycle %0d, expected 3",
+                             round, (position + RAS_DEPTH - 1) % RAS_DEPTH, waited));
+        take(block);
+      end
+      retire_all();
+    end
+    set_control(9'h1FF);
+    case_end();
+  endtask
+
+  task automatic directed_tests();
+    if (test_name != "calls" && test_name != "exceptions" && test_name != "redirects" && test_name != "limit")
+      return;
+    directed = 1;
+    case (test_name)
+      "calls": begin
+        case_squashed_call(0, 6);
+        case_squashed_call(0, 1);
+        case_squashed_call(1, 6);
+        case_squashed_call(1, 1);
+        case_update_behind_call();
+        case_stack_positions();
+        case_restore_positions();
+        case_nested_placeholders();
+      end
+      "exceptions": begin
+        case_exception_oldest(0);
+        case_exception_oldest(1);
+        case_interrupt_idle(0);
+        case_interrupt_idle(1);
+        case_interrupt_queued(0);
+        case_interrupt_queued(1);
+      end
+      "redirects": case_two_redirects();
+      default: case_full_occupancy();
+    endcase
+    // the random part begins from a core reset of its own
+    request_core_low = 1;
+    wait_core(6);
+    request_core_high = 1;
+    wait_core(3);
+    while (core_held || sweep_pending)
+      wait_core(1);
+    directed = 0;
+  endtask
+
+  // the unit between two nodes of the bench's own, or with one of them
+  task automatic case_ring_positions();
+    response_t response;
+    int        unit;
+    int        nodes;
+    bit [31:0] expected;
+    bit [31:0] written;
+    int        keep_background;
+    keep_background = background_percent;
+    background_percent = 0;
+    for (int setting = 0; setting < 3; setting++) begin
+      while (ring_queue.size() > 0 || ring_position != 0 || ring_sent.size() > 0)
+        wait_ring(1);
+      wait_ring(3);
+      // the other nodes start from values of their own, so a read that reaches the wrong node shows
+      node_ahead = new();
+      node_after = new();
+      node_ahead.control = 9'h0C3;
+      node_after.control = 9'h13C;
+      use_ahead = setting != 1;
+      use_after = setting != 2;
+      unit = int'(use_ahead);
+      nodes = int'(use_ahead) + 1 + int'(use_after);
+      case_begin($sformatf("ring addressing by position, unit %s", setting == 0 ? string'("between two other nodes") :
+                           setting == 1 ? string'("first with a node after it") : string'("last with a node ahead of it")));
+
+      // writes to the other nodes
+      if (use_ahead) begin
+        ring_transfer_at(0, 1, 0, 32'h0000_00A5, response);
+        case_check(response.header == {1'b1, 7'd0, RING_WRITE_REGISTER, 1'b0, 1'b0, 4'd0},
+                   $sformatf("a write with hop count 0 came back as %h, not as the response of the node ahead", response.header));
+      end
+      if (use_after) begin
+        ring_transfer_at(unit + 1, 1, 0, 32'h0000_015A, response);
+        case_check(response.header == {1'b1, 7'd0, RING_WRITE_REGISTER, 1'b0, 1'b0, 4'd0},
+                   $sformatf("a write with hop count %0d came back as %h, not as the response of the node after the unit",
+                             unit + 1, response.header));
+      end
+
+      // reads from every position, and one beyond the last node
+      for (int round = 0; round < 2; round++) begin
+        for (int position = 0; position <= nodes; position++) begin
+          ring_transfer_at(position, 0, 0, 32'(random.next()), response);
+          if (position == nodes)
+            case_check(!response.header[15] && ring_hops(response.header) == 7'd0,
+                       $sformatf("a request for the position after the last node came back as %h, expected a request with hop count 0",
+                                 response.header));
+          else begin
+            expected = position == unit ? 32'(ring_model.control) :
+                       position < unit ? 32'h0000_00A5 : 32'h0000_015A;
+            if (round == 0 && position == unit)
+              case_check(expected == 32'h0000_01FF, "bench: the unit's CONTROL changed by a write to another node");
+            case_check(response.header == {1'b1, 7'd0, RING_READ_REGISTER, 1'b0, 1'b0, 4'd0} &&
+                       response.data == expected,
+                       $sformatf("a CONTROL read with hop count %0d came back as %h with %h, expected the response of the %s with %h",
+                                 position, response.header, response.data,
+                                 position == unit ? string'("unit") : position < unit ? string'("node ahead") : string'("node after"), expected));
+          end
+        end
+        // a write to the unit changes neither neighbour
+        written = round == 0 ? 32'h0000_01F7 : 32'h0000_01FF;
+        ring_transfer_at(unit, 1, 0, written, response);
+        case_check(ring_model.control == written[8:0], "bench: the write with the unit's hop count did not reach the unit's model");
+      end
+
+      // counters: the unit's come from the core, the other nodes have none
+      ring_transfer_at(unit, 2, 0, 32'(random.next()), response);
+      if (use_after) begin
+        ring_transfer_at(unit + 1, 2, 0, 32'(random.next()), response);
+        case_check(response.header[15] && response.data == 32'd0,
+                   $sformatf("a counter read of the node after the unit came back as %h with %h", response.header, response.data));
+      end
+      while (ring_queue.size() > 0 || ring_position != 0 || ring_sent.size() > 0)
+        wait_ring(1);
+      wait_ring(3);
+      use_ahead = 0;
+      use_after = 0;
+      case_end();
+    end
+    background_percent = keep_background;
+  endtask
+
   // tests
 
   task automatic run_episodes(int cycles);
@@ -1476,18 +2827,19 @@ module callander_bpu_tb;
     response_t response;
     bit [8:0] setting;
 
+    case_ring_positions();
     foreign_percent = 20;
     // registers
     ring_read(0, 0, value);
     ring_read(0, 1, value);
-    ring_read(0, 2 + random.below(250), value);
+    ring_read(0, 2 + random.below(14), value);
     ring_write(0, 32'h0000_01FF);
     ring_write(2, 32'h0000_0055);
     ring_write(1, 32'h0000_0003);
     ring_read(0, 0, value);
     if (value != 32'h1FF)
       bench_fail("CONTROL changed by a write to another index");
-    ring_read(2, 8 + random.below(200), value);
+    ring_read(2, 8 + random.below(8), value);
     wait_core(2000);
 
     // each enable off in turn, then back on
@@ -1588,7 +2940,7 @@ module callander_bpu_tb;
     wait_core(600);
     // ring reset between packets, with the core busy
     background_percent = 0;
-    while (ring_queue.size() > 0 || ring_position != 0 || ring_tags.size() > 0)
+    while (ring_queue.size() > 0 || ring_position != 0 || ring_sent.size() > 0)
       wait_ring(1);
     request_ring_low = 1;
     wait_ring(60);
@@ -1614,6 +2966,9 @@ module callander_bpu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    forbidden_order = $test$plusargs("forbidden_redirect_order");
+    foreach (redirect_order[i])
+      redirect_order[i] = -1;
     seed_value = 64'(seed) * 64'h9E37_79B9 + 64'h1234;
     random = new(seed_value);
 
@@ -1634,7 +2989,6 @@ module callander_bpu_tb;
         run_cycles = 16000;
         nest_indirect_percent = 2;
         nest_side_call_percent = 2;
-        early_update_percent = 20;
         late_update_percent = 20;
       end
       "stalls": begin
@@ -1650,6 +3004,11 @@ module callander_bpu_tb;
         inject_percent = 12;
         exception_percent = 10;
         run_cycles = 14000;
+      end
+      "exceptions": begin
+        inject_percent = 15;
+        exception_percent = 15;
+        run_cycles = 6000;
       end
       "limit": begin
         episode_low = 35;
@@ -1689,7 +3048,6 @@ module callander_bpu_tb;
         run_cycles = 60000;
         same_cycle_percent = 20;
         late_update_percent = 40;
-        early_update_percent = 50;
         nest_indirect_percent = 0;
         nest_side_call_percent = test_name == "ring" ? 30 : 100;
       end
@@ -1717,6 +3075,8 @@ module callander_bpu_tb;
     void'($value$plusargs("warm=%d", warm_after));
     void'($value$plusargs("cycles=%d", run_cycles));
     bring_up();
+    directed_tests();
+    start_core();
     background_percent = 4;
     retire_enable = 1;
 
@@ -1737,8 +3097,9 @@ module callander_bpu_tb;
     per_cycle = model.eligible_cycles == 0 ? 0.0 : real'(model.eligible_blocks) / real'(model.eligible_cycles);
     $display("blocks %0d, correct path %0d, right %0d, accuracy after warm-up %0.4f",
              model.count_low[0], correct_blocks, right_blocks, accuracy());
-    $display("redirects taken %0d, ignored %0d, injected %0d, bursts %0d, trained %0d, exact blocks %0d, port-level blocks %0d",
-             taken_seen, ignored_seen, injected, bursts, model.trained, model.exact_blocks, model.loose_blocks);
+    $display("redirects taken %0d (%0d for exceptions), ignored %0d, injected %0d, bursts %0d, trained %0d, exact blocks %0d, port-level blocks %0d",
+             taken_seen, exceptions_seen, ignored_seen, injected, bursts, model.trained, model.exact_blocks,
+             model.loose_blocks);
     $display("ring flits checked %0d, updates %0d, with exception %0d, control changes %0d", ring_checked_flits,
              updates_sent, exception_updates, control_changes);
     if (test_name == "workload") begin
@@ -1750,6 +3111,8 @@ module callander_bpu_tb;
         bench_fail($sformatf("redirect latency %0d", model.redirect_latency_max));
     end
     $display("FIGURE cycles %0d", cycle);
+    foreach (case_verdicts[i])
+      $display("%s", case_verdicts[i]);
     check_quality();
     if (total_errors() == 0)
       $display("BENCH PASS");
