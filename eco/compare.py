@@ -24,6 +24,11 @@ def read_def(path):
         words = statement.split()
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         cells[words[0]] = (words[1], place.groups() if place else None)
+    pins = {}
+    for statement in statements(text, "PINS"):
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        pins[statement.split()[0]] = (shape.groups() if shape else None, place.groups() if place else None)
     clock_nets = {}
     for statement in statements(text, "NETS"):
         if "+ USE CLOCK" not in statement:
@@ -31,7 +36,7 @@ def read_def(path):
         head = statement.split("+", 1)[0]
         name = head.split()[0]
         clock_nets[name] = frozenset(re.findall(r"\( (\S+) (\S+) \)", head))
-    return cells, clock_nets
+    return cells, pins, clock_nets
 
 
 def main():
@@ -42,13 +47,16 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    base_cells, base_clock = read_def(args.base)
-    eco_cells, eco_clock = read_def(args.eco)
+    base_cells, base_pins, base_clock = read_def(args.base)
+    eco_cells, eco_pins, eco_clock = read_def(args.eco)
 
     # clock buffers and gates: every cell on a clock net that is neither a register nor a macro
     def clock_cells(cells, nets):
         names = {inst for pins in nets.values() for inst, _ in pins if inst != "PIN"}
         return {name: cells[name] for name in names if name in cells and CLOCK_CELL.match(cells[name][0])}
+
+    def where(cell):
+        return f"{cell[0]} at {' '.join(cell[1])}" if cell[1] else f"{cell[0]} unplaced"
 
     base_tree = clock_cells(base_cells, base_clock)
     eco_tree = clock_cells(eco_cells, eco_clock)
@@ -59,7 +67,7 @@ def main():
         elif name not in base_tree:
             tree_faults.append(f"added {name} {eco_tree[name][0]}")
         elif base_tree[name] != eco_tree[name]:
-            tree_faults.append(f"changed {name}: {base_tree[name]} to {eco_tree[name]}")
+            tree_faults.append(f"changed {name}: {where(base_tree[name])} to {where(eco_tree[name])}")
     for name in sorted(set(base_clock) | set(eco_clock)):
         if base_clock.get(name) != eco_clock.get(name):
             tree_faults.append(f"clock net {name} has other pins")
@@ -79,28 +87,44 @@ def main():
     touched = len(set(added) | set(removed) | set(resized) | set(moved))
     limit = args.share / 100.0 * len(base_counted)
 
-    lines = [
+    # pins, for the frozen check's exceptions
+    pin_changes = [f"pin {name} removed" for name in sorted(set(base_pins) - set(eco_pins))]
+    pin_changes += [f"pin {name} added" for name in sorted(set(eco_pins) - set(base_pins))]
+    pin_changes += [f"pin {name} moved" for name in sorted(set(base_pins) & set(eco_pins)) if base_pins[name] != eco_pins[name]]
+
+    failures = []
+    if tree_faults:
+        failures.append("clock tree changed")
+    if touched > limit:
+        failures.append(f"{touched} standard cells touched, over the {limit:.0f} allowed")
+    verdict = f"COMPARISON FAIL: {', '.join(failures)}" if failures else "COMPARISON PASS"
+    tree = "unchanged" if not tree_faults else f"changed, {len(tree_faults)} difference{'s' if len(tree_faults) > 1 else ''}"
+
+    head = [
         f"base: {args.base}",
         f"eco: {args.eco}",
         f"clock buffers and gates: {len(base_tree)} in the base, {len(eco_tree)} after the ECO, "
         f"{len(base_clock)} clock nets",
-        f"clock tree: {'unchanged' if not tree_faults else f'{len(tree_faults)} differences'}",
-        *[f"  {fault}" for fault in tree_faults],
+        f"clock tree: {tree}",
+    ]
+    tree_lines = [f"  {fault}" for fault in tree_faults]
+    counts = [
         f"standard cells in the base: {len(base_counted)} (fill and taps aside)",
         f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}",
         f"touched: {touched} of {limit:.0f} allowed ({100.0 * touched / len(base_counted):.2f}% against {args.share:g}%)",
-        "",
+        f"pins: {len(base_pins)} in the base, {len(pin_changes)} added, removed or moved",
+    ]
+    details = [
         *[f"added {name} {eco_counted[name][0]}" for name in added],
         *[f"removed {name} {base_counted[name][0]}" for name in removed],
         *[f"resized {name} {base_counted[name][0]} {eco_counted[name][0]}" for name in resized],
         *[f"moved {name} {' '.join(base_counted[name][1])} {' '.join(eco_counted[name][1])}" for name in moved],
+        *pin_changes,
     ]
-    Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:8]))
-    if tree_faults or touched > limit:
-        print("COMPARISON FAIL")
-        sys.exit(1)
-    print("COMPARISON PASS")
+    Path(args.out).write_text("\n".join(head + tree_lines + counts + [""] + details + ["", verdict]) + "\n")
+    print("\n".join(head + tree_lines[:10] + (["  ..."] if len(tree_lines) > 10 else []) + counts))
+    print(verdict)
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

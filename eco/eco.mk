@@ -8,6 +8,12 @@ ECO_FINAL := $(ECO_FINAL_DIR)/callander_bpu.def $(ECO_FINAL_DIR)/callander_bpu.g
 ECO_VIEWS := $(addprefix $(ECO_FINAL_DIR)/callander_bpu_,ss.lib tt.lib ff.lib)
 ECO_SCRIPTS := eco/eco.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 ECO_SDC_FILES := $(ECO_SDC) $(LAYOUT_SDC_FILES)
+ECO_TARGETS := eco/floorplan.toml
+ECO_MOVED_PINS := update_*
+
+# the ECO's DEF as its own checks read it, and where the comparison goes; a fault run names a damaged copy
+ECO_CHECK_DEF ?= $(ECO_FINAL_DIR)/callander_bpu.def
+ECO_COMPARISON ?= $(ECO_DIR)/comparison.txt
 
 # The ECO's stages take their files from the command line, not from target variables, which make would
 # hand down to the base stages whenever an ECO target rebuilds them.
@@ -17,9 +23,9 @@ define eco_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(2)
 endef
 
-.PHONY: eco eco-views eco-picture eco-signoff clean-eco
+.PHONY: eco eco-views eco-picture eco-compare eco-check-floorplan eco-except eco-signoff clean-eco
 
-eco: $(ECO_FINAL) $(ECO_DIR)/comparison.txt $(ECO_DIR)/port_paths.txt
+eco: $(ECO_FINAL) $(ECO_COMPARISON) $(ECO_DIR)/port_paths.txt
 eco-views: $(ECO_VIEWS)
 eco-picture: $(ECO_DIR)/callander_bpu.png
 
@@ -55,10 +61,24 @@ $(ECO_FINAL_DIR)/callander_bpu.gds: $(ECO_FINAL_DIR)/gds.sha256
 	then tail -n 20 $(ECO_FINAL_DIR)/gds.log; echo "flow/gds.py failed, see $(ECO_FINAL_DIR)/gds.log"; exit 1; fi; \
 	echo "flow/gds.py: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FINAL_DIR)/gds.log
 
-# clock tree and placement against the base
-$(ECO_DIR)/comparison.txt: $(FINAL_DIR)/callander_bpu.def $(ECO_FINAL_DIR)/callander_bpu.def eco/compare.py
-	python3 eco/compare.py --base $(FINAL_DIR)/callander_bpu.def --eco $(ECO_FINAL_DIR)/callander_bpu.def \
-	  --share 4 --out $@
+# clock tree and placement against the base, on every call
+$(ECO_COMPARISON): $(FINAL_DIR)/callander_bpu.def $(ECO_CHECK_DEF) eco/compare.py FORCE
+	@mkdir -p $(@D)
+	python3 eco/compare.py --base $(FINAL_DIR)/callander_bpu.def --eco $(ECO_CHECK_DEF) --share 4 --out $@
+
+eco-compare: $(ECO_COMPARISON)
+
+# the floorplan and scan rules on the routed ECO, with the moved pins, macros, outline and other pins against the base
+eco-check-floorplan: $(ECO_CHECK_DEF) $(FINAL_DIR)/callander_bpu.def $(FLOORPLAN_DIR)/callander_bpu.odb \
+  flow/check_floorplan.py $(LAYOUT_TARGETS) $(ECO_TARGETS) flow/settings.tcl $(LAYOUT_LEFS)
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --targets $(LAYOUT_TARGETS) --eco $(ECO_TARGETS) --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --floorplan $(FLOORPLAN_DIR)/callander_bpu.def \
+	  --base $(FINAL_DIR)/callander_bpu.def --placed $(ECO_CHECK_DEF)
+
+# the frozen check's exceptions in the ECO's configuration, from the comparison: the moved pins and every cell
+# touched
+eco-except: $(ECO_COMPARISON) eco/frozen_except.py
+	python3 eco/frozen_except.py --comparison $(ECO_COMPARISON) --pins $(foreach pattern,$(ECO_MOVED_PINS),'$(pattern)') --config $(ECO_CONFIG)
 
 # the moved and tightened input paths on the extracted wires
 $(ECO_DIR)/port_paths.txt: $(ECO_FINAL_DIR)/callander_bpu.def eco/port_paths.tcl $(ECO_SDC_FILES)
@@ -87,10 +107,11 @@ $(ECO_DIR)/callander_bpu.png: $(ECO_FINAL_DIR)/callander_bpu.def eco/picture.tcl
 	PICTURE_DEF=$(ECO_FINAL_DIR)/callander_bpu.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
-# the ECO's sign-off run, then the project's scan, reset and SLVT checks on its netlist; RECORD=1 renews its rows
-# of runs/signoff.csv
-eco-signoff: $(ECO_FINAL) $(ECO_DIR)/comparison.txt
+# the ECO's sign-off run, then the project's floorplan and scan rules against the base and its scan, reset and
+# SLVT checks on the ECO's netlist; RECORD=1 renews its rows of runs/signoff.csv
+eco-signoff: $(ECO_FINAL) $(ECO_COMPARISON)
 	status=0; signoff run $(ECO_CONFIG) --out $(BUILD)/signoff_eco $(if $(RECORD),--record) || status=$$?; \
+	  $(MAKE) eco-check-floorplan || status=1; \
 	  $(MAKE) checks CHECK_NETLIST=$(ECO_FINAL_DIR)/callander_bpu.v CHECKS_DIR=$(ECO_DIR)/checks || status=1; exit $$status
 
 clean-eco:

@@ -10,6 +10,10 @@ from design_data import min_channel, pin_edge, read_lef, unit_of
 
 EPSILON = 0.005
 FLIPPED = {"N": False, "FS": False, "FN": True, "S": True}
+# fill and decoupling cells of a routed design take no part in the densities
+SPACER = re.compile(r"^(FILLER|DECAP)")
+# the die coordinate that a corner lies on, and the sign of the distance from it
+CORNERS = {"west": (0, 1), "south": (1, 1), "east": (2, -1), "north": (3, -1)}
 
 
 class Def:
@@ -339,6 +343,15 @@ def check_keepouts(report, design, macros, core, targets):
     return reserve
 
 
+def pin_centre(pin):
+    _, x1, y1, x2, y2 = pin["layers"][0]
+    return pin["x"] + (x1 + x2) / 2, pin["y"] + (y1 + y2) / 2
+
+
+def interface_pins(names, interface):
+    return [name for name in names if any(fnmatch.fnmatchcase(name, pattern) for pattern in interface["ports"])]
+
+
 def check_pins(report, design, targets):
     die = design.die
     pins = {name: pin for name, pin in design.pins.items() if pin["layers"] and name not in ("VDD", "VSS")}
@@ -346,7 +359,7 @@ def check_pins(report, design, targets):
     off_track = []
     for name, pin in pins.items():
         layer, x1, y1, x2, y2 = pin["layers"][0]
-        x, y = pin["x"] + (x1 + x2) / 2, pin["y"] + (y1 + y2) / 2
+        x, y = pin_centre(pin)
         if pin["x"] + x1 <= die[0] + EPSILON:
             side = "west"
         elif pin["x"] + x2 >= die[2] - EPSILON:
@@ -366,14 +379,18 @@ def check_pins(report, design, targets):
             off_track.append(f"{name} ({layer})")
     report.item("pins on M4 and M5 tracks", not off_track, ", ".join(off_track[:3]))
 
-    east = [name for name, (side, *_) in sides.items() if side == "east"]
-    report.item("no pin on the east edge", not east, ", ".join(east[:3]))
-
+    # the east edge stays free for the ECO, which may give it only the interfaces that it moves there
+    interfaces = targets["pins"]["interface"]
     owner = {}
-    for interface in targets["pins"]["interface"]:
-        names = [n for n in sides if any(fnmatch.fnmatchcase(n, p) for p in interface["ports"])]
-        for name in names:
-            owner.setdefault(name, interface["name"])
+    for interface in interfaces:
+        for name in interface_pins(sides, interface):
+            owner.setdefault(name, interface)
+    allowed = [interface["name"] for interface in interfaces if interface["side"] == "east"]
+    east = [name for name, (side, *_) in sides.items() if side == "east" and owner.get(name, {}).get("side") != "east"]
+    report.item("no pin on the east edge" + (f" but {', '.join(allowed)}" if allowed else ""), not east, ", ".join(east[:3]))
+
+    for interface in interfaces:
+        names = interface_pins(sides, interface)
         wrong = []
         for name in names:
             side, x, y, _ = sides[name]
@@ -383,8 +400,11 @@ def check_pins(report, design, targets):
                 wrong.append(f"{name} on the {side} edge")
             elif "span" in interface and not (interface["span"][0] * length - EPSILON <= along <= interface["span"][1] * length + EPSILON):
                 wrong.append(f"{name} at {along:.1f} um")
-            elif interface.get("corner") == "east" and die[2] - along > targets["pins"]["update_corner_um"] + EPSILON:
-                wrong.append(f"{name} {die[2] - along:.1f} um from the corner")
+            elif "corner" in interface:
+                index, sign = CORNERS[interface["corner"]]
+                distance = sign * (along - die[index])
+                if distance > targets["pins"]["update_corner_um"] + EPSILON:
+                    wrong.append(f"{name} {distance:.1f} um from the corner")
         report.item(f"pins of {interface['name']} on the {interface['side']} edge", names and not wrong,
                     f"{len(names)} pins" + (f", {'; '.join(wrong[:3])}" if wrong else ""))
     lost = [name for name in sides if name not in owner]
@@ -546,6 +566,8 @@ def placed_figures(report, design, cells, macros, core, reserve, targets):
     boxes = []
     area = 0.0
     for name, component in design.components.items():
+        if SPACER.match(component["master"]):
+            continue
         cell = cells[component["master"]]
         width, height = cell["size"]
         area += width * height
@@ -576,28 +598,94 @@ def placed_figures(report, design, cells, macros, core, reserve, targets):
                     f"{100 * (value or 0):.1f}% against {100 * average:.1f}%")
 
 
+def moved_interfaces(targets, eco):
+    # each interface that the ECO moves takes its new edge and corner in place of the base's
+    interfaces = {interface["name"]: interface for interface in targets["pins"]["interface"]}
+    moved = []
+    for change in eco["moved"]:
+        before = interfaces[change["interface"]]
+        after = {"name": before["name"], "ports": before["ports"], "side": change["side"]}
+        after.update({key: change[key] for key in ("span", "corner") if key in change})
+        targets["pins"]["interface"][targets["pins"]["interface"].index(before)] = after
+        moved.append((before, after))
+    return moved
+
+
+def check_against_base(report, design, base, cells, moved):
+    report.item("outline and rows as in the base", design.die == base.die and design.rows == base.rows,
+                f"die {design.die[2] - design.die[0]:.3f} x {design.die[3] - design.die[1]:.3f} um, {len(design.rows)} rows")
+
+    def macros(source):
+        return {name: c for name, c in source.components.items() if cells[c["master"]]["class"] == "BLOCK"}
+
+    before, after = macros(base), macros(design)
+    shifted = [name for name in before if after.get(name) != before[name]]
+    extra = [name for name in after if name not in before]
+    report.item("macros where the base has them", before and not shifted and not extra,
+                f"{len(before)} macros" + (f", moved or changed: {', '.join(shifted[:3])}" if shifted else "") +
+                (f", not in the base: {', '.join(extra[:3])}" if extra else ""))
+
+    def place(pin):
+        return pin["layers"], pin["x"], pin["y"]
+
+    staying = [name for name in base.pins if not any(interface_pins([name], old) for old, _ in moved)]
+    shifted = [name for name in staying if name not in design.pins or place(design.pins[name]) != place(base.pins[name])]
+    extra = [name for name in design.pins if name not in base.pins]
+    report.item("every other pin where the base has it", not shifted and not extra,
+                f"{len(staying)} pins" + (f", moved or missing: {', '.join(shifted[:3])}" if shifted else "") +
+                (f", not in the base: {', '.join(extra[:3])}" if extra else ""))
+
+    # bit order, counted along each edge from its west or south end
+    def order(source, interface):
+        axis = 0 if interface["side"] in ("north", "south") else 1
+        names = interface_pins([n for n, pin in source.pins.items() if pin["layers"]], interface)
+        return sorted(names, key=lambda name: pin_centre(source.pins[name])[axis])
+
+    start = {"north": "west", "south": "west", "east": "south", "west": "south"}
+    for old, new in moved:
+        first, second = order(base, old), order(design, new)
+        wrong = next((f"{a} in the base, {b} here at position {index}" for index, (a, b) in enumerate(zip(first, second))
+                      if a != b), "")
+        if not wrong and len(first) != len(second):
+            wrong = f"{len(first)} pins in the base, {len(second)} here"
+        report.item(f"pins of {new['name']} in the base's order", first and not wrong,
+                    f"{len(second)} pins from the {start[new['side']]} end of the {new['side']} edge, as from the "
+                    f"{start[old['side']]} end of the {old['side']} edge" + (f"; {wrong}" if wrong else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="the floorplan and scan rules, held against the built design")
     parser.add_argument("--targets", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--placed", required=True, help="DEF after detailed placement, or the routed DEF of the ECO")
+    parser.add_argument("--eco", help="targets of the ECO revision, whose DEF is then held against the base's")
+    parser.add_argument("--base", help="routed DEF of the base revision, with --eco")
     args = parser.parse_args()
+    if (args.eco is None) != (args.base is None):
+        parser.error("--eco and --base go together")
 
     targets = tomllib.loads(Path(args.targets).read_text())
     cells = read_lef(args.lef)
     lef_side = {name: pin_edge(cell) for name, cell in cells.items() if cell["class"] == "BLOCK"}
     report = Report()
     try:
+        moved = moved_interfaces(targets, tomllib.loads(Path(args.eco).read_text())) if args.eco else []
         floorplan = Def(args.floorplan)
         placed = Def(args.placed)
         print(f"floorplan {args.floorplan}, placed {args.placed}")
+        base = None
+        if args.eco:
+            base = Def(args.base)
+            print(f"ECO revision against the base {args.base}, moved: {', '.join(new['name'] for _, new in moved)}")
         core = check_outline(report, floorplan, cells, targets)
         macros = macro_boxes(placed, cells, lef_side)
         check_macros(report, placed, macros, core, targets, cells)
         reserve = check_keepouts(report, placed, macros, core, targets)
         check_pins(report, placed, targets)
+        if base is not None:
+            check_against_base(report, placed, base, cells, moved)
         check_chains(report, placed, cells, targets)
         check_settings(report, args.settings, floorplan, targets)
         placed_figures(report, placed, cells, macros, core, reserve, targets)

@@ -13,26 +13,31 @@ gds = "build/eco/final/callander_bpu.gds"
 [frozen]
 start = "build/final/callander_bpu.def"
 keep = ["ports", "logic", "clock_tree", "outline", "placement", "pins", "pin_order"]
-# the update pins, and the first cell behind each of them, which the ECO moves to the pin (build/eco/comparison.txt
-# lists the moved cells)
+# the update pins, the buffers that the ECO moves beside them, and the hold buffers that its repair adds or resizes
+# The list is written by eco/frozen_except.py from build/eco/comparison.txt (make eco-except), because the
+# cell names change with each synthesis.
 except = [
   "update_*",
-  "hold6168", "input3614", "input3615", "input3616", "input3617", "input3618", "input3619", "input3620",
-  "input3622", "input3623", "input3624", "input3625", "input3626", "input3627", "input3628", "input3629",
-  "input3630", "input3631", "input3632", "input3633", "input3634", "input3635", "input3636", "input3637",
-  "input3638", "input3639", "input3640", "input3641", "input3642", "input3643", "input3644", "input3645",
-  "input3646", "input3647", "input3648", "input3649", "input3650", "input3651", "input3652", "input3653",
-  "input3654", "input3655", "input3656", "input3657", "input3658", "input3659", "input3660", "input3661",
-  "input3662", "input3663", "input3664", "input3665", "input3666", "input3667", "input3668", "input3669",
-  "input3670", "input3671", "input3672", "input3673", "input3674", "input3675", "input3676", "input3677",
-  "input3678", "input3679", "input3680", "input3681", "input3682", "input3683", "input3684", "input3685",
-  "input3686", "input3687", "input3688", "input3689", "input3690", "input3691", "input3692", "input3693",
-  "input3694", "input3695", "input3696", "input3697", "input3698", "input3699", "input3700", "input3701",
-  "input3702", "input3703", "input3704", "input3705", "input3706", "input3707", "input3708", "input3709",
-  "input3710", "input3711", "input3712", "input3713", "input3714", "input3715", "input3716", "input3717",
-  "input3718", "input3719", "input3720", "input3721", "input3722"
+  "hold10048", "hold10049", "hold10050", "hold10051", "hold10052", "hold10053", "hold10054", "hold10055",
+  "hold10056", "hold10057", "hold10058", "hold10059", "hold10060", "hold10061", "hold10062", "hold10063",
+  "hold10064", "hold10065", "hold10066", "hold10067", "hold10068", "hold10069", "hold10070", "hold10071",
+  "hold7067", "hold7070", "hold7073", "hold7076", "hold7079", "hold7082", "hold7085", "hold7091",
+  "hold7131", "input3815", "input3816", "input3817", "input3818", "input3819", "input3820", "input3821",
+  "input3822", "input3823", "input3824", "input3825", "input3826", "input3827", "input3828", "input3829",
+  "input3830", "input3831", "input3832", "input3833", "input3834", "input3835", "input3836", "input3837",
+  "input3838", "input3839", "input3840", "input3841", "input3842", "input3843", "input3844", "input3845",
+  "input3846", "input3847", "input3848", "input3849", "input3850", "input3851", "input3852", "input3853",
+  "input3854", "input3855", "input3856", "input3857", "input3858", "input3859", "input3860", "input3861",
+  "input3862", "input3863", "input3864", "input3865", "input3867", "input3868", "input3869", "input3870",
+  "input3871", "input3872", "input3873", "input3874", "input3875", "input3876", "input3877", "input3878",
+  "input3879", "input3880", "input3881", "input3882", "input3883", "input3884", "input3885", "input3886",
+  "input3887", "input3888", "input3889", "input3890", "input3891", "input3892", "input3893", "input3894",
+  "input3895", "input3896", "input3897", "input3898", "input3899", "input3900", "input3901", "input3902",
+  "input3903", "input3904", "input3905", "input3906", "input3907", "input3908", "input3909", "input3910",
+  "input3911", "input3912", "input3913", "input3914", "input3915", "input3916", "input3917", "input3918",
+  "input3919", "input3920", "input3921", "input3922", "input3923"
 ]
-reason = "the update pins move to the east edge in the same order, and the buffer that each feeds moves beside it"
+reason = "the update pins move to the east edge in the same order, the buffer that each feeds moves beside it, and hold repair on the moved paths adds or resizes buffers"
 
 # register files, with the project's own models on the LEF pins
 [[macro]]
@@ -134,3 +139,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+# the ECO's own checks, each made to fail once on a damaged copy of its routed design
+# The base's and the ECO's DEFs and the floorplan are named with -o, so that make takes them as built and starts
+# no stage of the layout or the ECO in the copy.
+[[fault]]
+name = "eco_update_pin_south"
+build = "python3 tests/faults/eco_faults.py update_pin_south build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def -o build/floorplan/callander_bpu.odb eco-check-floorplan"
+says = "FAIL  pins of update on the east edge"
+needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def", "build/floorplan/callander_bpu.def"]
+
+[[fault]]
+name = "eco_update_bits_swapped"
+build = "python3 tests/faults/eco_faults.py update_bits_swapped build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def -o build/floorplan/callander_bpu.odb eco-check-floorplan"
+says = "FAIL  pins of update in the base's order"
+needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def", "build/floorplan/callander_bpu.def"]
+
+[[fault]]
+name = "eco_clock_buffer_moved"
+build = "python3 tests/faults/eco_faults.py clock_buffer_moved build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def eco-compare"
+says = "COMPARISON FAIL: clock tree changed"
+needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def"]
+
+[[fault]]
+name = "eco_cells_moved"
+build = "python3 tests/faults/eco_faults.py cells_moved build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def eco-compare"
+says = "standard cells touched, over the"
+needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def"]

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# each own check runs once on a damaged copy in build/checks/faults and must fail there with its own word
+# each own check runs once on a damaged copy in build/checks/faults, or FAULTS_DIR, and must fail there with its own word
 set -u
 cd "$(dirname "$0")/.."
-faults=build/checks/faults
+faults=${FAULTS_DIR:-build/checks/faults}
 rm -rf "$faults"
 mkdir -p "$faults"
 
-# the built netlists are taken as they are, so that no check here starts synthesis or layout
-keep="-o place -o build/synth/callander_bpu.v"
+# the built netlists and DEFs are taken as they are, so that no check here starts synthesis, layout or the ECO
+keep="-o place -o build/synth/callander_bpu.v -o build/floorplan/callander_bpu.odb -o build/final/callander_bpu.def \
+  -o build/eco/final/callander_bpu.def"
 misses=0
 
 expect_failure() {
@@ -22,7 +23,7 @@ expect_failure() {
     misses=$((misses + 1))
   else
     echo "CAUGHT $name"
-    grep -v '^\(python3\|sed\|start=\|  tail\)' "$faults/$name.log" | tail -n 8 | sed 's/^/  /'
+    grep -v '^\(python3\|sed\|start=\|  tail\|  --\|PASS  \|      \)' "$faults/$name.log" | tail -n 8 | sed 's/^/  /'
   fi
 }
 
@@ -45,6 +46,21 @@ expect_failure reset "RESET FAIL" check-reset RESET_RTL="$(for file in $rtl; do 
 # placed netlist copy with every third RVT cell renamed to SLVT
 python3 tests/faults/slvt_rename.py build/place/callander_bpu.v "$faults/slvt/callander_bpu.v"
 expect_failure slvt "SLVT FAIL" check-slvt CHECK_NETLIST="$faults/slvt/callander_bpu.v" CHECKS_DIR="$faults/slvt"
+
+# ECO DEF copies: an update pin back on the south edge, two update bits swapped, a clock buffer moved, and one
+# standard cell in ten moved
+eco=build/eco/final/callander_bpu.def
+for mode in update_pin_south update_bits_swapped clock_buffer_moved cells_moved; do
+  python3 tests/faults/eco_faults.py $mode $eco "$faults/eco_$mode/callander_bpu.def"
+done
+expect_failure eco_update_pin_south "FAIL  pins of update on the east edge" eco-check-floorplan \
+  ECO_CHECK_DEF="$faults/eco_update_pin_south/callander_bpu.def"
+expect_failure eco_update_bits_swapped "FAIL  pins of update in the base's order" eco-check-floorplan \
+  ECO_CHECK_DEF="$faults/eco_update_bits_swapped/callander_bpu.def"
+expect_failure eco_clock_buffer_moved "COMPARISON FAIL: clock tree changed" eco-compare \
+  ECO_CHECK_DEF="$faults/eco_clock_buffer_moved/callander_bpu.def" ECO_COMPARISON="$faults/eco_clock_buffer_moved/comparison.txt"
+expect_failure eco_cells_moved "standard cells touched, over the" eco-compare \
+  ECO_CHECK_DEF="$faults/eco_cells_moved/callander_bpu.def" ECO_COMPARISON="$faults/eco_cells_moved/comparison.txt"
 
 echo "faults: $misses missed"
 exit $((misses > 0))

@@ -1,0 +1,74 @@
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+MARK = "written by eco/frozen_except.py"
+PER_LINE = 8
+
+
+def read_comparison(path):
+    text = Path(path).read_text()
+    lines = text.splitlines()
+    if not any(line.startswith("pins: ") for line in lines):
+        sys.exit(f"frozen_except: {path} has no pin summary, so it is older than eco/compare.py")
+    if lines[-1] != "COMPARISON PASS":
+        sys.exit(f"frozen_except: {path} does not end in COMPARISON PASS")
+    cells = set()
+    pins = {}
+    # one line for each change, between the summary and the verdict
+    for line in lines[lines.index("") + 1:]:
+        words = line.split()
+        if len(words) >= 2 and words[0] in ("added", "removed", "resized", "moved"):
+            cells.add(words[1])
+        elif len(words) == 3 and words[0] == "pin":
+            pins[words[1]] = words[2]
+    return sorted(cells), pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the [frozen] except list of the ECO's sign-off configuration")
+    parser.add_argument("--comparison", required=True)
+    parser.add_argument("--pins", nargs="+", required=True, help="patterns for the pins that the ECO moves")
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+
+    cells, pins = read_comparison(args.comparison)
+
+    # every changed pin must fall under a pattern, and every pattern must take one
+    loose = [f"{name} {change}" for name, change in pins.items()
+             if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.pins)]
+    idle = [pattern for pattern in args.pins if not any(fnmatch.fnmatchcase(name, pattern) for name in pins)]
+    if loose or idle:
+        sys.exit("frozen_except: " + "; ".join(
+            ([f"pins under no pattern: {', '.join(loose[:5])}"] if loose else []) +
+            ([f"patterns with no changed pin: {', '.join(idle)}"] if idle else [])))
+
+    config = Path(args.config)
+    text = config.read_text()
+    found = list(re.finditer(r"^except = \[\n.*?^\]\n", text, re.S | re.M))
+    if len(found) != 1:
+        sys.exit(f"frozen_except: {len(found)} except lists in {config}, not one")
+    block = found[0]
+    above = text[:block.start()].splitlines()[-3:]
+    if not any(MARK in line for line in above):
+        sys.exit(f"frozen_except: the comment over the except list in {config} does not say '{MARK}'")
+
+    rows = [", ".join(f'"{pattern}"' for pattern in args.pins)]
+    rows += [", ".join(f'"{name}"' for name in cells[index:index + PER_LINE]) for index in range(0, len(cells), PER_LINE)]
+    new = text[:block.start()] + "except = [\n  " + ",\n  ".join(rows) + "\n]\n" + text[block.end():]
+
+    written = tomllib.loads(new)["frozen"]["except"]
+    if written != args.pins + cells:
+        sys.exit(f"frozen_except: the list does not read back from {config}")
+    if new == text:
+        print(f"{config}: except list unchanged, {', '.join(args.pins)} and {len(cells)} cells")
+        return
+    config.write_text(new)
+    print(f"{config}: except list written, {', '.join(args.pins)} and {len(cells)} cells")
+
+
+if __name__ == "__main__":
+    main()
