@@ -97,6 +97,15 @@ def main():
     generator = random.Random(arguments.seed)
     streams = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
 
+    # the bits left in each chain are chosen so that neighbouring elements end up holding opposite values
+    # Random bits there let two swapped neighbours go unseen whenever they hold the same value, and an
+    # alternating stream does the same through the inverting elements.
+    for chain, stream in zip(chains, streams):
+        parity = 0
+        for position, inverts in enumerate(chain["inverts"], start=1):
+            parity ^= inverts
+            stream[cycles - position] = (position % 2) ^ parity
+
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", "", "  logic clk = 1'b0;", "  logic ring_clk = 1'b0;",
              "  logic [8:0] scan_in = '0;", "  wire [8:0] scan_out;", "  int errors = 0;", ""]
     lines.append("  // shift mode, functional inputs held low")
