@@ -19,9 +19,10 @@ def read_comparison(path):
     cells = set()
     pins = {}
     # one line for each change, between the summary and the verdict
+    # An added cell is left out, because the frozen check holds only what the base already had.
     for line in lines[lines.index("") + 1:]:
         words = line.split()
-        if len(words) >= 2 and words[0] in ("added", "removed", "resized", "moved"):
+        if len(words) >= 2 and words[0] in ("removed", "resized", "moved"):
             cells.add(words[1])
         elif len(words) == 3 and words[0] == "pin":
             pins[words[1]] = words[2]

@@ -13,14 +13,12 @@ gds = "build/eco/final/callander_bpu.gds"
 [frozen]
 start = "build/final/callander_bpu.def"
 keep = ["ports", "logic", "clock_tree", "outline", "placement", "pins", "pin_order"]
-# the update pins, the buffers that the ECO moves beside them, and the hold buffers that its repair adds or resizes
+# the update pins, the buffers that the ECO moves beside them, and the hold buffers that its repair resizes (the
+# buffers that it adds are new, so the frozen check does not hold them)
 # The list is written by eco/frozen_except.py from build/eco/comparison.txt (make eco-except), because the
 # cell names change with each synthesis.
 except = [
   "update_*",
-  "hold10048", "hold10049", "hold10050", "hold10051", "hold10052", "hold10053", "hold10054", "hold10055",
-  "hold10056", "hold10057", "hold10058", "hold10059", "hold10060", "hold10061", "hold10062", "hold10063",
-  "hold10064", "hold10065", "hold10066", "hold10067", "hold10068", "hold10069", "hold10070", "hold10071",
   "hold7067", "hold7070", "hold7073", "hold7076", "hold7079", "hold7082", "hold7085", "hold7091",
   "hold7131", "input3815", "input3816", "input3817", "input3818", "input3819", "input3820", "input3821",
   "input3822", "input3823", "input3824", "input3825", "input3826", "input3827", "input3828", "input3829",
