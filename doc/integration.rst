@@ -13,7 +13,7 @@ Pins and edges
 
 The outline is a 3:2 rectangle with the long side north. The die measures 177.012 by 117.990 um
 and the core, 2.16 um inside it, 172.692 by 113.670 um, sized from the synthesized area of the
-frozen RTL (run record signoff-03). Pins on the north and south edges are on M5 and those on the
+frozen RTL (run record signoff-05). Pins on the north and south edges are on M5 and those on the
 west edge on M4. Positions below are pin centres along the edge from its west or south end in the
 signed-off design, each group within the stretch that the specification reserves for it. The LEF
 abstract gives every pin's layer and position.
@@ -61,8 +61,8 @@ Clocks and resets
      - Requirement
    * - ``clk``
      - Core clock
-     - 1.25 ns in functional mode, 10 ns in shift mode. Insertion delay at most 350 ps, 206 ps
-       at SS in the signed-off design (run record signoff-03).
+     - 1.25 ns in functional mode, 10 ns in shift mode. Insertion delay at most 350 ps, 267 ps
+       at SS in the signed-off design (run record signoff-05).
    * - ``ring_clk``
      - Register ring clock, asynchronous to ``clk``
      - 10 ns in both modes
@@ -177,8 +177,8 @@ Macros and power
 
 The macro powers, 38.8 mW in all, are added to the standard cells' power from the workload's
 activity for the static drop analysis. The drop is at most 3% of the supply on each rail (21 mV at
-0.7 V), measured from the block's M8 supply pins. The signed-off design takes 143.1 mW on the
-workload and drops 2.87% (20.1 mV) on VDD and 2.44% on VSS (run record signoff-03), both estimates,
+0.7 V), measured from the block's M8 supply pins. The signed-off design takes 143.2 mW on the
+workload and drops 2.87% (20.1 mV) on VDD and 2.44% on VSS (run record signoff-05), both estimates,
 since the register files' power comes from their Liberty views and the figures above. Whatever drop
 the core and chip grids add above those pins must be budgeted at those levels, because the drops
 add.

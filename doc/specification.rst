@@ -217,22 +217,22 @@ takes these areas:
 
    * - Item
      - Area (um2)
-   * - Standard cells, 25,953 as synthesized
-     - 3,972
-   * - Growth of the 6,173 flip-flops into scan flip-flops
-     - 450
+   * - Standard cells, 26,871 as synthesized
+     - 4,088
+   * - Growth of the 6,217 flip-flops into scan flip-flops
+     - 453
    * - Tap and endcap cells
-     - 149
+     - 150
    * - Macros
      - 5,550
    * - Total
-     - 10,121
+     - 10,241
 
 The macros are the 17 register files of 128x64 at 8.36 by 33.6 um (4,775 um2 in all), the two of
 64x64 at 8.36 by 28.0 um (468 um2) and the three of 32x46 at 6.08 by 16.8 um (306 um2). The taps
 are counted at one every 25 um in alternate rows, with two endcaps for every piece of a row left
 between the macros, and the pieces are counted again on the arrangement. At 52% the core needs
-about 19,460 um2. Of the row counts that stay within half a point of 52%, the one that brings the
+about 19,690 um2. Of the row counts that stay within half a point of 52%, the one that brings the
 north macro row closest to the north edge is taken.
 
 .. list-table::
@@ -246,14 +246,14 @@ north macro row closest to the north edge is taken.
    * - Die
      - 177.012 by 117.990 um
    * - Utilization at the floorplan
-     - 51.44%, with 4,548 um2 of standard cells after the scan swap and the taps
+     - 52.04%, with about 4,665 um2 of standard cells after the scan swap and the taps
    * - Utilization of the signed-off design
-     - 55.09%, with 33,738 standard cells of 5,139 um2 besides the taps
+     - 55.94%, with 35,762 standard cells of 5,305 um2 besides the taps
 
-These figures are those of the frozen RTL (run record signoff-03). The floorplan and scan check
+These figures are those of the frozen RTL (run record signoff-05). The floorplan and scan check
 accepts 51% to 53% and a die within 1% of 3:2. Hold buffers are not part of the sizing. They are
 added after the clock tree, and with the clock tree, the port buffers and the timing repairs they
-raise the utilization from 51.44% at the floorplan to 55.09% in the signed-off design. Coordinates
+raise the utilization from 52.04% at the floorplan to 55.94% in the signed-off design. Coordinates
 in this section are in um from the south-west corner of the die.
 
 Regions
@@ -418,13 +418,13 @@ between a write register and its macro, about 25 ps must be added at worst. Two 
 Run record place-01 estimates 486 hold buffers in all, 215 of them at macro write inputs, with
 ideal clocks at FF, and 1,165 and 436 with 20 ps more latency at the register-file clock pins.
 These figures are estimates, because they rest on ideal clocks and on the typical-only
-register-file views. The signed-off design holds 3,701 hold buffers in all (run record signoff-03),
+register-file views. The signed-off design holds 4,475 hold buffers in all (run record signoff-05),
 fewer than the 5,295 for which the channels are sized.
 
 During global placement each channel is held to 44% density, and a soft blockage 3 um deep covers
 each of the 14 open channel ends (mouths) to keep other logic out. Rows stop 2 um from every
 macro, and no M5 strap of the power grid runs over a pin edge. In the placement of run record
-signoff-03 the channels use 6.8% to 26.0% of their rows before hold buffers.
+signoff-05 the channels use 6.6% to 27.4% of their rows before hold buffers.
 
 Row gaps
 --------
@@ -444,10 +444,10 @@ ECO reserve
 The ECO reserve is a soft blockage 20 um wide along the east edge. It runs from 22 um above the
 south edge of the core, clear of the update registers, up to the halo of the second row (x 154.9
 to 174.9, y 24.2 to 36.9, 12.7 um tall). Placement leaves it empty, and the ECO can still use it.
-It must take buffers for 4% of the 25,953 synthesized cells (1,038 ``BUFx2_ASAP7_75t_R``) at half
-density, which needs 7.6 um of height over its width, and the floorplan script fails if it is
-shorter. The placement of run record signoff-03 leaves 0.9% density in the reserve against an
-average of 40.5%.
+It must take buffers for 4% of the 26,871 synthesized cells (1,075 ``BUFx2_ASAP7_75t_R``) at half
+density, which needs about 7.9 um of height over its width, and the floorplan script fails if it is
+shorter. The placement of run record signoff-05 leaves 0.8% density in the reserve against an
+average of 41.6%.
 
 Pins
 ----
@@ -455,7 +455,7 @@ Pins
 Pins on the north and south edges are on M5 and those on the west edge on M4, each on its own
 track. The base revision carries no pin on the east edge. Positions are along the edge from its
 west or south end. Pin placement keeps each interface within its stretch, and the last column
-gives where the pins of the signed-off design lie (run record signoff-03).
+gives where the pins of the signed-off design lie (run record signoff-05).
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,7 @@ gives where the pins of the signed-off design lie (run record signoff-03).
      - North
      - 59.0 to 118.0
      - The middle third of the edge, inside the select region
-     - 59.1 to 97.5
+     - 62.6 to 97.2
    * - Redirect (``redirect_*``)
      - South
      - 66.9 to 88.5
@@ -486,12 +486,12 @@ gives where the pins of the signed-off design lie (run record signoff-03).
      - 32.2 to 80.1
      - The stretch of the edge with no macro or channel within 13.3 um (the widest channel and 1
        um), between the halos of the side lookup and the north row
-     - 47.7 to 52.0
+     - 44.7 to 49.7
    * - Clocks, resets and test
      - West
      - 32.2 to 80.1
      - As the ring
-     - 32.2 to 79.4
+     - 32.2 to 79.8
 
 Size margin
 -----------
@@ -499,7 +499,7 @@ Size margin
 The floorplan script lays the same arrangement out again for 90% and 110% of the standard-cell
 area and fails if any of its checks fails for either. The netlist can therefore change by 10% in
 either direction before the arrangement must change. For the frozen netlist the script gives
-these figures (run record signoff-03):
+these figures (run record signoff-05):
 
 .. list-table::
    :header-rows: 1
@@ -512,11 +512,11 @@ these figures (run record signoff-03):
      - Gaps (um)
      - ECO reserve height (um)
    * - 90%
-     - 167.4 by 110.2
-     - 73.0
-     - 28.3
-     - 9.6 and 15.6
-     - 8.4
+     - 169.5 by 111.5
+     - 75.1
+     - 30.4
+     - 9.6 and 17.8
+     - 10.6
    * - 100%
      - 172.7 by 113.7
      - 78.3
@@ -536,7 +536,7 @@ ECO provisions
 The ECO moves the update bus to the east edge in the same bit order, tightens the redirect input
 budget to 685 ps and the update budget to 625 ps, and must keep the clock tree, the macros, the
 outline and the other pins as they are, adding or moving at most 4% of the standard-cell instances
-(about 1,350 of the 33,738 in the signed-off design of run record signoff-03). The base revision
+(about 1,430 of the 35,762 in the signed-off design of run record signoff-05). The base revision
 therefore carries no pin on the east edge, clusters the update pins and registers near the
 south-east corner so that the moved pins stay near their registers, and keeps the ECO reserve free
 along the east edge north of them. The base configuration states the redirect budget of 560 ps
@@ -632,7 +632,7 @@ Measured at sign-off
 --------------------
 
 The base revision passed the sign-off command and the project's own checks (run record
-signoff-03). Figures of paths through a register file, the power and the drop rest on the
+signoff-05). Figures of paths through a register file, the power and the drop rest on the
 typical-only register-file views and are estimates.
 
 .. list-table::
@@ -644,28 +644,28 @@ typical-only register-file views and are estimates.
      - Measured
    * - Setup at SS
      - 0 ps
-     - +24.7 ps, ``pred_ready`` to a direction table's read address (the stall path)
+     - +31.2 ps, ``pred_ready`` to the direction unit's held row register (the stall path)
    * - Hold at SS, TT and FF
      - 0 ps
-     - +33.9, +18.3 and +9.6 ps
+     - +27.1, +16.5 and +10.1 ps
    * - Insertion delay (mean clock arrival at the port registers, SS)
      - 350 ps
-     - 206 ps
+     - 267 ps
    * - Skew at the port registers, SS
      - 62.5 ps
-     - 19.1 ps
+     - 9.0 ps
    * - Slew at the register clock pins, TT
      - 60 ps
-     - 28.3 ps
+     - 25.8 ps
    * - Static IR drop
      - 3%
      - 2.87% (20.1 mV) on VDD, 2.44% on VSS
    * - Power on the workload run, TT
      -
-     - 143.1 mW
+     - 143.2 mW
    * - SLVT cells
      - 28%
-     - 1.2% of the final netlist
+     - 3.9% of the final netlist
    * - Throughput
      - 1.0 blocks per cycle
      - 1.0 blocks per cycle
@@ -726,8 +726,8 @@ Loop path
 
 The loop takes about 1,025 ps, and 1,075 ps with OCV (estimate), which leaves about 135 ps of the
 1,212 ps. That margin is thin at RVT, so the compare and select logic is planned in SLVT cells.
-In the signed-off design SLVT cells are 1.2% of 33,738, and 2.2% of the synthesized netlist,
-against the specification's 28% (run record signoff-03).
+In the signed-off design SLVT cells are 3.9% of 35,762, and 2.1% of the synthesized netlist,
+against the specification's 28% (run record signoff-05).
 
 Stall path
 ----------
@@ -779,16 +779,16 @@ count. The first synthesis, before the placeholder rule took its present form, g
      - 24,224
 
 Every depth in the range falls well short of the planned count, and 48 comes nearest. With the
-frozen RTL at 48, synthesis gives 25,953 standard cells of 3,972 um2, of which 6,173 are
+frozen RTL at 48, synthesis gives 26,871 standard cells of 4,088 um2, of which 6,217 are
 flip-flops, and these figures size the outline. The clock tree, the port buffers, the hold buffers
-and the timing repairs bring the signed-off design to 33,738 standard cells besides the taps and
-the fill, 3,701 of them hold buffers (run record signoff-03).
+and the timing repairs bring the signed-off design to 35,762 standard cells besides the taps and
+the fill (run record signoff-05).
 
 Power
 -----
 
 The macros add 17 x 2.0 + 2 x 1.2 + 3 x 0.8 = 38.8 mW to the standard cells' power, which comes
 from the activity of the workload run. At the typical supply of 0.7 V the 3% limit allows 21 mV of
-static drop on each rail. On the workload run the signed-off design takes 143.1 mW at TT, of
-which 136.7 mW is the register files' power as their Liberty views and the figures above give it
-(run record signoff-03), so the power and the drop are estimates.
+static drop on each rail. On the workload run the signed-off design takes 143.2 mW at TT, of
+which 136.6 mW is the register files' power as their Liberty views and the figures above give it
+(run record signoff-05), so the power and the drop are estimates.
