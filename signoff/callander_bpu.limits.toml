@@ -65,3 +65,8 @@ min = 1.0
 [[goal]]
 figure = "bench_redirect_cycles_max"
 max = 7
+
+# outline of the frozen RTL at 52% starting utilization, 177.012 x 117.990 um
+[[goal]]
+figure = "die_area_um2"
+max = 20886
