@@ -34,6 +34,8 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
+VIEW_HOOKS := tools/view_hooks.tcl
+export VIEW_HOOKS
 PLACE_CHECK_RUN = tools/check_place $(PLACE_DEF) $(SDC) $(BUILD)/checks $(wildcard $(BUILD)/floorplan/*.log $(BUILD)/place/*.log)
 
 # simulation
