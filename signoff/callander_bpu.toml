@@ -108,54 +108,54 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 # the testbench's own check that no block sends a second redirect from a younger instruction
 [[fault]]
 name = "forbidden_redirect_order"
-patch = "tests/faults/forbidden_redirect_order.patch"
+patch = "tests/cases/forbidden_redirect_order.patch"
 fails = "bench"
 
 [[fault]]
 name = "fetch_pin_east"
-build = "python3 tests/faults/fetch_pin_east.py build/place/callander_bpu.def"
+build = "python3 tests/cases/fetch_pin_east.py build/place/callander_bpu.def"
 command = "make -o place -o build/synth/callander_bpu.v check-floorplan"
 says = "FAIL"
 needs = ["build/place/callander_bpu.def", "build/place/callander_bpu.odb", "build/floorplan/callander_bpu.def", "build/synth/callander_bpu.v"]
 
 [[fault]]
 name = "scan_chain_broken"
-build = "python3 tests/faults/scan_chain.py broken build/place/callander_bpu.v build/place/scan_chains.txt"
+build = "python3 tests/cases/scan_chain.py broken build/place/callander_bpu.v build/place/scan_chains.txt"
 command = "make -o place -o build/synth/callander_bpu.v check-scan"
 says = "SCAN FAIL"
 needs = ["build/place/callander_bpu.v", "build/place/scan_chains.txt", "build/synth/callander_bpu.v"]
 
 [[fault]]
 name = "scan_chain_swapped"
-build = "python3 tests/faults/scan_chain.py swapped build/place/callander_bpu.v build/place/scan_chains.txt"
+build = "python3 tests/cases/scan_chain.py swapped build/place/callander_bpu.v build/place/scan_chains.txt"
 command = "make -o place -o build/synth/callander_bpu.v check-scan"
 says = "SCAN FAIL"
 needs = ["build/place/callander_bpu.v", "build/place/scan_chains.txt", "build/synth/callander_bpu.v"]
 
 [[fault]]
 name = "valid_without_reset"
-build = "python3 tests/faults/select_valid_reset.py rtl/bpu_select.sv"
+build = "python3 tests/cases/select_valid_reset.py rtl/bpu_select.sv"
 command = "make -o place -o build/synth/callander_bpu.v check-reset"
 says = "RESET FAIL"
 needs = ["build/place/callander_bpu.v", "build/synth/callander_bpu.v"]
 
 [[fault]]
 name = "slvt_over_share"
-build = "python3 tests/faults/slvt_rename.py build/place/callander_bpu.v"
+build = "python3 tests/cases/slvt_rename.py build/place/callander_bpu.v"
 command = "make -o place -o build/synth/callander_bpu.v check-slvt"
 says = "SLVT FAIL"
 needs = ["build/place/callander_bpu.v", "build/synth/callander_bpu.v"]
 
 [[fault]]
 name = "macro_overlap"
-build = "python3 tests/faults/place_faults.py macro_overlap build/place/callander_bpu.def build/place/callander_bpu.def"
+build = "python3 tests/cases/place_faults.py macro_overlap build/place/callander_bpu.def build/place/callander_bpu.def"
 command = "make -o place -o build/synth/callander_bpu.v check-place"
 says = "illegal macro"
 needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]
 
 [[fault]]
 name = "constraint_unmatched"
-build = "python3 tests/faults/place_faults.py sdc_unmatched constraints/callander_bpu.sdc constraints/callander_bpu.sdc"
+build = "python3 tests/cases/place_faults.py sdc_unmatched constraints/callander_bpu.sdc constraints/callander_bpu.sdc"
 command = "make -o place -o build/synth/callander_bpu.v check-place"
 says = "constraint matches nothing"
 needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]

@@ -143,28 +143,28 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 # no stage of the layout or the ECO in the copy.
 [[fault]]
 name = "eco_update_pin_south"
-build = "python3 tests/faults/eco_faults.py update_pin_south build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+build = "python3 tests/cases/eco_faults.py update_pin_south build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
 command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def -o build/floorplan/callander_bpu.odb eco-check-floorplan"
 says = "FAIL  pins of update on the east edge"
 needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def", "build/floorplan/callander_bpu.def"]
 
 [[fault]]
 name = "eco_update_bits_swapped"
-build = "python3 tests/faults/eco_faults.py update_bits_swapped build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+build = "python3 tests/cases/eco_faults.py update_bits_swapped build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
 command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def -o build/floorplan/callander_bpu.odb eco-check-floorplan"
 says = "FAIL  pins of update in the base's order"
 needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def", "build/floorplan/callander_bpu.def"]
 
 [[fault]]
 name = "eco_clock_buffer_moved"
-build = "python3 tests/faults/eco_faults.py clock_buffer_moved build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+build = "python3 tests/cases/eco_faults.py clock_buffer_moved build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
 command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def eco-compare"
 says = "COMPARISON FAIL: clock tree changed"
 needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def"]
 
 [[fault]]
 name = "eco_cells_moved"
-build = "python3 tests/faults/eco_faults.py cells_moved build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
+build = "python3 tests/cases/eco_faults.py cells_moved build/eco/final/callander_bpu.def build/eco/final/callander_bpu.def"
 command = "make -o build/final/callander_bpu.def -o build/eco/final/callander_bpu.def eco-compare"
 says = "standard cells touched, over the"
 needs = ["build/eco/final/callander_bpu.def", "build/final/callander_bpu.def"]

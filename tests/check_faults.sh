@@ -29,7 +29,7 @@ expect_failure() {
 
 # scan chain with an element bypassed, and with two neighbours swapped against the chain file
 for mode in broken swapped; do
-  python3 tests/faults/scan_chain.py $mode build/place/callander_bpu.v build/place/scan_chains.txt \
+  python3 tests/cases/scan_chain.py $mode build/place/callander_bpu.v build/place/scan_chains.txt \
     "$faults/scan_$mode/callander_bpu.v"
   expect_failure scan_$mode "SCAN FAIL" check-scan SCAN_NETLIST="$faults/scan_$mode/callander_bpu.v" \
     CHECKS_DIR="$faults/scan_$mode"
@@ -39,19 +39,19 @@ done
 rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
 mkdir -p "$faults/reset/rtl"
 cp $rtl "$faults/reset/rtl/"
-python3 tests/faults/select_valid_reset.py rtl/bpu_select.sv "$faults/reset/rtl/bpu_select.sv"
+python3 tests/cases/select_valid_reset.py rtl/bpu_select.sv "$faults/reset/rtl/bpu_select.sv"
 expect_failure reset "RESET FAIL" check-reset RESET_RTL="$(for file in $rtl; do printf '%s ' "$faults/reset/rtl/${file#rtl/}"; done)" \
   CHECKS_DIR="$faults/reset"
 
 # placed netlist copy with every third RVT cell renamed to SLVT
-python3 tests/faults/slvt_rename.py build/place/callander_bpu.v "$faults/slvt/callander_bpu.v"
+python3 tests/cases/slvt_rename.py build/place/callander_bpu.v "$faults/slvt/callander_bpu.v"
 expect_failure slvt "SLVT FAIL" check-slvt CHECK_NETLIST="$faults/slvt/callander_bpu.v" CHECKS_DIR="$faults/slvt"
 
 # ECO DEF copies: an update pin back on the south edge, two update bits swapped, a clock buffer moved, and one
 # standard cell in ten moved
 eco=build/eco/final/callander_bpu.def
 for mode in update_pin_south update_bits_swapped clock_buffer_moved cells_moved; do
-  python3 tests/faults/eco_faults.py $mode $eco "$faults/eco_$mode/callander_bpu.def"
+  python3 tests/cases/eco_faults.py $mode $eco "$faults/eco_$mode/callander_bpu.def"
 done
 expect_failure eco_update_pin_south "FAIL  pins of update on the east edge" eco-check-floorplan \
   ECO_CHECK_DEF="$faults/eco_update_pin_south/callander_bpu.def"

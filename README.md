@@ -102,4 +102,4 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
-| `tests/` | faults planted in copies of the project for its own checks (`tests/faults/`), and the script that runs them |
+| `tests/` | faults planted in copies of the project for its own checks (`tests/cases/`), and the script that runs them |
