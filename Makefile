@@ -108,7 +108,8 @@ check-place: $(PLACE_DEF) | $(BUILD)
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(PLACE_NETLIST)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
-SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+# the clock tree stage stitches the chains again by clock leaf, so netlists after it take its chain file
+SCAN_CHAINS ?= $(if $(filter $(PLACE_NETLIST),$(SCAN_NETLIST)),$(BUILD)/place/scan_chains.txt,$(BUILD)/cts/scan_chains.txt)
 SCAN_DIR = $(CHECKS_DIR)/scan
 RESET_RTL ?= $(SYNTH_RTL)
 RESET_NETLIST ?= $(CHECK_NETLIST)

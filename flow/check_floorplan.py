@@ -411,6 +411,10 @@ def check_pins(report, design, targets):
     report.item("every pin in an interface", not lost, ", ".join(lost[:3]))
 
 
+# buffers and inverters, the clock inverters that repair may place on data nets among them
+REPEATER = re.compile(r"(BUF|INV|CKINVDC|HB\dx)")
+
+
 class Netlist:
     def __init__(self, design, cells):
         self.design = design
@@ -453,7 +457,7 @@ class Netlist:
         # loads past buffers and inverters
         found = []
         for inst, pin in self.loads.get(net, []):
-            if inst != "PIN" and re.match(r"(BUF|INV)", self.master(inst)):
+            if inst != "PIN" and REPEATER.match(self.master(inst)):
                 found += self.forward(self.pin_net.get((inst, "Y")))
             else:
                 found.append((inst, pin))
@@ -464,7 +468,7 @@ class Netlist:
             if net is None or net not in self.driver:
                 return None
             inst, pin = self.driver[net]
-            if inst == "PIN" or not re.match(r"(BUF|INV)", self.master(inst)):
+            if inst == "PIN" or not REPEATER.match(self.master(inst)):
                 return inst, pin
             net = self.pin_net.get((inst, "A"))
         return None

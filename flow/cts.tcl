@@ -38,23 +38,56 @@ foreach iterm $macro_clock_pins {
 # trees
 clock_tree_synthesis {*}[run_hook clock_tree_options $clock_max_skew] -apply_ndr none
 
-# Each register file gets a buffer of its own beside its clock pins, since its two pins load a leaf with
-# 50 fF. The buffer hangs on the net that feeds the nearest register leaf, with at most two register files
-# on one such net, and the tree is then evened out with the register files in it.
-proc input_net {inst} {
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal]} {
-      return [$input getNet]
+# registers that launch a register file's write inputs, through buffers and inverters
+proc write_launchers {inst} {
+  set launchers {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(wdata_in|wmask_in|waddr_in|wen_in)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set cell [$driver getInst]
+      set kind [[$cell getMaster] getName]
+      if {[regexp {^(BUF|INV)} $kind]} {
+        set net [[$cell findITerm A] getNet]
+        continue
+      }
+      if {[regexp {^(DFF|SDF)} $kind]} {
+        lappend launchers $cell
+      }
+      break
     }
   }
-  return NULL
+  return $launchers
 }
 
-set feeds [dict create]
-foreach iterm $register_clock_pins {
-  set feed [input_net [[[$iterm getNet] getFirstOutput] getInst]]
-  dict set feeds [$feed getName] $feed
+# the last clock net above a register that no clock gate has passed: the net into its gate, or else the net
+# into its leaf buffer
+proc ungated_feed {register} {
+  set net [[$register findITerm CLK] getNet]
+  set feed ""
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set feed [[$cell findITerm CLK] getNet]
+    } elseif {$feed eq ""} {
+      set feed [[$cell findITerm A] getNet]
+    }
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return $feed
 }
+
+# Each register file gets a buffer of its own beside its clock pins, since its two pins load a leaf with
+# 50 fF. The buffer hangs on the ungated net that feeds most of the registers launching its write inputs,
+# so that the hold check at those inputs shares the clock path down to that net and its variation cancels.
+# At most four register files share a net, as the four ways of a target buffer group share their write
+# registers, and the tree is then evened out with the register files in it.
 set micron [$block getDbUnitsPerMicron]
 set feed_loads [dict create]
 foreach inst [$block getInsts] {
@@ -62,30 +95,36 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [[$inst findITerm rclk] getAvgXY] found x y
-  set nearest ""
-  dict for {name net} $feeds {
-    if {[dict exists $feed_loads $name] && [dict get $feed_loads $name] >= $regfiles_per_feed} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      lassign [$other getAvgXY] found other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
-      }
+  set counts [dict create]
+  set nets [dict create]
+  foreach register [write_launchers $inst] {
+    set feed [ungated_feed $register]
+    if {$feed ne ""} {
+      dict incr counts [$feed getName]
+      dict set nets [$feed getName] $feed
     }
   }
-  dict incr feed_loads [$nearest getName]
+  set chosen ""
+  foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $counts] {
+    if {![dict exists $feed_loads $name] || [dict get $feed_loads $name] < $regfiles_per_feed} {
+      set chosen [dict get $nets $name]
+      set shared $count
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "register file [$inst getName]: no free clock net feeds the registers of its write inputs"
+  }
+  dict incr feed_loads [$chosen getName]
   foreach name {rclk wclk} {
-    [$inst findITerm $name] connect $nearest
+    [$inst findITerm $name] connect $chosen
   }
   insert_buffer -buffer_cell $regfile_clock_buffer \
     -load_pins [lmap name {rclk wclk} {get_pins [$inst getName]/$name}] \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
     -buffer_name clkbuf_regfile -net_name clknet_regfile
-  puts [format "register file %s: clock buffer on %s, %.1f um from it" [$inst getName] [$nearest getName] \
-    [expr {double($nearest_distance) / $micron}]]
+  puts [format "register file %s: clock buffer on %s, which feeds %d of its %d write-input pins' registers" \
+    [$inst getName] [$chosen getName] $shared [llength [write_launchers $inst]]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -135,6 +174,9 @@ proc buffer_tree {net depth} {
 }
 lassign [buffer_tree [[$block findBTerm scan_en] getNet] 0] depth fanout
 puts "scan enable: buffer tree $depth levels deep, largest fanout [expr {$fanout - 1}]"
+
+# scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # port budgets from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -19,12 +19,12 @@ LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/design_data.py $(LAYOUT_TARGETS) flow/settings.tcl \
   flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl $(LAYOUT_HOOKS)
+CTS_SCRIPTS := flow/settings.tcl flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_HOOKS)
 ROUTE_SCRIPTS := flow/settings.tcl flow/route.tcl $(LAYOUT_HOOKS)
 FINAL_SCRIPTS := flow/settings.tcl flow/finish.tcl $(LAYOUT_HOOKS)
 GDS_SCRIPTS := flow/gds.py
 GDS_RUN ?= $(or $(PYTHON_EXE),python3)
-VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl $(LAYOUT_HOOKS)
+VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl $(LAYOUT_HOOKS) $(VIEW_HOOKS)
 ROUTE_THREADS ?= $(THREADS)
 
 # a stage runs in the place-and-route tool, with its log beside its results
@@ -71,12 +71,14 @@ $(PLACE_DIR)/callander_bpu.png: $(PLACE_DIR)/callander_bpu.odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/callander_bpu.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(CTS_SCRIPTS) FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/callander_bpu.odb $(PLACE_DIR)/scan_chains.txt $(LAYOUT_SDC_FILES) $(CTS_SCRIPTS) FORCE
 	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
 
 $(CTS_DIR)/callander_bpu.odb: $(CTS_DIR)/inputs.sha256
 	mkdir -p $(CTS_DIR)
 	$(call run_stage,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+$(CTS_DIR)/scan_chains.txt: $(CTS_DIR)/callander_bpu.odb ;
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(ROUTE_SCRIPTS) FORCE
 	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
@@ -152,8 +154,37 @@ $(PLACE_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(PLACE_DIR)
 $(CTS_DIR)/callander_bpu.odb $(ROUTE_DIR)/callander_bpu.odb $(FINAL_DIR)/callander_bpu.def: export LAYOUT_SDC := $(LAYOUT_SDC)
 $(CTS_DIR)/callander_bpu.odb: export LAYOUT_PLACED := $(PLACE_DIR)/callander_bpu.odb
 $(CTS_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(CTS_DIR)
+$(CTS_DIR)/callander_bpu.odb: export LAYOUT_CHAINS := $(PLACE_DIR)/scan_chains.txt
 $(ROUTE_DIR)/callander_bpu.odb: export LAYOUT_CLOCKED := $(CTS_DIR)/callander_bpu.odb
 $(ROUTE_DIR)/callander_bpu.odb: export LAYOUT_OUT := $(ROUTE_DIR)
 $(ROUTE_DIR)/callander_bpu.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
 $(FINAL_DIR)/callander_bpu.def: export LAYOUT_ROUTED := $(ROUTE_DIR)/callander_bpu.odb
 $(FINAL_DIR)/callander_bpu.def: export LAYOUT_OUT := $(FINAL_DIR)
+
+# reports for the run records: the clock trees of the final design, and its hold buffers by the endpoints
+# that they serve, one session a corner and mode
+REPORT_DIR := $(LAYOUT_BUILD)/reports
+.PHONY: tree-report hold-report
+tree-report: $(FINAL_DIR)/callander_bpu.def flow/clock_tree_report.tcl
+	@mkdir -p $(REPORT_DIR)
+	$(call run_stage,flow/clock_tree_report.tcl,$(REPORT_DIR)/tree.log)
+	@grep -A 12 '== clk levels' $(REPORT_DIR)/tree.txt
+
+tree-report: export TREE_DATABASE := $(FINAL_DIR)/callander_bpu.odb
+tree-report: export TREE_SPEF := $(FINAL_DIR)/callander_bpu.spef
+tree-report: export TREE_OUT := $(REPORT_DIR)/tree.txt
+tree-report: export LAYOUT_SDC := $(LAYOUT_SDC)
+
+HOLD_SESSIONS := slow_func slow_shift fast_func fast_shift
+hold-report: $(FINAL_DIR)/callander_bpu.def flow/hold_report.tcl flow/hold_summary.py
+	@mkdir -p $(REPORT_DIR)
+	@for session in $(HOLD_SESSIONS); do \
+	  HOLD_CORNER=$${session%_*} HOLD_MODE=$${session#*_} HOLD_OUT=$(REPORT_DIR)/hold_$$session.txt \
+	    $(PNR_RUN) flow/hold_report.tcl > $(REPORT_DIR)/hold_$$session.log 2>&1 || \
+	    { tail -n 20 $(REPORT_DIR)/hold_$$session.log; exit 1; }; \
+	done
+	python3 flow/hold_summary.py $(foreach session,$(HOLD_SESSIONS),$(REPORT_DIR)/hold_$(session).txt) | tee $(REPORT_DIR)/hold.txt
+
+hold-report: export HOLD_DATABASE := $(FINAL_DIR)/callander_bpu.odb
+hold-report: export HOLD_SPEF := $(FINAL_DIR)/callander_bpu.spef
+hold-report: export LAYOUT_SDC := $(LAYOUT_SDC)

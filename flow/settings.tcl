@@ -88,7 +88,7 @@ set place_density 0.60
 set clock_wire_layer M5
 set clock_max_skew 40
 set regfile_clock_buffer BUFx12f_ASAP7_75t_R
-set regfiles_per_feed 2
+set regfiles_per_feed 4
 
 # timing repair after the tree
 set setup_margin 20

@@ -19,20 +19,19 @@ keep = ["ports", "logic", "clock_tree", "outline", "placement", "pins", "pin_ord
 # cell names change with each synthesis.
 except = [
   "update_*",
-  "hold7067", "hold7070", "hold7073", "hold7076", "hold7079", "hold7082", "hold7085", "hold7091",
-  "hold7131", "input3815", "input3816", "input3817", "input3818", "input3819", "input3820", "input3821",
-  "input3822", "input3823", "input3824", "input3825", "input3826", "input3827", "input3828", "input3829",
-  "input3830", "input3831", "input3832", "input3833", "input3834", "input3835", "input3836", "input3837",
-  "input3838", "input3839", "input3840", "input3841", "input3842", "input3843", "input3844", "input3845",
-  "input3846", "input3847", "input3848", "input3849", "input3850", "input3851", "input3852", "input3853",
-  "input3854", "input3855", "input3856", "input3857", "input3858", "input3859", "input3860", "input3861",
-  "input3862", "input3863", "input3864", "input3865", "input3867", "input3868", "input3869", "input3870",
-  "input3871", "input3872", "input3873", "input3874", "input3875", "input3876", "input3877", "input3878",
-  "input3879", "input3880", "input3881", "input3882", "input3883", "input3884", "input3885", "input3886",
-  "input3887", "input3888", "input3889", "input3890", "input3891", "input3892", "input3893", "input3894",
-  "input3895", "input3896", "input3897", "input3898", "input3899", "input3900", "input3901", "input3902",
-  "input3903", "input3904", "input3905", "input3906", "input3907", "input3908", "input3909", "input3910",
-  "input3911", "input3912", "input3913", "input3914", "input3915", "input3916", "input3917", "input3918",
+  "hold6499", "hold6685", "hold6690", "hold6692", "hold6694", "hold6702", "hold6704", "hold6709",
+  "hold6714", "hold6718", "hold6724", "hold6726", "hold6728", "hold6730", "hold6732", "input3815",
+  "input3816", "input3817", "input3819", "input3820", "input3822", "input3823", "input3824", "input3825",
+  "input3826", "input3827", "input3828", "input3829", "input3830", "input3831", "input3832", "input3833",
+  "input3834", "input3835", "input3836", "input3837", "input3838", "input3839", "input3840", "input3841",
+  "input3842", "input3843", "input3844", "input3845", "input3846", "input3847", "input3848", "input3849",
+  "input3850", "input3851", "input3852", "input3853", "input3855", "input3856", "input3857", "input3860",
+  "input3861", "input3862", "input3863", "input3864", "input3865", "input3866", "input3868", "input3869",
+  "input3870", "input3871", "input3872", "input3873", "input3874", "input3876", "input3877", "input3879",
+  "input3880", "input3882", "input3884", "input3885", "input3886", "input3887", "input3888", "input3889",
+  "input3890", "input3892", "input3893", "input3894", "input3897", "input3898", "input3899", "input3900",
+  "input3901", "input3902", "input3903", "input3904", "input3905", "input3906", "input3907", "input3908",
+  "input3909", "input3910", "input3911", "input3912", "input3913", "input3914", "input3915", "input3918",
   "input3919", "input3920", "input3921", "input3922", "input3923"
 ]
 reason = "the update pins move to the east edge in the same order, the buffer that each feeds moves beside it, and hold repair on the moved paths adds or resizes buffers"
