@@ -22,7 +22,7 @@ PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_DIR := $(BUILD)/equivalence
 CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
               $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place \
-              $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+              $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
@@ -40,6 +40,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
 
@@ -160,12 +161,17 @@ ci: check-tools
 	$(MAKE) checks
 
 # the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
-# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The ECO revision's sign-off follows.
+# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The ECO revision's sign-off follows, then
+# the read-back of both revisions' views and abstracts.
+# The ECO and the hand-off are built first, since the faults of the sign-off run damage hand-off files.
 signoff: $(SIGNOFF_INPUTS)
+	$(MAKE) eco handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
 	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+	  $(MAKE) eco-signoff || status=1; \
+	  $(MAKE) check-views || status=1; \
+	  $(MAKE) check-abstracts || status=1; exit $$status
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(VIEW_HOOKS)]} {
+  source $::env(VIEW_HOOKS)
+}
 
 # one corner in the session, so that each model takes its own corner's delays
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
@@ -7,6 +10,7 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
 read_db $::env(VIEW_DATABASE)
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
+run_hook model_timing
 
 set library [file rootname [file tail $::env(VIEW_OUT)]]
 write_timing_model -library_name $library -cell_name $design $::env(VIEW_OUT)

@@ -159,3 +159,18 @@ build = "python3 tests/cases/place_faults.py sdc_unmatched constraints/callander
 command = "make -o place -o build/synth/callander_bpu.v check-place"
 says = "constraint matches nothing"
 needs = ["build/place/callander_bpu.def", "build/synth/callander_bpu.v", "build/floorplan/floorplan.log", "build/place/place.log"]
+
+# the hand-off views read back against flat timing, and the abstracts against the routed layout
+[[fault]]
+name = "view_setup_shifted"
+build = "python3 tests/cases/view_setup_shift.py build/handoff/base/callander_bpu_ss.lib build/handoff/base/callander_bpu_ss.lib"
+command = "make check-views VIEW_CHECK_CASES=base_ss"
+says = "FAIL  base ss redirect_valid setup"
+needs = ["build/handoff/base/callander_bpu_ss.lib", "build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/base/callander_bpu.spef", "build/handoff/base/callander_bpu_func.sdc", "build/handoff/base/callander_bpu_ss_reference.txt"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/cases/abstract_pin_moved.py build/handoff/eco/callander_bpu.lef build/handoff/eco/callander_bpu.lef"
+command = "make check-abstracts"
+says = "FAIL  eco: redirect_valid"
+needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def"]

@@ -32,7 +32,7 @@ for mode in broken swapped; do
   python3 tests/cases/scan_chain.py $mode build/place/callander_bpu.v build/place/scan_chains.txt \
     "$faults/scan_$mode/callander_bpu.v"
   expect_failure scan_$mode "SCAN FAIL" check-scan SCAN_NETLIST="$faults/scan_$mode/callander_bpu.v" \
-    CHECKS_DIR="$faults/scan_$mode"
+    SCAN_CHAINS=build/place/scan_chains.txt CHECKS_DIR="$faults/scan_$mode"
 done
 
 # RTL copy with the block register's valid flag left without reset
@@ -61,6 +61,14 @@ expect_failure eco_clock_buffer_moved "COMPARISON FAIL: clock tree changed" eco-
   ECO_CHECK_DEF="$faults/eco_clock_buffer_moved/callander_bpu.def" ECO_COMPARISON="$faults/eco_clock_buffer_moved/comparison.txt"
 expect_failure eco_cells_moved "standard cells touched, over the" eco-compare \
   ECO_CHECK_DEF="$faults/eco_cells_moved/callander_bpu.def" ECO_COMPARISON="$faults/eco_cells_moved/comparison.txt"
+
+# hand-off copies: a setup arc of the base's slow timing model shifted, and a pin of the ECO's abstract moved
+mkdir -p "$faults/views_model" "$faults/abstracts"
+python3 tests/cases/view_setup_shift.py build/handoff/base/callander_bpu_ss.lib "$faults/views_model/callander_bpu_ss.lib"
+expect_failure views_setup_shifted "FAIL  base ss redirect_valid setup" check-views VIEW_CHECK_CASES=base_ss \
+  VIEW_MODEL_base_ss="$faults/views_model/callander_bpu_ss.lib" VIEW_CHECK_DIR="$faults/views"
+python3 tests/cases/abstract_pin_moved.py build/handoff/eco/callander_bpu.lef "$faults/abstracts/callander_bpu.lef"
+expect_failure abstract_pin_moved "FAIL  eco: redirect_valid" check-abstracts ABSTRACT_LEF_eco="$faults/abstracts/callander_bpu.lef"
 
 echo "faults: $misses missed"
 exit $((misses > 0))

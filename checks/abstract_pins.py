@@ -1,0 +1,155 @@
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+# DEF orientations as (x, y) of a point relative to the placement
+ORIENT = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+          "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+          "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def def_pins(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    body = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
+    if not units or not die or not body:
+        sys.exit(f"abstract_pins: no units, die area or PINS section in {path}")
+    pins = {}
+    for statement in body.group(1).split(";"):
+        statement = " ".join(statement.split())
+        if not statement.startswith("- "):
+            continue
+        name = statement.split()[1]
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        shapes = set()
+        for port in re.split(r"\+ PORT", statement)[1:] or [statement]:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            layers = re.findall(r"\+ LAYER (\S+) (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            if not place or not layers or "POLYGON" in port or "VIA" in port:
+                sys.exit(f"abstract_pins: pin {name} in {path} is not a placed set of rectangles")
+            x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            for layer, *corners in layers:
+                points = [ORIENT[orient](int(corners[i]), int(corners[i + 1])) for i in (0, 2)]
+                xs, ys = sorted(x + px for px, _ in points), sorted(y + py for _, py in points)
+                shapes.add((layer, xs[0], ys[0], xs[1], ys[1]))
+        pins[name] = (direction.group(1) if direction else None, frozenset(shapes))
+    size = (int(die.group(3)) - int(die.group(1)), int(die.group(4)) - int(die.group(2)))
+    return int(units.group(1)), size, pins
+
+
+def lef_macro(path, cell, units):
+    text = Path(path).read_text()
+    macro = re.search(rf"^MACRO {re.escape(cell)}\n(.*?)^END {re.escape(cell)}", text, re.S | re.M)
+    if not macro:
+        sys.exit(f"abstract_pins: no macro {cell} in {path}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
+    if not size:
+        sys.exit(f"abstract_pins: macro {cell} in {path} has no size")
+
+    def shapes(block, where):
+        found, layer = set(), None
+        tokens = re.findall(r"[^\s;]+|;", block)
+        index = 0
+        while index < len(tokens):
+            word = tokens[index]
+            if word in ("PORT", "END", "OBS", ";"):
+                index += 1
+                continue
+            statement = []
+            while index < len(tokens) and tokens[index] != ";":
+                statement.append(tokens[index])
+                index += 1
+            index += 1
+            if word == "LAYER":
+                layer = statement[1]
+            elif word == "RECT" and layer:
+                numbers = [round(float(value) * units) for value in statement[1:] if value != "MASK"][-4:]
+                found.add((layer, min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+                           max(numbers[0], numbers[2]), max(numbers[1], numbers[3])))
+            elif word not in ("DIRECTION", "USE", "SHAPE", "CLASS"):
+                sys.exit(f"abstract_pins: unparsed statement in {where} of {path}: {' '.join(statement)}")
+        return frozenset(found)
+
+    pins = {}
+    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.S | re.M):
+        direction = re.search(r"DIRECTION (\w+) ;", pin)
+        use = re.search(r"USE (\w+) ;", pin)
+        pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None, shapes(pin, f"pin {name}"))
+    obstruction = re.search(r"^  OBS\n(.*?)^  END\n", body, re.S | re.M)
+    head = body[:body.find("  PIN ")] if "  PIN " in body else body
+    return {"size": (round(float(size.group(1)) * units), round(float(size.group(2)) * units)),
+            "head": " ".join(head.split()), "pins": pins,
+            "obstruction": shapes(obstruction.group(1), "OBS") if obstruction else frozenset()}
+
+
+def where(shapes, units):
+    return ", ".join(f"{layer} ({x0 / units:g} {y0 / units:g}) ({x1 / units:g} {y1 / units:g})"
+                     for layer, x0, y0, x1, y1 in sorted(shapes)[:3]) + (" ..." if len(shapes) > 3 else "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="pins of a block's abstract against its routed DEF, and of the "
+                                                 "ECO's abstract against the base's")
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--revision", action="append", nargs=3, required=True, metavar=("NAME", "LEF", "DEF"))
+    parser.add_argument("--base", help="revision that the others may differ from only in the moved pins")
+    parser.add_argument("--moved", action="append", default=[], help="pin pattern")
+    args = parser.parse_args()
+
+    failures, macros = [], {}
+    for name, lef, layout in args.revision:
+        units, size, pins = def_pins(layout)
+        macro = macros[name] = lef_macro(lef, args.cell, units)
+        count = len(failures)
+        print(f"{name}: {len(pins)} pins in {layout}, {len(macro['pins'])} in {lef}")
+        if macro["size"] != size:
+            failures.append(f"{name}: abstract size {macro['size']}, die {size}")
+        for pin in sorted(set(pins) | set(macro["pins"])):
+            if pin not in macro["pins"]:
+                failures.append(f"{name}: {pin} is in the DEF but not in the abstract")
+            elif pin not in pins:
+                failures.append(f"{name}: {pin} is in the abstract but not in the DEF")
+            else:
+                direction, shapes = pins[pin]
+                lef_direction, _, lef_shapes = macro["pins"][pin]
+                if shapes != lef_shapes:
+                    failures.append(f"{name}: {pin} lies at {where(lef_shapes, units)} in the abstract, "
+                                    f"at {where(shapes, units)} in the DEF")
+                if direction != lef_direction:
+                    failures.append(f"{name}: {pin} is {lef_direction} in the abstract, {direction} in the DEF")
+        if len(failures) == count:
+            print(f"PASS  {name}: every pin of the DEF on the same layer and at the same place in the abstract")
+
+    # the other revisions against the base, outside the moved pins
+    if args.base:
+        base = macros[args.base]
+        for name, macro in macros.items():
+            if name == args.base:
+                continue
+            count = len(failures)
+            if macro["head"] != base["head"]:
+                failures.append(f"{name}: the abstract's outline or class differs from {args.base}'s")
+            if macro["obstruction"] != base["obstruction"]:
+                failures.append(f"{name}: the abstract's obstructions differ from {args.base}'s")
+            changed = sorted(pin for pin in set(base["pins"]) | set(macro["pins"])
+                             if base["pins"].get(pin) != macro["pins"].get(pin))
+            moved = [pin for pin in changed if any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.moved)]
+            for pin in changed:
+                if pin not in moved:
+                    failures.append(f"{name}: {pin} differs from {args.base}'s, and only {', '.join(args.moved)} may")
+            if len(failures) == count:
+                print(f"PASS  {name}: the abstract differs from {args.base}'s in {len(moved)} pins, all of "
+                      f"{', '.join(args.moved)}")
+
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print("ABSTRACTS FAIL" if failures else "ABSTRACTS PASS")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
