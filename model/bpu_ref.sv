@@ -1103,6 +1103,7 @@ package bpu_ref_pkg;
     longint     update_order;
     record_t    records [longint];
     int         last_read_cycle;
+    int         last_train_cycle;
     int         side_write_cycle [64];
     int         trained;
 
@@ -1151,6 +1152,7 @@ package bpu_ref_pkg;
       exact_blocks = 0;
       loose_blocks = 0;
       last_read_cycle = -100;
+      last_train_cycle = -100;
       foreach (side_write_cycle[i])
         side_write_cycle[i] = -100;
       trained = 0;
@@ -1529,7 +1531,7 @@ package bpu_ref_pkg;
         return next;
       end
       if (exact && previous_known && history_known && forced_state() != 2 && control_all_certain()) begin
-        if (cycle <= last_read_cycle + 4)
+        if (cycle <= last_train_cycle + 4)
           fail("bench: prediction read while training writes may land");
         tables.predict(previous_start, previous_history, b.start, b.block_exit.taken,
                        control, forced_state() == 1, block_exit, meta);
@@ -1785,6 +1787,7 @@ package bpu_ref_pkg;
           sweep_next == 0) begin
         trained++;
         tables_zero = 0;
+        last_train_cycle = cycle;
         if (exact) begin
           if (!record_2.history_known || !checkpoint.meta_known) begin
             fail("model: training without a known history or metadata, exact checks end here");

@@ -111,6 +111,12 @@ name = "forbidden_redirect_order"
 patch = "tests/cases/forbidden_redirect_order.patch"
 fails = "bench"
 
+# the testbench's own check that an exception redirect appends nothing, with the model and the RTL both appending
+[[fault]]
+name = "exception_appends"
+patch = "tests/cases/exception_appends.patch"
+fails = "bench"
+
 [[fault]]
 name = "fetch_pin_east"
 build = "python3 tests/cases/fetch_pin_east.py build/place/callander_bpu.def"

@@ -6,6 +6,7 @@ module callander_bpu_tb;
   // ring crossing bound: eight ring cycles, with a margin for the sampling edges
   localparam realtime CROSSING_NS = 80.0;
   localparam realtime MARGIN_NS = 12.0;
+  localparam int UNTRAINED_UPDATES = 65600;
 
   string   test_name;
   int      seed;
@@ -264,6 +265,7 @@ module callander_bpu_tb;
   int          redirect_high = 4;
   int          inject_percent = 0;
   int          exception_percent = 0;
+  int          interrupt_per_thousand = 0;
   int          burst_percent = 0;
   int          episode_low = 6;
   int          episode_high = 26;
@@ -273,6 +275,9 @@ module callander_bpu_tb;
   bit          request_core_low = 0;
   bit          request_core_high = 0;
   bit          draining = 0;
+  bit          winding_down = 0;
+  int          wind_down_start = 0;
+  bit [4:0]    after_retired_id = '0;
   bit          pause_fetch = 0;
 
   // directed cases
@@ -337,6 +342,10 @@ module callander_bpu_tb;
   int          ignored_seen = 0;
   int          taken_seen = 0;
   int          exceptions_seen = 0;
+  int          exceptions_queued = 0;
+  int          interrupts_sent = 0;
+  int          interrupts_queued = 0;
+  int          exceptions_checked = 0;
   int          bursts = 0;
   int          updates_sent = 0;
   int          exception_updates = 0;
@@ -472,7 +481,14 @@ module callander_bpu_tb;
     taken_seen++;
     if (outcome.redirect.exception)
       exceptions_seen++;
+    if (outcome.redirect.exception && model.waiting_count() > 0) begin
+      if (outcome.start)
+        interrupts_queued++;
+      else
+        exceptions_queued++;
+    end
     if (outcome.start) begin
+      after_retired_id = outcome.redirect.id + 5'd1;
       flight.delete();
       path_ok = 1;
       next_seq = retired_seq;
@@ -540,6 +556,16 @@ module callander_bpu_tb;
       redirect_order[r.id] = offset;
   endfunction
 
+  // a taken exception redirect leaves the history and the return-stack pointer as they were before its block
+  function void exception_append_check(bit [4:0] id);
+    exceptions_checked++;
+    if (model.stack.pointer != model.checkpoints[id].stack_pointer)
+      bench_fail($sformatf("exception redirect on id %0d left the return stack at position %0d, expected %0d as before the block",
+                           id, model.stack.pointer, model.checkpoints[id].stack_pointer));
+    if (model.history_known && model.checkpoints[id].history_known && model.history != model.checkpoints[id].history)
+      bench_fail($sformatf("exception redirect on id %0d appended to the history of the block", id));
+  endfunction
+
   // redirects from the execution side and from the test's injections
 
   function redirect_t choose_redirect();
@@ -563,6 +589,8 @@ module callander_bpu_tb;
       chosen_offset = item.offset;
       return item.redirect;
     end
+    if (winding_down && flight.size() == 0 && !owed_valid && !redirect_in_progress() && cycle > last_update_cycle)
+      return interrupt_redirect();
     if (owed_valid && !owed_sent && cycle >= owed_cycle) begin
       owed_sent = 1;
       owed_sent_cycle = cycle;
@@ -570,13 +598,55 @@ module callander_bpu_tb;
       // exceptions are taken at retire, so only the oldest block that has not retired takes one
       if (owed.exception && flight_index(owed.id) != 0)
         owed.exception = 0;
-      if (owed.exception)
+      // an exception appends nothing of the exit, so its kind and direction are driven at random
+      if (owed.exception) begin
         flight[0].exception_taken = 1;
+        owed.kind = 3'(random.below(8));
+        owed.taken = random.next() & 1;
+      end
       inject_after_owed();
       chosen_offset = owed_offset;
       return owed;
     end
     return none;
+  endfunction
+
+  // every block has retired, so the interrupt names the id after the last one, while its update may still
+  // wait in the queue, and the true path goes on at the handler
+  function redirect_t interrupt_redirect();
+    redirect_t r;
+    winding_down = 0;
+    interrupts_sent++;
+    r = '0;
+    r.valid = 1;
+    r.id = after_retired_id;
+    r.start = path_at(retired_seq).start;
+    r.kind = 3'(random.below(8));
+    r.taken = random.next() & 1;
+    r.exception = 1;
+    return r;
+  endfunction
+
+  // fetch pauses and every block in flight retires ahead of an interrupt, which a pause of retirement by
+  // the test calls off
+  function void plan_interrupt();
+    if (winding_down && (!retire_enable || sweep_pending))
+      winding_down = 0;
+    if (winding_down) begin
+      if (cycle - wind_down_start > 400) begin
+        bench_fail($sformatf("bench: %0d blocks still in flight 400 cycles after fetch paused for an interrupt",
+                             flight.size()));
+        winding_down = 0;
+      end
+      return;
+    end
+    if (interrupt_per_thousand == 0 || exact_mode || !fetch_enable || draining || !retire_enable || sweep_pending ||
+        !path_ok || owed_valid || injections.size() > 0 || redirect_in_progress() || flight.size() == 0)
+      return;
+    if (random.below(1000) >= interrupt_per_thousand)
+      return;
+    winding_down = 1;
+    wind_down_start = cycle;
   endfunction
 
   function redirect_t random_redirect(bit [4:0] id);
@@ -618,7 +688,7 @@ module callander_bpu_tb;
     index = flight.size() - 1;
     if (exact_mode || index < 0 || !path_ok || flight[index].successor_known || flight[index].seq < 0 ||
         owed_valid || injections.size() > 0 || redirect_in_progress() ||
-        (model.expected_valid() == 1 && !draining)) begin
+        (model.expected_valid() == 1 && !draining && !winding_down)) begin
       unknown_cycles = 0;
       return;
     end
@@ -750,6 +820,7 @@ module callander_bpu_tb;
     u.id = flight[0].id;
     u.mispredict = flight[0].mispredicted;
     u.exception = random.chance(exception_percent) || flight[0].exception_taken;
+    after_retired_id = u.id + 5'd1;
     if (owed_valid && owed.id == flight[0].id) begin
       retired_with_redirect = 1;
       retired_with_redirect_seq = flight[0].seq;
@@ -791,7 +862,7 @@ module callander_bpu_tb;
       if (phase != 1)
         return none;
     end else begin
-      if (cycle < flight[0].retire_cycle && !draining &&
+      if (cycle < flight[0].retire_cycle && !draining && !winding_down &&
           !(same_cycle_update && owed_sent && owed_sent_cycle == cycle && owed.id == flight[0].id) &&
           !late_due(0))
         return none;
@@ -804,7 +875,7 @@ module callander_bpu_tb;
   endfunction
 
   function bit choose_ready();
-    if (!fetch_enable || draining || pause_fetch)
+    if (!fetch_enable || draining || pause_fetch || winding_down)
       return 0;
     if (exact_mode && phase == 1)
       return 0;
@@ -933,6 +1004,7 @@ module callander_bpu_tb;
       path_ok = 0;
       phase = 0;
       burst_active = 0;
+      winding_down = 0;
     end
     if (cycle == core_rise_cycle + 2) begin
       model.in_reset = 0;
@@ -990,6 +1062,7 @@ module callander_bpu_tb;
         u = directed_update;
       end else begin
         unblock_successor();
+        plan_interrupt();
         ready = choose_ready();
         if (fetch_enable && !draining && (!exact_mode || phase == 0))
           plan_injection();
@@ -1048,6 +1121,8 @@ module callander_bpu_tb;
                pred_confidence, phase, owed_valid, path_ok, model.expected_valid(), model.in_flight_count(), model.oldest, model.decided_taken, r.valid, r.id, r.start, r.kind,
                r.exception, u.valid, u.id, u.start, u.kind);
     model.step(ready, pred_valid === 1'b1 && judged, r, u, block, outcome);
+    if (outcome.taken && !outcome.start && outcome.redirect.exception)
+      exception_append_check(outcome.redirect.id);
     if (block.accepted)
       redirect_order[block.id] = -1;
     if (outcome.taken && outcome.start)
@@ -1405,10 +1480,11 @@ module callander_bpu_tb;
       return;
     if (sweep_pending)
       bench_fail("bench: flush request at the end of a sweep");
-    // the sweep starts a few cycles after the response leaves, taken here as at most 16
+    // the flush request crosses in the loop that carries CONTROL, so the sweep starts after the response
+    // leaves and within the crossing bound after the data high flit arrives
     sweep_pending = 1;
     sweep_start_low = cycle_at(header_time + ring_period_ns);
-    sweep_start_high = sweep_start_low + 16;
+    sweep_start_high = cycle_at(arrival + CROSSING_NS + MARGIN_NS);
     busy.sure_from = header_time + ring_period_ns;
     busy.maybe_from = busy.sure_from - MARGIN_NS;
     busy.sure_to = time_of(sweep_start_low + 128) - MARGIN_NS;
@@ -2694,8 +2770,37 @@ module callander_bpu_tb;
     case_end();
   endtask
 
+  // fetch and retire at one block a cycle with updates disabled, until counter 4 has passed 2^16, so
+  // that the counter's upper half is read over the ring at least once
+  task automatic case_untrained_count();
+    bit [31:0] value;
+    int        updates;
+    case_begin("counter 4 past 65,536 untrained updates");
+    restart_core();
+    set_control(9'h1FB);
+    directed_ready = 1;
+    updates = 0;
+    while (updates < UNTRAINED_UPDATES && case_errors == 0 && total_errors() == case_errors_at) begin
+      tick();
+      if (directed_block.accepted)
+        note_take(directed_block);
+      if (directed_flight.size() > 3 && model.waiting_count() < 3) begin
+        drive_oldest_update();
+        updates++;
+      end
+    end
+    directed_ready = 0;
+    retire_all();
+    check_counters("after the untrained updates");
+    ring_read(2, 4, value);
+    case_check(value >= 32'h1_0000, $sformatf("counter 4 reads %0d, short of 65,536", value));
+    set_control(9'h1FF);
+    case_end();
+  endtask
+
   task automatic directed_tests();
-    if (test_name != "calls" && test_name != "exceptions" && test_name != "redirects" && test_name != "limit")
+    if (test_name != "calls" && test_name != "exceptions" && test_name != "redirects" && test_name != "limit" &&
+        test_name != "training")
       return;
     directed = 1;
     case (test_name)
@@ -2718,6 +2823,7 @@ module callander_bpu_tb;
         case_interrupt_queued(1);
       end
       "redirects": case_two_redirects();
+      "training": case_untrained_count();
       default: case_full_occupancy();
     endcase
     // the random part begins from a core reset of its own
@@ -3043,6 +3149,8 @@ module callander_bpu_tb;
       end
       "ring", "core_reset", "ring_reset": begin
         exact_mode = 0;
+        exception_percent = 5;
+        interrupt_per_thousand = 3;
         stall_percent = 5;
         stall_longest = 3;
         run_cycles = 60000;
@@ -3102,6 +3210,8 @@ module callander_bpu_tb;
              model.loose_blocks);
     $display("ring flits checked %0d, updates %0d, with exception %0d, control changes %0d", ring_checked_flits,
              updates_sent, exception_updates, control_changes);
+    $display("exception redirects checked %0d, with updates queued %0d, interrupts %0d, with updates queued %0d",
+             exceptions_checked, exceptions_queued, interrupts_sent, interrupts_queued);
     if (test_name == "workload") begin
       $display("FIGURE blocks_per_cycle %0.4f", per_cycle);
       $display("FIGURE redirect_cycles_max %0d", model.redirect_latency_max);
@@ -3132,6 +3242,10 @@ module callander_bpu_tb;
       "workload": floor = 0.90;
       default:    floor = 0.0;
     endcase
+    if (!exact_mode && exception_percent > 0 && exceptions_queued == 0)
+      bench_fail("no exception redirect was taken while updates were queued");
+    if (interrupt_per_thousand > 0 && interrupts_queued == 0)
+      bench_fail("no interrupt was taken as a start while updates were queued");
     if (floor > 0.0 && warm_correct < 500)
       bench_fail($sformatf("accuracy not measured: %0d correct-path blocks after warm-up", warm_correct));
     else if (accuracy() < floor)
