@@ -548,6 +548,10 @@ Clocking
 
 One tree serves ``clk``. The macros hang on the register tree, so that their clock arrives with
 the registers' clock and the read-enable and address setup is not eaten by an early macro clock.
+Each macro has a buffer of its own at its clock pins, fed from the ungated net that feeds most of
+the registers launching its write inputs (the net into their write clock gate), so that the hold
+check at those inputs shares the clock path down to that net. Up to four macros share such a net,
+as the four ways of a target buffer group share their write registers.
 Insertion delay is at most 350 ps. Clock gates, each a ``bpu_clock_gate`` around
 ``ICGx1_ASAP7_75t_R``, sit on the global history, the return-stack array, the update pipeline, the
 macro write registers and the counters, and take ``scan_en`` on their test enable. A separate small
@@ -560,16 +564,20 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps as the platform draws them, densified over the
 macros, and M7 and M8 straps. The block's supply pins are its M8 straps. Signals stay on M1 to M7.
 The static drop on each rail is at most 3% of the supply at the workload's power, with 2 mW added
-for each 128x64 macro, 1.2 mW for each 64x64 and 0.8 mW for each 32x46. The block is one flat
-level, so the whole 3% is its own, measured from its M8 supply pins.
+for each 128x64 macro, 1.2 mW for each 64x64 and 0.8 mW for each 32x46. The limit holds for the
+whole path from the chip's bumps to the cells, and the drops of the levels add. The block is
+measured from its M8 supply pins with ideal supplies there, and the core's and chip's grids above
+those pins must fit in what the block leaves of the 3%, as the integration notes give it.
 
 Scan
 ====
 
 Scan is full. Eight chains run on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one, chain
 8, on ``ring_clk``, and no chain mixes clocks. Chains are stitched by placement and balanced in
-length. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low, and the layout stitches the
-chains. A flip-flop added by the ECO joins an existing chain of its own clock.
+length. Once the clock tree is built, each chain is ordered again so that the flip-flops of one
+clock leaf follow each other, with its members and both ends unchanged, because a shift between two
+flip-flops of one leaf needs no hold buffer. In the RTL ``scan_in`` is unread and ``scan_out`` is
+tied low, and the layout stitches the chains. A flip-flop added by the ECO joins an existing chain of its own clock.
 
 Targets
 =======
@@ -758,8 +766,10 @@ register, and 685 ps after the ECO leaves 527 ps. The update budget of 500 ps le
 Cell count
 ----------
 
-The plan counted about 50,000 standard cells before hold buffers, an estimate made before any
-synthesis.
+The planned size of the block is 26,871 standard cells as synthesized, the specified function at
+``RAS_DEPTH`` 48 (run record signoff-06). The plan's first figure of about 50,000 standard cells
+before hold buffers was an estimate made before any synthesis, and the function was neither padded
+nor cut to meet it.
 
 ``RAS_DEPTH`` is the depth within 16 to 48 whose synthesized count comes nearest the planned
 count. The first synthesis, before the placeholder rule took its present form, gave these counts

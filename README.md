@@ -9,56 +9,67 @@ the first two blocks after a redirect, a 48-entry return stack, and history chec
 flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MHz, with 22 register-file
 macros. The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
 
-![Routed design: target buffer along the north edge, direction tables in a split second row, side lookup
-and checkpoint in the south-west corner](runs/signoff-05.png)
+![Routed base revision: target buffer along the north edge, direction tables in a split second row, side
+lookup and checkpoint in the south-west corner](runs/signoff-06.png)
 
-## Status
+## Release 1.0
 
-Both revisions are **signed off**. `make signoff RECORD=1` from a clean checkout of commit 851c0fe rebuilt
-every stage of both revisions to GDS in 48 minutes. The base revision gave SIGNOFF PASS with 29 checks
-passed and five not applicable (frozen, antenna, rebuilt, levels, and the record, which the run wrote), and
-the project's floorplan, scan shift, reset and SLVT checks passed on its final netlist (run record
-signoff-05). The ECO revision, built by a script on the base's routed database (`make eco`), moves the
-update bus to the east edge in the same bit order and takes the tighter budgets (redirect 685 ps, update
-625 ps). In the same run it gave SIGNOFF PASS with 30 checks passed, the frozen check and four faults of
-its own among them, and its own floorplan rules and the scan, reset and SLVT checks passed on its netlist
-(run record eco-02). Its clock tree is unchanged (601 clock buffers and gates), and it adds 24 hold buffers
-and moves or resizes 117 cells, 141 instances or 0.39% against the 4% allowed. Nothing stands in
-`signoff/pending`.
+Release 1.0 holds both revisions of the block, each signed off and handed over with its routed database,
+GDS, LEF abstract, Liberty timing models at SS, TT and FF, routed netlist, SPEF, and constraints of the
+functional and scan-shift modes, and with a manifest of file sizes and SHA-256 sums (`make handoff`, in
+`build/handoff/base` and `build/handoff/eco`). The ECO revision's folder also holds its comparison with the
+base. The base revision serves the core's first top-level timing run. The ECO revision, built by a script
+on the base's routed database (`make eco`), moves the update bus to the east edge in the same bit order and
+takes the tighter budgets (redirect 685 ps, update 625 ps). How the views were made and how a top level
+reads them is in `doc/integration.rst`.
 
-RTL freeze is declared at commit 60b77df, which settles the cases of a second review of the plan
-(`doc/design_review.rst`, R19 to R24): a redirect that frees a return-stack placeholder's id kills it, an
-exception redirect whose id is not in flight is a start, and the register ring addresses nodes by hop
-count. Synthesis gives 26,871 standard cells (6,217 registers) of 4,088 um2, and 5,550 um2 of macros; at
-52% starting utilization the core is 172.692 x 113.670 um and the die 177.012 x 117.990 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+The release run (run record release-1.0) rebuilt every stage of both revisions from a clean checkout of
+the release commit with `make signoff RECORD=1`, then ran the sign-off command with `--release` on each
+revision. Both gave SIGNOFF PASS with nothing pending. The project's floorplan and scan rules, scan shift,
+reset and SLVT checks passed on both final netlists, and the read-back of the timing models and abstracts
+of both revisions agreed with the routed layouts. The layout figures below are those of signoff-06 and
+eco-03 on commit a007c8c, which the release run repeated exactly at 4 threads.
 
-Figures are from the sign-off run signoff-05 on commit 851c0fe unless a row names another run. The
-register files have typical-only timing views, so every timing figure that involves them is an estimate (a
-10% derate stands in for their corners), and so are the power and the drop.
+What stays open or rests on estimates:
+
+- The register files have typical-only timing views, so every timing figure through them, the power and
+  the static drop are estimates (a 10% derate stands in for their corners).
+- LVS treats the register files as black boxes on their LEF pins, and ASAP7 has no device-level deck.
+  30,480 DRC markers of the rule classes that stock blocks also break are not judged, as the sign-off
+  command allows for ASAP7.
+- The block uses 2.87% of the 3% static drop on VDD at its supply pins, so the core's and chip's grids above
+  it have 0.13% (0.9 mV) left on VDD and 0.56% on VSS.
+- Hold at FF is +10.7 ps, held by a 10 ps repair margin.
+- Two mutants survive the testbench (a flush write bit of an invalid tagged entry, and the return-stack
+  pointer's reset value), each argued equivalent at the ports in run record release-1.0 and not proved so
+  by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued unreachable in the same record.
+- The locked limits give the planned size as 100,000 cells (`cells`, the bar of the size check), while the
+  plan spoke of about 50,000. The specified function at `RAS_DEPTH` 48 synthesizes to 26,871 cells, and
+  that is the block's planned size; nothing was padded or cut.
+
+## Targets and results
+
+Figures are from signoff-06 (base) and eco-03 (ECO revision) on commit a007c8c unless a row names another
+run. RTL freeze is declared at commit 60b77df. Synthesis gives 26,871 standard cells (6,217 registers) of
+4,088 um2 and 5,550 um2 of macros, and at 52% starting utilization the core is 172.692 x 113.670 um and the
+die 177.012 x 117.990 um.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +31.2 ps (the `pred_ready` stall path) | signoff-05 |
-| Hold at SS and FF, 8 ps uncertainty | +27.1 ps at SS, +10.1 ps at FF (+16.5 ps at TT) | signoff-05 |
-| Insertion delay at most 350 ps | 267 ps mean clock arrival at SS | signoff-05 |
-| Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 9.0 ps | signoff-05 |
-| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | update setup +356.1 ps, redirect +301.3 ps at SS; tree unchanged; 141 instances added, moved or resized (0.39%) | eco-02 |
-| Outline 3:2, long side north, 52% starting utilization | die 177.012 x 117.990 um, 52.04% at the floorplan, 55.94% routed | signoff-05 |
-| About 50,000 standard cells; `RAS_DEPTH` nearest within 16 to 48 | 26,871 synthesized at `RAS_DEPTH` 48 (the depth trial of synth-01 gave 21,258 at 32 and 18,079 at 16); 35,762 placed with the clock tree and hold buffers | synth-01, signoff-05 |
-| SLVT at most 28% of cells | 3.9% of the final netlist | signoff-05 |
-| Static IR drop 3% per rail, with the macros' power | 2.87% (20.1 mV) at 143.2 mW on the workload | signoff-05 |
-| Signals on M1 to M7 | M2 to M7 used, none above M7 | signoff-05 |
-| One block per cycle | 1.0 blocks per cycle in the workload run | signoff-05 |
-| Redirect reaches fetch in at most 7 cycles | 3 cycles | signoff-05 |
-| Functional and scan-shift modes, full scan, clock gating | both modes timed; 9 chains, 6,217 scan flops, shift simulation with 0 mismatches | signoff-05 |
-
-Open and weak points: the margins are thin (hold +10.1 ps at FF); the register files' timing, power and
-drop rest on typical-only views; LVS treats the register files as black boxes, since ASAP7 has no device
-deck; three mutants survive the testbench (a long counter's upper bit, a flush write bit of an invalid
-entry, and the return-stack pointer's reset value, the last two argued unobservable at the ports) and one
-branch in `rtl/bpu_update.sv` is not covered; the plan's 50,000 cells were an estimate, and the specified
-function synthesizes to about 27,000 at the largest accepted return-stack depth, with nothing padded.
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +30.3 ps (`pred_ready` to the block register) | signoff-06 |
+| Hold at SS and FF, 8 ps uncertainty | +28.5 ps at SS, +10.7 ps at FF (+16.5 ps at TT) | signoff-06 |
+| Insertion delay at most 350 ps | 276 ps mean clock arrival at SS | signoff-06 |
+| Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 9.1 ps | signoff-06 |
+| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | met at every corner; tree unchanged (601 clock buffers and gates); 109 cells moved, none added or resized (0.33%) | eco-03 |
+| Outline 3:2, long side north, 52% starting utilization; outline goal 20,886 um2 | die 177.012 x 117.990 um (20,886 um2), 52.04% at the floorplan, 54.75% routed | signoff-06 |
+| Planned size: the specified function at `RAS_DEPTH` 48 (the plan's estimate was about 50,000) | 26,871 synthesized; 32,825 placed with the clock tree and 1,465 hold buffers | signoff-06 |
+| SLVT at most 28% of cells | 3.3% of the final netlist | signoff-06 |
+| Static IR drop 3% per rail, with the macros' power | 2.87% (20.1 mV) on VDD, 2.44% on VSS, at 143.1 mW on the workload | signoff-06 |
+| Signals on M1 to M7 | M2 to M7 used, none above M7 | signoff-06 |
+| One block per cycle | 1.0 blocks per cycle in the workload run | signoff-06 |
+| Redirect reaches fetch in at most 7 cycles | 3 cycles | signoff-06 |
+| Functional and scan-shift modes, full scan, clock gating | both modes timed; 9 chains, 6,217 scan flops, shift simulation with 0 mismatches | signoff-06 |
+| Hand-off views true to the layout | timing models within 2 ps of flat timing at SS and FF for every port, abstracts equal to the routed pins | release-1.0 |
 
 ## Building and testing
 
@@ -72,10 +83,14 @@ sign-off command's early checks on the placed DEF, the floorplan and scan check,
 scan, reset and SLVT checks. Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
-`make views`, `make signoff` (the full sign-off run of both revisions and the own checks on their final
-netlists, outside CI; `RECORD=1` renews `runs/signoff.csv`), and for the ECO revision `make eco`,
-`make eco-except` (rewrites the frozen check's exceptions from the comparison after the base changes) and
-`make eco-signoff`.
+`make views`, `make handoff` (the hand-off folders of both revisions), `make check-views` and
+`make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts),
+`make tree-report` and `make hold-report` (the clock trees, and the hold buffers by the endpoints that they
+serve), `make signoff` (builds both revisions and the hand-off, then runs the full sign-off of both
+revisions, the own checks on their final netlists and the read-back, outside CI; `RECORD=1` renews
+`runs/signoff.csv`), and for the ECO revision `make eco`, `make eco-except` (rewrites the frozen check's
+exceptions from the comparison after the base changes) and `make eco-signoff`. `tests/check_faults.sh`
+plants each fault of the project's own checks in a copy and shows the check failing on it.
 
 `build/` holds every result and is rebuilt by make from committed files; a stage is redone when the
 content of its inputs changes.
@@ -95,11 +110,11 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register files' simulation models |
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, placement scripts and the floorplan check |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check and the tree and hold reports |
 | `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets |
-| `checks/` | the project's own scan shift, four-state reset and SLVT share checks |
+| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, and the read-back of the hand-off views |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
-| `tests/` | faults planted in copies of the project for its own checks (`tests/cases/`), and the script that runs them |
+| `tests/` | test inputs that the project writes (`tests/cases/`), the faults planted for its own checks among them, and the script that runs those faults; no test input is taken from elsewhere, so there is no `tests/fixtures/` |
