@@ -21,6 +21,10 @@ eco-01      ECO, pass       +25        0         +10 (FF)  \-        0      10,8
 signoff-04  sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
 signoff-05  sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
 eco-02      ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
+cts-02      routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
+signoff-06  sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+eco-03      ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+release-1.0 release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
 ==========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -37,7 +41,8 @@ own extraction of the routed design, and those of the sign-off runs from the sig
 figure is the worst of SS, TT and FF. DRC counts the router's violations, and in the sign-off runs also
 the layout deck's markers beyond those that stock blocks show.
 
-The ECO runs start from the routed design of the sign-off run before them (eco-01 from signoff-03, eco-02
-from signoff-05) and are timed with the ECO revision's budgets of 685 ps for redirect and 625 ps for update.
+The figures of cts-02 are those of its trial on the same placed design after repair at global route,
+with the overflow of the repaired global route. The ECO runs start from the routed design of the sign-off
+run before them (eco-01 from signoff-03, eco-02 from signoff-05, eco-03 from signoff-06) and are timed with the ECO revision's budgets of 685 ps for redirect and 625 ps for update.
 From signoff-04 on, the RTL is the one that settles the second review's cases (commit 60b77df), and the
 figures of synth-01 to eco-01 belong to the RTL frozen at f0aa546.
