@@ -942,11 +942,13 @@ Flush sweep
 ===========
 
 Every core reset starts a flush sweep, and so does a flush request on the ring. The sweep begins in
-the first cycle after the synchronized core reset releases, or a few cycles after the ring's flush
-response. It writes zeros with full masks into rows 0 to 127 of the target buffer, the base and the
-tagged tables, and rows 0 to 63 of the side lookup, one row a cycle, so it lasts 128 cycles. Two
-more cycles follow in which the last row is read back, and hits stay forced off through them. The
-checkpoints and the return stack are not swept.
+the first cycle after the synchronized core reset releases. A flush request crosses to the core in
+the loop that carries ``CONTROL``, so its sweep begins after the flush response has left and within
+eight ``ring_clk`` cycles after the request's data high flit arrives. The sweep writes zeros with
+full masks into rows 0 to 127 of the target buffer, the base and the tagged tables, and rows 0 to 63
+of the side lookup, one row a cycle, so it lasts 128 cycles. Two more cycles follow in which the
+last row is read back, and hits stay forced off through them. The checkpoints and the return stack
+are not swept.
 
 While the sweep runs, every update registered is dropped, counted in counter 5 and its id freed,
 and it still fills its placeholder. Updates already queued when the sweep starts read their
