@@ -2,52 +2,117 @@
 Integration notes
 =================
 
-Callander-BPU is delivered as a hard block of one flat level, ``callander_bpu``, in two revisions.
-The base revision serves the core's first top-level timing run, and the ECO revision moves the
-update bus to the east edge and meets tighter budgets for branch resolution on that side. The
-ports, registers and their behaviour are defined in the Callander-BPU interface document, and the
-floorplan and budgets in the Callander-BPU specification.
+Callander-BPU is delivered as a hard block of one flat level, ``callander_bpu``, in ASAP7, in two
+revisions. The base revision serves the core's first top-level timing run. The ECO revision is made
+on the base's routed database, moves the update bus to the east edge and meets the tighter budgets
+for branch resolution on that side. The ports, registers and their behaviour are defined in the
+Callander-BPU interface document, and the floorplan and budgets in the Callander-BPU specification.
+
+Figures in these notes come from run records signoff-06 and eco-03, on commit a007c8c, unless a
+sentence names another source.
+
+Hand-off views
+==============
+
+``make handoff`` builds one folder for each revision, ``build/handoff/base`` and
+``build/handoff/eco``. The files of the base revision are copied from its final stage and those of
+the ECO revision from the ECO's final stage, so both revisions are made by the same scripts. Each
+file is renewed when the content it is made from changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``callander_bpu.odb``
+     - Routed database of the place-and-route tool
+   * - ``callander_bpu.def``
+     - The same routed design as DEF, for tools that cannot read the database
+   * - ``callander_bpu.gds``
+     - Full layout, standard cells merged from the kit's GDS. The register files are left as empty
+       cells, since the kit has no layout for them.
+   * - ``callander_bpu.lef``
+     - Abstract: outline, signal pins, the M8 supply pins, and an obstruction over the whole
+       outline on M1 to M8 and the threshold-voltage layers
+   * - ``callander_bpu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models at SS, TT and FF
+   * - ``callander_bpu_ss_reference.txt``, ``_tt_``, ``_ff_``
+     - Clock arrival of the register from which the port budgets count, at each corner (see Port
+       budgets)
+   * - ``callander_bpu.v``
+     - Routed Verilog netlist with the scan chains stitched, without taps and fill
+   * - ``callander_bpu.spef``
+     - Parasitics extracted from the routed layout
+   * - ``callander_bpu_func.sdc``, ``callander_bpu_shift.sdc``
+     - The block's constraints in the functional and shift modes
+   * - ``comparison.txt`` (ECO only)
+     - The ECO against the base: clock buffers and gates, and instances added, removed, resized
+       and moved
+   * - ``manifest.txt``
+     - Every file above with its size and SHA-256 sum, and the commit that built them, with a note
+       when the working tree held uncommitted changes
+
+The timing models are written by the place-and-route tool, one session for each corner, so that
+each model takes only its own corner's delays. The session reads the final database, the SPEF and
+the functional constraints without their ``set_driving_cell`` lines. A driver on the clock port
+would otherwise be counted into every arc of the model, and the top adds its own driver. Inputs of
+one gate that carry the same signal are timed one by one, as the sign-off timer does (see Reading
+the views back).
+
+The constraints of each mode are written from the final database with the clock tree marked as
+built, so the port delays count from the reference register that the constraints choose. The
+writer binds every driving cell to the SS library. That binding is removed from the hand-off files,
+because a session at TT or FF does not hold the SS library and stops at those lines.
 
 Pins and edges
 ==============
 
-The outline is a 3:2 rectangle with the long side north. The die measures 177.012 by 117.990 um
-and the core, 2.16 um inside it, 172.692 by 113.670 um, sized from the synthesized area of the
-frozen RTL (run record signoff-05). Pins on the north and south edges are on M5 and those on the
-west edge on M4. Positions below are pin centres along the edge from its west or south end in the
-signed-off design, each group within the stretch that the specification reserves for it. The LEF
-abstract gives every pin's layer and position.
+The outline is a 3:2 rectangle with the long side north. The die measures 177.012 by 117.990 um and
+the core, 2.16 um inside it, 172.692 by 113.670 um. Pins on the north and south edges are on M5, and
+those on the west and east edges on M4. Positions below are pin centres along the edge, from its
+west or south end. The LEF abstract of each revision gives every pin's layer and position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 34 8 29 29
 
    * - Group
      - Pins
-     - Edge
-   * - Fetch: ``pred_valid``, ``pred_ready``, ``pred_*`` payload
+     - Base revision
+     - ECO revision
+   * - Fetch: ``pred_ready``, ``pred_valid`` and the ``pred_*`` payload
      - 68
-     - North, 59.1 to 97.5 um, in the middle third (59.0 to 118.0 um)
-   * - Redirect: ``redirect_valid``, ``redirect_*`` payload
+     - North, 62.6 to 97.2 um
+     - As the base
+   * - Redirect: ``redirect_valid`` and the ``redirect_*`` payload
      - 59
      - South, 67.0 to 88.4 um
-   * - Update: ``update_valid``, ``update_*`` payload
+     - As the base
+   * - Update: ``update_valid`` and the ``update_*`` payload
      - 125
-     - South, 157.1 to 176.2 um, in the last 20 um before the south-east corner. East edge near
-       the same corner in the ECO revision.
+     - South, 157.1 to 176.2 um
+     - East, 3.2 to 15.1 um
    * - Register ring: ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
      - 34
-     - West, 47.7 to 52.0 um
+     - West, 44.7 to 49.7 um
+     - As the base
    * - Clocks, resets and test: ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 23
-     - West, 32.2 to 79.4 um
-   * - Supplies
+     - West, 32.2 to 79.8 um
+     - As the base
+   * - Supplies ``VDD`` and ``VSS``
      -
-     - M8 straps over the whole block
+     - M8 straps across the core
+     - As the base
 
-The base revision carries no pin on the east edge. Signals inside the block use M1 to M7, and M8
-carries only the supply straps.
+In the ECO revision the update pins keep the base's bit order. The westmost update pin on the south
+edge (``update_exception``) becomes the southmost on the east edge, and ``update_target[47]``, the
+eastmost, becomes the northmost. They stand on every second M4 track, 0.096 um apart, from 1 um
+above the core's south edge, as close to the update registers as the corner allows. The positions
+are those of the ECO's routed DEF. The base revision has no pin on the east edge, and no other pin
+moves between the revisions. Signals inside the block use M2 to M7.
 
 Clocks and resets
 =================
@@ -61,8 +126,8 @@ Clocks and resets
      - Requirement
    * - ``clk``
      - Core clock
-     - 1.25 ns in functional mode, 10 ns in shift mode. Insertion delay at most 350 ps, 267 ps
-       at SS in the signed-off design (run record signoff-05).
+     - 1.25 ns in functional mode, 10 ns in shift mode. The specification's insertion delay is at
+       most 350 ps. The mean arrival at the registers is 276.2 ps at SS.
    * - ``ring_clk``
      - Register ring clock, asynchronous to ``clk``
      - 10 ns in both modes
@@ -76,27 +141,30 @@ Clocks and resets
      - Scan enable, also the test enable of every clock gate
      - Low in functional mode, high in shift mode
 
-Each reset passes a two-stage synchronizer in its own domain, and either domain can be reset
-alone. The first redirect or update that the core takes is the one sampled at the third rising
-edge of ``clk`` after ``rst_n`` rises, and the first flit that the ring port takes is the one
-sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Flits sent before
-that are dropped, and a packet cut by a ring reset must be sent again whole. The fetch port offers
-nothing after a core reset until the first redirect, which starts the unit.
+Each reset passes a two-stage synchronizer in its own domain, and either domain can be reset alone
+while the other runs. The first redirect or update that the core takes is the one sampled at the
+third rising edge of ``clk`` after ``rst_n`` rises, and the first flit that the ring port takes is
+the one sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. No port takes
+a transfer while the logic behind it is in reset.
 
-Every core reset starts a flush sweep that zeroes the tables, so the ring master need not request
-a flush after power-up, and ``STATUS`` shows when the sweep has ended. The core can send its first
-redirect at once, since predictions during the sweep use no table hits. Updates that arrive during
-the sweep are dropped untrained.
+A core reset alone empties the prediction pipeline and starts a flush sweep that zeroes the tables.
+The ring keeps running, and a ring request that needs the core completes with status 1 until the
+core leaves reset. The fetch port offers nothing until the first redirect, which starts the unit,
+and that redirect can be sent at once, since predictions during the sweep use no table hits. After
+power-up the ring master therefore need not request a flush, and ``STATUS`` shows when the sweep
+has ended.
 
-Scan has nine chains. Chains 0 to 7 run on ``clk`` and chain 8 on ``ring_clk``, from
-``scan_in[n]`` to ``scan_out[n]``.
+A ring reset alone clears the ring node and returns ``CONTROL`` to its reset value. A packet cut by
+the reset must be sent again whole, and flits sent before the third edge are dropped. The core
+keeps predicting with its last controls and takes the defaults within eight ``ring_clk`` cycles.
+The interface document gives both cases in full under Resets.
 
 Port budgets
 ============
 
-A budget is an input or output delay counted from the mean arrival of the clock at the block's
-port registers, not at its clock pin. The top must therefore add the block's insertion delay when
-it times these paths from its own clock, which the block's Liberty model does.
+A budget is an input or output delay that counts from the mean arrival of the clock at the block's
+registers, not from its clock pin. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs
+with a load of 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -114,28 +182,182 @@ it times these paths from its own clock, which the block's Liberty model does.
    * - Update inputs
      - 500 ps
      - 625 ps
-   * - Ring inputs and outputs, on ``ring_clk``
+   * - Ring inputs and outputs, and ``ring_rst_n``, on ``ring_clk``
      - 4 ns
      - 4 ns
-   * - Every other port
+   * - Every other port, on ``clk`` except ``scan_in[8]`` and ``scan_out[8]`` on ``ring_clk``
      - 500 ps
      - 500 ps
 
-Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a load of 10 fF. Every
-redirect, update and ring input goes straight into a register near its pin, and every output
+Every redirect, update and ring input goes straight into a register near its pin, and every output
 leaves a register. ``pred_ready`` is the exception on the input side, because it stalls the
 prediction loop in the cycle in which it arrives, and ``pred_valid`` on the output side, because it
 is also gated by the registered redirect.
 
-Ring position
+The block's constraints name as reference the register whose clock arrival is nearest the mean,
+and that register's clock path is derated like any other. A -max delay therefore counts from its
+late arrival and a -min delay from its early arrival. The timing model counts every arc from the
+clock pin instead. A top that checks the budgets from the model adds the reference arrival to each
+budget: the late arrival to a -max input delay, the early arrival to a -min input delay, and the
+same arrivals subtracted from output delays. The reference files of the hand-off give these
+arrivals for each corner. The ECO keeps the base's clock tree, so its reference files name the same
+register with the same arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 19 19
+
+   * - Clock
+     - Reference register pin
+     - SS, late and early (ps)
+     - FF, late and early (ps)
+   * - ``clk``
+     - ``select.block_q[30]$_DFFE_PP_/CLK``
+     - 298.3, 256.4
+     - 168.6, 146.2
+   * - ``ring_clk``
+     - ``ring.counter_copy[0]$_SDFFE_PP0P_/CLK``
+     - 124.8, 105.1
+     - 63.6, 54.2
+
+These arrivals were measured by the hand-off's reference stage on the base revision's final
+database of signoff-06, with the clock port driven as in the block's constraints. A top that
+times its own paths to the block from the model needs none of this, since the model's arcs already
+hold the block's clock insertion delay.
+
+Timing models
+=============
+
+Each model holds, for every port, setup and hold arcs against its clock, clock-to-output arcs with
+an early and a late table, and the insertion delay of each clock from its pin to the registers and
+register files. Each clock-to-output arc comes twice, and the copy marked with an ``sdf_cond``
+holds the early times.
+
+Setup and hold arcs carry the block's 5% derates and the 10% derates of the register files. The
+clock-to-output arcs and the insertion delay are nominal, so the top must apply the same 5% cell
+and net derates that the block's constraints set, which then derate those arcs as they derate the
+top's own cells. The insertion delay of ``clk`` in the SS model runs from 232.8 to 294.9 ps without
+derates, the shortest to a register file's read clock.
+
+The asynchronous resets carry a bound instead of a budget (``set_max_delay -ignore_clock_latency``
+from the pin to the first synchronizer stage), which a model counted from the clock pin cannot
+hold. Their setup arcs in the model are no constraint for the top, and the bound is checked on the
+flat layout at sign-off.
+
+Every figure of a path through a register file rests on the register files' typical-only timing
+views, with a 10% derate for the other corners, and is an estimate. That includes the setup and
+hold of ``pred_ready``, which selects the register files' read address.
+
+Reading the views back
+======================
+
+``make check-views`` reads the hand-off as the core will. For each revision at SS and FF it times a
+wrapper netlist that holds the block as one cell, from the LEF abstract and the timing model alone,
+with the block's clocks, drivers, loads and derates, and with the port delays moved by the
+reference arrivals. It times the same corner flat from the routed DEF, the SPEF and the block's
+own constraints, one session for each side and corner. It then compares, port by port, the setup
+and hold slack and the early and late clock-to-output time, and the insertion delay of each clock.
+A figure more than 2 ps from its flat figure fails the check, and so does any missed budget. The
+budgets are held by the check itself and compared with the hand-off constraints. The full table of
+each case is in ``build/handoff/checks/views``.
+
+On the base revision in signoff-06 the model and the flat timing agreed within 0.7 ps on every
+port but the two resets, whose bound is not compared, and within 1.1 ps on the insertion delay.
+The table gives the worst figure of each interface, model against flat, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 19 19 19 19
+
+   * - Interface
+     - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Fetch in (estimate at FF)
+     - 1
+     - 26.9 / 26.8
+     - 54.2 / 54.2
+     - 168.4 / 168.4
+     - 15.7 / 15.7
+   * - Fetch out
+     - 67
+     - 88.2 / 88.7
+     - 123.3 / 123.5
+     - 240.7 / 241.0
+     - 59.6 / 59.7
+   * - Redirect in
+     - 59
+     - 425.0 / 425.1
+     - 72.3 / 72.2
+     - 542.8 / 542.8
+     - 23.9 / 23.9
+   * - Update in
+     - 125
+     - 483.3 / 483.4
+     - 47.2 / 47.1
+     - 598.0 / 598.0
+     - 20.1 / 20.1
+   * - Ring in
+     - 17
+     - 5294.6 / 5294.5
+     - 37.3 / 37.5
+     - 5641.3 / 5641.1
+     - 11.1 / 11.4
+   * - Ring out
+     - 17
+     - 5757.5 / 5758.1
+     - 140.8 / 140.5
+     - 5869.7 / 5870.2
+     - 62.7 / 62.4
+
+Before the models timed the inputs of one gate one by one, the place-and-route tool timed them as
+switching together, and an AO332 cell in the ring's data path whose two inputs share one net came
+out faster than in the sign-off timer. The models of the ring data inputs then asked more hold and
+setup than flat timing, and that of ``pred_ready`` more hold. The difference was on the safe side,
+but the check failed on it, and the view stage now sets the one-by-one timing before it writes the
+models. Those differences were measured on an earlier layout and were not measured again.
+
+``make check-abstracts`` holds each abstract to its routed DEF. Every pin of the DEF, the supply
+pins included, must stand in the abstract on the same layer with the same rectangles, and the
+outline must be the die. The ECO's abstract may differ from the base's only in the update pins.
+
+Register ring
 =============
 
 The ring node has no address of its own. A request names its node by a hop count, the number of
-nodes that it passes first, and each node that passes it on reduces the count by one. Every copy
-of the unit therefore uses the same netlist, and the ring's master sends a request for the k-th
-node in ring order with hop count k - 1. The count has 7 bits, so one ring serves up to 128 nodes.
-Each node adds one ``ring_clk`` cycle to every flit that passes it, whether the flit is for it or
-not.
+nodes that it passes first, and each node that passes it on reduces the count by one. Every copy of
+the unit therefore uses the same netlist, and the ring's master sends a request for the k-th node
+in ring order with hop count k - 1. The count has 7 bits, so one ring serves up to 128 nodes. Each
+node adds one ``ring_clk`` cycle to every flit that passes it, whether the flit is for it or not.
+
+Scan
+====
+
+Scan is full, with nine chains, each from ``scan_in[n]`` to ``scan_out[n]``. Every element is an
+``SDFH`` flip-flop, whose ``QN`` feeds the next element's scan input, so a chain passes its data
+inverted at every element. A chain's length is its count of flip-flops in the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Length each
+   * - 0, 2, 5
+     - ``clk``
+     - 735
+   * - 1, 3, 4, 6, 7
+     - ``clk``
+     - 736
+   * - 8
+     - ``ring_clk``
+     - 332
+
+The 6,217 scan flip-flops are every flip-flop of the block. No chain mixes clocks, and the ECO adds
+no flip-flop.
 
 Macros and power
 ================
@@ -176,44 +398,47 @@ Macros and power
      - 2.4 mW
 
 The macro powers, 38.8 mW in all, are added to the standard cells' power from the workload's
-activity for the static drop analysis. The drop is at most 3% of the supply on each rail (21 mV at
-0.7 V), measured from the block's M8 supply pins. The signed-off design takes 143.2 mW on the
-workload and drops 2.87% (20.1 mV) on VDD and 2.44% on VSS (run record signoff-05), both estimates,
-since the register files' power comes from their Liberty views and the figures above. Whatever drop
-the core and chip grids add above those pins must be budgeted at those levels, because the drops
-add.
+activity for the static drop analysis. The block takes 143.1 mW on the workload and drops 2.87%
+(20.1 mV) on VDD and 2.44% (17.1 mV) on VSS, measured with ideal supplies at its M8 supply pins. The
+ECO revision gives the same figures.
 
-The macros have typical timing models only. The block's timing is signed off with a 10% derate on
-them, so the figures of any path through a macro, including the setup of ``pred_ready`` in the
-block's timing model, are estimates.
-
-Hand-off views
-==============
-
-Each revision is handed over with its routed database and the views below, which the Makefile
-builds.
+The specification's limit of 3% of the 0.7 V supply (21 mV) on each rail holds for the whole path
+from the bumps to the cells, and the drops of the levels add. The core's grid, the chip's grid and
+the bumps above the block's supply pins must therefore share what the block leaves:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 26 27 27
 
-   * - View
-     - Content
-   * - GDS
-     - The full layout, standard cells and macros merged
-   * - LEF abstract
-     - Outline, signal pins, obstructions and the M8 supply pins
-   * - Liberty
-     - Timing models of the block at SS, TT and FF
-   * - Netlist
-     - The routed Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - Parasitics extracted from the routed layout
-   * - SDC
-     - The block's constraints for the functional and shift modes
+   * - Rail
+     - The block
+     - Left for the core and chip
+     - Limit
+   * - VDD
+     - 2.87% (20.1 mV)
+     - 0.13% (0.9 mV)
+     - 3% (21 mV)
+   * - VSS
+     - 2.44% (17.1 mV)
+     - 0.56% (3.9 mV)
+     - 3% (21 mV)
 
-With the two revisions goes a comparison showing that the ECO keeps every clock buffer and clock
-gate of the base unchanged, and the count of standard-cell instances that the ECO added or moved.
+The power and the drop are estimates, since 136.6 mW of the 143.1 mW is the register files' power
+as their Liberty views and the figures above give it.
+
+What rests on estimates
+=======================
+
+The hand-off was checked as far as the kit allows, and the following rests on estimates or on
+checks that are weaker than a full sign-off:
+
+- Timing through the register files rests on their typical-only views with a 10% derate, and so do
+  the power and the static drop.
+- LVS takes the register files as black boxes on their LEF pins, since the kit has no layout for
+  them and the GDS holds them as empty cells. The kit has no LVS deck either, so the GDS's metal
+  and vias were traced to the cells' pins and no device was extracted.
+- DRC of the base revision ran on 44 of the die's 216 windows. Its 30,480 markers lie in 14 rules
+  that stock blocks break too, and these rule classes are not judged.
 
 ECO revision
 ============
@@ -223,8 +448,23 @@ The ECO revision is made on the base's routed database and changes only these th
 - The update bus (``update_valid`` and the 124 payload pins) moves to the east edge near the
   south-east corner, in the same bit order.
 - The redirect input budget becomes 685 ps and the update input budget 625 ps.
-- At most 4% of the standard-cell instances are added or moved.
+- The buffer that each update pin feeds moves beside its new pin (109 buffers, since 16 update
+  inputs are not read). Hold repair runs again on the moved paths, and in eco-03 it added and
+  resized nothing.
 
 The clock tree is frozen. No clock buffer or gate is added, removed, resized or moved, and any new
-flip-flop joins an existing clock leaf and scan chain. The macros, the outline and every other pin
-stay where they are, so only the update bus needs a new connection at the top.
+flip-flop would join an existing clock leaf and scan chain. The macros, the outline and every other
+pin stay where they are, so only the update bus needs a new connection at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Comparison with the base
+     - ECO revision
+   * - Clock buffers and gates
+     - 601, unchanged
+   * - Standard cells added, removed, resized, moved
+     - 0, 0, 0, 109
+   * - Standard cells touched, against the 1,313 allowed (4% of 32,825)
+     - 109 (0.33%)

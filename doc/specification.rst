@@ -248,12 +248,12 @@ north macro row closest to the north edge is taken.
    * - Utilization at the floorplan
      - 52.04%, with about 4,665 um2 of standard cells after the scan swap and the taps
    * - Utilization of the signed-off design
-     - 55.94%, with 35,762 standard cells of 5,305 um2 besides the taps
+     - 54.75%, with 32,825 standard cells of 5,072 um2 besides the taps
 
-These figures are those of the frozen RTL (run record signoff-05). The floorplan and scan check
+These figures are those of the frozen RTL (run record signoff-06). The floorplan and scan check
 accepts 51% to 53% and a die within 1% of 3:2. Hold buffers are not part of the sizing. They are
 added after the clock tree, and with the clock tree, the port buffers and the timing repairs they
-raise the utilization from 52.04% at the floorplan to 55.94% in the signed-off design. Coordinates
+raise the utilization from 52.04% at the floorplan to 54.75% in the signed-off design. Coordinates
 in this section are in um from the south-west corner of the die.
 
 Regions
@@ -418,13 +418,15 @@ between a write register and its macro, about 25 ps must be added at worst. Two 
 Run record place-01 estimates 486 hold buffers in all, 215 of them at macro write inputs, with
 ideal clocks at FF, and 1,165 and 436 with 20 ps more latency at the register-file clock pins.
 These figures are estimates, because they rest on ideal clocks and on the typical-only
-register-file views. The signed-off design holds 4,475 hold buffers in all (run record signoff-05),
-fewer than the 5,295 for which the channels are sized.
+register-file views. The signed-off design holds 1,465 hold buffers in all (run record signoff-06),
+555 of them at macro write inputs, far fewer than the 5,295 for which the channels are sized. Each
+macro's clock is fed from the net of its write registers, so that the hold check at its write
+inputs shares most of the clock path (run record cts-02).
 
 During global placement each channel is held to 44% density, and a soft blockage 3 um deep covers
 each of the 14 open channel ends (mouths) to keep other logic out. Rows stop 2 um from every
 macro, and no M5 strap of the power grid runs over a pin edge. In the placement of run record
-signoff-05 the channels use 6.6% to 27.4% of their rows before hold buffers.
+signoff-06 the channels use 6.6% to 27.4% of their rows before hold buffers.
 
 Row gaps
 --------
@@ -446,7 +448,7 @@ south edge of the core, clear of the update registers, up to the halo of the sec
 to 174.9, y 24.2 to 36.9, 12.7 um tall). Placement leaves it empty, and the ECO can still use it.
 It must take buffers for 4% of the 26,871 synthesized cells (1,075 ``BUFx2_ASAP7_75t_R``) at half
 density, which needs about 7.9 um of height over its width, and the floorplan script fails if it is
-shorter. The placement of run record signoff-05 leaves 0.8% density in the reserve against an
+shorter. The placement of run record signoff-06 leaves 0.8% density in the reserve against an
 average of 41.6%.
 
 Pins
@@ -455,7 +457,7 @@ Pins
 Pins on the north and south edges are on M5 and those on the west edge on M4, each on its own
 track. The base revision carries no pin on the east edge. Positions are along the edge from its
 west or south end. Pin placement keeps each interface within its stretch, and the last column
-gives where the pins of the signed-off design lie (run record signoff-05).
+gives where the pins of the signed-off design lie (run record signoff-06).
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +501,7 @@ Size margin
 The floorplan script lays the same arrangement out again for 90% and 110% of the standard-cell
 area and fails if any of its checks fails for either. The netlist can therefore change by 10% in
 either direction before the arrangement must change. For the frozen netlist the script gives
-these figures (run record signoff-05):
+these figures (run record signoff-06):
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +538,7 @@ ECO provisions
 The ECO moves the update bus to the east edge in the same bit order, tightens the redirect input
 budget to 685 ps and the update budget to 625 ps, and must keep the clock tree, the macros, the
 outline and the other pins as they are, adding or moving at most 4% of the standard-cell instances
-(about 1,430 of the 35,762 in the signed-off design of run record signoff-05). The base revision
+(about 1,313 of the 32,825 in the signed-off design of run record signoff-06). The base revision
 therefore carries no pin on the east edge, clusters the update pins and registers near the
 south-east corner so that the moved pins stay near their registers, and keeps the ECO reserve free
 along the east edge north of them. The base configuration states the redirect budget of 560 ps
@@ -639,8 +641,8 @@ output leaves a register, except ``pred_valid``, which is also gated by the regi
 Measured at sign-off
 --------------------
 
-The base revision passed the sign-off command and the project's own checks (run record
-signoff-05). Figures of paths through a register file, the power and the drop rest on the
+Both revisions passed the sign-off command and the project's own checks (run records signoff-06
+and eco-03, and the release run release-1.0). Figures of paths through a register file, the power and the drop rest on the
 typical-only register-file views and are estimates.
 
 .. list-table::
@@ -652,28 +654,28 @@ typical-only register-file views and are estimates.
      - Measured
    * - Setup at SS
      - 0 ps
-     - +31.2 ps, ``pred_ready`` to the direction unit's held row register (the stall path)
+     - +30.3 ps, ``pred_ready`` to the block register (the stall path)
    * - Hold at SS, TT and FF
      - 0 ps
-     - +27.1, +16.5 and +10.1 ps
+     - +28.5, +16.5 and +10.7 ps
    * - Insertion delay (mean clock arrival at the port registers, SS)
      - 350 ps
-     - 267 ps
+     - 276 ps
    * - Skew at the port registers, SS
      - 62.5 ps
-     - 9.0 ps
+     - 9.1 ps
    * - Slew at the register clock pins, TT
      - 60 ps
-     - 25.8 ps
+     - 26.3 ps
    * - Static IR drop
      - 3%
      - 2.87% (20.1 mV) on VDD, 2.44% on VSS
    * - Power on the workload run, TT
      -
-     - 143.2 mW
+     - 143.1 mW
    * - SLVT cells
      - 28%
-     - 3.9% of the final netlist
+     - 3.3% of the final netlist
    * - Throughput
      - 1.0 blocks per cycle
      - 1.0 blocks per cycle
@@ -734,8 +736,8 @@ Loop path
 
 The loop takes about 1,025 ps, and 1,075 ps with OCV (estimate), which leaves about 135 ps of the
 1,212 ps. That margin is thin at RVT, so the compare and select logic is planned in SLVT cells.
-In the signed-off design SLVT cells are 3.9% of 35,762, and 2.1% of the synthesized netlist,
-against the specification's 28% (run record signoff-05).
+In the signed-off design SLVT cells are 3.3% of the final netlist, and 2.1% of the synthesized
+netlist, against the specification's 28% (run record signoff-06).
 
 Stall path
 ----------
@@ -791,14 +793,14 @@ count. The first synthesis, before the placeholder rule took its present form, g
 Every depth in the range falls well short of the planned count, and 48 comes nearest. With the
 frozen RTL at 48, synthesis gives 26,871 standard cells of 4,088 um2, of which 6,217 are
 flip-flops, and these figures size the outline. The clock tree, the port buffers, the hold buffers
-and the timing repairs bring the signed-off design to 35,762 standard cells besides the taps and
-the fill (run record signoff-05).
+and the timing repairs bring the signed-off design to 32,825 standard cells besides the taps and
+the fill (run record signoff-06).
 
 Power
 -----
 
 The macros add 17 x 2.0 + 2 x 1.2 + 3 x 0.8 = 38.8 mW to the standard cells' power, which comes
 from the activity of the workload run. At the typical supply of 0.7 V the 3% limit allows 21 mV of
-static drop on each rail. On the workload run the signed-off design takes 143.2 mW at TT, of
+static drop on each rail. On the workload run the signed-off design takes 143.1 mW at TT, of
 which 136.6 mW is the register files' power as their Liberty views and the figures above give it
-(run record signoff-05), so the power and the drop are estimates.
+(run record signoff-06), so the power and the drop are estimates.
