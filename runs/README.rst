@@ -43,6 +43,10 @@ the layout deck's markers beyond those that stock blocks show.
 
 The figures of cts-02 are those of its trial on the same placed design after repair at global route,
 with the overflow of the repaired global route. The ECO runs start from the routed design of the sign-off
-run before them (eco-01 from signoff-03, eco-02 from signoff-05, eco-03 from signoff-06) and are timed with the ECO revision's budgets of 685 ps for redirect and 625 ps for update.
-From signoff-04 on, the RTL is the one that settles the second review's cases (commit 60b77df), and the
-figures of synth-01 to eco-01 belong to the RTL frozen at f0aa546.
+run before them (eco-01 from signoff-03, eco-02 from signoff-05, eco-03 from signoff-06) and are timed
+with the ECO revision's budgets of 685 ps for redirect and 625 ps for update. From signoff-04 on, the RTL
+is the one that settles the second review's cases (commit 60b77df), and the figures of synth-01 to eco-01
+belong to the RTL frozen at f0aa546.
+
+``signoff.csv`` holds the main figures of both revisions as the sign-off command wrote them in the release
+run (release-1.0, commit 3c5b982), against which the command's record check compares later runs.

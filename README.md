@@ -24,10 +24,11 @@ takes the tighter budgets (redirect 685 ps, update 625 ps). How the views were m
 reads them is in `doc/integration.rst`.
 
 The release run (run record release-1.0) rebuilt every stage of both revisions from a clean checkout of
-the release commit with `make signoff RECORD=1`, then ran the sign-off command with `--release` on each
-revision. Both gave SIGNOFF PASS with nothing pending. The project's floorplan and scan rules, scan shift,
-reset and SLVT checks passed on both final netlists, and the read-back of the timing models and abstracts
-of both revisions agreed with the routed layouts. The layout figures below are those of signoff-06 and
+commit 3c5b982 with `make signoff RECORD=1`, then ran the sign-off command with `--release` on each
+revision. The commits after 3c5b982 change only documents and run records, and `runs/signoff.csv` holds
+the figures of that run. Both revisions gave SIGNOFF PASS with nothing pending. The project's floorplan
+and scan rules, scan shift, reset and SLVT checks passed on both final netlists, and the read-back of the
+timing models and abstracts of both revisions agreed with the routed layouts. The layout figures below are those of signoff-06 and
 eco-03 on commit a007c8c, which the release run repeated exactly at 4 threads.
 
 What stays open or rests on estimates:
@@ -42,7 +43,8 @@ What stays open or rests on estimates:
 - Hold at FF is +10.7 ps, held by a 10 ps repair margin.
 - Two mutants survive the testbench (a flush write bit of an invalid tagged entry, and the return-stack
   pointer's reset value), each argued equivalent at the ports in run record release-1.0 and not proved so
-  by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued unreachable in the same record.
+  by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued unreachable in the
+  same record.
 - The locked limits give the planned size as 100,000 cells (`cells`, the bar of the size check), while the
   plan spoke of about 50,000. The specified function at `RAS_DEPTH` 48 synthesizes to 26,871 cells, and
   that is the block's planned size; nothing was padded or cut.
@@ -60,7 +62,7 @@ die 177.012 x 117.990 um.
 | Hold at SS and FF, 8 ps uncertainty | +28.5 ps at SS, +10.7 ps at FF (+16.5 ps at TT) | signoff-06 |
 | Insertion delay at most 350 ps | 276 ps mean clock arrival at SS | signoff-06 |
 | Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 9.1 ps | signoff-06 |
-| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | met at every corner; tree unchanged (601 clock buffers and gates); 109 cells moved, none added or resized (0.33%) | eco-03 |
+| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | update setup +349.0 ps, redirect +300.1 ps at SS, hold met at every corner; tree unchanged (601 clock buffers and gates); 109 cells moved, none added or resized (0.33%) | eco-03 |
 | Outline 3:2, long side north, 52% starting utilization; outline goal 20,886 um2 | die 177.012 x 117.990 um (20,886 um2), 52.04% at the floorplan, 54.75% routed | signoff-06 |
 | Planned size: the specified function at `RAS_DEPTH` 48 (the plan's estimate was about 50,000) | 26,871 synthesized; 32,825 placed with the clock tree and 1,465 hold buffers | signoff-06 |
 | SLVT at most 28% of cells | 3.3% of the final netlist | signoff-06 |
@@ -69,6 +71,7 @@ die 177.012 x 117.990 um.
 | One block per cycle | 1.0 blocks per cycle in the workload run | signoff-06 |
 | Redirect reaches fetch in at most 7 cycles | 3 cycles | signoff-06 |
 | Functional and scan-shift modes, full scan, clock gating | both modes timed; 9 chains, 6,217 scan flops, shift simulation with 0 mismatches | signoff-06 |
+| Testbench, coverage and mutants | 12 runs pass; 566 of 566 lines, 291 of 292 branches; 28 of 30 mutants, 20 of 20 in control logic | release-1.0 |
 | Hand-off views true to the layout | timing models within 2 ps of flat timing at SS and FF for every port, abstracts equal to the routed pins | release-1.0 |
 
 ## Building and testing
