@@ -1,9 +1,12 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# twice the planned size: the specified function synthesizes to 26,871 cells at RAS_DEPTH 48
+cells = 54000
 
+# the block's share of the 3% static drop from the bumps to the cells, measured from its supply pins;
+# the core's and chip's grids above those pins take the other 1.5%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
