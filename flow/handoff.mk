@@ -80,7 +80,7 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/mani
 # in a wrapper that holds it as a cell, against flat timing of its routed layout, one corner and side a session.
 # The check reads the hand-off as it stands, so make handoff comes first; a fault run names a damaged model.
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/checks/views
-VIEW_CHECK_CASES ?= base_ss base_ff eco_ss eco_ff
+VIEW_CHECK_CASES ?= base_ss base_tt base_ff eco_ss eco_tt eco_ff
 VIEW_CHECK_TOLERANCE := 2
 VIEW_CHECK_TOOL ?= openroad
 # each revision's budgets, which the hand-off constraints must give as well
