@@ -188,3 +188,16 @@ hold-report: $(FINAL_DIR)/callander_bpu.def flow/hold_report.tcl flow/hold_summa
 hold-report: export HOLD_DATABASE := $(FINAL_DIR)/callander_bpu.odb
 hold-report: export HOLD_SPEF := $(FINAL_DIR)/callander_bpu.spef
 hold-report: export LAYOUT_SDC := $(LAYOUT_SDC)
+
+# the static drop of a sign-off run by place, register file and supply pin, with its map; the colour scale
+# ends at the block's share of the drop
+DROP_IR_DIR ?= $(BUILD)/signoff/ir
+DROP_DEF ?= $(FINAL_DIR)/callander_bpu.def
+DROP_NAME ?= drop
+DROP_LIMIT_MV := 10.5
+.PHONY: drop-report
+drop-report: flow/drop_report.py
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/drop_report.py --ir $(DROP_IR_DIR) --def $(DROP_DEF) $(addprefix --lef ,$(filter %fakeregfile_128x64.lef \
+	  %fakeregfile_64x64.lef %fakeregfile_32x46.lef,$(LAYOUT_LEFS))) --limit-mv $(DROP_LIMIT_MV) \
+	  --png $(REPORT_DIR)/$(DROP_NAME).png | tee $(REPORT_DIR)/$(DROP_NAME).txt
