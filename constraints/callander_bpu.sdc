@@ -21,10 +21,8 @@ if {$sdc_mode eq "func"} {
   # functional mode holds the scan flip-flops on their data inputs and the clock gates on their enables
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$sdc_mode eq "shift"} {
-  # shift mode holds the scan flip-flops on their scan inputs and every clock gate open
-  set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode leaves scan_en free, so that its own net to every scan and clock-gate enable is timed on the
+# scan budget. The functional paths that are then timed again at the shift period are harmless.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -11,3 +11,11 @@ set_input_delay {*}$ring_clock -max 500 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max 500 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
+
+# scan_en also switches chain 8, which shifts on ring_clk
+# Only the shift mode times it against ring_clk. The flow and synthesis leave it out, since its margin there
+# is wide and the extra clock moved synthesis by 81 cells.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$ring_clock -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+}

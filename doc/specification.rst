@@ -100,7 +100,7 @@ Clocks, modes and resets
    * - ``scan_en``
      - Scan enable
      - 0 by case analysis
-     - 1 by case analysis
+     - timed as an input, high while the chains shift
 
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an
 asynchronous one. Each reset input passes a two-stage synchronizer in its own domain, and the

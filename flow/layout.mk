@@ -161,10 +161,11 @@ $(ROUTE_DIR)/callander_bpu.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
 $(FINAL_DIR)/callander_bpu.def: export LAYOUT_ROUTED := $(ROUTE_DIR)/callander_bpu.odb
 $(FINAL_DIR)/callander_bpu.def: export LAYOUT_OUT := $(FINAL_DIR)
 
-# reports for the run records: the clock trees of the final design, and its hold buffers by the endpoints
-# that they serve, one session a corner and mode
+# reports for the run records: the clock trees of the final design, its hold buffers by the endpoints
+# that they serve, one session a corner and mode, and the scan enable's endpoints in shift mode, one
+# session a corner
 REPORT_DIR := $(LAYOUT_BUILD)/reports
-.PHONY: tree-report hold-report
+.PHONY: tree-report hold-report scan-enable-report
 tree-report: $(FINAL_DIR)/callander_bpu.def flow/clock_tree_report.tcl
 	@mkdir -p $(REPORT_DIR)
 	$(call run_stage,flow/clock_tree_report.tcl,$(REPORT_DIR)/tree.log)
@@ -189,6 +190,20 @@ hold-report: export HOLD_DATABASE := $(FINAL_DIR)/callander_bpu.odb
 hold-report: export HOLD_SPEF := $(FINAL_DIR)/callander_bpu.spef
 hold-report: export LAYOUT_SDC := $(LAYOUT_SDC)
 
+SCAN_ENABLE_CORNERS := ss ff
+scan-enable-report: $(FINAL_DIR)/callander_bpu.def flow/scan_enable_report.tcl
+	@mkdir -p $(REPORT_DIR)
+	@for corner in $(SCAN_ENABLE_CORNERS); do \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_OUT=$(REPORT_DIR)/scan_enable_$$corner.txt \
+	    $(PNR_RUN) flow/scan_enable_report.tcl > $(REPORT_DIR)/scan_enable_$$corner.log 2>&1 || \
+	    { tail -n 20 $(REPORT_DIR)/scan_enable_$$corner.log; exit 1; }; \
+	  grep -A 4 '== classes' $(REPORT_DIR)/scan_enable_$$corner.txt; \
+	done
+
+scan-enable-report: export SCAN_ENABLE_DATABASE := $(FINAL_DIR)/callander_bpu.odb
+scan-enable-report: export SCAN_ENABLE_SPEF := $(FINAL_DIR)/callander_bpu.spef
+scan-enable-report: export LAYOUT_SDC := $(LAYOUT_SDC)
+
 # the static drop of a sign-off run by place, register file and supply pin, with its map; the colour scale
 # ends at the block's share of the drop
 DROP_IR_DIR ?= $(BUILD)/signoff/ir
@@ -201,3 +216,4 @@ drop-report: flow/drop_report.py
 	python3 flow/drop_report.py --ir $(DROP_IR_DIR) --def $(DROP_DEF) $(addprefix --lef ,$(filter %fakeregfile_128x64.lef \
 	  %fakeregfile_64x64.lef %fakeregfile_32x46.lef,$(LAYOUT_LEFS))) --limit-mv $(DROP_LIMIT_MV) \
 	  --png $(REPORT_DIR)/$(DROP_NAME).png | tee $(REPORT_DIR)/$(DROP_NAME).txt
+

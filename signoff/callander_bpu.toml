@@ -43,47 +43,49 @@ modes = ["func"]
 input_ns = [0.0, 0.560]
 
 # resets
+# Shift mode leaves scan_en free, and the crossing check takes it as 0 there, so each functional crossing
+# is found in both modes.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset pin, sampled by the two-stage chain core_reset on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous ring reset pin, sampled by the two-stage chain ring_reset on ring_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_reset.second*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "synchronized core reset, read on ring_clk through ring.core_reset_sync as the core-in-reset flag"
 
 # register ring handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring.request*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request toggle of the control bundle, into ring.core_side.request_sync on clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring.core_side.acknowledge*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "acknowledge toggle of the counter snapshot, into ring.acknowledge_sync on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring.sent_control*", "ring.sent_flush*", "ring.sent_fresh*", "ring.sent_live*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "control bundle, held from the request toggle until its acknowledge and taken on clk when the synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring.core_side.snapshot*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
 
 # insertion delay of the core clock, the specification's 350 ps

@@ -88,8 +88,10 @@ scan, reset and SLVT checks. Other targets:
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
 `make views`, `make handoff` (the hand-off folders of both revisions), `make check-views` and
 `make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts),
-`make tree-report` and `make hold-report` (the clock trees, and the hold buffers by the endpoints that they
-serve), `make signoff` (builds both revisions and the hand-off, then runs the full sign-off of both
+`make tree-report`, `make hold-report`, `make scan-enable-report` and `make drop-report` (the clock trees,
+the hold buffers by the endpoints that they serve, the endpoints of `scan_en` in shift mode with their slack,
+and the static drop of the last sign-off run by place, register file and supply pin, with its map), `make signoff`
+(builds both revisions and the hand-off, then runs the full sign-off of both
 revisions, the own checks on their final netlists and the read-back, outside CI; `RECORD=1` renews
 `runs/signoff.csv`), and for the ECO revision `make eco`, `make eco-except` (rewrites the frozen check's
 exceptions from the comparison after the base changes) and `make eco-signoff`. `tests/check_faults.sh`
