@@ -19,20 +19,20 @@ keep = ["ports", "logic", "clock_tree", "outline", "placement", "pins", "pin_ord
 # cell names change with each synthesis.
 except = [
   "update_*",
-  "hold6499", "hold6685", "hold6690", "hold6692", "hold6694", "hold6702", "hold6704", "hold6709",
-  "hold6714", "hold6718", "hold6724", "hold6726", "hold6728", "hold6730", "hold6732", "input3815",
-  "input3816", "input3817", "input3819", "input3820", "input3822", "input3823", "input3824", "input3825",
-  "input3826", "input3827", "input3828", "input3829", "input3830", "input3831", "input3832", "input3833",
-  "input3834", "input3835", "input3836", "input3837", "input3838", "input3839", "input3840", "input3841",
-  "input3842", "input3843", "input3844", "input3845", "input3846", "input3847", "input3848", "input3849",
-  "input3850", "input3851", "input3852", "input3853", "input3855", "input3856", "input3857", "input3860",
-  "input3861", "input3862", "input3863", "input3864", "input3865", "input3866", "input3868", "input3869",
-  "input3870", "input3871", "input3872", "input3873", "input3874", "input3876", "input3877", "input3879",
-  "input3880", "input3882", "input3884", "input3885", "input3886", "input3887", "input3888", "input3889",
-  "input3890", "input3892", "input3893", "input3894", "input3897", "input3898", "input3899", "input3900",
-  "input3901", "input3902", "input3903", "input3904", "input3905", "input3906", "input3907", "input3908",
-  "input3909", "input3910", "input3911", "input3912", "input3913", "input3914", "input3915", "input3918",
-  "input3919", "input3920", "input3921", "input3922", "input3923"
+  "hold6103", "hold6112", "hold6115", "hold6118", "hold6121", "hold6124", "hold6127", "hold6130",
+  "hold6133", "hold6136", "hold6139", "hold6142", "hold6145", "hold6148", "hold6154", "hold6157",
+  "hold6160", "hold6166", "hold6196", "input3815", "input3816", "input3817", "input3818", "input3820",
+  "input3821", "input3824", "input3825", "input3826", "input3827", "input3829", "input3831", "input3832",
+  "input3833", "input3834", "input3835", "input3836", "input3837", "input3839", "input3840", "input3842",
+  "input3843", "input3844", "input3847", "input3848", "input3849", "input3851", "input3855", "input3856",
+  "input3857", "input3858", "input3859", "input3860", "input3862", "input3863", "input3864", "input3866",
+  "input3867", "input3869", "input3870", "input3871", "input3872", "input3873", "input3874", "input3875",
+  "input3876", "input3877", "input3878", "input3879", "input3880", "input3881", "input3882", "input3883",
+  "input3884", "input3885", "input3886", "input3887", "input3888", "input3889", "input3890", "input3891",
+  "input3892", "input3893", "input3894", "input3895", "input3896", "input3897", "input3898", "input3899",
+  "input3900", "input3901", "input3902", "input3904", "input3905", "input3906", "input3907", "input3908",
+  "input3909", "input3911", "input3912", "input3913", "input3914", "input3915", "input3916", "input3917",
+  "input3918", "input3919", "input3921", "input3922", "input3923"
 ]
 reason = "the update pins move to the east edge in the same order, the buffer that each feeds moves beside it, and hold repair on the moved paths adds or resizes buffers"
 
@@ -76,47 +76,49 @@ modes = ["func"]
 input_ns = [0.0, 0.625]
 
 # resets
+# Shift mode leaves scan_en free, and the crossing check takes it as 0 there, so each functional crossing
+# is found in both modes.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset pin, sampled by the two-stage chain core_reset on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous ring reset pin, sampled by the two-stage chain ring_reset on ring_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_reset.second*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "synchronized core reset, read on ring_clk through ring.core_reset_sync as the core-in-reset flag"
 
 # register ring handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring.request*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "request toggle of the control bundle, into ring.core_side.request_sync on clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring.core_side.acknowledge*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "acknowledge toggle of the counter snapshot, into ring.acknowledge_sync on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring.sent_control*", "ring.sent_flush*", "ring.sent_fresh*", "ring.sent_live*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "control bundle, held from the request toggle until its acknowledge and taken on clk when the synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring.core_side.snapshot*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
 
 # insertion delay of the core clock, the specification's 350 ps
