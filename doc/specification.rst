@@ -567,9 +567,44 @@ The grid has M1 and M2 rails, M5 and M6 straps as the platform draws them, densi
 macros, and M7 and M8 straps. The block's supply pins are its M8 straps. Signals stay on M1 to M7.
 The static drop on each rail is at most 3% of the supply at the workload's power, with 2 mW added
 for each 128x64 macro, 1.2 mW for each 64x64 and 0.8 mW for each 32x46. The limit holds for the
-whole path from the chip's bumps to the cells, and the drops of the levels add. The block is
-measured from its M8 supply pins with ideal supplies there, and the core's and chip's grids above
-those pins must fit in what the block leaves of the 3%, as the integration notes give it.
+whole path from the chip's bumps to the cells, and the drops of the levels add. The block takes at
+most 1.5% of the 0.7 V supply (10.5 mV) on each rail, measured from its M8 supply pins with ideal
+supplies there, and the core's and chip's grids above those pins take the other 1.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 26 36
+
+   * - Layer
+     - Width and pitch (um)
+     - Where
+     - Connects to
+   * - M1, M2
+     - 0.018, every row
+     - Rails along the rows
+     - Each other, and M5 by stacked vias
+   * - M5
+     - 0.12, 5.4; 2.16 over macros
+     - Straps across the core, and over each macro onto its M4 rails
+     - M6
+   * - M6
+     - 0.288, 5.4; 2.16 over the checkpoint macros
+     - Straps across the core
+     - M7
+   * - M7
+     - 0.544, 10.8; 3.2 over the checkpoint macros
+     - Straps across the core
+     - M8
+   * - M8
+     - 1.6, 5.4 for each rail
+     - Supply pins across the core, from the south edge row to the north edge row
+     -
+
+The M8 pins take no signal track, so they stand close enough that no M7 strap carries a row's
+current more than 2.7 um. Each checkpoint register file draws about 7.5 mA on each rail on a
+footprint 6.08 um wide, so it has a grid of its own with denser M6 and an M7 strap over it, which
+gives its current 16 M5 to M6 vias and a short way up to the pins (run record grid-01). A halo
+keeps the core straps 2 um off each macro's long sides, where its pins are, and 1 um off its ends.
 
 Scan
 ====
