@@ -92,17 +92,22 @@ def where(shapes, units):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="pins of a block's abstract against its routed DEF, and of the "
-                                                 "ECO's abstract against the base's")
+    parser = argparse.ArgumentParser(description="pins of a block's abstract against its routed DEF, of the "
+                                                 "ECO's abstract against the base's, and of each abstract's signal "
+                                                 "pins against a previous release's")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--revision", action="append", nargs=3, required=True, metavar=("NAME", "LEF", "DEF"))
     parser.add_argument("--base", help="revision that the others may differ from only in the moved pins")
     parser.add_argument("--moved", action="append", default=[], help="pin pattern")
+    parser.add_argument("--previous", action="append", nargs=2, default=[], metavar=("NAME", "LEF"),
+                        help="a previous release's abstract of the revision NAME, whose signal pins must stay")
+    parser.add_argument("--previous-label", default="the previous release")
     args = parser.parse_args()
 
-    failures, macros = [], {}
+    failures, macros, units_of = [], {}, {}
     for name, lef, layout in args.revision:
         units, size, pins = def_pins(layout)
+        units_of[name] = units
         macro = macros[name] = lef_macro(lef, args.cell, units)
         count = len(failures)
         print(f"{name}: {len(pins)} pins in {layout}, {len(macro['pins'])} in {lef}")
@@ -144,6 +149,38 @@ def main():
             if len(failures) == count:
                 print(f"PASS  {name}: the abstract differs from {args.base}'s in {len(moved)} pins, all of "
                       f"{', '.join(args.moved)}")
+
+    # each revision against a previous release of it: the outline and every signal pin equal, the supply pins
+    # listed with their shapes
+    label = args.previous_label
+    for name, lef in args.previous:
+        if name not in macros:
+            sys.exit(f"abstract_pins: no revision {name} for the previous abstract {lef}")
+        macro, units = macros[name], units_of[name]
+        previous = lef_macro(lef, args.cell, units)
+        count = len(failures)
+        if macro["head"] != previous["head"]:
+            failures.append(f"{name}: the abstract's outline or class differs from {label}'s")
+        supply = {pin for pins in (macro["pins"], previous["pins"]) for pin, (_, use, _) in pins.items()
+                  if use in ("POWER", "GROUND")}
+        signals = sorted((set(macro["pins"]) | set(previous["pins"])) - supply)
+        for pin in signals:
+            if pin not in previous["pins"]:
+                failures.append(f"{name}: signal pin {pin} is not in {label}'s abstract")
+            elif pin not in macro["pins"]:
+                failures.append(f"{name}: signal pin {pin} of {label} is missing")
+            elif macro["pins"][pin][0] != previous["pins"][pin][0]:
+                failures.append(f"{name}: signal pin {pin} is {macro['pins'][pin][0]}, "
+                                f"{previous['pins'][pin][0]} in {label}")
+            elif macro["pins"][pin][2] != previous["pins"][pin][2]:
+                failures.append(f"{name}: signal pin {pin} lies at {where(macro['pins'][pin][2], units)}, "
+                                f"at {where(previous['pins'][pin][2], units)} in {label}")
+        for pin in sorted(supply):
+            before, after = previous["pins"].get(pin), macro["pins"].get(pin)
+            print(f"{name}: supply pin {pin}: {len(before[2]) if before else 'no'} shapes in {label}, "
+                  f"{len(after[2]) if after else 'no'} now")
+        if len(failures) == count:
+            print(f"PASS  {name}: the outline and all {len(signals)} signal pins equal those of {label}")
 
     for failure in failures:
         print(f"FAIL  {failure}")

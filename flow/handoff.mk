@@ -31,7 +31,7 @@ define handoff_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(2)
 endef
 
-.PHONY: handoff check-views check-abstracts
+.PHONY: handoff check-views check-abstracts previous-abstracts
 
 define handoff_rules
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_COPIES) $(HANDOFF_MADE) $(HANDOFF_EXTRA_$(1)))
@@ -125,10 +125,29 @@ check-views: checks/view_wrapper.py checks/port_timing.tcl checks/compare_views.
 	  --case '$(subst _, ,$(case))' $(addprefix $(VIEW_CHECK_DIR)/$(case)/,model.txt flat.txt ports.json table.txt)) \
 	  | tee $(VIEW_CHECK_DIR)/summary.txt
 
-# every pin of each abstract where the routed DEF has it, and the ECO's abstract against the base's
+# every pin of each abstract where the routed DEF has it, the ECO's abstract against the base's, and each
+# revision's outline and signal pins against release 1.0's abstract of it, which the core's floorplan was made from
 ABSTRACT_LEF_base ?= $(HANDOFF_DIR)/base/callander_bpu.lef
 ABSTRACT_LEF_eco ?= $(HANDOFF_DIR)/eco/callander_bpu.lef
+PREVIOUS_RELEASE := 1.0
+PREVIOUS_COMMIT := 3c5b982
+PREVIOUS_DIR := checks/release-$(PREVIOUS_RELEASE)
+ABSTRACT_PREVIOUS_base ?= $(PREVIOUS_DIR)/callander_bpu_base.lef
+ABSTRACT_PREVIOUS_eco ?= $(PREVIOUS_DIR)/callander_bpu_eco.lef
 check-abstracts: checks/abstract_pins.py
 	python3 checks/abstract_pins.py --cell $(TOP) \
 	  $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision) $(ABSTRACT_LEF_$(revision)) $(HANDOFF_DIR)/$(revision)/callander_bpu.def) \
-	  --base base $(addprefix --moved ,$(foreach pattern,$(ECO_MOVED_PINS),'$(pattern)'))
+	  --base base $(addprefix --moved ,$(foreach pattern,$(ECO_MOVED_PINS),'$(pattern)')) \
+	  $(foreach revision,$(HANDOFF_REVISIONS),--previous $(revision) $(ABSTRACT_PREVIOUS_$(revision))) \
+	  --previous-label 'release $(PREVIOUS_RELEASE)'
+
+# the generator of release 1.0's abstracts in checks/: its own hand-off rules, from its commit, in build/previous
+previous-abstracts:
+	rm -rf $(BUILD)/previous
+	mkdir -p $(BUILD)/previous
+	git archive $(PREVIOUS_COMMIT) | tar -x -C $(BUILD)/previous
+	$(MAKE) -C $(BUILD)/previous $(foreach revision,$(HANDOFF_REVISIONS),build/handoff/$(revision)/callander_bpu.lef)
+	mkdir -p $(PREVIOUS_DIR)
+	for revision in $(HANDOFF_REVISIONS); do \
+	  cp $(BUILD)/previous/build/handoff/$$revision/callander_bpu.lef $(PREVIOUS_DIR)/callander_bpu_$$revision.lef; done
+	sha256sum $(foreach revision,$(HANDOFF_REVISIONS),$(PREVIOUS_DIR)/callander_bpu_$(revision).lef)

@@ -87,7 +87,9 @@ scan, reset and SLVT checks. Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
 `make views`, `make handoff` (the hand-off folders of both revisions), `make check-views` and
-`make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts),
+`make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts, and
+of the abstracts' signal pins against release 1.0's in `checks/release-1.0`, which `make previous-abstracts`
+rebuilds from that release's commit),
 `make tree-report`, `make hold-report`, `make scan-enable-report` and `make drop-report` (the clock trees,
 the hold buffers by the endpoints that they serve, the endpoints of `scan_en` in shift mode with their slack,
 and the static drop of the last sign-off run by place, register file and supply pin, with its map), `make signoff`
@@ -117,7 +119,7 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check and the tree and hold reports |
 | `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets |
-| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, and the read-back of the hand-off views |
+| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views, and release 1.0's abstracts (generated) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
