@@ -8,8 +8,11 @@ on the base's routed database, moves the update bus to the east edge and meets t
 for branch resolution on that side. The ports, registers and their behaviour are defined in the
 Callander-BPU interface document, and the floorplan and budgets in the Callander-BPU specification.
 
-Figures in these notes come from run records signoff-06 and eco-03, on commit a007c8c, unless a
-sentence names another source.
+Figures in these notes are those of release 1.1, from the release run of commit c01c52b (run record
+release-1.1), unless a sentence names another source. Release 1.1 differs from release 1.0 in its
+power grid and supply pins, and in the layout that the new grid brought with it. The RTL, the
+outline, the macros and every signal pin are those of release 1.0, so a core floorplan made from
+the 1.0 abstracts still holds.
 
 Hand-off views
 ==============
@@ -103,8 +106,9 @@ west or south end. The LEF abstract of each revision gives every pin's layer and
      - West, 32.2 to 79.8 um
      - As the base
    * - Supplies ``VDD`` and ``VSS``
-     -
-     - M8 straps across the core
+     - 2
+     - M8 straps across the core, 1.6 um wide, each rail every 5.4 um: 21 shapes on VDD and 22 on
+       VSS, from the south edge row to the north edge row
      - As the base
 
 In the ECO revision the update pins keep the base's bit order. The westmost update pin on the south
@@ -127,7 +131,7 @@ Clocks and resets
    * - ``clk``
      - Core clock
      - 1.25 ns in functional mode, 10 ns in shift mode. The specification's insertion delay is at
-       most 350 ps. The mean arrival at the registers is 276.2 ps at SS.
+       most 350 ps. The mean arrival at the registers is 269.2 ps at SS.
    * - ``ring_clk``
      - Register ring clock, asynchronous to ``clk``
      - 10 ns in both modes
@@ -139,7 +143,9 @@ Clocks and resets
      - Low for at least two ``ring_clk`` periods with the clock running. Held high in shift mode.
    * - ``scan_en``
      - Scan enable, also the test enable of every clock gate
-     - Low in functional mode, high in shift mode
+     - Low in functional mode, held by case analysis. High while the chains shift. In shift mode
+       it is timed as an input on the 500 ps budget against ``clk``, and against ``ring_clk`` for
+       chain 8, to every scan flip-flop's select and every clock gate's test enable.
 
 Each reset passes a two-stage synchronizer in its own domain, and either domain can be reset alone
 while the other runs. The first redirect or update that the core takes is the one sampled at the
@@ -212,16 +218,16 @@ register with the same arrivals.
      - SS, late and early (ps)
      - FF, late and early (ps)
    * - ``clk``
-     - ``select.block_q[30]$_DFFE_PP_/CLK``
-     - 298.3, 256.4
-     - 168.6, 146.2
+     - ``ras.g_entry[19].value_q[10]$_SDFF_PP0_/CLK``
+     - 287.6, 245.5
+     - 165.0, 142.2
    * - ``ring_clk``
-     - ``ring.counter_copy[0]$_SDFFE_PP0P_/CLK``
-     - 124.8, 105.1
-     - 63.6, 54.2
+     - ``ring.control_register[2]$_DFFE_PP_/CLK``
+     - 121.0, 101.5
+     - 62.1, 52.9
 
 These arrivals were measured by the hand-off's reference stage on the base revision's final
-database of signoff-06, with the clock port driven as in the block's constraints. A top that
+database of the release run, with the clock port driven as in the block's constraints. A top that
 times its own paths to the block from the model needs none of this, since the model's arcs already
 hold the block's clock insertion delay.
 
@@ -236,7 +242,7 @@ holds the early times.
 Setup and hold arcs carry the block's 5% derates and the 10% derates of the register files. The
 clock-to-output arcs and the insertion delay are nominal, so the top must apply the same 5% cell
 and net derates that the block's constraints set, which then derate those arcs as they derate the
-top's own cells. The insertion delay of ``clk`` in the SS model runs from 232.8 to 294.9 ps without
+top's own cells. The insertion delay of ``clk`` in the SS model runs from 237.6 to 298.9 ps without
 derates, the shortest to a register file's read clock.
 
 The asynchronous resets carry a bound instead of a budget (``set_max_delay -ignore_clock_latency``
@@ -251,9 +257,9 @@ hold of ``pred_ready``, which selects the register files' read address.
 Reading the views back
 ======================
 
-``make check-views`` reads the hand-off as the core will. For each revision at SS and FF it times a
-wrapper netlist that holds the block as one cell, from the LEF abstract and the timing model alone,
-with the block's clocks, drivers, loads and derates, and with the port delays moved by the
+``make check-views`` reads the hand-off as the core will. For each revision at SS, TT and FF it
+times a wrapper netlist that holds the block as one cell, from the LEF abstract and the timing model
+alone, with the block's clocks, drivers, loads and derates, and with the port delays moved by the
 reference arrivals. It times the same corner flat from the routed DEF, the SPEF and the block's
 own constraints, one session for each side and corner. It then compares, port by port, the setup
 and hold slack and the early and late clock-to-output time, and the insertion delay of each clock.
@@ -261,56 +267,71 @@ A figure more than 2 ps from its flat figure fails the check, and so does any mi
 budgets are held by the check itself and compared with the hand-off constraints. The full table of
 each case is in ``build/handoff/checks/views``.
 
-On the base revision in signoff-06 the model and the flat timing agreed within 0.7 ps on every
-port but the two resets, whose bound is not compared, and within 1.1 ps on the insertion delay.
-The table gives the worst figure of each interface, model against flat, in ps.
+On the base revision the model and the flat timing agreed within 0.8 ps on every port but the two
+resets, whose bound is not compared, and within 0.4 ps on the insertion delay, at every corner. The
+table gives the worst figure of each interface, model against flat, in ps. The ECO revision agrees
+as closely, with its own redirect and update figures (run record release-1.1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 19 19 19 19
+   :widths: 16 7 13 13 13 13 13 12
 
    * - Interface
      - Ports
      - Setup, SS
      - Hold, SS
+     - Setup, TT
+     - Hold, TT
      - Setup, FF
      - Hold, FF
-   * - Fetch in (estimate at FF)
+   * - Fetch in (estimate)
      - 1
-     - 26.9 / 26.8
-     - 54.2 / 54.2
-     - 168.4 / 168.4
-     - 15.7 / 15.7
+     - 29.2 / 29.2
+     - 66.2 / 66.2
+     - 123.6 / 123.5
+     - 37.9 / 38.0
+     - 174.4 / 174.4
+     - 15.7 / 15.8
    * - Fetch out
      - 67
-     - 88.2 / 88.7
-     - 123.3 / 123.5
-     - 240.7 / 241.0
-     - 59.6 / 59.7
+     - 64.0 / 64.6
+     - 169.5 / 169.7
+     - 176.4 / 176.7
+     - 115.3 / 115.5
+     - 240.3 / 240.6
+     - 83.8 / 83.9
    * - Redirect in
      - 59
-     - 425.0 / 425.1
-     - 72.3 / 72.2
-     - 542.8 / 542.8
-     - 23.9 / 23.9
+     - 398.2 / 398.1
+     - 77.8 / 77.8
+     - 488.0 / 488.0
+     - 47.5 / 47.6
+     - 530.0 / 530.1
+     - 28.6 / 28.7
    * - Update in
      - 125
-     - 483.3 / 483.4
-     - 47.2 / 47.1
-     - 598.0 / 598.0
-     - 20.1 / 20.1
+     - 477.0 / 477.0
+     - 63.9 / 63.8
+     - 556.9 / 556.9
+     - 33.4 / 33.4
+     - 599.4 / 599.4
+     - 14.7 / 14.8
    * - Ring in
      - 17
-     - 5294.6 / 5294.5
-     - 37.3 / 37.5
-     - 5641.3 / 5641.1
-     - 11.1 / 11.4
+     - 5297.9 / 5297.8
+     - 38.5 / 38.7
+     - 5521.5 / 5521.3
+     - 22.6 / 22.9
+     - 5643.1 / 5642.8
+     - 11.7 / 12.0
    * - Ring out
      - 17
-     - 5757.5 / 5758.1
-     - 140.8 / 140.5
-     - 5869.7 / 5870.2
-     - 62.7 / 62.4
+     - 5755.3 / 5756.1
+     - 140.6 / 140.3
+     - 5827.6 / 5828.1
+     - 91.1 / 90.8
+     - 5868.3 / 5868.7
+     - 62.9 / 62.6
 
 Before the models timed the inputs of one gate one by one, the place-and-route tool timed them as
 switching together, and an AO332 cell in the ring's data path whose two inputs share one net came
@@ -398,32 +419,44 @@ Macros and power
      - 2.4 mW
 
 The macro powers, 38.8 mW in all, are added to the standard cells' power from the workload's
-activity for the static drop analysis. The block takes 143.1 mW on the workload and drops 2.87%
-(20.1 mV) on VDD and 2.44% (17.1 mV) on VSS, measured with ideal supplies at its M8 supply pins. The
-ECO revision gives the same figures.
+activity for the static drop analysis. The block takes 143.2 mW on the workload and drops 1.04%
+(7.26 mV) on VDD and 1.10% (7.68 mV) on VSS, measured with ideal supplies on every M8 supply
+pin over its whole length. The worst VDD drop is at a register file of the target buffer (group 0,
+way 1, by the north edge) and the worst VSS drop at the upper register file of direction table 3.
+The ECO revision gives the same figures at the same places.
 
 The specification's limit of 3% of the 0.7 V supply (21 mV) on each rail holds for the whole path
-from the bumps to the cells, and the drops of the levels add. The core's grid, the chip's grid and
-the bumps above the block's supply pins must therefore share what the block leaves:
+from the bumps to the cells, and the drops of the levels add. The block takes at most 1.5% of it,
+and the core's grid, the chip's grid and the bumps above the block's supply pins share the other
+1.5%:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 27 27
+   :widths: 14 22 22 24 18
 
    * - Rail
-     - The block
-     - Left for the core and chip
-     - Limit
+     - The block's share
+     - The block, measured
+     - The core and chip
+     - Whole path
    * - VDD
-     - 2.87% (20.1 mV)
-     - 0.13% (0.9 mV)
+     - 1.5% (10.5 mV)
+     - 1.04% (7.26 mV)
+     - 1.5% (10.5 mV)
      - 3% (21 mV)
    * - VSS
-     - 2.44% (17.1 mV)
-     - 0.56% (3.9 mV)
+     - 1.5% (10.5 mV)
+     - 1.10% (7.68 mV)
+     - 1.5% (10.5 mV)
      - 3% (21 mV)
 
-The power and the drop are estimates, since 136.6 mW of the 143.1 mW is the register files' power
+The block's figure holds every one of its 43 M8 supply pins at the supply along its whole length,
+so the core's grid must join each of them, normally by M9 straps across them. The drop along the
+M8 pins between those straps, and any pin that the core's grid leaves unjoined, belong to the
+core's share. Release 1.0's supply pins stood 21.6 um apart, 5 on VDD and 6 on VSS, and the block
+took 2.87% and 2.44% of the limit there. The new pins replace them.
+
+The power and the drop are estimates, since 136.6 mW of the 143.2 mW is the register files' power
 as their Liberty views and the figures above give it.
 
 What rests on estimates
@@ -437,8 +470,11 @@ checks that are weaker than a full sign-off:
 - LVS takes the register files as black boxes on their LEF pins, since the kit has no layout for
   them and the GDS holds them as empty cells. The kit has no LVS deck either, so the GDS's metal
   and vias were traced to the cells' pins and no device was extracted.
-- DRC of the base revision ran on 44 of the die's 216 windows. Its 30,480 markers lie in 14 rules
-  that stock blocks break too, and these rule classes are not judged.
+- The static drop was analysed at the workload's activity only, and the dynamic drop not at all.
+- DRC of the base revision ran on 44 of the die's 216 windows. Its 47,928 markers lie in 14 rules
+  that stock blocks break too, and these rule classes are not judged. The largest class,
+  V7.M8.AUX.2 (21,288 markers, 5,509 in release 1.0), lies at the M7 to M8 via arrays under the
+  supply pins and asks each V7 cut to be exactly as wide as the M8 wire across it.
 
 ECO revision
 ============
@@ -449,8 +485,8 @@ The ECO revision is made on the base's routed database and changes only these th
   south-east corner, in the same bit order.
 - The redirect input budget becomes 685 ps and the update input budget 625 ps.
 - The buffer that each update pin feeds moves beside its new pin (109 buffers, since 16 update
-  inputs are not read). Hold repair runs again on the moved paths, and in eco-03 it added and
-  resized nothing.
+  inputs are not read). Repair runs again on the moved paths, and in the release run it added
+  nothing and resized one input buffer (``BUFx2`` to ``BUFx4``).
 
 The clock tree is frozen. No clock buffer or gate is added, removed, resized or moved, and any new
 flip-flop would join an existing clock leaf and scan chain. The macros, the outline and every other
@@ -463,8 +499,8 @@ pin stay where they are, so only the update bus needs a new connection at the to
    * - Comparison with the base
      - ECO revision
    * - Clock buffers and gates
-     - 601, unchanged
+     - 494, unchanged
    * - Standard cells added, removed, resized, moved
-     - 0, 0, 0, 109
-   * - Standard cells touched, against the 1,313 allowed (4% of 32,825)
+     - 0, 0, 1, 109
+   * - Standard cells touched, against the 1,315 allowed (4% of 32,874)
      - 109 (0.33%)

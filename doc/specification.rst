@@ -248,12 +248,12 @@ north macro row closest to the north edge is taken.
    * - Utilization at the floorplan
      - 52.04%, with about 4,665 um2 of standard cells after the scan swap and the taps
    * - Utilization of the signed-off design
-     - 54.75%, with 32,825 standard cells of 5,072 um2 besides the taps
+     - 54.88%, with 32,874 standard cells of 5,098 um2 besides the taps
 
-These figures are those of the frozen RTL (run record signoff-06). The floorplan and scan check
+These figures are those of the frozen RTL (run record release-1.1). The floorplan and scan check
 accepts 51% to 53% and a die within 1% of 3:2. Hold buffers are not part of the sizing. They are
 added after the clock tree, and with the clock tree, the port buffers and the timing repairs they
-raise the utilization from 52.04% at the floorplan to 54.75% in the signed-off design. Coordinates
+raise the utilization from 52.04% at the floorplan to 54.88% in the signed-off design. Coordinates
 in this section are in um from the south-west corner of the die.
 
 Regions
@@ -418,15 +418,15 @@ between a write register and its macro, about 25 ps must be added at worst. Two 
 Run record place-01 estimates 486 hold buffers in all, 215 of them at macro write inputs, with
 ideal clocks at FF, and 1,165 and 436 with 20 ps more latency at the register-file clock pins.
 These figures are estimates, because they rest on ideal clocks and on the typical-only
-register-file views. The signed-off design holds 1,465 hold buffers in all (run record signoff-06),
-555 of them at macro write inputs, far fewer than the 5,295 for which the channels are sized. Each
+register-file views. The signed-off design holds 1,693 hold buffers in all (run record release-1.1),
+685 of them at macro write inputs, far fewer than the 5,295 for which the channels are sized. Each
 macro's clock is fed from the net of its write registers, so that the hold check at its write
 inputs shares most of the clock path (run record cts-02).
 
 During global placement each channel is held to 44% density, and a soft blockage 3 um deep covers
 each of the 14 open channel ends (mouths) to keep other logic out. Rows stop 2 um from every
 macro, and no M5 strap of the power grid runs over a pin edge. In the placement of run record
-signoff-06 the channels use 6.6% to 27.4% of their rows before hold buffers.
+release-1.1 the channels use 6.8% to 27.4% of their rows before hold buffers.
 
 Row gaps
 --------
@@ -448,7 +448,7 @@ south edge of the core, clear of the update registers, up to the halo of the sec
 to 174.9, y 24.2 to 36.9, 12.7 um tall). Placement leaves it empty, and the ECO can still use it.
 It must take buffers for 4% of the 26,871 synthesized cells (1,075 ``BUFx2_ASAP7_75t_R``) at half
 density, which needs about 7.9 um of height over its width, and the floorplan script fails if it is
-shorter. The placement of run record signoff-06 leaves 0.8% density in the reserve against an
+shorter. The placement of run record release-1.1 leaves 0.8% density in the reserve against an
 average of 41.6%.
 
 Pins
@@ -457,7 +457,8 @@ Pins
 Pins on the north and south edges are on M5 and those on the west edge on M4, each on its own
 track. The base revision carries no pin on the east edge. Positions are along the edge from its
 west or south end. Pin placement keeps each interface within its stretch, and the last column
-gives where the pins of the signed-off design lie (run record signoff-06).
+gives where the pins of the signed-off design lie (run record signoff-06). Release 1.1 keeps every
+signal pin where release 1.0 has it (run record release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +502,7 @@ Size margin
 The floorplan script lays the same arrangement out again for 90% and 110% of the standard-cell
 area and fails if any of its checks fails for either. The netlist can therefore change by 10% in
 either direction before the arrangement must change. For the frozen netlist the script gives
-these figures (run record signoff-06):
+these figures (run record release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +539,7 @@ ECO provisions
 The ECO moves the update bus to the east edge in the same bit order, tightens the redirect input
 budget to 685 ps and the update budget to 625 ps, and must keep the clock tree, the macros, the
 outline and the other pins as they are, adding or moving at most 4% of the standard-cell instances
-(about 1,313 of the 32,825 in the signed-off design of run record signoff-06). The base revision
+(about 1,315 of the 32,874 in the signed-off design of run record release-1.1). The base revision
 therefore carries no pin on the east edge, clusters the update pins and registers near the
 south-east corner so that the moved pins stay near their registers, and keeps the ECO reserve free
 along the east edge north of them. The base configuration states the redirect budget of 560 ps
@@ -657,7 +658,8 @@ checked by one of the project's own scripts.
    * - Threshold voltage mix
      - SLVT cells at most 28% of cells
    * - Static IR drop
-     - 3% of the supply on each rail, with the macro powers above
+     - 3% of the supply on each rail from the chip's bumps to the cells, of which the block takes at
+       most 1.5%, measured from its supply pins, with the macro powers above
    * - Throughput
      - 1.0 blocks per cycle. The workload run prints ``FIGURE blocks_per_cycle``, the blocks taken
        by fetch over the cycles with ``pred_ready`` high, outside redirect recovery and
@@ -676,9 +678,9 @@ output leaves a register, except ``pred_valid``, which is also gated by the regi
 Measured at sign-off
 --------------------
 
-Both revisions passed the sign-off command and the project's own checks (run records signoff-06
-and eco-03, and the release run release-1.0). Figures of paths through a register file, the power and the drop rest on the
-typical-only register-file views and are estimates.
+Both revisions of release 1.1 passed the sign-off command, with its release bars, and the
+project's own checks (run record release-1.1). Figures of paths through a register file, the power
+and the drop rest on the typical-only register-file views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -689,28 +691,31 @@ typical-only register-file views and are estimates.
      - Measured
    * - Setup at SS
      - 0 ps
-     - +30.3 ps, ``pred_ready`` to the block register (the stall path)
+     - +30.1 ps, ``pred_ready`` to a target buffer register file's read address (the stall path)
    * - Hold at SS, TT and FF
      - 0 ps
-     - +28.5, +16.5 and +10.7 ps
+     - +26.0, +20.5 and +10.3 ps
+   * - Setup in shift mode at SS
+     - 0 ps
+     - +143.5 ps, ``scan_en`` to a scan flip-flop's select
    * - Insertion delay (mean clock arrival at the port registers, SS)
      - 350 ps
-     - 276 ps
+     - 269 ps
    * - Skew at the port registers, SS
      - 62.5 ps
-     - 9.1 ps
+     - 24.6 ps
    * - Slew at the register clock pins, TT
      - 60 ps
-     - 26.3 ps
-   * - Static IR drop
-     - 3%
-     - 2.87% (20.1 mV) on VDD, 2.44% on VSS
+     - 29.3 ps
+   * - Static IR drop, the block's share
+     - 1.5%
+     - 1.04% (7.26 mV) on VDD, 1.10% (7.68 mV) on VSS
    * - Power on the workload run, TT
      -
-     - 143.1 mW
+     - 143.2 mW
    * - SLVT cells
      - 28%
-     - 3.3% of the final netlist
+     - 2.8% of the final netlist
    * - Throughput
      - 1.0 blocks per cycle
      - 1.0 blocks per cycle
@@ -771,8 +776,8 @@ Loop path
 
 The loop takes about 1,025 ps, and 1,075 ps with OCV (estimate), which leaves about 135 ps of the
 1,212 ps. That margin is thin at RVT, so the compare and select logic is planned in SLVT cells.
-In the signed-off design SLVT cells are 3.3% of the final netlist, and 2.1% of the synthesized
-netlist, against the specification's 28% (run record signoff-06).
+In the signed-off design SLVT cells are 2.8% of the final netlist, and 2.1% of the synthesized
+netlist, against the specification's 28% (run record release-1.1).
 
 Stall path
 ----------
@@ -804,7 +809,7 @@ Cell count
 ----------
 
 The planned size of the block is 26,871 standard cells as synthesized, the specified function at
-``RAS_DEPTH`` 48 (run record signoff-06). The plan's first figure of about 50,000 standard cells
+``RAS_DEPTH`` 48 (run record release-1.1). The plan's first figure of about 50,000 standard cells
 before hold buffers was an estimate made before any synthesis, and the function was neither padded
 nor cut to meet it.
 
@@ -828,14 +833,15 @@ count. The first synthesis, before the placeholder rule took its present form, g
 Every depth in the range falls well short of the planned count, and 48 comes nearest. With the
 frozen RTL at 48, synthesis gives 26,871 standard cells of 4,088 um2, of which 6,217 are
 flip-flops, and these figures size the outline. The clock tree, the port buffers, the hold buffers
-and the timing repairs bring the signed-off design to 32,825 standard cells besides the taps and
-the fill (run record signoff-06).
+and the timing repairs bring the signed-off design to 32,874 standard cells besides the taps and
+the fill (run record release-1.1).
 
 Power
 -----
 
 The macros add 17 x 2.0 + 2 x 1.2 + 3 x 0.8 = 38.8 mW to the standard cells' power, which comes
 from the activity of the workload run. At the typical supply of 0.7 V the 3% limit allows 21 mV of
-static drop on each rail. On the workload run the signed-off design takes 143.1 mW at TT, of
-which 136.6 mW is the register files' power as their Liberty views and the figures above give it
-(run record signoff-06), so the power and the drop are estimates.
+static drop on each rail from the bumps to the cells, of which the block takes at most 10.5 mV. On
+the workload run the signed-off design takes 143.2 mW at TT, of which 136.6 mW is the register
+files' power as their Liberty views and the figures above give it (run record release-1.1), so the
+power and the drop are estimates.

@@ -6,26 +6,28 @@ reached and its main figures. Slack is at the slow corner (SS, 0.63 V, 100 C) an
 square micrometres, and a dash marks a figure that the stage does not give. Every figure rests on the
 typical-only register-file views, so it is an estimate until sign-off times the routed design.
 
-==========  ==============  =========  ========  ========  ========  =====  =====================
-Run         Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
-==========  ==============  =========  ========  ========  ========  =====  =====================
-synth-01    synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
-place-01    placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
-cts-01      clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
-route-01    detailed route  +9         0         +10 (FF)  10        2,544  10,746
-route-02    routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
-signoff-01  sign-off        +31        0         +4 (FF)   \-        0      10,778
-signoff-02  sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-signoff-03  sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-eco-01      ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-signoff-04  sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
-signoff-05  sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
-eco-02      ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
-cts-02      routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
-signoff-06  sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-eco-03      ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-release-1.0 release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-==========  ==============  =========  ========  ========  ========  =====  =====================
+===========  ==============  =========  ========  ========  ========  =====  =====================
+Run          Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
+===========  ==============  =========  ========  ========  ========  =====  =====================
+synth-01     synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
+place-01     placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
+cts-01       clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
+route-01     detailed route  +9         0         +10 (FF)  10        2,544  10,746
+route-02     routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
+signoff-01   sign-off        +31        0         +4 (FF)   \-        0      10,778
+signoff-02   sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-03   sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+eco-01       ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-04   sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
+signoff-05   sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
+eco-02       ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
+cts-02       routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
+signoff-06   sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+eco-03       ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+release-1.0  release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+grid-01      sign-off trial  +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+release-1.1  release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+===========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
 Timed without buffering of the wide nets, the same netlist misses by 215 ps (TNS 7.2 ns), as the
@@ -48,5 +50,11 @@ with the ECO revision's budgets of 685 ps for redirect and 625 ps for update. Fr
 is the one that settles the second review's cases (commit 60b77df), and the figures of synth-01 to eco-01
 belong to the RTL frozen at f0aa546.
 
+The trial grid-01 builds the layout of release 1.1 with the new power grid, and the release run
+release-1.1 rebuilds it from a clean checkout; every figure that both give agrees. Their overflow is that of the repaired
+global route, three gcell edges each one track over, with free tracks beside them. Run record timing-01
+is an analysis of two earlier layouts and has no row.
+
 ``signoff.csv`` holds the main figures of both revisions as the sign-off command wrote them in the release
-run (release-1.0, commit 3c5b982), against which the command's record check compares later runs.
+run (release-1.1, commit c01c52b), against which the command's record check compares later runs. Those
+of release 1.0 (commit 3c5b982) are in its history.

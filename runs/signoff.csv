@@ -2,32 +2,32 @@ name,figure,value
 callander_bpu,bench_blocks_per_cycle,1
 callander_bpu,bench_cycles,17114
 callander_bpu,bench_redirect_cycles_max,3
-callander_bpu,cell_area_um2,5072.12
+callander_bpu,cell_area_um2,5097.93
 callander_bpu,core_area_um2,19629.9
 callander_bpu,die_area_um2,20885.6
-callander_bpu,excepted_endpoints,1096
-callander_bpu,exceptions,10
-callander_bpu,hold_slack_ns,0.010689
+callander_bpu,excepted_endpoints,13676
+callander_bpu,exceptions,9
+callander_bpu,hold_slack_ns,0.0103
 callander_bpu,max_delays_ns,6.25
 callander_bpu,period_ns,1.25
-callander_bpu,power_mw,143.124
-callander_bpu,setup_slack_ns,0.030307
+callander_bpu,power_mw,143.207
+callander_bpu,setup_slack_ns,0.030077
 callander_bpu,synth_cells,26871
-callander_bpu,timed_endpoints,29558
-callander_bpu,wire_length_um,331098
+callander_bpu,timed_endpoints,35848
+callander_bpu,wire_length_um,333115
 callander_bpu_eco,bench_blocks_per_cycle,1
 callander_bpu_eco,bench_cycles,17114
 callander_bpu_eco,bench_redirect_cycles_max,3
-callander_bpu_eco,cell_area_um2,5072.12
+callander_bpu_eco,cell_area_um2,5097.96
 callander_bpu_eco,core_area_um2,19629.9
 callander_bpu_eco,die_area_um2,20885.6
-callander_bpu_eco,excepted_endpoints,1096
-callander_bpu_eco,exceptions,10
-callander_bpu_eco,hold_slack_ns,0.010689
+callander_bpu_eco,excepted_endpoints,13676
+callander_bpu_eco,exceptions,9
+callander_bpu_eco,hold_slack_ns,0.0103
 callander_bpu_eco,max_delays_ns,6.25
 callander_bpu_eco,period_ns,1.25
-callander_bpu_eco,power_mw,143.13
-callander_bpu_eco,setup_slack_ns,0.028814
+callander_bpu_eco,power_mw,143.214
+callander_bpu_eco,setup_slack_ns,0.030748
 callander_bpu_eco,synth_cells,26871
-callander_bpu_eco,timed_endpoints,29558
-callander_bpu_eco,wire_length_um,332135
+callander_bpu_eco,timed_endpoints,35848
+callander_bpu_eco,wire_length_um,334159

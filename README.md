@@ -9,70 +9,93 @@ the first two blocks after a redirect, a 48-entry return stack, and history chec
 flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MHz, with 22 register-file
 macros. The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
 
-![Routed base revision: target buffer along the north edge, direction tables in a split second row, side
-lookup and checkpoint in the south-west corner](runs/signoff-06.png)
+![Routed base revision of release 1.1: target buffer along the north edge, direction tables in a split
+second row, side lookup and checkpoint in the south-west corner](runs/release-1.1.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds both revisions of the block, each signed off and handed over with its routed database,
+Release 1.1 holds both revisions of the block, each signed off and handed over with its routed database,
 GDS, LEF abstract, Liberty timing models at SS, TT and FF, routed netlist, SPEF, and constraints of the
 functional and scan-shift modes, and with a manifest of file sizes and SHA-256 sums (`make handoff`, in
 `build/handoff/base` and `build/handoff/eco`). The ECO revision's folder also holds its comparison with the
-base. The base revision serves the core's first top-level timing run. The ECO revision, built by a script
-on the base's routed database (`make eco`), moves the update bus to the east edge in the same bit order and
-takes the tighter budgets (redirect 685 ps, update 625 ps). How the views were made and how a top level
-reads them is in `doc/integration.rst`.
+base. The base revision serves the core's top-level timing. The ECO revision, built by a script on the
+base's routed database (`make eco`), moves the update bus to the east edge in the same bit order and takes
+the tighter budgets (redirect 685 ps, update 625 ps). How the views were made and how a top level reads
+them is in `doc/integration.rst`.
 
-The release run (run record release-1.0) rebuilt every stage of both revisions from a clean checkout of
-commit 3c5b982 with `make signoff RECORD=1`, then ran the sign-off command with `--release` on each
-revision. The commits after 3c5b982 change only documents and run records, and `runs/signoff.csv` holds
-the figures of that run. Both revisions gave SIGNOFF PASS with nothing pending. The project's floorplan
-and scan rules, scan shift, reset and SLVT checks passed on both final netlists, and the read-back of the
-timing models and abstracts of both revisions agreed with the routed layouts. The layout figures below are those of signoff-06 and
-eco-03 on commit a007c8c, which the release run repeated exactly at 4 threads.
+What changed from release 1.0:
+
+- The block takes at most 1.5% of the supply in static drop on each rail, the core's and chip's grids the
+  other 1.5%. Release 1.0 took 2.87% on VDD and 2.44% on VSS, because its M8 supply pins stood 21.6 um
+  apart and the checkpoint register files fed their current through few vias (run record grid-01). The
+  supply pins now stand every 5.4 um on each rail (21 on VDD, 22 on VSS), and the checkpoint register files
+  have a grid of their own. The drop is 1.04% (7.26 mV) on VDD and 1.10% (7.68 mV) on VSS. The RTL, outline, macros and
+  every signal pin are those of release 1.0, and `make check-abstracts` holds the signal pins of both
+  revisions to release 1.0's abstracts; only the supply pins of the abstracts differ.
+- The new grid brought a new placement and clock tree, so both revisions were rebuilt: the base by the
+  flow, the ECO by its script on the new base, with the frozen check's exceptions rewritten.
+- `scan_en` is timed in the shift mode as an input on its 500 ps budget, to every scan flip-flop's select
+  and every clock gate's test enable; the functional mode still holds it low. `make scan-enable-report`
+  lists its endpoints with their slack.
+- The TT timing models are read back as well: `make check-views` compares both revisions' models at SS, TT
+  and FF with flat timing of the routed layouts.
+- The fall of `pred_valid`'s output setup between signoff-05 and signoff-06 is traced (run record
+  timing-01): it came from the sizing that repair after global routing kept on three cells of the path.
+- The locked limits give the planned size as 54,000 cells, twice the 26,871 that the specified function
+  synthesizes to at `RAS_DEPTH` 48.
+
+The release run (run record release-1.1) rebuilt every stage of both revisions from a clean checkout of
+commit c01c52b with `make signoff RECORD=1`, then ran the sign-off command with `--release` on each
+revision, and `make handoff`. The commits after c01c52b change only documents and run records, and
+`runs/signoff.csv` holds the figures of that run. Both revisions gave SIGNOFF PASS with nothing pending, their static drop
+1.04% on VDD and 1.10% on VSS. The project's floorplan and scan rules,
+scan shift, reset and SLVT checks passed on both final netlists, and the read-back of the timing models
+and abstracts of both revisions agreed with the routed layouts.
 
 What stays open or rests on estimates:
 
 - The register files have typical-only timing views, so every timing figure through them, the power and
   the static drop are estimates (a 10% derate stands in for their corners).
 - LVS treats the register files as black boxes on their LEF pins, and ASAP7 has no device-level deck.
-  30,480 DRC markers of the rule classes that stock blocks also break are not judged, as the sign-off
-  command allows for ASAP7.
-- The block uses 2.87% of the 3% static drop on VDD at its supply pins, so the core's and chip's grids above
-  it have 0.13% (0.9 mV) left on VDD and 0.56% on VSS.
-- Hold at FF is +10.7 ps, held by a 10 ps repair margin.
+  47,928 DRC markers of the rule classes that stock blocks also break are not judged, as the sign-off
+  command allows for ASAP7. Release 1.0 had 30,480; the rise is mostly V7.M8.AUX.2 at the M7 to M8 via
+  arrays under the denser supply pins.
+- Hold at FF is +10.3 ps, held by a 10 ps repair margin, and the new layout needs 1,693 hold buffers
+  against release 1.0's 1,465.
+- The skew at the port registers rose to 24.6 ps (9.1 ps in release 1.0), within the bound of 62.5 ps, and
+  `pred_valid`'s output setup behind the registered redirect fell to +70.2 ps at SS (+89.4 ps in release
+  1.0). Its cause on the new layout was not traced.
+- The drop was measured at the workload's activity only; dynamic drop is not analysed.
 - Two mutants survive the testbench (a flush write bit of an invalid tagged entry, and the return-stack
   pointer's reset value), each argued equivalent at the ports in run record release-1.0 and not proved so
   by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued unreachable in the
   same record.
-- The locked limits give the planned size as 100,000 cells (`cells`, the bar of the size check), while the
-  plan spoke of about 50,000. The specified function at `RAS_DEPTH` 48 synthesizes to 26,871 cells, and
-  that is the block's planned size; nothing was padded or cut.
 
 ## Targets and results
 
-Figures are from signoff-06 (base) and eco-03 (ECO revision) on commit a007c8c unless a row names another
+Figures are from the release run release-1.1 (both revisions) on commit c01c52b unless a row names another
 run. RTL freeze is declared at commit 60b77df. Synthesis gives 26,871 standard cells (6,217 registers) of
 4,088 um2 and 5,550 um2 of macros, and at 52% starting utilization the core is 172.692 x 113.670 um and the
 die 177.012 x 117.990 um.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +30.3 ps (`pred_ready` to the block register) | signoff-06 |
-| Hold at SS and FF, 8 ps uncertainty | +28.5 ps at SS, +10.7 ps at FF (+16.5 ps at TT) | signoff-06 |
-| Insertion delay at most 350 ps | 276 ps mean clock arrival at SS | signoff-06 |
-| Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 9.1 ps | signoff-06 |
-| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | update setup +349.0 ps, redirect +300.1 ps at SS, hold met at every corner; tree unchanged (601 clock buffers and gates); 109 cells moved, none added or resized (0.33%) | eco-03 |
-| Outline 3:2, long side north, 52% starting utilization; outline goal 20,886 um2 | die 177.012 x 117.990 um (20,886 um2), 52.04% at the floorplan, 54.75% routed | signoff-06 |
-| Planned size: the specified function at `RAS_DEPTH` 48 (the plan's estimate was about 50,000) | 26,871 synthesized; 32,825 placed with the clock tree and 1,465 hold buffers | signoff-06 |
-| SLVT at most 28% of cells | 3.3% of the final netlist | signoff-06 |
-| Static IR drop 3% per rail, with the macros' power | 2.87% (20.1 mV) on VDD, 2.44% on VSS, at 143.1 mW on the workload | signoff-06 |
-| Signals on M1 to M7 | M2 to M7 used, none above M7 | signoff-06 |
-| One block per cycle | 1.0 blocks per cycle in the workload run | signoff-06 |
-| Redirect reaches fetch in at most 7 cycles | 3 cycles | signoff-06 |
-| Functional and scan-shift modes, full scan, clock gating | both modes timed; 9 chains, 6,217 scan flops, shift simulation with 0 mismatches | signoff-06 |
-| Testbench, coverage and mutants | 12 runs pass; 566 of 566 lines, 291 of 292 branches; 28 of 30 mutants, 20 of 20 in control logic | release-1.0 |
-| Hand-off views true to the layout | timing models within 2 ps of flat timing at SS and FF for every port, abstracts equal to the routed pins | release-1.0 |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +30.1 ps (`pred_ready` to a target buffer register file's read address) | release-1.1 |
+| Hold at SS and FF, 8 ps uncertainty | +26.0 ps at SS, +10.3 ps at FF (+20.5 ps at TT) | release-1.1 |
+| Insertion delay at most 350 ps | 269 ps mean clock arrival at SS | release-1.1 |
+| Port budgets: fetch 810 ps, redirect 560 ps, update 500 ps, ring 4 ns | met in both modes at every corner; port-register skew 24.6 ps | release-1.1 |
+| `scan_en` on its 500 ps budget in shift mode | setup +143.5 ps at SS; hold +42.8 ps at SS and +20.8 ps at FF (`make scan-enable-report`) | release-1.1 |
+| ECO: update on the east edge, redirect 685 ps, update 625 ps, frozen tree, at most 4% of instances | update setup +341.9 ps, redirect +273.3 ps at SS, hold met at every corner; tree unchanged (494 clock buffers and gates); 109 cells moved, 1 resized, none added (0.33%) | release-1.1 |
+| Outline 3:2, long side north, 52% starting utilization; outline goal 20,886 um2 | die 177.012 x 117.990 um (20,886 um2), 52.04% at the floorplan, 54.88% routed | release-1.1 |
+| Planned size: the specified function at `RAS_DEPTH` 48; the locked limits' `cells` is 54,000, twice it | 26,871 synthesized (26,860 as the size check counts them); 32,874 placed with the clock tree and 1,693 hold buffers | release-1.1 |
+| SLVT at most 28% of cells | 2.8% of the final netlist | release-1.1 |
+| Static IR drop: 3% per rail from the bumps to the cells, of which the block takes at most 1.5%, with the macros' power | 1.04% (7.26 mV) on VDD, 1.10% (7.68 mV) on VSS, at 143.2 mW on the workload | release-1.1 |
+| Signals on M1 to M7 | M2 to M7 used, none above M7 | release-1.1 |
+| One block per cycle | 1.0 blocks per cycle in the workload run | release-1.1 |
+| Redirect reaches fetch in at most 7 cycles | 3 cycles | release-1.1 |
+| Functional and scan-shift modes, full scan, clock gating | both modes timed; 9 chains, 6,217 scan flops, shift simulation with 0 mismatches | release-1.1 |
+| Testbench, coverage and mutants | 12 runs pass; 566 of 566 lines, 291 of 292 branches; 28 of 30 mutants, 20 of 20 in control logic | release-1.1 |
+| Hand-off views true to the layout | timing models within 0.8 ps of flat timing at SS, TT and FF for every port; abstracts equal to the routed pins, their signal pins equal to release 1.0's | release-1.1 |
 
 ## Building and testing
 
