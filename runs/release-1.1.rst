@@ -146,6 +146,10 @@ clocked 24.6 ps before the mean at SS.
 The ECO revision
 ----------------
 
+.. image:: release-1.1-eco.png
+   :alt: south-east corner of the ECO revision, with the update pins on the east edge, their first cells
+         beside them and the wires back to the update registers
+
 The ECO script ran on this run's routed base with the frozen check's exceptions that ``make eco-except``
 wrote from the comparison on the same base (commit d355cf0). The comparison
 (``build/eco/comparison.txt``):
