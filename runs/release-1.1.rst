@@ -408,12 +408,13 @@ Verification
 ------------
 
 The testbench and reference model are those of release 1.0, now held in the locked files. The bench
-passed its 16 items and 12 runs; coverage reached 566 of 566 lines and 291 of 292 branches; the mutant
-check caught 28 of 30 in its general draw and 20 of 20 in control logic. The survivors are mutants 6 and
-23, and the uncovered branch is ``rtl/bpu_update.sv`` line 434, each argued in run record release-1.0 and
-not proved by a tool. The faults check passed 11 of 11 on the base and 4 of 4 on the ECO revision. The
-project's own faults script (``tests/check_faults.sh``) now also moves a signal pin of release 1.0's base
-abstract and sees ``make check-abstracts`` fail on it.
+passed its 16 items and 12 runs, coverage reached 566 of 566 lines and 291 of 292 branches, and the
+mutant check caught 28 of 30 in its general draw and 20 of 20 in control logic. The survivors are mutants
+6 and 23, and the uncovered branch is ``rtl/bpu_update.sv`` line 434, each argued in run record
+release-1.0 and not proved by a tool. The faults check passed 11 of 11 on the base and 4 of 4 on the ECO
+revision. The project's own faults script (``tests/check_faults.sh``) now also moves a signal pin of
+release 1.0's base abstract and sees ``make check-abstracts`` fail on it. Run on the release build after
+the release runs, it caught all 11 of its planted faults.
 
 Not run or not judged
 ---------------------
