@@ -254,6 +254,44 @@ scan select, +42.8 ps:
 The report times from the flow's own extraction, and the sign-off command from its own, which is why
 their worst setup at SS lies on different endpoints, 6 ps apart.
 
+``pred_valid``'s output setup
+-----------------------------
+
+The output setup of ``pred_valid`` behind the registered redirect fell from +89.4 ps in release 1.0 to
++70.2 ps. Both layouts were timed in OpenROAD from their final databases with the sign-off command's SS
+parasitics, libraries and functional constraints, set up as the command's own timing session is, and the
+slacks came out as recorded (+89.44 and +70.25 ps). As in run record timing-01, the path was split into
+its terms:
+
+==========================================  ===================  ===================
+Redirect path to ``pred_valid`` (ps)        release 1.0          release 1.1
+==========================================  ===================  ===================
+slack                                       +89.4                +70.2
+launch clock at ``redirect.valid_q``        298.2                288.6
+reference register's clock arrival          295.0                290.4
+required (1250 + reference - 38 - 810)      697.0                692.4
+clock to QN                                 84.5, SDFHx1_L       102.4, SDFHx1_R
+``rebuffer2382``                            57.4, BUFx3_L        78.6, BUFx4_R
+``_28484_`` (AND3)                          50.5, AND3x2_L       89.0, AND3x2_R
+``rebuffer653``                             52.6, BUFx2_SL       not on the path
+``output3990`` and the wire to the pin      64.2, BUFx2_L        63.6, BUFx3_R
+==========================================  ===================  ===================
+
+The clock terms gain 5.0 ps and the data path loses 24.2 ps. No path cell moved by more than 0.5 um,
+so the grid did not lengthen the path. Two repairs changed it. The repair after the clock tree put
+``output3990`` on the AND3's own output net, which takes ``rebuffer653`` (52.6 ps) off the path but
+raises the AND3's load from 1.8 to 6.0 fF. The repair after global routing then set the register and the
+three cells after it to the regular threshold voltage (they were L and SL before it), and with the
+AND3's larger load the register, ``rebuffer2382`` and the AND3 take 77.5 ps more; in release 1.0 the
+same pass left them at L. That pass resized 3,083 instances here (1,687 of them to
+another threshold voltage), against 1,173 in release 1.0, and it started from a setup WNS of 3.7 ps at SS
+against 24.6 ps. The next worst paths to ``pred_valid`` start at ``core_reset.second`` (+92.3 ps) and
+``select.offer_q`` (+172.7 ps).
+
+Not done: a what-if that puts the four cells back to their earlier masters, which would split the AND3's
+38.4 ps between its threshold voltage and its load, did not run to the end; and why the repair after
+global routing started from 3.7 ps of setup slack was not traced.
+
 Read-back of the views
 ----------------------
 

@@ -64,7 +64,8 @@ What stays open or rests on estimates:
   against release 1.0's 1,465.
 - The skew at the port registers rose to 24.6 ps (9.1 ps in release 1.0), within the bound of 62.5 ps, and
   `pred_valid`'s output setup behind the registered redirect fell to +70.2 ps at SS (+89.4 ps in release
-  1.0). Its cause on the new layout was not traced.
+  1.0), because repair after global routing set its path to the regular threshold voltage (run record
+  release-1.1).
 - The drop was measured at the workload's activity only; dynamic drop is not analysed.
 - Two mutants survive the testbench (a flush write bit of an invalid tagged entry, and the return-stack
   pointer's reset value), each argued equivalent at the ports in run record release-1.0 and not proved so
