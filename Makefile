@@ -7,8 +7,8 @@ TOP := callander_bpu
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SDC := constraints/$(TOP).sdc
-# the ECO revision's constraints feed only the ECO's stages
-SDC_FILES := $(sort $(filter-out %_eco.sdc,$(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
+# each configuration's own constraints file, and the files that all of them share
+SDC_FILES := $(SDC) $(sort $(filter-out constraints/callander_bpu%.sdc,$(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
 
 # the return stack depth comes from the RTL unless a trial gives it on the command line
 RAS_DEPTH ?=
@@ -22,7 +22,7 @@ PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_DIR := $(BUILD)/equivalence
 CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
               $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place \
-              $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff
+              $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/grade_900 $(BUILD)/signoff_900
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
@@ -40,6 +40,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
@@ -159,17 +160,23 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) checks
+	$(MAKE) grade-synth
+	$(MAKE) grade-place
+	$(MAKE) grade-check-place
+	$(MAKE) grade-early
+	$(MAKE) grade-check-floorplan
 
 # the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
-# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The ECO revision's sign-off follows, then
-# the read-back of both revisions' views and abstracts.
-# The ECO and the hand-off are built first, since the faults of the sign-off run damage hand-off files.
+# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The ECO revision's and the speed grade's
+# sign-off follow, then the read-back of the three configurations' views and abstracts.
+# The ECO, the grade and the hand-off are built first, since the faults of the sign-off run damage hand-off files.
 signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) eco handoff
+	$(MAKE) eco grade handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
 	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	  $(MAKE) eco-signoff || status=1; \
+	  $(MAKE) grade-signoff || status=1; \
 	  $(MAKE) check-views || status=1; \
 	  $(MAKE) check-abstracts || status=1; exit $$status
 

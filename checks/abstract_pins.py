@@ -81,28 +81,78 @@ def lef_macro(path, cell, units):
         pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None, shapes(pin, f"pin {name}"))
     obstruction = re.search(r"^  OBS\n(.*?)^  END\n", body, re.S | re.M)
     head = body[:body.find("  PIN ")] if "  PIN " in body else body
-    return {"size": (round(float(size.group(1)) * units), round(float(size.group(2)) * units)),
-            "head": " ".join(head.split()), "pins": pins,
+    width, height = round(float(size.group(1)) * units), round(float(size.group(2)) * units)
+
+    # a table's outline line implies the foreign cell and the origin at 0 0, and holds nothing else
+    kind, others = None, []
+    for statement in (" ".join(part.split()) for part in head.split(";")):
+        if statement.startswith("CLASS "):
+            kind = statement[len("CLASS "):]
+        elif statement and not statement.startswith("SIZE ") and statement not in (f"FOREIGN {cell} 0 0", "ORIGIN 0 0"):
+            others.append(statement)
+    return {"size": (width, height), "head": " ".join(head.split()), "pins": pins,
+            "outline": (cell, width, height, kind, tuple(others)),
             "obstruction": shapes(obstruction.group(1), "OBS") if obstruction else frozenset()}
 
 
+def table_macro(path, units):
+    outline, pins = None, {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            if fields[0] == "outline" and len(fields) == 5 and outline is None:
+                outline = (fields[1], round(float(fields[2]) * units), round(float(fields[3]) * units), fields[4], ())
+            elif fields[0] == "pin" and len(fields) == 9:
+                name, direction, use, layer = fields[1:5]
+                x0, y0, x1, y1 = (round(float(value) * units) for value in fields[5:])
+                known = pins.setdefault(name, (direction, use, set()))
+                if known[:2] != (direction, use):
+                    sys.exit(f"abstract_pins: pin {name} changes its direction or use on line {number} of {path}")
+                known[2].add((layer, x0, y0, x1, y1))
+            else:
+                raise ValueError
+        except ValueError:
+            sys.exit(f"abstract_pins: unparsed line {number} of {path}: {line}")
+    if outline is None:
+        sys.exit(f"abstract_pins: no outline line in {path}")
+    return {"outline": outline, "pins": {name: (direction, use, frozenset(shapes))
+                                         for name, (direction, use, shapes) in pins.items()}}
+
+
+def describe(outline, units):
+    cell, width, height, kind, others = outline
+    return f"{cell} {width / units:g} by {height / units:g} {kind}" + "".join(f", {other}" for other in others)
+
+
 def where(shapes, units):
+    if not shapes:
+        return "nothing"
     return ", ".join(f"{layer} ({x0 / units:g} {y0 / units:g}) ({x1 / units:g} {y1 / units:g})"
                      for layer, x0, y0, x1, y1 in sorted(shapes)[:3]) + (" ..." if len(shapes) > 3 else "")
 
 
 def main():
     parser = argparse.ArgumentParser(description="pins of a block's abstract against its routed DEF, of the "
-                                                 "ECO's abstract against the base's, and of each abstract's signal "
-                                                 "pins against a previous release's")
+                                                 "ECO's abstract against the base's, of each abstract's signal "
+                                                 "pins against a previous release's table, and of a revision's "
+                                                 "every pin against another's")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--revision", action="append", nargs=3, required=True, metavar=("NAME", "LEF", "DEF"))
     parser.add_argument("--base", help="revision that the others may differ from only in the moved pins")
     parser.add_argument("--moved", action="append", default=[], help="pin pattern")
-    parser.add_argument("--previous", action="append", nargs=2, default=[], metavar=("NAME", "LEF"),
-                        help="a previous release's abstract of the revision NAME, whose signal pins must stay")
+    parser.add_argument("--previous", action="append", nargs=2, default=[], metavar=("NAME", "TABLE"),
+                        help="a previous release's table of the revision NAME's abstract, whose signal pins must stay")
     parser.add_argument("--previous-label", default="the previous release")
+    parser.add_argument("--equal", action="append", nargs=2, default=[], metavar=("NAME", "OTHER"),
+                        help="revision whose outline and every pin, supply pins included, must equal OTHER's")
     args = parser.parse_args()
+
+    files = [path for _, lef, layout in args.revision for path in (lef, layout)]
+    for path in files + [table for _, table in args.previous]:
+        if not Path(path).is_file():
+            sys.exit(f"abstract_pins: no file {path}")
 
     failures, macros, units_of = [], {}, {}
     for name, lef, layout in args.revision:
@@ -122,18 +172,20 @@ def main():
                 direction, shapes = pins[pin]
                 lef_direction, _, lef_shapes = macro["pins"][pin]
                 if shapes != lef_shapes:
-                    failures.append(f"{name}: {pin} lies at {where(lef_shapes, units)} in the abstract, "
-                                    f"at {where(shapes, units)} in the DEF")
+                    failures.append(f"{name}: {pin} lies at {where(lef_shapes - shapes, units)} in the abstract, "
+                                    f"at {where(shapes - lef_shapes, units)} in the DEF")
                 if direction != lef_direction:
                     failures.append(f"{name}: {pin} is {lef_direction} in the abstract, {direction} in the DEF")
         if len(failures) == count:
             print(f"PASS  {name}: every pin of the DEF on the same layer and at the same place in the abstract")
 
-    # the other revisions against the base, outside the moved pins
+    # the other revisions against the base, outside the moved pins; a revision held equal to another is
+    # compared with that one only, since its obstructions may differ from the base's
+    held = {name for name, _ in args.equal}
     if args.base:
         base = macros[args.base]
         for name, macro in macros.items():
-            if name == args.base:
+            if name == args.base or name in held:
                 continue
             count = len(failures)
             if macro["head"] != base["head"]:
@@ -153,14 +205,15 @@ def main():
     # each revision against a previous release of it: the outline and every signal pin equal, the supply pins
     # listed with their shapes
     label = args.previous_label
-    for name, lef in args.previous:
+    for name, table in args.previous:
         if name not in macros:
-            sys.exit(f"abstract_pins: no revision {name} for the previous abstract {lef}")
+            sys.exit(f"abstract_pins: no revision {name} for the previous table {table}")
         macro, units = macros[name], units_of[name]
-        previous = lef_macro(lef, args.cell, units)
+        previous = table_macro(table, units)
         count = len(failures)
-        if macro["head"] != previous["head"]:
-            failures.append(f"{name}: the abstract's outline or class differs from {label}'s")
+        if macro["outline"] != previous["outline"]:
+            failures.append(f"{name}: the outline is {describe(macro['outline'], units)}, "
+                            f"{describe(previous['outline'], units)} in {label}")
         supply = {pin for pins in (macro["pins"], previous["pins"]) for pin, (_, use, _) in pins.items()
                   if use in ("POWER", "GROUND")}
         signals = sorted((set(macro["pins"]) | set(previous["pins"])) - supply)
@@ -181,6 +234,37 @@ def main():
                   f"{len(after[2]) if after else 'no'} now")
         if len(failures) == count:
             print(f"PASS  {name}: the outline and all {len(signals)} signal pins equal those of {label}")
+
+    # a revision against another, outline and every pin with its direction, use and shapes
+    for name, other in args.equal:
+        for revision in (name, other):
+            if revision not in macros:
+                sys.exit(f"abstract_pins: no revision {revision} for --equal {name} {other}")
+        if units_of[name] != units_of[other]:
+            sys.exit(f"abstract_pins: the DEFs of {name} and {other} differ in their units")
+        macro, reference, units = macros[name], macros[other], units_of[name]
+        count = len(failures)
+        if macro["outline"] != reference["outline"]:
+            failures.append(f"{name}: the outline is {describe(macro['outline'], units)}, "
+                            f"{describe(reference['outline'], units)} in {other}'s abstract")
+        for pin in sorted(set(macro["pins"]) | set(reference["pins"])):
+            if pin not in reference["pins"]:
+                failures.append(f"{name}: pin {pin} is not in {other}'s abstract")
+            elif pin not in macro["pins"]:
+                failures.append(f"{name}: pin {pin} of {other}'s abstract is missing")
+            else:
+                direction, use, shapes = macro["pins"][pin]
+                other_direction, other_use, other_shapes = reference["pins"][pin]
+                if (direction, use) != (other_direction, other_use):
+                    failures.append(f"{name}: pin {pin} is {direction} {use}, "
+                                    f"{other_direction} {other_use} in {other}'s abstract")
+                if shapes != other_shapes:
+                    failures.append(f"{name}: pin {pin} has {where(shapes - other_shapes, units)} "
+                                    f"in place of {where(other_shapes - shapes, units)} in {other}'s abstract")
+        if len(failures) == count:
+            supply = sum(use in ("POWER", "GROUND") for _, use, _ in macro["pins"].values())
+            print(f"PASS  {name}: the outline and all {len(macro['pins'])} pins, {supply} of them supply pins, "
+                  f"equal those of {other}'s abstract")
 
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -119,6 +119,29 @@ def size_outline(targets, needed, row_pieces, tap_area, north_height, phase):
     return core, rows, sites, taps
 
 
+def abstract_outline(path):
+    # the outline line of an abstract's table: cell, width and height in um, class
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "outline":
+            return float(words[2]), float(words[3])
+    fail(f"no outline in {path}")
+
+
+def fixed_outline(targets, needed, row_pieces, tap_area, die_size):
+    # the rows and sites that fill a given die inside the core margin
+    outline = targets["outline"]
+    margin = outline["core_margin_um"]
+    rows = round((die_size[1] - 2 * margin) / ROW_HEIGHT)
+    sites = round((die_size[0] - 2 * margin) / SITE_WIDTH)
+    core = (margin, margin, round(margin + sites * SITE_WIDTH, 4), round(margin + rows * ROW_HEIGHT, 4))
+    if abs(core[2] + margin - die_size[0]) > 1e-6 or abs(core[3] + margin - die_size[1]) > 1e-6:
+        fail(f"the die {die_size[0]:.3f} x {die_size[1]:.3f} um is no whole number of rows and sites inside the margin")
+    per_row = 2 * row_pieces + (core[2] - core[0]) / (2 * outline["tap_distance_um"])
+    taps = rows * per_row * tap_area
+    return core, rows, sites, taps
+
+
 def find_macros(instances, cells):
     found = {unit: [] for unit in UNITS}
     for name, (master, _) in instances.items():
@@ -415,13 +438,18 @@ def main():
     phases = {master: pin_phase(cells[master], tracks) for master, _ in UNITS.values()}
 
     # outline and arrangement, with the row pieces counted again on the arrangement; the same arrangement must
-    # also fit the outlines of 10% less and 10% more standard-cell area
+    # also fit the outlines of 10% less and 10% more standard-cell area. An outline taken from an abstract is
+    # fixed, so only its own arrangement is made.
+    die_size = abstract_outline(outline["abstract"]) if "abstract" in outline else None
     results = {}
-    for scale in (1.0, 0.9, 1.1):
+    for scale in (1.0,) if die_size else (1.0, 0.9, 1.1):
         needed = (standard + growth) * scale + macro_area
         pieces = outline["row_pieces"]
         for _ in range(3):
-            core, rows, sites, taps = size_outline(targets, needed, pieces, tap[0] * tap[1], cells[big]["size"][1], phases[big])
+            if die_size:
+                core, rows, sites, taps = fixed_outline(targets, needed, pieces, tap[0] * tap[1], die_size)
+            else:
+                core, rows, sites, taps = size_outline(targets, needed, pieces, tap[0] * tap[1], cells[big]["size"][1], phases[big])
             try:
                 plan = arrange(core, macros, cells, lef_side, phases, demand, targets)
             except Misfit as error:

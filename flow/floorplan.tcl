@@ -46,7 +46,6 @@ check_power_grid -net VSS -floorplanning
 
 # pins
 source $plan/pins.tcl
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -exclude right:*
 
 # results
 report_design_area

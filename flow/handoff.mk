@@ -1,6 +1,6 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco $(GRADE)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_COPIES := callander_bpu.odb callander_bpu.def callander_bpu.gds callander_bpu.lef callander_bpu.v \
@@ -13,12 +13,16 @@ REFERENCE_SCRIPTS := flow/settings.tcl flow/clock_reference.tcl $(LAYOUT_HOOKS)
 # each revision's final stage and constraints
 HANDOFF_FINAL_base := $(FINAL_DIR)
 HANDOFF_FINAL_eco := $(ECO_FINAL_DIR)
+HANDOFF_FINAL_$(GRADE) := $(GRADE_FINAL_DIR)
 HANDOFF_SDC_base := $(LAYOUT_SDC)
 HANDOFF_SDC_eco := $(ECO_SDC)
+HANDOFF_SDC_$(GRADE) := $(GRADE_SDC)
 HANDOFF_SDC_FILES_base := $(LAYOUT_SDC_FILES)
 HANDOFF_SDC_FILES_eco := $(ECO_SDC_FILES)
+HANDOFF_SDC_FILES_$(GRADE) := $(GRADE_SDC) $(filter-out %/$(TOP).sdc,$(LAYOUT_SDC_FILES))
 HANDOFF_EXTRA_base :=
 HANDOFF_EXTRA_eco := comparison.txt
+HANDOFF_EXTRA_$(GRADE) :=
 HANDOFF_LIBS_ss = $(SLOW_LIBS)
 HANDOFF_LIBS_tt = $(TYPICAL_LIBS)
 HANDOFF_LIBS_ff = $(FAST_LIBS)
@@ -80,12 +84,13 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/mani
 # in a wrapper that holds it as a cell, against flat timing of its routed layout, one corner and side a session.
 # The check reads the hand-off as it stands, so make handoff comes first; a fault run names a damaged model.
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/checks/views
-VIEW_CHECK_CASES ?= base_ss base_tt base_ff eco_ss eco_tt eco_ff
+VIEW_CHECK_CASES ?= base_ss base_tt base_ff eco_ss eco_tt eco_ff $(GRADE)_ss $(GRADE)_tt $(GRADE)_ff
 VIEW_CHECK_TOLERANCE := 2
 VIEW_CHECK_TOOL ?= openroad
 # each revision's budgets, which the hand-off constraints must give as well
 VIEW_BUDGETS_base := pred_*=810 redirect_*=560 update_*=500 ring_*=4000 *=500
 VIEW_BUDGETS_eco := pred_*=810 redirect_*=685 update_*=625 ring_*=4000 *=500
+VIEW_BUDGETS_$(GRADE) := pred_*=722.15 redirect_*=685 update_*=625 ring_*=4000 *=500
 view_revision = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_model = $(or $(VIEW_MODEL_$(1)),$(HANDOFF_DIR)/$(call view_revision,$(1))/callander_bpu_$(call view_corner,$(1)).lib)
@@ -125,29 +130,54 @@ check-views: checks/view_wrapper.py checks/port_timing.tcl checks/compare_views.
 	  --case '$(subst _, ,$(case))' $(addprefix $(VIEW_CHECK_DIR)/$(case)/,model.txt flat.txt ports.json table.txt)) \
 	  | tee $(VIEW_CHECK_DIR)/summary.txt
 
-# every pin of each abstract where the routed DEF has it, the ECO's abstract against the base's, and each
-# revision's outline and signal pins against release 1.0's abstract of it, which the core's floorplan was made from
-ABSTRACT_LEF_base ?= $(HANDOFF_DIR)/base/callander_bpu.lef
-ABSTRACT_LEF_eco ?= $(HANDOFF_DIR)/eco/callander_bpu.lef
+# every pin of each abstract where the routed DEF has it, the ECO's abstract against the base's, the outline and
+# signal pins of the base and the ECO against release 1.0's tables of them, which the core's floorplan was made
+# from, and the speed grade's outline and every pin against the ECO's abstract, whose pins its floorplan takes
+abstract_lef = $(or $(ABSTRACT_LEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.lef)
+abstract_def = $(or $(ABSTRACT_DEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.def)
 PREVIOUS_RELEASE := 1.0
-PREVIOUS_COMMIT := 3c5b982
-PREVIOUS_DIR := checks/release-$(PREVIOUS_RELEASE)
-ABSTRACT_PREVIOUS_base ?= $(PREVIOUS_DIR)/callander_bpu_base.lef
-ABSTRACT_PREVIOUS_eco ?= $(PREVIOUS_DIR)/callander_bpu_eco.lef
+ABSTRACT_PREVIOUS_base ?= checks/release-$(PREVIOUS_RELEASE)/callander_bpu_base.txt
+ABSTRACT_PREVIOUS_eco ?= checks/release-$(PREVIOUS_RELEASE)/callander_bpu_eco.txt
+ABSTRACT_EQUAL_$(GRADE) := eco
 check-abstracts: checks/abstract_pins.py
 	python3 checks/abstract_pins.py --cell $(TOP) \
-	  $(foreach revision,$(HANDOFF_REVISIONS),--revision $(revision) $(ABSTRACT_LEF_$(revision)) $(HANDOFF_DIR)/$(revision)/callander_bpu.def) \
+	  $(foreach revision,$(HANDOFF_REVISIONS), \
+	    --revision $(revision) $(call abstract_lef,$(revision)) $(call abstract_def,$(revision))) \
 	  --base base $(addprefix --moved ,$(foreach pattern,$(ECO_MOVED_PINS),'$(pattern)')) \
-	  $(foreach revision,$(HANDOFF_REVISIONS),--previous $(revision) $(ABSTRACT_PREVIOUS_$(revision))) \
-	  --previous-label 'release $(PREVIOUS_RELEASE)'
+	  $(foreach revision,$(filter base eco,$(HANDOFF_REVISIONS)),--previous $(revision) $(ABSTRACT_PREVIOUS_$(revision))) \
+	  --previous-label 'release $(PREVIOUS_RELEASE)' \
+	  $(foreach revision,$(HANDOFF_REVISIONS),$(if $(ABSTRACT_EQUAL_$(revision)),--equal $(revision) $(ABSTRACT_EQUAL_$(revision))))
 
-# the generator of release 1.0's abstracts in checks/: its own hand-off rules, from its commit, in build/previous
-previous-abstracts:
-	rm -rf $(BUILD)/previous
-	mkdir -p $(BUILD)/previous
-	git archive $(PREVIOUS_COMMIT) | tar -x -C $(BUILD)/previous
-	$(MAKE) -C $(BUILD)/previous $(foreach revision,$(HANDOFF_REVISIONS),build/handoff/$(revision)/callander_bpu.lef)
-	mkdir -p $(PREVIOUS_DIR)
-	for revision in $(HANDOFF_REVISIONS); do \
-	  cp $(BUILD)/previous/build/handoff/$$revision/callander_bpu.lef $(PREVIOUS_DIR)/callander_bpu_$$revision.lef; done
-	sha256sum $(foreach revision,$(HANDOFF_REVISIONS),$(PREVIOUS_DIR)/callander_bpu_$(revision).lef)
+# Each release's abstracts are built by its own commit's hand-off rules in build/previous/RELEASE and written as
+# tables to checks/release-RELEASE. Only the sources there are laid anew: the build folder is kept, so that the
+# content stamps skip every stage that is up to date.
+PREVIOUS_BUILD := $(BUILD)/previous
+PREVIOUS_RELEASES := 1.0 1.1
+PREVIOUS_COMMIT_1.0 := 3c5b982
+PREVIOUS_COMMIT_1.1 := c01c52b
+PREVIOUS_REVISIONS_1.0 := base eco
+PREVIOUS_REVISIONS_1.1 := eco
+PREVIOUS_TITLE_base := base
+PREVIOUS_TITLE_eco := ECO
+# abstract sums in the releases' manifests
+PREVIOUS_SHA256_1.0_base := b4e36d3064d4c24a9fa8f5bed67f934ef6e95a7bc2c6c3d7f4b28f5b445c3e7d
+PREVIOUS_SHA256_1.0_eco := 4391b5d955f60789341d26d892fb15189a778493e32d2fba2fd976ac0ea196d4
+PREVIOUS_SHA256_1.1_eco := 855b6495f3f6c941a6d04dd055cb9dfc6dbe2bed8a69c1cd7272dbd30e247bfc
+
+define previous_rules
+.PHONY: previous-abstracts-$(1)
+previous-abstracts-$(1): checks/abstract_table.py checks/abstract_pins.py
+	mkdir -p $(PREVIOUS_BUILD)/$(1)
+	find $(PREVIOUS_BUILD)/$(1) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	git archive $(PREVIOUS_COMMIT_$(1)) | tar -x -C $(PREVIOUS_BUILD)/$(1)
+	$$(MAKE) -C $(PREVIOUS_BUILD)/$(1) $(foreach revision,$(PREVIOUS_REVISIONS_$(1)),build/handoff/$(revision)/callander_bpu.lef)
+	mkdir -p checks/release-$(1)
+	$(foreach revision,$(PREVIOUS_REVISIONS_$(1)),python3 -B checks/abstract_table.py --cell $(TOP) \
+	  --lef $(PREVIOUS_BUILD)/$(1)/build/handoff/$(revision)/callander_bpu.lef --sha256 $(PREVIOUS_SHA256_$(1)_$(revision)) \
+	  --source "release $(1)'s $(PREVIOUS_TITLE_$(revision)) revision (commit $(PREVIOUS_COMMIT_$(1)))" \
+	  --out checks/release-$(1)/callander_bpu_$(revision).txt;)
+endef
+
+$(foreach release,$(PREVIOUS_RELEASES),$(eval $(call previous_rules,$(release))))
+
+previous-abstracts: $(addprefix previous-abstracts-,$(PREVIOUS_RELEASES))

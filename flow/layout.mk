@@ -45,10 +45,14 @@ final: $(LAYOUT_FINAL)
 views: $(VIEW_FILES)
 route-picture: $(ROUTE_DIR)/callander_bpu.png
 
-LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC) %_eco.sdc,$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
+# a configuration's own constraints file, and the files that every configuration shares
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(dir $(LAYOUT_SDC))callander_bpu%.sdc,$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
+
+# an abstract whose outline and pins the targets take
+LAYOUT_ABSTRACTS := $(sort $(shell sed -n 's/^abstract = "\(.*\)"$$/\1/p' $(LAYOUT_TARGETS)))
 
 # a stage is redone when the content of its inputs or its settings change, not their dates
-$(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOORPLAN_SCRIPTS) $(LAYOUT_LEFS) \
+$(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOORPLAN_SCRIPTS) $(LAYOUT_ABSTRACTS) $(LAYOUT_LEFS) \
   $(PLATFORM_DIR)/openRoad/make_tracks.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
 
@@ -175,6 +179,18 @@ tree-report: export TREE_DATABASE := $(FINAL_DIR)/callander_bpu.odb
 tree-report: export TREE_SPEF := $(FINAL_DIR)/callander_bpu.spef
 tree-report: export TREE_OUT := $(REPORT_DIR)/tree.txt
 tree-report: export LAYOUT_SDC := $(LAYOUT_SDC)
+
+# the worst setup path of each group of the next-block loop and its ports, at the slow corner
+.PHONY: group-report
+group-report: $(FINAL_DIR)/callander_bpu.def flow/group_report.tcl
+	@mkdir -p $(REPORT_DIR)
+	$(call run_stage,flow/group_report.tcl,$(REPORT_DIR)/groups.log)
+	@cat $(REPORT_DIR)/groups.txt
+
+group-report: export GROUP_DATABASE := $(FINAL_DIR)/callander_bpu.odb
+group-report: export GROUP_SPEF := $(FINAL_DIR)/callander_bpu.spef
+group-report: export GROUP_OUT := $(REPORT_DIR)/groups.txt
+group-report: export LAYOUT_SDC := $(LAYOUT_SDC)
 
 HOLD_SESSIONS := slow_func slow_shift fast_func fast_shift
 hold-report: $(FINAL_DIR)/callander_bpu.def flow/hold_report.tcl flow/hold_summary.py

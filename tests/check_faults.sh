@@ -70,10 +70,14 @@ expect_failure views_setup_shifted "FAIL  base ss redirect_valid setup" check-vi
 python3 tests/cases/abstract_pin_moved.py build/handoff/eco/callander_bpu.lef "$faults/abstracts/callander_bpu.lef"
 expect_failure abstract_pin_moved "FAIL  eco: redirect_valid" check-abstracts ABSTRACT_LEF_eco="$faults/abstracts/callander_bpu.lef"
 
-# release 1.0's abstract of the base with a signal pin moved, which the signal pins of this release must equal
-python3 tests/cases/abstract_pin_moved.py checks/release-1.0/callander_bpu_base.lef "$faults/abstracts/previous_base.lef"
+# release 1.0's table of the base's abstract with a signal pin moved, which the signal pins of this release must equal
+python3 tests/cases/abstract_pin_moved.py checks/release-1.0/callander_bpu_base.txt "$faults/abstracts/previous_base.txt"
 expect_failure abstract_previous_pin_moved "FAIL  base: signal pin redirect_valid lies at" check-abstracts \
-  ABSTRACT_PREVIOUS_base="$faults/abstracts/previous_base.lef"
+  ABSTRACT_PREVIOUS_base="$faults/abstracts/previous_base.txt"
+
+# the speed grade's abstract with a supply rectangle moved, which must equal the ECO's abstract in every pin
+python3 tests/cases/abstract_pin_moved.py build/handoff/900/callander_bpu.lef "$faults/abstracts/callander_bpu_900.lef" VDD
+expect_failure abstract_supply_moved "FAIL  900: pin VDD has" check-abstracts ABSTRACT_LEF_900="$faults/abstracts/callander_bpu_900.lef"
 
 echo "faults: $misses missed"
 exit $((misses > 0))
