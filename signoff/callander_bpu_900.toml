@@ -100,3 +100,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+# the grade's abstract must equal the ECO revision's in every pin, supply pins included
+[[fault]]
+name = "grade_supply_pin_moved"
+build = "python3 tests/cases/abstract_pin_moved.py build/handoff/900/callander_bpu.lef build/handoff/900/callander_bpu.lef VDD"
+command = "make check-abstracts"
+says = "FAIL  900: pin VDD has"
+needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def"]
