@@ -239,3 +239,78 @@ failed there as well, because the ring header had changed, so only the directed 
        passes it on with the count reduced by one otherwise, so every copy has the same netlist.
      - ``bench run ring`` (``+test=ring +seed=9``), the unit between two ring nodes of the
        testbench, with requests for each of the three. Failed on f0aa546.
+
+Review of the 900 MHz speed grade
+=================================
+
+The speed-grade part of the plan and its proposed locked limits were reviewed against the
+requirements, the plan and the released design's run records, working the timing, clock, power and
+area budgets at 1.111 ns. The findings below changed the plan and the limits before the grade was
+built. The last column names the run that covers each one and what it measured. Slack is at SS in
+the sign-off command's timing unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The plan's list of paths to close came from placement and left out the released design's
+       worst path, ``pred_ready`` to a target buffer register file's read address (+30.1 ps
+       routed at 1.25 ns), about -21 ps at 1.111 ns with 722 ps in; the direction tables' address
+       path likely fails with it. Both end at macro pins, whose setup and wire no threshold voltage
+       shortens.
+     - serious
+     - Both read-address paths are listed, the group list is taken again from a routed trial at
+       1.111 ns, and the means named for them are the address mux and ``pred_ready`` buffer beside
+       each macro group, or a later macro clock with its hold cost.
+     - Run record grade-01, the first routed trial, with the worst path of each group. The repair
+       after global routing closed both: +15.3 ps to a target buffer read address and +17.0 ps to
+       a direction table's, +14.7 ps to ``btb.held_row_q[1]`` (the worst setup path); the flow's worst
+       path to a target buffer read address has 8 of its 9 cells in SLVT. Neither the mux nor a later macro clock was needed. Hold at
+       FF is +7.3 ps, on ``pred_ready`` to a direction table's read address, so a later macro clock
+       would have cost hold on the same path.
+   * - S2
+     - In the shift mode ``scan_en``, given against ``ring_clk``, reaches the ``clk`` scan
+       flip-flops under the crossing bound of one functional period. A bound moved to 1.111 ns in
+       both modes leaves +4.5 ps at sign-off on release 1.1's layout and -1.5 ps in the flow, which
+       does not time that path.
+     - serious
+     - Crossings are bounded per mode: the functional bound follows the functional period, and
+       the shift mode keeps its own bound of 1.25 ns.
+     - Run records grade-01 and release-1.2: shift-mode setup +242.2 ps (``scan_en`` to
+       ``side.write_entry_q[0]``), and ``make grade-scan-enable-report`` +238.1 ps on the flow's
+       extraction, to all 6,217 scan flip-flops and 73 clock gates. The functional bound is
+       1.111 ns in the grade's effective constraints.
+   * - S3
+     - The proposed limits scaled the redirect and update budgets with the period (609 and 556 ps),
+       which relaxes them by 76 and 69 ps, though the specification gives them as absolute times and
+       only fetch as a share of the period; 720 ps for fetch was also 2.2 ps under 65%.
+     - minor
+     - Redirect 685 ps and update 625 ps unchanged; fetch 65% of the period, 722.15 ps, in and
+       out.
+     - Run record release-1.2: the grade's effective constraints carry 0.72215, 0.685 and 0.625 ns,
+       and ``make check-views`` holds the models to those budgets (redirect inputs +194.6 ps, update
+       inputs +207.3 ps, fetch outputs +110.5 ps at SS in the model).
+   * - S4
+     - The outline is fixed, so a synthesis at 1.111 ns that adds more than about 190 um2 of cells
+       leaves the floorplan check's utilization band. Upsizing alone can do that.
+     - minor
+     - Threshold voltage first, which keeps footprints; the utilization is reported and held to the
+       same band.
+     - The grade's floorplan and scan rule check: 52.15% at the floorplan against 52 +- 1 (52.04% in
+       the 800 MHz revisions), 54.91% routed (54.88%), SLVT 8.5% of the final netlist (run record
+       grade-01).
+   * - S5
+     - The limits held the die only to at most 20,886 um2, so a smaller or reshaped outline would
+       pass although the grade must drop into the ECO revision's slot.
+     - minor
+     - The die area is held to 20,885 to 20,886 um2, and the abstract check holds the outline and
+       pins to the ECO revision's.
+     - ``make check-abstracts``: the grade's outline and all 311 pins, the two supply pins included,
+       equal the ECO revision's abstract; the die is 177.012 x 117.990 um, 20,885.6 um2 (run
+       record release-1.2).

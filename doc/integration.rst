@@ -3,13 +3,17 @@ Integration notes
 =================
 
 Callander-BPU is delivered as a hard block of one flat level, ``callander_bpu``, in ASAP7, in two
-revisions. The base revision serves the core's first top-level timing run. The ECO revision is made
-on the base's routed database, moves the update bus to the east edge and meets the tighter budgets
-for branch resolution on that side. The ports, registers and their behaviour are defined in the
+revisions at 800 MHz and a speed grade at 900 MHz. The base revision serves the core's first
+top-level timing run. The ECO revision is made on the base's routed database, moves the update bus
+to the east edge and meets the tighter budgets for branch resolution on that side. The speed grade,
+``callander_bpu_900``, is the same RTL built again at 1.111 ns in the ECO revision's outline and
+pins (section 900 MHz speed grade). The ports, registers and their behaviour are defined in the
 Callander-BPU interface document, and the floorplan and budgets in the Callander-BPU specification.
 
 Figures in these notes are those of release 1.1, from the release run of commit c01c52b (run record
-release-1.1), unless a sentence names another source. Release 1.1 differs from release 1.0 in its
+release-1.1), which the release run of release 1.2 (commit 4fff97b, run record release-1.2) gave again,
+unless a sentence names another source; the speed grade's figures come from the release run of release
+1.2. Release 1.1 differs from release 1.0 in its
 power grid and supply pins, and in the layout that the new grid brought with it. The RTL, the
 outline, the macros and every signal pin are those of release 1.0, so a core floorplan made from
 the 1.0 abstracts still holds.
@@ -17,9 +21,10 @@ the 1.0 abstracts still holds.
 Hand-off views
 ==============
 
-``make handoff`` builds one folder for each revision, ``build/handoff/base`` and
-``build/handoff/eco``. The files of the base revision are copied from its final stage and those of
-the ECO revision from the ECO's final stage, so both revisions are made by the same scripts. Each
+``make handoff`` builds one folder for each revision, ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/900``. The files of the base revision and of the speed grade
+are copied from their final stages and those of the ECO revision from the ECO's final stage, so all
+three are made by the same scripts. Each
 file is renewed when the content it is made from changes.
 
 .. list-table::
@@ -458,6 +463,67 @@ took 2.87% and 2.44% of the limit there. The new pins replace them.
 
 The power and the drop are estimates, since 136.6 mW of the 143.2 mW is the register files' power
 as their Liberty views and the figures above give it.
+
+900 MHz speed grade
+===================
+
+The speed grade is the same RTL, synthesized, placed, clocked and routed again by the same flow at
+1.111 ns into its own build folder (``make grade-layout``), and signed off under its own
+configuration and locked limits. It is not an ECO of either 800 MHz revision: its netlist, placement,
+clock tree and hold buffers are its own. Its hand-off folder, ``build/handoff/900``, holds the same
+files as the base's, made by the same rules: the routed database and DEF, GDS, LEF abstract, timing
+models at SS, TT and FF with their reference arrivals, routed netlist, SPEF, the constraints of both
+modes, and the manifest.
+
+A core built for the ECO revision takes the grade in the same slot. ``make check-abstracts`` holds
+the grade's outline and all 311 pins of its abstract, the two supply pins with their 21 and 22 shapes
+on M8 included, equal to the ECO revision's abstract, so the core's floorplan, pin connections and
+grid need no change. What a core at 900 MHz reads differently:
+
+- The timing models and constraints carry ``clk`` at 1.111 ns in ``func``. The fetch budget is
+  722.15 ps, 65% of the period, in and out; redirect stays at 685 ps, update at 625 ps, the ring at
+  4 ns and the test ports at 500 ps. The bound between ``clk`` and ``ring_clk`` is 1.111 ns in
+  ``func`` and 1.25 ns in ``shift``.
+- The budgets count from the grade's own reference register, whose arrival the
+  ``_reference.txt`` files give at each corner (250.6 ps mean clock arrival at the port registers at
+  SS, against 269.2 ps in the 800 MHz revisions).
+- The models' arcs are those of the grade's layout. The models were read back at SS, TT and FF
+  like those of the other revisions, and every port agreed with flat timing within 1.1 ps (the
+  fetch input's setup at FF), the insertion delays within 0.5 ps.
+- The register files are budgeted at 2.25, 1.35 and 0.9 mW for the drop, their 800 MHz powers
+  scaled with the clock. The block takes 160.7 mW on the workload at TT and drops 1.16% (8.12 mV) on
+  VDD and 1.23% (8.62 mV) on VSS, within its 1.5% share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ECO revision, 800 MHz
+     - Speed grade, 900 MHz
+   * - Clock buffers and gates
+     - 494
+     - 481 (396 buffers and 73 gates on ``clk``, 12 buffers on ``ring_clk``)
+   * - Hold buffers
+     - 1,693
+     - 1,469
+   * - Standard cells, routed (fill and taps aside)
+     - 32,874
+     - 32,637
+   * - SLVT share of the final netlist
+     - 2.8%
+     - 8.5%
+   * - Port-register skew at SS
+     - 24.6 ps
+     - 7.9 ps
+
+The grade keeps the floorplan's ECO reserve along the east edge free (0.7% density against 41.7%),
+so an ECO on its routed database could follow the ECO revision's method. None is planned.
+
+The locked testbench's ring run fails at 1.111 ns, for a cause in the testbench (its 1 ps time
+precision runs the clock at 1.112 ns while its model counts at 1.111 ns), so the grade's bench,
+coverage, mutant and gate-level items stay open in ``signoff/pending`` and the grade is not signed
+off (run record grade-01). The layout, timing, power, drop and every check of the layout passed.
 
 What rests on estimates
 =======================

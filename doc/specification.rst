@@ -12,8 +12,10 @@ the next window starts follows the Chips and Cheese article on the Zen 5 two-ahe
 predictor, in its section on handling two taken branches per cycle.
 
 The unit is closed in ASAP7 at 800 MHz and then revised by an ECO on its routed database for the
-core's top-level budgets. Everything seen at the ports and registers, including the table formats
-and hashes, is defined in the Callander-BPU interface document. This document gives the structure,
+core's top-level budgets. A 900 MHz speed grade is the same RTL built again by the whole flow at
+1.111 ns in the ECO revision's outline and pins (section 900 MHz speed grade). Everything seen at
+the ports and registers, including the table formats and hashes, is defined in the Callander-BPU
+interface document. This document gives the structure,
 the floorplan, the clocking and the budgets from which the implementation is built.
 
 Level and units
@@ -679,7 +681,8 @@ Measured at sign-off
 --------------------
 
 Both revisions of release 1.1 passed the sign-off command, with its release bars, and the
-project's own checks (run record release-1.1). Figures of paths through a register file, the power
+project's own checks (run record release-1.1); the release run of release 1.2 gave the same figures
+(run record release-1.2). Figures of paths through a register file, the power
 and the drop rest on the typical-only register-file views and are estimates.
 
 .. list-table::
@@ -722,6 +725,145 @@ and the drop rest on the typical-only register-file views and are estimates.
    * - Redirect latency
      - 7 cycles
      - 3 cycles
+
+900 MHz speed grade
+===================
+
+The speed grade, ``callander_bpu_900``, is the frozen RTL at ``RAS_DEPTH`` 48 built again by the
+whole flow at 1.111 ns, from synthesis on, in its own build folder and with its own design
+description. Its outline, its signal pins and its supply pins are those of the ECO revision, so a
+core's floorplan takes the grade's abstract in the ECO revision's slot unchanged. Inside the outline
+the macro positions, the grid below M8, the placement and the clock tree are the grade's own; the
+floorplan and grid scripts derive them by query from the synthesized netlist and the fixed outline,
+and for this netlist they give the same macro positions and grid as the 800 MHz revisions. The 800
+MHz revisions keep rebuilding byte for byte as released.
+
+Clocking and budgets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ECO revision, 800 MHz
+     - Speed grade, 900 MHz
+   * - ``clk`` in ``func``
+     - 1.25 ns
+     - 1.111 ns
+   * - ``clk`` in ``shift``, ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 38 ps, 8 ps
+     - 38 ps, 8 ps
+   * - Fetch, ``pred_ready`` in and ``pred_*`` out
+     - 810 ps
+     - 722.15 ps, 65% of the period
+   * - Redirect inputs
+     - 685 ps
+     - 685 ps
+   * - Update inputs
+     - 625 ps
+     - 625 ps
+   * - Register ring, in and out
+     - 4 ns
+     - 4 ns
+   * - Other ports
+     - 500 ps
+     - 500 ps
+   * - Bound between ``clk`` and ``ring_clk`` in ``func``
+     - 1.25 ns
+     - 1.111 ns
+   * - Bound between ``clk`` and ``ring_clk`` in ``shift``
+     - 1.25 ns
+     - 1.25 ns
+   * - Insertion delay
+     - at most 350 ps
+     - at most 350 ps
+   * - Register-file power added for the drop (each of 17, 2 and 3)
+     - 2.0, 1.2, 0.8 mW
+     - 2.25, 1.35, 0.9 mW
+   * - Static drop, the block's share
+     - 1.5%
+     - 1.5%
+   * - SLVT share
+     - at most 28%
+     - at most 28%
+
+Fetch is the one interface whose budget the specification states as a share of the cycle, so it
+keeps 65% of the period, 0.65 x 1,111 = 722.15 ps, in and out. The redirect and update budgets are
+absolute times, set by the length of the core's wires to the block, so they stay at the ECO
+revision's 685 and 625 ps. A path between two registers therefore loses the full 139 ps by which
+the period shrinks. A path from ``pred_ready`` or to a fetch output keeps 65% of the cycle for the
+core, so its own share shrinks from 440 to 388.85 ps, 51.15 ps less. A path from a redirect or update
+input loses 139 ps, because its budget stays while the cycle shrinks. The ring and test ports sit on
+the 10 ns clocks, which do not change.
+
+The bound between the two clocks is set per mode. In ``func`` it is one functional period of
+``clk``, so it follows the period down to 1.111 ns. In ``shift`` it stays at 1.25 ns, the bound of
+the 800 MHz revisions, because ``scan_en``, given against ``ring_clk`` for chain 8, reaches every
+scan flip-flop and clock gate of ``clk`` through a tree of 335 buffers and inverters, and the
+shift mode runs both clocks at 10 ns. The synchronizer chains of the reset and ring crossings are bounded by
+the same per-mode figure.
+
+Paths to close
+--------------
+
+Every group of paths that the plan named is met in the grade's first routed trial, without a change
+to the RTL, the floorplan or the clock tree. The flow's repair after the clock tree and after
+global routing moved cells on the critical groups to the faster threshold voltages, within the 28%
+share and without a change of footprint (run record grade-01).
+
+Measured at sign-off
+--------------------
+
+The grade's figures (run record release-1.2). Figures of paths through a register file, the power
+and the drop rest on the typical-only register-file views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Item
+     - Limit
+     - Measured
+   * - Setup at SS, TT and FF
+     - 0 ps
+     - +14.7 ps (``pred_ready`` to ``btb.held_row_q[1]``), +96.4 and +138.3 ps
+   * - Hold at SS, TT and FF
+     - 0 ps
+     - +28.8, +17.8 and +7.3 ps
+   * - Setup in shift mode at SS
+     - 0 ps
+     - +242.2 ps
+   * - Insertion delay (mean clock arrival at the port registers, SS)
+     - 350 ps
+     - 251 ps
+   * - Skew at the port registers, SS
+     - 55.6 ps
+     - 7.9 ps
+   * - Slew at the register clock pins, TT
+     - 60 ps
+     - 29.2 ps
+   * - Static IR drop, the block's share
+     - 1.5%
+     - 1.16% (8.12 mV) on VDD, 1.23% (8.62 mV) on VSS
+   * - Power on the workload run, TT
+     -
+     - 160.7 mW
+   * - SLVT cells
+     - 28%
+     - 8.5% of the final netlist, 3.9% of the synthesized one
+   * - Throughput
+     - 1.0 blocks per cycle
+     - 1.0 blocks per cycle
+   * - Redirect latency
+     - 7 cycles
+     - 3 cycles
+
+The locked testbench's ring run fails at 1.111 ns, for a cause in the testbench, and its
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` items stay open (run record grade-01).
 
 Budgets
 =======

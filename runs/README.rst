@@ -27,6 +27,8 @@ eco-03       ECO, pass       +29        0         +11 (FF)  \-        0      10,
 release-1.0  release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
 grid-01      sign-off trial  +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
 release-1.1  release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+grade-01     sign-off, fail  +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
+release-1.2  release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
 ===========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -55,6 +57,17 @@ release-1.1 rebuilds it from a clean checkout; every figure that both give agree
 global route, three gcell edges each one track over, with free tracks beside them. Run record timing-01
 is an analysis of two earlier layouts and has no row.
 
-``signoff.csv`` holds the main figures of both revisions as the sign-off command wrote them in the release
-run (release-1.1, commit c01c52b), against which the command's record check compares later runs. Those
+The run grade-01 is the first routed trial of the 900 MHz speed grade, the same RTL built from synthesis
+on at 1.111 ns in the ECO revision's outline and pins; its slack is at 1.111 ns. Its sign-off failed only
+on the ring run of the locked testbench, whose cause lies in the testbench, and on the record check,
+which had no row of the grade yet. Run record timing-02 traces ``pred_valid``'s output setup on release
+1.1's layout and on the grade's, and has no row.
+
+``signoff.csv`` holds the main figures of the base and ECO revisions as the sign-off command wrote them in
+the release run release-1.1 (commit c01c52b), which release-1.2 left unchanged, and those of the speed
+grade from release-1.2 (commit 4fff97b); the command's record check compares later runs with them. Those
 of release 1.0 (commit 3c5b982) are in its history.
+
+The row release-1.2 is the speed grade's: that release run rebuilt the grade's layout of grade-01 and
+gave the same figures, and the base and ECO revisions gave those of release-1.1. Its verdict is open
+because the grade's ring run of the locked testbench stands in the pending list.

@@ -1,5 +1,5 @@
 cts-02: growth of the core clock's tree, and hold buffers by endpoint class
-==========================================================================
+===========================================================================
 
 Between signoff-03 and signoff-05 the core clock's tree grew from 453 to 601 buffers and gates, its mean
 arrival from 206 to 267 ps and the hold buffers from 3,701 to 4,475, while the RTL gained about 960
