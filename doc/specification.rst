@@ -736,7 +736,8 @@ core's floorplan takes the grade's abstract in the ECO revision's slot unchanged
 the macro positions, the grid below M8, the placement and the clock tree are the grade's own; the
 floorplan and grid scripts derive them by query from the synthesized netlist and the fixed outline,
 and for this netlist they give the same macro positions and grid as the 800 MHz revisions. The 800
-MHz revisions keep rebuilding byte for byte as released.
+MHz revisions keep rebuilding as released, every hand-off file equal but for the dates in the GDS
+headers.
 
 Clocking and budgets
 --------------------

@@ -56,11 +56,12 @@ second setup repair                      +2.4                   1,945 resized (1
 after repair at global route             +2.3, +10.1            59 more hold buffers
 =======================================  =====================  =====================
 
-The hold repair at global route met the register files' read addresses first: the worst hold miss was
-``pred_ready`` to ``dir.g_tagged[1].table_unit.low_macro.macro/raddr_in[1]`` at -16.3 ps, because
-``pred_ready`` has a minimum input delay of 0 and the macros need 50 ps of hold on their inputs. Its
-buffers sit on the paths whose setup review finding S1 names, and setup fell from +17.6 to -52.2 ps
-on 265 endpoints, which the second setup repair won back (table above). The route had one gcell edge one
+After the first setup repair at global route, the hold repair found 104 endpoints and ended its table at
+-16.3 ps on ``pred_ready`` to ``dir.g_tagged[1].table_unit.low_macro.macro/raddr_in[1]``, reporting that
+it could not meet every hold check within its margin: ``pred_ready`` has a minimum input delay of 0 and
+the macros need 50 ps of hold on their inputs. Its buffers sit on the paths whose setup review finding
+S1 names, and setup fell from +17.6 to -52.2 ps on 265 endpoints, which the second setup repair won back
+(table above). The route had one gcell edge one
 track over capacity (M6), and the detailed router ended with no violation.
 
 Worst path of each group
@@ -154,8 +155,9 @@ The sign-off run
 
 Every check of the layout, timing, clocks, crossings, equivalence, power, drop and DRC passed, and so did
 the goals (die 20,885.6 um2 within 20,885 to 20,886, insertion delay 250.6 ps) and the configuration's
-fault, a VDD pin moved in the grade's abstract, which ``make check-abstracts`` caught. ``record`` had no
-row of the grade yet in ``runs/signoff.csv``; the release run writes it. The project's own checks passed
+fault, a VDD pin moved in the grade's abstract, which ``make check-abstracts`` caught. ``gatesim`` failed on the
+ring run's two items, synthesized and final netlist, because the pending list did not name them yet, and
+``record`` had no row of the grade yet in ``runs/signoff.csv``; the release run writes it. The project's own checks passed
 on the grade: floorplan and scan rules, scan shift through the 9 chains with 0 mismatches, the reset
 check on the RTL and the final netlist, and the SLVT share. ``make check-abstracts`` found the grade's
 outline and all 311 pins equal to the ECO revision's abstract, and ``make check-views`` found its models

@@ -15,6 +15,22 @@ callander_bpu,setup_slack_ns,0.030077
 callander_bpu,synth_cells,26871
 callander_bpu,timed_endpoints,35848
 callander_bpu,wire_length_um,333115
+callander_bpu_900,bench_blocks_per_cycle,1
+callander_bpu_900,bench_cycles,17188
+callander_bpu_900,bench_redirect_cycles_max,3
+callander_bpu_900,cell_area_um2,5102.31
+callander_bpu_900,core_area_um2,19629.9
+callander_bpu_900,die_area_um2,20885.6
+callander_bpu_900,excepted_endpoints,13676
+callander_bpu_900,exceptions,9
+callander_bpu_900,hold_slack_ns,0.007278
+callander_bpu_900,max_delays_ns,7.361
+callander_bpu_900,period_ns,1.111
+callander_bpu_900,power_mw,160.713
+callander_bpu_900,setup_slack_ns,0.014726
+callander_bpu_900,synth_cells,26923
+callander_bpu_900,timed_endpoints,35848
+callander_bpu_900,wire_length_um,328259
 callander_bpu_eco,bench_blocks_per_cycle,1
 callander_bpu_eco,bench_cycles,17114
 callander_bpu_eco,bench_redirect_cycles_max,3

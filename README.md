@@ -7,77 +7,131 @@ between. It holds a 1,024-entry target buffer tagged with the path through the i
 bimodal base and four tagged direction tables over a 512-bit global history, a side lookup that recovers
 the first two blocks after a redirect, a 48-entry return stack, and history checkpoints for 32 blocks in
 flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MHz, with 22 register-file
-macros. The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
+macros, in a base and an ECO revision, and as a 900 MHz speed grade, `callander_bpu_900`, in the ECO
+revision's outline and pins. The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
 
 ![Routed base revision of release 1.1: target buffer along the north edge, direction tables in a split
 second row, side lookup and checkpoint in the south-west corner](runs/release-1.1.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds both revisions of the block, each signed off and handed over with its routed database,
-GDS, LEF abstract, Liberty timing models at SS, TT and FF, routed netlist, SPEF, and constraints of the
-functional and scan-shift modes, and with a manifest of file sizes and SHA-256 sums (`make handoff`, in
-`build/handoff/base` and `build/handoff/eco`). The ECO revision's folder also holds its comparison with the
-base. The base revision serves the core's top-level timing. The ECO revision, built by a script on the
-base's routed database (`make eco`), moves the update bus to the east edge in the same bit order and takes
-the tighter budgets (redirect 685 ps, update 625 ps). How the views were made and how a top level reads
-them is in `doc/integration.rst`.
+Release 1.2 adds a third configuration, the 900 MHz speed grade `callander_bpu_900`: the frozen RTL
+(`RAS_DEPTH` 48) built again by the whole flow at 1.111 ns, from synthesis on, in its own build folder
+(`build/grade_900`, `design_900.json`), in the outline and with every signal and supply pin of release
+1.1's ECO revision, so that a core's floorplan takes its abstract in the ECO revision's slot unchanged.
+The base and ECO revisions at 800 MHz are those of release 1.1 and rebuild as released: every hand-off
+file equals release 1.1's, the GDS in all but the dates that its writer stamps in its headers.
+All three are handed over in `build/handoff/base`, `build/handoff/eco` and `build/handoff/900`, each with
+its routed database, DEF, GDS, LEF abstract, timing models at SS, TT and FF with their reference
+arrivals, routed netlist, SPEF, constraints of both modes and manifest. How a core reads the grade, and
+what differs from the ECO revision, is in `doc/integration.rst`.
 
-What changed from release 1.0:
+Status, from the release run release-1.2 on commit 4fff97b:
 
-- The block takes at most 1.5% of the supply in static drop on each rail, the core's and chip's grids the
-  other 1.5%. Release 1.0 took 2.87% on VDD and 2.44% on VSS, because its M8 supply pins stood 21.6 um
-  apart and the checkpoint register files fed their current through few vias (run record grid-01). The
-  supply pins now stand every 5.4 um on each rail (21 on VDD, 22 on VSS), and the checkpoint register files
-  have a grid of their own. The drop is 1.04% (7.26 mV) on VDD and 1.10% (7.68 mV) on VSS. The RTL, outline, macros and
-  every signal pin are those of release 1.0, and `make check-abstracts` holds the signal pins of both
-  revisions to release 1.0's abstracts; only the supply pins of the abstracts differ.
-- The new grid brought a new placement and clock tree, so both revisions were rebuilt: the base by the
-  flow, the ECO by its script on the new base, with the frozen check's exceptions rewritten.
-- `scan_en` is timed in the shift mode as an input on its 500 ps budget, to every scan flip-flop's select
-  and every clock gate's test enable; the functional mode still holds it low. `make scan-enable-report`
-  lists its endpoints with their slack.
-- The TT timing models are read back as well: `make check-views` compares both revisions' models at SS, TT
-  and FF with flat timing of the routed layouts.
-- The fall of `pred_valid`'s output setup between signoff-05 and signoff-06 is traced (run record
-  timing-01): it came from the sizing that repair after global routing kept on three cells of the path.
-- The locked limits give the planned size as 54,000 cells, twice the 26,871 that the specified function
-  synthesizes to at `RAS_DEPTH` 48.
+- The base and ECO revisions give SIGNOFF PASS with nothing pending, with the release bars, and their
+  figures are those of release 1.1 (`runs/signoff.csv` unchanged in their rows).
+- **The speed grade is not signed off.** Its layout, timing at every corner and mode, clocks, crossings,
+  equivalence, power, static drop, DRC, LVS, goals, fault, record and the project's own checks pass,
+  and `make check-views` and `make check-abstracts` pass on its views. Its verdict is SIGNOFF OPEN, and
+  SIGNOFF FAIL with the release bars, which allow nothing open: one run of the locked testbench, the ring
+  run, fails at 1.111 ns, and its `bench`, `coverage`, `mutants` and `gatesim` items stand in
+  `signoff/pending`; nothing else fails. The cause lies in the testbench: its 1 ps time
+  precision runs its clock at 1.112 ns while its model counts at 1.111 ns, and a copy at 1 fs precision
+  passes the run at 1.111 and at 1.112 ns (run record grade-01). The locked testbench can't be changed
+  here, so this limit misstates the specification's period for the grade, and the items stay open.
+- The grade met every group of paths that the plan named in its first routed trial, without a change to
+  the RTL, the floorplan or the clock tree: the flow's repairs moved the critical paths' cells to the
+  faster threshold voltages, 8.5% SLVT in all (run record grade-01).
 
-The release run (run record release-1.1) rebuilt every stage of both revisions from a clean checkout of
-commit c01c52b with `make signoff RECORD=1`, then ran the sign-off command with `--release` on each
-revision, and `make handoff`. The commits after c01c52b change only documents and run records, and
-`runs/signoff.csv` holds the figures of that run. Both revisions gave SIGNOFF PASS with nothing pending, their static drop
-1.04% on VDD and 1.10% on VSS. The project's floorplan and scan rules,
-scan shift, reset and SLVT checks passed on both final netlists, and the read-back of the timing models
-and abstracts of both revisions agreed with the routed layouts.
+![Routed speed grade: the macros where the 800 MHz revisions have them, the update pins on the east edge
+near the south-east corner](runs/grade-01.png)
+
+What changed from release 1.1:
+
+- The constraints are one shared body (`constraints/block.sdc` and the files by clock and interface),
+  with a small top file per configuration that gives the period and budgets. The grade keeps fetch at
+  65% of its period (722.15 ps); redirect (685 ps) and update (625 ps) are absolute times and stay. The
+  bound between the two clocks is set per mode: one functional period in `func`, 1.25 ns in `shift`,
+  where `scan_en`, given against `ring_clk`, reaches the `clk` scan flip-flops.
+- `flow/grade.mk` runs the base's stages for the grade (`make grade-X` makes X for it), and
+  `flow/floorplan_900.toml` gives its outline and every pin from a table of release 1.1's ECO abstract.
+- `make check-abstracts` holds the grade's outline and all 311 pins, the supply pins included, to the
+  ECO revision's abstract, and the revisions' signal pins to release 1.0's, which are now kept as
+  generated tables of outline and pin rectangles with the abstracts' SHA-256 sums from release 1.0's
+  manifests (`checks/release-1.0`, rebuilt by `make previous-abstracts`).
+- `pred_valid`'s output setup of release 1.1 is traced (run record timing-02): the repair after global
+  routing started from 3.7 ps because the heavier loads of the nets that the repair after the clock tree
+  had built slowed their drivers by 79 ps, and it then moved 1,254 cells to a slower threshold voltage,
+  `pred_valid`'s four among them; with release 1.0's masters on the same wires the path would have
+  +148.1 ps. In the grade the output has +121.7 ps.
 
 What stays open or rests on estimates:
 
-- The register files have typical-only timing views, so every timing figure through them, the power and
-  the static drop are estimates (a 10% derate stands in for their corners).
+- The speed grade's ring run of the locked testbench, above, and so its sign-off.
+- A flush request whose header arrives in the last 6 to 27 ns of a running sweep reaches the core after
+  the sweep has ended and starts a second sweep, in all three configurations; the interface document
+  says that it starts none (run record grade-01). The RTL is frozen for this release.
+- The register files have typical-only timing views, so every timing figure through them, the power
+  and the static drop are estimates (a 10% derate stands in for their corners).
 - LVS treats the register files as black boxes on their LEF pins, and ASAP7 has no device-level deck.
-  47,928 DRC markers of the rule classes that stock blocks also break are not judged, as the sign-off
-  command allows for ASAP7. Release 1.0 had 30,480; the rise is mostly V7.M8.AUX.2 at the M7 to M8 via
-  arrays under the denser supply pins.
-- Hold at FF is +10.3 ps, held by a 10 ps repair margin, and the new layout needs 1,693 hold buffers
-  against release 1.0's 1,465.
-- The skew at the port registers rose to 24.6 ps (9.1 ps in release 1.0), within the bound of 62.5 ps, and
-  `pred_valid`'s output setup behind the registered redirect fell to +70.2 ps at SS (+89.4 ps in release
-  1.0), because repair after global routing set its path to the regular threshold voltage (run record
-  release-1.1).
+  DRC markers of the rule classes that stock blocks also break are not judged, as the sign-off command
+  allows for ASAP7: 47,928 in the base revision, 46,924 in the grade, most of them V7.M8.AUX.2 at the
+  M7 to M8 via arrays under the supply pins.
+- Hold at FF is +10.3 ps in the 800 MHz revisions and +7.3 ps in the grade, held by a 10 ps repair
+  margin; the grade's worst is `pred_ready` to a direction table's read address.
 - The drop was measured at the workload's activity only; dynamic drop is not analysed.
-- Two mutants survive the testbench (a flush write bit of an invalid tagged entry, and the return-stack
-  pointer's reset value), each argued equivalent at the ports in run record release-1.0 and not proved so
-  by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued unreachable in the
-  same record.
+- Each build's GDS carries the time of writing in its headers, so its SHA-256 sum differs from build to
+  build although its content does not (`runs/release-1.2/gds_dates.py` compares GDS without the dates).
+- Two mutants survive the testbench at 800 MHz (a flush write bit of an invalid tagged entry, and the
+  return-stack pointer's reset value), each argued equivalent at the ports in run record release-1.0
+  and not proved so by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued
+  unreachable in the same record. At 900 MHz coverage and mutants are not measured (above).
+
+### Release 1.1
+
+Release 1.1 (run record release-1.1, commit c01c52b) rebuilt both 800 MHz revisions on a new power grid,
+with which the block takes at most 1.5% of the supply in static drop on each rail: 1.04% (7.26 mV) on VDD
+and 1.10% (7.68 mV) on VSS, where release 1.0 took 2.87% and 2.44% (run record grid-01). Its supply pins
+stand every 5.4 um on M8 (21 on VDD, 22 on VSS), and the checkpoint register files have a grid of their
+own. The RTL, outline, macros and every signal pin are those of release 1.0. It also timed `scan_en` in
+the shift mode as an input on its 500 ps budget, read back the TT timing models, and traced the fall of
+`pred_valid`'s output setup between signoff-05 and signoff-06 (run record timing-01). The base revision
+serves the core's top-level timing; the ECO revision, built by a script on the base's routed database
+(`make eco`), moves the update bus to the east edge in the same bit order and takes the tighter budgets
+(redirect 685 ps, update 625 ps).
 
 ## Targets and results
 
+### Speed grade, 900 MHz
+
+Figures are from the release run release-1.2 on commit 4fff97b, which rebuilt the layout of the trial
+grade-01 with the same DEF, netlist and SPEF. The grade's targets are the specification's at 1.111 ns,
+in its locked limits and its own configuration.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Core clock 900 MHz (1.111 ns), setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | WNS +14.7 ps (`pred_ready` to `btb.held_row_q[1]`), +15.3 ps to a target buffer read address, +17.0 ps to a direction table's; +96.4 ps at TT, +138.3 ps at FF | release-1.2 |
+| Hold at SS and FF, 8 ps uncertainty | +28.8 ps at SS, +7.3 ps at FF (+17.8 ps at TT) | release-1.2 |
+| Insertion delay at most 350 ps (goal) | 251 ps mean clock arrival at SS | release-1.2 |
+| Port budgets: fetch 65% of the period (722.15 ps), redirect 685 ps, update 625 ps, ring 4 ns | met in both modes at every corner; output setup +105.8 ps, `pred_valid` +121.7 ps; port-register skew 7.9 ps (at most 55.6 ps) | release-1.2 |
+| Crossing bound per mode; `scan_en` in shift mode under the shift mode's bound | shift-mode setup +242.2 ps at SS (`scan_en` to a scan select, 1.25 ns bound); functional bound 1.111 ns | release-1.2 |
+| Outline, signal and supply pins of the ECO revision; die 20,885 to 20,886 um2 | die 177.012 x 117.990 um (20,885.6 um2); all 311 pins equal the ECO's abstract (`make check-abstracts`) | release-1.2 |
+| Utilization held to the floorplan check's band (52 +- 1%) | 52.15% at the floorplan, 54.91% routed | release-1.2 |
+| Planned size: the locked limits' `cells` is 54,000 | 26,923 synthesized (26,912 as the size check counts them); 32,637 placed with the clock tree and 1,469 hold buffers | release-1.2 |
+| SLVT at most 28% of cells | 8.5% of the final netlist, 3.9% of the synthesized one | release-1.2 |
+| Static IR drop: the block's 1.5% per rail, with the macros' power scaled to 900 MHz (2.25, 1.35, 0.9 mW) | 1.16% (8.12 mV) on VDD, 1.23% (8.62 mV) on VSS, at 160.7 mW on the workload | release-1.2 |
+| Signals on M1 to M7 | M2 to M7 used, none above M7 | release-1.2 |
+| One block per cycle, redirect within 7 cycles, from the same locked testbench | 1.0 blocks per cycle, 3 cycles; 11 of the 12 runs pass, the ring run fails for a cause in the testbench (pending) | release-1.2, grade-01 |
+| Coverage, mutants, gate-level runs | not measured: each needs the ring run to pass (pending) | release-1.2 |
+| Scan shift and four-state reset on the final netlist | 9 chains, 6,217 scan flops, 0 mismatches; reset check passed | release-1.2 |
+| Hand-off views true to the layout | timing models within 1.1 ps of flat timing at SS, TT and FF for every port | release-1.2 |
+
+### Base and ECO revisions, 800 MHz
+
 Figures are from the release run release-1.1 (both revisions) on commit c01c52b unless a row names another
-run. RTL freeze is declared at commit 60b77df. Synthesis gives 26,871 standard cells (6,217 registers) of
-4,088 um2 and 5,550 um2 of macros, and at 52% starting utilization the core is 172.692 x 113.670 um and the
-die 177.012 x 117.990 um.
+run; the release run release-1.2 gave the same figures. RTL freeze is declared at commit 60b77df.
+Synthesis gives 26,871 standard cells (6,217 registers) of 4,088 um2 and 5,550 um2 of macros, and at 52%
+starting utilization the core is 172.692 x 113.670 um and the die 177.012 x 117.990 um.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -104,24 +158,34 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout
-flow through placement, the placed-design checks, the equivalence proof of the placed netlist against the RTL, the
-sign-off command's early checks on the placed DEF, the floorplan and scan check, and the project's own
-scan, reset and SLVT checks. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on the base
+configuration, synthesis, the layout flow through placement, the placed-design checks, the equivalence
+proof of the placed netlist against the RTL, the sign-off command's early checks on the placed DEF, the
+floorplan and scan check, and the project's own scan, reset and SLVT checks; then, for the speed grade,
+synthesis at 1.111 ns, placement, the placed-design checks, the sign-off command's early checks on the
+grade's placed DEF (`make grade-early`), and the floorplan and scan check. A trial of `.ci/run` from
+a clean clone of commit a55eace, with an empty HOME on an otherwise idle machine, passed in 828 s; it
+took 597 s before the grade's steps (release 1.1).
+
+Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
-`make views`, `make handoff` (the hand-off folders of both revisions), `make check-views` and
-`make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts, and
-of the abstracts' signal pins against release 1.0's in `checks/release-1.0`, which `make previous-abstracts`
-rebuilds from that release's commit),
-`make tree-report`, `make hold-report`, `make scan-enable-report` and `make drop-report` (the clock trees,
-the hold buffers by the endpoints that they serve, the endpoints of `scan_en` in shift mode with their slack,
-and the static drop of the last sign-off run by place, register file and supply pin, with its map), `make signoff`
-(builds both revisions and the hand-off, then runs the full sign-off of both
-revisions, the own checks on their final netlists and the read-back, outside CI; `RECORD=1` renews
-`runs/signoff.csv`), and for the ECO revision `make eco`, `make eco-except` (rewrites the frozen check's
-exceptions from the comparison after the base changes) and `make eco-signoff`. `tests/check_faults.sh`
-plants each fault of the project's own checks in a copy and shows the check failing on it.
+`make views`, `make handoff` (the hand-off folders of all three configurations), `make check-views` and
+`make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts, of
+the revisions' signal pins against release 1.0's tables in `checks/release-1.0`, and of the grade's
+outline and every pin against the ECO revision's abstract; `make previous-abstracts` rebuilds the tables
+of releases 1.0 and 1.1 from their commits),
+`make tree-report`, `make hold-report`, `make scan-enable-report`, `make group-report` and
+`make drop-report` (the clock trees, the hold buffers by the endpoints that they serve, the endpoints of
+`scan_en` in shift mode with their slack, the worst path of each group of paths, and the static drop of
+the last sign-off run by place, register file and supply pin, with its map), `make signoff` (builds the
+three configurations and the hand-off, then runs the full sign-off of each, the own checks on their final
+netlists and the read-back, outside CI; `RECORD=1` renews `runs/signoff.csv`), for the ECO revision
+`make eco`, `make eco-except` (rewrites the frozen check's exceptions from the comparison after the base
+changes) and `make eco-signoff`, and for the speed grade `make grade-layout`, `make grade-signoff` and
+`make grade-X`, which makes the base's target X for the grade in `build/grade_900`.
+`tests/check_faults.sh` plants each fault of the project's own checks in a copy and shows the check
+failing on it.
 
 `build/` holds every result and is rebuilt by make from committed files; a stage is redone when the
 content of its inputs changes.
@@ -140,12 +204,12 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register files' simulation models |
 | `tb/`, `model/` | self-checking testbench and its reference model |
-| `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check and the tree and hold reports |
+| `constraints/` | SDC by clock and interface, modes `func` and `shift`, with one top file per configuration that gives its period and budgets |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check, the tree, hold and group reports, and the speed grade's stages and pin table |
 | `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets |
-| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views, and release 1.0's abstracts (generated) |
+| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views, and the abstracts of releases 1.0 and 1.1 as generated tables |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's locked limits, pending items |
+| `signoff/` | sign-off configurations of the base, the ECO revision and the speed grade, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and run records |
+| `runs/` | run table and run records, with the probe and trace scripts of run records grade-01 and timing-02 |
 | `tests/` | test inputs that the project writes (`tests/cases/`), the faults planted for its own checks among them, and the script that runs those faults; no test input is taken from elsewhere, so there is no `tests/fixtures/` |
