@@ -241,6 +241,14 @@ their 21 and 22 shapes included, equal the ECO revision's abstract:
    PASS  900: the outline and all 311 pins, 2 of them supply pins, equal those of eco's abstract
    ABSTRACTS PASS
 
+CI
+--
+
+A trial of ``.ci/run`` from a clean clone of commit a55eace, with an empty HOME and ``CI=true`` on an
+otherwise idle machine, passed in 828 s, against 597 s at release 1.1; the rise is the grade's synthesis,
+placement, placed-design checks, early checks on its placed DEF and floorplan check. The same trial on
+commit 77f081d, while the release run shared the machine, took 943 s.
+
 Open
 ----
 
