@@ -54,7 +54,12 @@ def main():
     for name in sorted(blackboxes):
         print(f"{name}: no layout, kept as an empty cell")
 
-    merged.write(args.out)
+    # The writer stamps the time into the library and every structure, so the stamps are left empty, to give
+    # the same file and checksum from every build of one layout.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
     print(f"wrote {args.out}: top cell {top.name}, {merged.cells()} cells")
 
 
