@@ -41,6 +41,7 @@ include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
 include flow/grade.mk
+include eco/eco2.mk
 include flow/handoff.mk
 
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)

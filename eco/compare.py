@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 CLOCK_CELL = re.compile(r"^(BUF|INV|ICG|CKINV|HB)")
+REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF|fakeregfile)")
 NOT_COUNTED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
@@ -30,13 +31,57 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         pins[statement.split()[0]] = (shape.groups() if shape else None, place.groups() if place else None)
     clock_nets = {}
+    connections = {}
     for statement in statements(text, "NETS"):
-        if "+ USE CLOCK" not in statement:
-            continue
         head = statement.split("+", 1)[0]
         name = head.split()[0]
-        clock_nets[name] = frozenset(re.findall(r"\( (\S+) (\S+) \)", head))
-    return cells, pins, clock_nets
+        members = re.findall(r"\( (\S+) (\S+) \)", head)
+        for inst, pin in members:
+            if inst != "PIN":
+                connections[(inst, pin)] = name
+        if "+ USE CLOCK" in statement:
+            clock_nets[name] = frozenset(members)
+    return cells, pins, clock_nets, connections
+
+
+def output_pins(paths):
+    outputs = set()
+    for path in paths:
+        text = Path(path).read_text()
+        for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1\b", text, re.S | re.M):
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", body, re.S | re.M):
+                if re.search(r"DIRECTION OUTPUT", pin_body):
+                    outputs.add((macro, pin))
+    if not outputs:
+        sys.exit("compare: no output pin found in the LEFs")
+    return outputs
+
+
+# registers whose next state a changed cell feeds, traced forward through logic from the cells that were
+# added or rewired
+def changed_registers(cells, connections, outputs, starts):
+    members = {}
+    for (inst, pin), net in connections.items():
+        members.setdefault(net, []).append((inst, pin))
+    registers = set()
+    seen = set()
+    cells_to_follow = list(starts)
+    while cells_to_follow:
+        inst = cells_to_follow.pop()
+        if inst in seen:
+            continue
+        seen.add(inst)
+        master = cells[inst][0]
+        if REGISTER_CELL.match(master):
+            registers.add(inst)
+            continue
+        for pin in [pin for (name, pin) in connections if name == inst]:
+            if (master, pin) not in outputs:
+                continue
+            for load, load_pin in members[connections[(inst, pin)]]:
+                if load != inst and (cells[load][0], load_pin) not in outputs and load_pin not in ("SI", "SE"):
+                    cells_to_follow.append(load)
+    return sorted(registers)
 
 
 def main():
@@ -44,11 +89,14 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--share", type=float, required=True, help="most standard cells touched, in percent")
+    parser.add_argument("--connections", action="store_true",
+                        help="also list cells with a pin on another net, and the registers that the change feeds")
+    parser.add_argument("--lef", action="append", default=[], help="LEFs that give the cells' output pins, with --connections")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    base_cells, base_pins, base_clock = read_def(args.base)
-    eco_cells, eco_pins, eco_clock = read_def(args.eco)
+    base_cells, base_pins, base_clock, base_connections = read_def(args.base)
+    eco_cells, eco_pins, eco_clock, eco_connections = read_def(args.eco)
 
     # clock buffers and gates: every cell on a clock net that is neither a register nor a macro
     def clock_cells(cells, nets):
@@ -84,7 +132,16 @@ def main():
     common = set(base_counted) & set(eco_counted)
     resized = sorted(name for name in common if base_counted[name][0] != eco_counted[name][0])
     moved = sorted(name for name in common if base_counted[name][1] != eco_counted[name][1])
-    touched = len(set(added) | set(removed) | set(resized) | set(moved))
+    # a functional change rewires pins of cells that stay in place: a pin on a net of another name
+    rewired = {}
+    if args.connections:
+        for (inst, pin), net in sorted(eco_connections.items()):
+            if inst in common and base_connections.get((inst, pin), net) != net:
+                rewired.setdefault(inst, []).append(f"{pin} {base_connections[(inst, pin)]} {net}")
+    registers = []
+    if args.connections:
+        registers = changed_registers(eco_cells, eco_connections, output_pins(args.lef), set(added) | set(rewired))
+    touched = len(set(added) | set(removed) | set(resized) | set(moved) | set(rewired))
     limit = args.share / 100.0 * len(base_counted)
 
     # pins, for the frozen check's exceptions
@@ -110,15 +167,20 @@ def main():
     tree_lines = [f"  {fault}" for fault in tree_faults]
     counts = [
         f"standard cells in the base: {len(base_counted)} (fill and taps aside)",
-        f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}",
+        f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}"
+        + (f", rewired {len(rewired)}" if args.connections else ""),
         f"touched: {touched} of {limit:.0f} allowed ({100.0 * touched / len(base_counted):.2f}% against {args.share:g}%)",
         f"pins: {len(base_pins)} in the base, {len(pin_changes)} added, removed or moved",
     ]
+    if args.connections:
+        counts.append(f"registers whose next state the change feeds: {len(registers)}")
     details = [
         *[f"added {name} {eco_counted[name][0]}" for name in added],
         *[f"removed {name} {base_counted[name][0]}" for name in removed],
         *[f"resized {name} {base_counted[name][0]} {eco_counted[name][0]}" for name in resized],
         *[f"moved {name} {' '.join(base_counted[name][1])} {' '.join(eco_counted[name][1])}" for name in moved],
+        *[f"rewired {name} {change}" for name, changes in rewired.items() for change in changes],
+        *[f"register {name} {eco_cells[name][0]}" for name in registers],
         *pin_changes,
     ]
     Path(args.out).write_text("\n".join(head + tree_lines + counts + [""] + details + ["", verdict]) + "\n")

@@ -9,7 +9,7 @@ MARK = "written by eco/frozen_except.py"
 PER_LINE = 8
 
 
-def read_comparison(path):
+def read_comparison(path, kinds):
     text = Path(path).read_text()
     lines = text.splitlines()
     if not any(line.startswith("pins: ") for line in lines):
@@ -22,8 +22,8 @@ def read_comparison(path):
     # An added cell is left out, because the frozen check holds only what the base already had.
     for line in lines[lines.index("") + 1:]:
         words = line.split()
-        if len(words) >= 2 and words[0] in ("removed", "resized", "moved"):
-            cells.add(words[1])
+        if len(words) >= 2 and words[0] in kinds:
+            cells.add(words[1].replace("\\", ""))
         elif len(words) == 3 and words[0] == "pin":
             pins[words[1]] = words[2]
     return sorted(cells), pins
@@ -32,11 +32,14 @@ def read_comparison(path):
 def main():
     parser = argparse.ArgumentParser(description="the [frozen] except list of the ECO's sign-off configuration")
     parser.add_argument("--comparison", required=True)
-    parser.add_argument("--pins", nargs="+", required=True, help="patterns for the pins that the ECO moves")
+    parser.add_argument("--pins", nargs="*", default=[], help="patterns for the pins that the ECO moves")
+    parser.add_argument("--connections", action="store_true",
+                        help="also take the registers whose next state the change feeds, which the logic check names")
     parser.add_argument("--config", required=True)
     args = parser.parse_args()
 
-    cells, pins = read_comparison(args.comparison)
+    kinds = ("removed", "resized", "moved") + (("register",) if args.connections else ())
+    cells, pins = read_comparison(args.comparison, kinds)
 
     # every changed pin must fall under a pattern, and every pattern must take one
     loose = [f"{name} {change}" for name, change in pins.items()
@@ -57,7 +60,7 @@ def main():
     if not any(MARK in line for line in above):
         sys.exit(f"frozen_except: the comment over the except list in {config} does not say '{MARK}'")
 
-    rows = [", ".join(f'"{pattern}"' for pattern in args.pins)]
+    rows = [", ".join(f'"{pattern}"' for pattern in args.pins)] if args.pins else []
     rows += [", ".join(f'"{name}"' for name in cells[index:index + PER_LINE]) for index in range(0, len(cells), PER_LINE)]
     new = text[:block.start()] + "except = [\n  " + ",\n  ".join(rows) + "\n]\n" + text[block.end():]
 
@@ -65,10 +68,10 @@ def main():
     if written != args.pins + cells:
         sys.exit(f"frozen_except: the list does not read back from {config}")
     if new == text:
-        print(f"{config}: except list unchanged, {', '.join(args.pins)} and {len(cells)} cells")
+        print(f"{config}: except list unchanged, {len(args.pins)} pin patterns and {len(cells)} cells")
         return
     config.write_text(new)
-    print(f"{config}: except list written, {', '.join(args.pins)} and {len(cells)} cells")
+    print(f"{config}: except list written, {len(args.pins)} pin patterns and {len(cells)} cells")
 
 
 if __name__ == "__main__":

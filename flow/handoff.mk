@@ -1,6 +1,6 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_REVISIONS := base eco $(GRADE)
+HANDOFF_REVISIONS := base eco $(GRADE) eco2 eco2-$(GRADE)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_COPIES := callander_bpu.odb callander_bpu.def callander_bpu.gds callander_bpu.lef callander_bpu.v \
@@ -14,15 +14,23 @@ REFERENCE_SCRIPTS := flow/settings.tcl flow/clock_reference.tcl $(LAYOUT_HOOKS)
 HANDOFF_FINAL_base := $(FINAL_DIR)
 HANDOFF_FINAL_eco := $(ECO_FINAL_DIR)
 HANDOFF_FINAL_$(GRADE) := $(GRADE_FINAL_DIR)
+HANDOFF_FINAL_eco2 := $(ECO2_FINAL_eco2)
+HANDOFF_FINAL_eco2-$(GRADE) := $(ECO2_FINAL_eco2_$(GRADE))
 HANDOFF_SDC_base := $(LAYOUT_SDC)
 HANDOFF_SDC_eco := $(ECO_SDC)
 HANDOFF_SDC_$(GRADE) := $(GRADE_SDC)
+HANDOFF_SDC_eco2 := $(ECO_SDC)
+HANDOFF_SDC_eco2-$(GRADE) := $(GRADE_SDC)
 HANDOFF_SDC_FILES_base := $(LAYOUT_SDC_FILES)
 HANDOFF_SDC_FILES_eco := $(ECO_SDC_FILES)
 HANDOFF_SDC_FILES_$(GRADE) := $(GRADE_SDC) $(filter-out %/$(TOP).sdc,$(LAYOUT_SDC_FILES))
+HANDOFF_SDC_FILES_eco2 := $(ECO2_SDC_FILES_eco2)
+HANDOFF_SDC_FILES_eco2-$(GRADE) := $(ECO2_SDC_FILES_eco2_$(GRADE))
 HANDOFF_EXTRA_base :=
 HANDOFF_EXTRA_eco := comparison.txt
 HANDOFF_EXTRA_$(GRADE) :=
+HANDOFF_EXTRA_eco2 := comparison.txt
+HANDOFF_EXTRA_eco2-$(GRADE) := comparison.txt
 HANDOFF_LIBS_ss = $(SLOW_LIBS)
 HANDOFF_LIBS_tt = $(TYPICAL_LIBS)
 HANDOFF_LIBS_ff = $(FAST_LIBS)
@@ -73,8 +81,16 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
 
-# the ECO's comparison with the base goes with it
+# each ECO's comparison with its start goes with it
 $(HANDOFF_DIR)/eco/comparison.txt: $(ECO_DIR)/comparison.txt FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(HANDOFF_DIR)/eco2/comparison.txt: $(ECO2_DIR_eco2)/comparison.txt FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(HANDOFF_DIR)/eco2-$(GRADE)/comparison.txt: $(ECO2_DIR_eco2_$(GRADE))/comparison.txt FORCE
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
@@ -84,13 +100,15 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/mani
 # in a wrapper that holds it as a cell, against flat timing of its routed layout, one corner and side a session.
 # The check reads the hand-off as it stands, so make handoff comes first; a fault run names a damaged model.
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/checks/views
-VIEW_CHECK_CASES ?= base_ss base_tt base_ff eco_ss eco_tt eco_ff $(GRADE)_ss $(GRADE)_tt $(GRADE)_ff
+VIEW_CHECK_CASES ?= $(foreach revision,$(HANDOFF_REVISIONS),$(revision)_ss $(revision)_tt $(revision)_ff)
 VIEW_CHECK_TOLERANCE := 2
 VIEW_CHECK_TOOL ?= openroad
 # each revision's budgets, which the hand-off constraints must give as well
 VIEW_BUDGETS_base := pred_*=810 redirect_*=560 update_*=500 ring_*=4000 *=500
 VIEW_BUDGETS_eco := pred_*=810 redirect_*=685 update_*=625 ring_*=4000 *=500
 VIEW_BUDGETS_$(GRADE) := pred_*=722.15 redirect_*=685 update_*=625 ring_*=4000 *=500
+VIEW_BUDGETS_eco2 := $(VIEW_BUDGETS_eco)
+VIEW_BUDGETS_eco2-$(GRADE) := $(VIEW_BUDGETS_$(GRADE))
 view_revision = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_model = $(or $(VIEW_MODEL_$(1)),$(HANDOFF_DIR)/$(call view_revision,$(1))/callander_bpu_$(call view_corner,$(1)).lib)
@@ -132,13 +150,16 @@ check-views: checks/view_wrapper.py checks/port_timing.tcl checks/compare_views.
 
 # every pin of each abstract where the routed DEF has it, the ECO's abstract against the base's, the outline and
 # signal pins of the base and the ECO against release 1.0's tables of them, which the core's floorplan was made
-# from, and the speed grade's outline and every pin against the ECO's abstract, whose pins its floorplan takes
+# from, the speed grade's outline and every pin against the ECO's abstract, whose pins its floorplan takes, and
+# each ECO 2 revision's against its start's
 abstract_lef = $(or $(ABSTRACT_LEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.lef)
 abstract_def = $(or $(ABSTRACT_DEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.def)
 PREVIOUS_RELEASE := 1.0
 ABSTRACT_PREVIOUS_base ?= checks/release-$(PREVIOUS_RELEASE)/callander_bpu_base.txt
 ABSTRACT_PREVIOUS_eco ?= checks/release-$(PREVIOUS_RELEASE)/callander_bpu_eco.txt
 ABSTRACT_EQUAL_$(GRADE) := eco
+ABSTRACT_EQUAL_eco2 := eco
+ABSTRACT_EQUAL_eco2-$(GRADE) := $(GRADE)
 check-abstracts: checks/abstract_pins.py
 	python3 checks/abstract_pins.py --cell $(TOP) \
 	  $(foreach revision,$(HANDOFF_REVISIONS), \
