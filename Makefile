@@ -154,6 +154,8 @@ early: $(PLACE_DEF)
 ci: check-tools
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) eco2-source
+	signoff run $(ECO2_CONFIG_eco2) --only design,bench --out $(BUILD)/signoff_ci_eco2
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-place
@@ -168,16 +170,17 @@ ci: check-tools
 	$(MAKE) grade-check-floorplan
 
 # the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
-# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The ECO revision's and the speed grade's
-# sign-off follow, then the read-back of the three configurations' views and abstracts.
-# The ECO, the grade and the hand-off are built first, since the faults of the sign-off run damage hand-off files.
+# SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The sign-off of the ECO revision, the speed
+# grade and the two ECO 2 revisions follows, then the read-back of the five configurations' views and abstracts.
+# The ECOs, the grade and the hand-off are built first, since the faults of the sign-off runs damage hand-off files.
 signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) eco grade handoff
+	$(MAKE) eco grade eco2 eco2-source handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
 	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	  $(MAKE) eco-signoff || status=1; \
 	  $(MAKE) grade-signoff || status=1; \
+	  $(MAKE) eco2-signoff || status=1; \
 	  $(MAKE) check-views || status=1; \
 	  $(MAKE) check-abstracts || status=1; exit $$status
 

@@ -41,6 +41,10 @@ ECO2_TARGETS_eco2 := $(LAYOUT_TARGETS)
 ECO2_TARGETS_eco2_900 := $(GRADE_TARGETS)
 ECO2_FLOORPLAN_eco2 := $(FLOORPLAN_DIR)/callander_bpu.def
 ECO2_FLOORPLAN_eco2_900 := $(GRADE_BUILD)/floorplan/callander_bpu.def
+# The 800 MHz revision is held to the first ECO's rules against the base, and the grade, whose own targets
+# already place the update bus on the east edge, to those targets.
+ECO2_FLOORPLAN_RULES_eco2 := --eco $(ECO_TARGETS) --base $(FINAL_DIR)/callander_bpu.def
+ECO2_FLOORPLAN_RULES_eco2_900 :=
 ECO2_CHAINS_eco2 := $(BUILD)/cts/scan_chains.txt
 ECO2_CHAINS_eco2_900 := $(GRADE_BUILD)/cts/scan_chains.txt
 ECO2_SCRIPTS := eco/eco2.tcl flow/settings.tcl $(LAYOUT_HOOKS)
@@ -104,20 +108,24 @@ $(ECO2_DIR_$(1))/final/callander_bpu_%.lib: $(ECO2_DIR_$(1))/final/views/inputs.
 	  VIEW_SPEF=$(ECO2_DIR_$(1))/final/callander_bpu.spef)
 
 # clock tree, placement and connections against the start, on every call
+# a fault run names a damaged copy of the DEF, and the comparison goes beside it
 ECO2_CHECK_DEF_$(1) ?= $(ECO2_DIR_$(1))/final/callander_bpu.def
-$(ECO2_DIR_$(1))/comparison.txt: $(ECO2_START_$(1))/callander_bpu.def $$(ECO2_CHECK_DEF_$(1)) eco/compare.py FORCE
+ECO2_COMPARISON_$(1) ?= $$(if $$(filter $(ECO2_DIR_$(1))/final/%,$$(ECO2_CHECK_DEF_$(1))),$(ECO2_DIR_$(1)),$$(dir $$(ECO2_CHECK_DEF_$(1))))/comparison.txt
+$$(ECO2_COMPARISON_$(1)): $(ECO2_START_$(1))/callander_bpu.def $$(ECO2_CHECK_DEF_$(1)) eco/compare.py FORCE
+	@mkdir -p $$(@D)
 	python3 eco/compare.py --base $(ECO2_START_$(1))/callander_bpu.def --eco $$(ECO2_CHECK_DEF_$(1)) --share 4 --connections \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --out $$@
 
-$(1)-compare: $(ECO2_DIR_$(1))/comparison.txt
+$(1)-compare: $$(ECO2_COMPARISON_$(1))
 
-# the floorplan and scan rules on the routed layout, with macros, outline and every pin against the start
-$(1)-check-floorplan: $$(ECO2_CHECK_DEF_$(1)) $(ECO2_START_$(1))/callander_bpu.def $(ECO2_FLOORPLAN_$(1)) \
+# the floorplan and scan rules on the routed layout; the comparison and the abstract check hold every pin,
+# the macros and the outline to the start
+$(1)-check-floorplan: $$(ECO2_CHECK_DEF_$(1)) $(FINAL_DIR)/callander_bpu.def $(ECO2_FLOORPLAN_$(1)) \
   flow/check_floorplan.py $(ECO2_TARGETS_$(1)) $(ECO_TARGETS) flow/settings.tcl $(LAYOUT_LEFS)
-	$(LAYOUT_PYTHON) flow/check_floorplan.py --targets $(ECO2_TARGETS_$(1)) --eco $(ECO_TARGETS) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) --floorplan $(ECO2_FLOORPLAN_$(1)) \
-	  --base $(ECO2_START_$(1))/callander_bpu.def --placed $$(ECO2_CHECK_DEF_$(1))
+	$(LAYOUT_PYTHON) flow/check_floorplan.py --targets $(ECO2_TARGETS_$(1)) $(ECO2_FLOORPLAN_RULES_$(1)) \
+	  --settings flow/settings.tcl $(addprefix --lef ,$(LAYOUT_LEFS)) --floorplan $(ECO2_FLOORPLAN_$(1)) \
+	  --placed $$(ECO2_CHECK_DEF_$(1))
 
 # scan shift, four-state reset and SLVT share on the final netlist, against the patched RTL
 $(1)-checks: $(ECO2_DIR_$(1))/final/callander_bpu.v $(ECO2_DIR_$(1))/synth/$(TOP).v

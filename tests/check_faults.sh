@@ -8,7 +8,8 @@ mkdir -p "$faults"
 
 # the built netlists and DEFs are taken as they are, so that no check here starts synthesis, layout or the ECO
 keep="-o place -o build/synth/callander_bpu.v -o build/floorplan/callander_bpu.odb -o build/final/callander_bpu.def \
-  -o build/eco/final/callander_bpu.def"
+  -o build/eco/final/callander_bpu.def -o build/grade_900/final/callander_bpu.def -o build/eco2/final/callander_bpu.def \
+  -o build/eco2_900/final/callander_bpu.def"
 misses=0
 
 expect_failure() {
@@ -62,6 +63,14 @@ expect_failure eco_clock_buffer_moved "COMPARISON FAIL: clock tree changed" eco-
 expect_failure eco_cells_moved "standard cells touched, over the" eco-compare \
   ECO_CHECK_DEF="$faults/eco_cells_moved/callander_bpu.def" ECO_COMPARISON="$faults/eco_cells_moved/comparison.txt"
 
+# ECO 2 DEF copies: a clock buffer moved, against each start
+for revision in eco2 eco2_900; do
+  python3 tests/cases/eco_faults.py clock_buffer_moved build/$revision/final/callander_bpu.def \
+    "$faults/${revision}_clock_buffer_moved/callander_bpu.def"
+  expect_failure ${revision}_clock_buffer_moved "COMPARISON FAIL: clock tree changed" $revision-compare \
+    ECO2_CHECK_DEF_$revision="$faults/${revision}_clock_buffer_moved/callander_bpu.def"
+done
+
 # hand-off copies: a setup arc of the base's slow timing model shifted, and a pin of the ECO's abstract moved
 mkdir -p "$faults/views_model" "$faults/abstracts"
 python3 tests/cases/view_setup_shift.py build/handoff/base/callander_bpu_ss.lib "$faults/views_model/callander_bpu_ss.lib"
@@ -78,6 +87,11 @@ expect_failure abstract_previous_pin_moved "FAIL  base: signal pin redirect_vali
 # the speed grade's abstract with a supply rectangle moved, which must equal the ECO's abstract in every pin
 python3 tests/cases/abstract_pin_moved.py build/handoff/900/callander_bpu.lef "$faults/abstracts/callander_bpu_900.lef" VDD
 expect_failure abstract_supply_moved "FAIL  900: pin VDD has" check-abstracts ABSTRACT_LEF_900="$faults/abstracts/callander_bpu_900.lef"
+
+# the 900 MHz ECO 2 abstract with a supply rectangle moved, which must equal the grade's in every pin
+python3 tests/cases/abstract_pin_moved.py build/handoff/eco2-900/callander_bpu.lef "$faults/abstracts/callander_bpu_eco2-900.lef" VDD
+expect_failure abstract_eco2_supply_moved "FAIL  eco2-900: pin VDD has" check-abstracts \
+  ABSTRACT_LEF_eco2-900="$faults/abstracts/callander_bpu_eco2-900.lef"
 
 echo "faults: $misses missed"
 exit $((misses > 0))
