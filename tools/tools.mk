@@ -28,6 +28,8 @@ LINT_RUN = printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, out
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_FILES := tools/eqcheck tools/remove_port.py
 EQUIV_RUN = tools/eqcheck $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(@D) '$(RAS_DEPTH)' $(SYNTH_RTL)
+# the same with the netlist, the synthesis folder whose stages serve as hints, and the RTL named
+EQUIV_RUN_ON = tools/eqcheck $(1) $(2)/stages $(@D) '$(RAS_DEPTH)' $(3)
 
 # placed design checks
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
