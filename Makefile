@@ -49,7 +49,7 @@ SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
 # the placed database comes with its DEF and netlist
 $(PLACE_DEF) $(PLACE_NETLIST) $(BUILD)/place/scan_chains.txt: place ;
 
-.PHONY: all lint bench synth equivalence equivalence-synth early check-place ci signoff clean FORCE
+.PHONY: all lint bench synth equivalence equivalence-synth early check-place ci signoff base-signoff clean FORCE
 .PHONY: floorplan place check-floorplan cts route final views
 .PHONY: checks check-scan check-reset check-slvt
 
@@ -173,16 +173,19 @@ ci: check-tools
 # SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The sign-off of the ECO revision, the speed
 # grade and the two ECO 2 revisions follows, then the read-back of the five configurations' views and abstracts.
 # The ECOs, the grade and the hand-off are built first, since the faults of the sign-off runs damage hand-off files.
+# SIGNOFF_JOBS runs that many configurations' sign-off at once; a run takes about 15 GB and 12 threads at its peak.
+SIGNOFF_JOBS ?= 1
 signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) eco grade eco2 eco2-source handoff
-	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
-	  $(MAKE) check-floorplan || status=1; \
-	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
-	  $(MAKE) grade-signoff || status=1; \
-	  $(MAKE) eco2-signoff || status=1; \
+	status=0; \
+	  $(MAKE) -k -j $(SIGNOFF_JOBS) base-signoff eco-signoff grade-signoff eco2-signoff eco2_900-signoff || status=1; \
 	  $(MAKE) check-views || status=1; \
 	  $(MAKE) check-abstracts || status=1; exit $$status
+
+base-signoff: $(SIGNOFF_INPUTS)
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
+	  $(MAKE) check-floorplan || status=1; \
+	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; exit $$status
 
 clean:
 	rm -rf $(CLEAN_DIRS)

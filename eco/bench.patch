@@ -187,16 +187,19 @@
        end else if (ring_position == 0 && random.chance(foreign_percent)) begin
          ring_current = foreign_packet();
          ring_gap_left = random.below(3);
-@@ -1476,13 +1532,36 @@
+@@ -1476,13 +1532,39 @@
  
    function void note_flush(realtime arrival, realtime header_time);
      busy_t busy;
 -    if (sweep_pending && cycle_at(header_time) + 2 < sweep_start_low + 128)
++    realtime window;
 +    if (sweep_pending && (second_pending || !sweep_sure)) begin
 +      bench_fail("bench: flush request while a second sweep may follow");
 +      return;
 +    end
-+    if (sweep_pending && header_time + FLUSH_WINDOW_NS <= time_of(sweep_start_low + 128))
++    // a flush sent before the node's second exchange after a ring reset waits for it, so its window is twice as long
++    window = header_time < ring_rise_time + CROSSING_NS ? 2.0 * FLUSH_WINDOW_NS : FLUSH_WINDOW_NS;
++    if (sweep_pending && header_time + window <= time_of(sweep_start_low + 128))
 +      return;
 +
 +    // near the end of a sweep the request is served by it or by exactly one new sweep
@@ -227,7 +230,7 @@
      sweep_start_low = cycle_at(header_time + ring_period_ns);
      sweep_start_high = cycle_at(arrival + CROSSING_NS + MARGIN_NS);
      busy.sure_from = header_time + ring_period_ns;
-@@ -1504,6 +1583,8 @@
+@@ -1504,6 +1586,8 @@
  
    function void note_reset_sweep(int first_cycle);
      sweep_pending = 1;
@@ -236,7 +239,7 @@
      sweep_start_low = first_cycle;
      sweep_start_high = first_cycle;
      busy_list[busy_list.size() - 1].sure_to = time_of(first_cycle + 128) - MARGIN_NS;
-@@ -1586,6 +1667,38 @@
+@@ -1586,6 +1670,38 @@
      ring_transfer(1, index, value, response);
    endtask
  
@@ -275,7 +278,7 @@
    task automatic wait_core(int count);
      repeat (count) @(negedge clk);
    endtask
-@@ -3004,7 +3117,82 @@
+@@ -3004,7 +3120,82 @@
        end
        wait_core(3000);
      end
@@ -358,7 +361,7 @@
    endtask
  
    task automatic test_core_reset();
-@@ -3037,6 +3225,116 @@
+@@ -3037,6 +3228,116 @@
      // each ring reset with a control value the core must keep until the ring is back
      for (int i = 0; i < 6; i++)
        ring_reset_with(i % 2 == 0 ? 32'h0000_001F : 32'h0000_01F7);

@@ -49,7 +49,7 @@ ECO2_CHAINS_eco2 := $(BUILD)/cts/scan_chains.txt
 ECO2_CHAINS_eco2_900 := $(GRADE_BUILD)/cts/scan_chains.txt
 ECO2_SCRIPTS := eco/eco2.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
-.PHONY: eco2 eco2-signoff eco2-layout $(foreach revision,$(ECO2_REVISIONS),$(revision)-synth $(revision)-compare \
+.PHONY: eco2 eco2-layout $(foreach revision,$(ECO2_REVISIONS),$(revision)-synth $(revision)-compare \
   $(revision)-check-floorplan $(revision)-checks $(revision)-equivalence $(revision)-except $(revision)-signoff $(revision)-picture)
 
 define eco2_rules
@@ -128,9 +128,12 @@ $(1)-check-floorplan: $$(ECO2_CHECK_DEF_$(1)) $(FINAL_DIR)/callander_bpu.def $(E
 	  --placed $$(ECO2_CHECK_DEF_$(1))
 
 # scan shift, four-state reset and SLVT share on the final netlist, against the patched RTL
+# The second make takes the netlists and chains as built (-o), and keeps the base's design description, so
+# that it never reaches back into the base's stages with the patched RTL.
 $(1)-checks: $(ECO2_DIR_$(1))/final/callander_bpu.v $(ECO2_DIR_$(1))/synth/$(TOP).v
-	$(MAKE) --no-print-directory checks DESIGN=$(ECO2_DESIGN_$(1)) CHECK_NETLIST=$(ECO2_DIR_$(1))/final/callander_bpu.v \
-	  CHECKS_DIR=$(ECO2_DIR_$(1))/checks SCAN_CHAINS=$(ECO2_CHAINS_$(1)) \
+	$(MAKE) --no-print-directory checks $(addprefix -o ,$(ECO2_DIR_$(1))/final/callander_bpu.v $(ECO2_DIR_$(1))/synth/$(TOP).v \
+	  $(ECO2_CHAINS_$(1))) CHECK_NETLIST=$(ECO2_DIR_$(1))/final/callander_bpu.v CHECKS_DIR=$(ECO2_DIR_$(1))/checks \
+	  SCAN_CHAINS=$(ECO2_CHAINS_$(1)) RESET_RTL="$$(ECO2_RTL_$(1))" \
 	  SLVT_NETLISTS="$(ECO2_DIR_$(1))/synth/$(TOP).v $(ECO2_DIR_$(1))/final/callander_bpu.v"
 
 # the routed netlist against the patched RTL, with the patched synthesis's stages as hints
@@ -139,12 +142,9 @@ $(ECO2_DIR_$(1))/equivalence/final/inputs.sha256: $(ECO2_DIR_$(1))/final/calland
   $(ECO2_DESIGN_$(1)) $$(ECO2_RTL_$(1)) $(EQUIV_FILES) FORCE
 	$$(call stamp,$(EQUIV_VERSION) RAS_DEPTH=$(RAS_DEPTH) $(SLOW_LIBS) $(MACRO_LIBS))
 
-$(ECO2_DIR_$(1))/equivalence/final/proved: EQUIV_NETLIST = $(ECO2_DIR_$(1))/final/callander_bpu.v
-$(ECO2_DIR_$(1))/equivalence/final/proved: SYNTH_DIR = $(ECO2_DIR_$(1))/synth
-$(ECO2_DIR_$(1))/equivalence/final/proved: SYNTH_RTL = $$(ECO2_RTL_$(1))
 $(ECO2_DIR_$(1))/equivalence/final/proved: $(ECO2_DIR_$(1))/equivalence/final/inputs.sha256
 	rm -f $$@
-	$$(EQUIV_RUN)
+	$$(call EQUIV_RUN_ON,$(ECO2_DIR_$(1))/final/callander_bpu.v,$(ECO2_DIR_$(1))/synth,$$(ECO2_RTL_$(1)))
 	touch $$@
 
 $(1)-equivalence: $(ECO2_DIR_$(1))/equivalence/final/proved
@@ -153,9 +153,10 @@ $(1)-equivalence: $(ECO2_DIR_$(1))/equivalence/final/proved
 $(1)-except: $(ECO2_DIR_$(1))/comparison.txt eco/frozen_except.py
 	python3 eco/frozen_except.py --comparison $(ECO2_DIR_$(1))/comparison.txt --connections --config $(ECO2_CONFIG_$(1))
 
-$(ECO2_DIR_$(1))/callander_bpu.png: $(ECO2_DIR_$(1))/final/callander_bpu.def eco/picture.tcl
-	PICTURE_DEF=$(ECO2_DIR_$(1))/final/callander_bpu.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -no_init -exit eco/picture.tcl > $(ECO2_DIR_$(1))/picture.log 2>&1
+# the added gates in the routed layout
+$(ECO2_DIR_$(1))/callander_bpu.png: $(ECO2_DIR_$(1))/final/callander_bpu.gds eco/eco2_picture.py
+	QT_QPA_PLATFORM=offscreen $(GDS_RUN) eco/eco2_picture.py --gds $(ECO2_DIR_$(1))/final/callander_bpu.gds \
+	  --def $(ECO2_DIR_$(1))/final/callander_bpu.def --out $$@ > $(ECO2_DIR_$(1))/picture.log 2>&1
 
 $(1)-picture: $(ECO2_DIR_$(1))/callander_bpu.png
 
@@ -172,4 +173,3 @@ $(foreach revision,$(ECO2_REVISIONS),$(eval $(call eco2_rules,$(revision))))
 
 eco2-layout: $(foreach revision,$(ECO2_REVISIONS),$(ECO2_FILES_$(revision)) $(ECO2_DIR_$(revision))/comparison.txt)
 eco2: eco2-layout $(foreach revision,$(ECO2_REVISIONS),$(ECO2_DIR_$(revision))/synth/$(TOP).v)
-eco2-signoff: $(addsuffix -signoff,$(ECO2_REVISIONS))
