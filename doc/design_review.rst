@@ -314,3 +314,102 @@ the sign-off command's timing unless the row says otherwise.
      - ``make check-abstracts``: the grade's outline and all 311 pins, the two supply pins included,
        equal the ECO revision's abstract; the die is 177.012 x 117.990 um, 20,885.6 um2 (run
        record release-1.2).
+
+Review of the flush window and ring status
+==========================================
+
+The plan for ECO 2, to leave the RTL as it is for a flush request that meets the end of a sweep and to
+state the window, was reviewed once against the interface document, the ring node's RTL on both clocks,
+the sweep engine and the run record of the ring probe, working resets, back-to-back requests and reads
+through the request and acknowledge loop edge by edge. It found no case in steady state in which a
+request is lost, counted twice or merged into a sweep that had ended, and no reason for the node to
+merge on its lagging copy of the busy flag. Its findings are F1 to F4.
+
+The change itself was then reviewed once against the specification alone, by a reviewer who had no
+part in it and saw only the specification, the interface document and the RTL change. It found no
+failing case in the RTL and five minor faults in the new text of the interface document, F5 to F9,
+which were corrected before the testbench runs of ECO 2 were recorded. Runs named ``ring`` and
+``ring_reset`` are those of the patched testbench, in ``bench`` of ``callander_bpu_eco2`` (1.25 ns) and
+``callander_bpu_900_eco2`` (1.111 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - After a ring reset, a flush request whose flip waits for the fresh bundles is followed by a
+       second request. The second flip returns the toggle to the acknowledged value while the first
+       is still in flight, so with the busy copy still 0 ``STATUS[0]`` reads 0 for about two
+       ``ring_clk`` cycles while the first request's sweep runs.
+     - serious
+     - ``STATUS[0]`` also reads 1 while the launched toggle differs from the acknowledged one
+       (ECO 2).
+     - ``ring_reset``: two flush requests after ring resets of two and three cycles, at six offsets,
+       with and without a ``STATUS`` read between. Four cases fail on the frozen RTL at both periods,
+       none on the patched copy (run record ring-01).
+   * - F2
+     - A short ring reset during a sweep clears the busy copy to 0, and the first exchange after it
+       waits for the synchronized acknowledge, so a ``STATUS`` read in the first cycles after the
+       ring reset returns 0 while the core sweeps.
+     - serious
+     - The busy copy is set while the ring is in reset and refreshed at the first exchange (ECO 2).
+       The interface document states how long ``STATUS[0]`` reads 1 after a ring reset.
+     - ``ring_reset``: a two-cycle ring reset two to seven cycles after a flush request's data high
+       flit, ``STATUS`` the first packet after it. Three cases fail on the frozen RTL at each period,
+       none on the patched copy (run record ring-01).
+   * - F3
+     - The interface document said that a flush's sweep begins after the flush response has left,
+       which is false when the header is sampled next to an exchange, and "reaches the core" is not
+       visible to the master, so the window could not be stated.
+     - serious
+     - The clause is gone. The document states the window from the request's header in
+       ``ring_clk`` cycles, both outcomes, ``STATUS[0]`` until the serving sweep ends, and the
+       ordering table's row.
+     - ``ring``: a second request one ring cycle at a time across the first sweep's last 40 ns and
+       past its end, at each of the three loop phases; the window rule is checked for every flush
+       request of the random runs in place of the old stimulus guard (run record ring-01).
+   * - F4
+     - The second sweep costs more than 130 cycles without hits, and the queued updates and the two
+       after the last drop also go untrained, so counters 4 and 5 depend on the outcome.
+     - minor
+     - The document gives both counters' range for the second outcome.
+     - As F3. The bench holds updates back while an outcome is open, so the counters agree exactly
+       in both outcomes and the second outcome's ranges with updates are not reached (listed as a
+       weakness in run record ring-01).
+   * - F5
+     - A request sent before the node's second exchange after a ring reset waits for it and is
+       launched at e9 or e10, up to 75 ns after its header, so the four-cycle window did not hold for
+       it.
+     - minor
+     - The document states an eight-cycle window for such a request, also in the ordering table.
+     - The bench's window rule, which gives a request sent within 80 ns after a ring reset pin rises
+       the eight-cycle window. No directed run places such a request near the end of a sweep.
+   * - F6
+     - With a stale busy flag from before a ring reset, ``STATUS[0]`` reads 1 one edge longer than
+       stated (to e7 or e8, not e6 or e7).
+     - minor
+     - Corrected in Ring reset alone.
+     - ``ring_reset``: back-to-back ``STATUS`` reads after six ring resets with no sweep; the largest
+       time seen is recorded (run record ring-01).
+   * - F7
+     - Counter 4 can gain seven, not six: the update that reads its checkpoint in the cycle before the
+       second sweep begins is counted too.
+     - minor
+     - Corrected to seven, with that update named.
+     - As F4.
+   * - F8
+     - The erratum's first sequence also occurs with one packet between the two requests.
+     - minor
+     - The sequence now names the second header at e7, e8 or e9.
+     - As F1.
+   * - F9
+     - A busy flag or counter snapshot can be up to two round trips of the loop old (5.5 cycles), not
+       one; the text said one round trip of about three cycles.
+     - minor
+     - Both places now say two round trips, about six ``ring_clk`` cycles.
+     - Window case of ``ring``, which polls ``STATUS`` until it reads 0 after each serving sweep.

@@ -3,12 +3,15 @@ Integration notes
 =================
 
 Callander-BPU is delivered as a hard block of one flat level, ``callander_bpu``, in ASAP7, in two
-revisions at 800 MHz and a speed grade at 900 MHz. The base revision serves the core's first
-top-level timing run. The ECO revision is made on the base's routed database, moves the update bus
-to the east edge and meets the tighter budgets for branch resolution on that side. The speed grade,
-``callander_bpu_900``, is the same RTL built again at 1.111 ns in the ECO revision's outline and
-pins (section 900 MHz speed grade). The ports, registers and their behaviour are defined in the
-Callander-BPU interface document, and the floorplan and budgets in the Callander-BPU specification.
+revisions at 800 MHz and a speed grade at 900 MHz, each of the last two also with ECO 2. The base
+revision serves the core's first top-level timing run. The ECO revision is made on the base's routed
+database, moves the update bus to the east edge and meets the tighter budgets for branch resolution
+on that side. The speed grade, ``callander_bpu_900``, is the same RTL built again at 1.111 ns in the
+ECO revision's outline and pins (section 900 MHz speed grade). ECO 2 corrects the ring status after a
+ring reset on the routed databases of both, giving ``callander_bpu_eco2`` and
+``callander_bpu_900_eco2``, the parts to build a core with (section ECO 2). The ports, registers and
+their behaviour are defined in the Callander-BPU interface document, and the floorplan and budgets in
+the Callander-BPU specification.
 
 Figures in these notes are those of release 1.1, from the release run of commit c01c52b (run record
 release-1.1), which the release run of release 1.2 (commit 4fff97b, run record release-1.2) gave again,
@@ -22,10 +25,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds one folder for each revision, ``build/handoff/base``,
-``build/handoff/eco`` and ``build/handoff/900``. The files of the base revision and of the speed grade
-are copied from their final stages and those of the ECO revision from the ECO's final stage, so all
-three are made by the same scripts. Each
-file is renewed when the content it is made from changes.
+``build/handoff/eco``, ``build/handoff/900``, ``build/handoff/eco2`` and ``build/handoff/eco2-900``.
+The files of the base revision and of the speed grade are copied from their final stages and those of
+the ECOs from their own final stages, so all five are made by the same scripts. Each file is renewed
+when the content it is made from changes.
 
 .. list-table::
    :header-rows: 1
@@ -570,3 +573,84 @@ pin stay where they are, so only the update bus needs a new connection at the to
      - 0, 0, 1, 109
    * - Standard cells touched, against the 1,315 allowed (4% of 32,874)
      - 109 (0.33%)
+
+ECO 2
+=====
+
+ECO 2 corrects the ring node's ``STATUS[0]`` after a ring reset (see Erratum below) on the routed
+databases of the ECO revision and of the speed grade, giving ``callander_bpu_eco2`` at 800 MHz and
+``callander_bpu_900_eco2`` at 900 MHz. These are the parts to build a core with. The base revision
+stays as released for the core's top-level timing. Each ECO 2 revision has the outline, macros,
+clock tree and every signal and supply pin of its start, so it drops into its start's slot with no
+change to the core's floorplan, pins or grid, and its timing models, constraints and budgets are read
+as its start's. ``make check-abstracts`` holds each abstract, all 311 pins with the supply pins
+included, equal to its start's.
+
+The change is three gates in the ``ring_clk`` half of the ring node. The busy copy's next state is
+ORed with the synchronized ring reset, and the copy of the busy flag that the status logic reads is
+ORed with the XOR of the launched and acknowledged flush toggles. They are placed on free sites
+beside their loads, with every other cell where it was, and only their nets and the nets whose pins
+they joined were routed again. Their hand-off folders, ``build/handoff/eco2`` and
+``build/handoff/eco2-900``, hold the same files as the other revisions' and the comparison with the
+start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Comparison with the start
+     - ``callander_bpu_eco2``
+     - ``callander_bpu_900_eco2``
+   * - Clock buffers and gates
+     - 494, unchanged
+     - 481, unchanged
+   * - Standard cells added, removed, resized, moved
+     - 3, 0, 0, 0
+     - 3, 0, 0, 0
+   * - Cells with a pin on a new net
+     - 2 (the busy copy and one OR4 of the status logic)
+     - 2 (the same)
+   * - Standard cells touched, against 4% of the start's
+     - 5 of 1,315 (0.02%)
+     - 5 of 1,305 (0.02%)
+   * - Nets routed again
+     - 5
+     - 6
+   * - Pins added, removed or moved
+     - 0 of 311
+     - 0 of 311
+
+The added cells are ``eco2_busy_reset`` (OR2x2), ``eco2_flush_xor`` (XOR2x1) and
+``eco2_status_gate_true`` (OR2x2), all RVT, so the SLVT share (2.8% and 8.5%), the power (143.2 and
+160.8 mW) and the static drop (1.10% and 1.23% on the worst rail) are those of the starts. The
+equivalence tool proves each routed netlist equal to the patched RTL. The timing models agree with
+flat timing within 1.1 ps, as the starts' do. At 800 MHz every slack lies within 0.2 ps of the ECO revision's. At
+900 MHz the input paths from ``pred_ready`` lose 1.4 ps of setup at SS (+13.3 ps) and 0.8 ps of hold
+at FF (+6.4 ps), because the register that the constraints pick as the reference of the input
+budgets, the one nearest the mean clock arrival, changed and sits 1.4 ps later in clock arrival; the
+paths themselves are unchanged (run record eco2-01). These figures come from the sign-off runs of
+run record eco2-01.
+
+Erratum
+-------
+
+The base and ECO revisions of releases 1.0 to 1.2 and the 900 MHz grade of release 1.2 can report a
+flush as complete while the core still sweeps. The sweep itself runs in full, so the tables end
+cleared, but training that a master sends on the strength of the early 0 can be lost to it.
+
+- After a ring reset, two flush requests sent close together, the first before the node's second
+  exchange with the core (e6 or e7) and the second with its header at e7, e8 or e9: a ``STATUS``
+  read sent right behind the second can return ``STATUS[0]`` = 0 for about two ``ring_clk`` cycles
+  while the first request's sweep is pending or running. A master avoids it by sending the first
+  flush request after a ring reset with its header at e11 or later, or by sending no second
+  request until ``STATUS[0]`` has read 0.
+- A short ring reset during a sweep, when the request toggle was 1 at the reset: a ``STATUS`` read in
+  the first ``ring_clk`` cycles after the ring reset returns ``STATUS[0]`` = 0 while the core sweeps.
+  A master avoids it by reading ``STATUS`` no earlier than eight ``ring_clk`` cycles after e3.
+
+The ECO 2 revisions correct both. Their ``STATUS[0]`` reads 1 from a ring reset until the node's
+first exchange with the core, at e3 or e4, and with no sweep running reads 0 from e7 or e8 at the
+latest, so a master that polls ``STATUS`` right after a ring reset sees one or two extra reads of 1.
+A flush request whose header arrives in the last four ``ring_clk`` cycles of a running sweep (eight
+in the first cycles after a ring reset) may be served by a second sweep, in every revision; the
+interface document states the window under Flush requests and a running sweep.

@@ -943,8 +943,8 @@ Flush sweep
 
 Every core reset starts a flush sweep, and so does a flush request on the ring. The sweep begins in
 the first cycle after the synchronized core reset releases. A flush request crosses to the core in
-the loop that carries ``CONTROL``, so its sweep begins after the flush response has left and within
-eight ``ring_clk`` cycles after the request's data high flit arrives. The sweep writes zeros with
+the loop that carries ``CONTROL``, and a sweep that it starts begins within eight ``ring_clk``
+cycles after the request's data high flit arrives. The sweep writes zeros with
 full masks into rows 0 to 127 of the target buffer, the base and the tagged tables, and rows 0 to 63
 of the side lookup, one row a cycle, so it lasts 128 cycles. Two more cycles follow in which the
 last row is read back, and hits stay forced off through them. The checkpoints and the return stack
@@ -953,8 +953,55 @@ are not swept.
 While the sweep runs, every update registered is dropped, counted in counter 5 and its id freed,
 and it still fills its placeholder. Updates already queued when the sweep starts read their
 checkpoints and free their ids but are not trained. Every swept row holds zeros when the sweep
-ends. A flush request that arrives while a sweep is pending or running starts no second one and is
-complete when that sweep ends.
+ends.
+
+Flush requests and a running sweep
+----------------------------------
+
+The core decides what a flush request does when the request reaches it. A request that reaches the
+core while a sweep is pending or running is served by that sweep, and one that reaches it after the
+sweep has ended starts a new sweep. Every row is therefore written by a sweep after the request has
+reached the core, and training done before that survives no flush that ``STATUS`` reports complete.
+The ring node cannot decide on its own copy of the busy flag, which lags the core by two to six
+``ring_clk`` cycles.
+
+A request reaches the core 12 to 35 ns after the ``ring_clk`` edge that samples its header. The node
+takes the flush one edge after the header and launches it with the next bundle of the request and
+acknowledge loop, one to three edges after the header, and the core decides at most four ``clk``
+cycles after the launch (at most 35.0 ns after the header at 1.25 ns and 34.4 ns at 1.111 ns).
+Counted from the header's edge, the outcomes are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Header arrives
+     - Outcome
+   * - While no sweep is pending or running
+     - One new sweep, which begins within eight ``ring_clk`` cycles after the data high flit.
+   * - While a sweep is pending or running, four or more ``ring_clk`` cycles before it ends
+     - Served by that sweep. No new sweep starts.
+   * - In the last four ``ring_clk`` cycles of a running sweep
+     - Served by that sweep, or by exactly one new sweep, which begins within eight ``ring_clk``
+       cycles after the data high flit. Which of the two depends on the phase of the loop.
+
+A sweep ends when it has written its last row, 128 ``clk`` cycles after it begins. After a ring
+reset the node holds a flush back until its second exchange with the core (e6 or e7, see Ring reset
+alone) and launches it at the third (e9 or e10). A request whose header arrives before the second
+exchange therefore reaches the core by e11, up to 75 ns after its header, and for such a request the
+window is the last eight ``ring_clk`` cycles of a running sweep.
+
+A request never starts two sweeps. ``STATUS[0]`` reads 1 from the flush response until the sweep
+that serves the request has ended, and may go on reading 1 for up to two round trips of the loop
+(six ``ring_clk`` cycles). A master that must not start a second sweep sends its next flush request
+only after ``STATUS[0]`` has read 0.
+
+In both outcomes every update received is trained or counted in exactly one of counters 4 and 5.
+When a new sweep serves the request, counter 5 also counts the updates registered while that sweep
+runs (at most 128), and counter 4 counts at most seven more than when the running sweep serves it:
+the updates queued when the new sweep starts (up to four), the update that reads its checkpoint in
+the cycle before it starts, and the two after its last dropped update. Updates trained between the
+two sweeps are cleared by the second.
 
 Register ring
 =============
@@ -1076,13 +1123,16 @@ The side lookup has no enable of its own.
 
 ``STATUS[0]`` reads 1 while a flush sweep is pending or running, which includes the core being in
 reset and the sweep that follows it. For a ring request it reads 1 from the flush response until
-the sweep ends. ``STATUS[1]`` reads 1 while the core is in reset, as seen through a synchronizer on
-``ring_clk``. ``STATUS`` therefore reads 3 during a core reset, 1 while the sweep that follows it
-runs, and 0 after that.
+the sweep that serves the request ends (see Flush requests and a running sweep), which includes the
+time in which the node has launched a flush toward the core that the core has not yet acknowledged.
+After a ring reset it reads 1 until the node has heard from the core (see Ring reset alone).
+``STATUS[1]`` reads 1 while the core is in reset, as seen through a synchronizer on ``ring_clk``.
+``STATUS`` therefore reads 3 during a core reset, 1 while the sweep that follows it runs, and 0
+after that.
 
 Values cross between the clocks in a continuous request and acknowledge loop. A value written to
 ``CONTROL`` takes effect in the core within eight ``ring_clk`` cycles after the data high flit
-arrives. The counter snapshots lag the core by up to one round trip of the loop, about three
+arrives. The counter snapshots lag the core by up to two round trips of the loop, about six
 ``ring_clk`` cycles, and with the core idle a counter read is exact.
 
 Counters
@@ -1164,7 +1214,10 @@ the statement that the order is free.
    * - Flush sweep and prediction
      - No table hits during the sweep and the two cycles after it.
    * - Flush request during a sweep
-     - Starts no second sweep.
+     - Served by the running sweep when its header arrives four or more ``ring_clk`` cycles before
+       the sweep ends (eight for a request sent before the second exchange after a ring reset). In
+       the sweep's last four (eight) ``ring_clk`` cycles, served by that sweep or by exactly one new
+       sweep. Never two new sweeps. ``STATUS[0]`` reads 1 until the serving sweep ends.
    * - Ring access during a core reset
      - Read-counter and flush requests complete with status 1, zero data and no action. Register
        reads and writes complete as usual, and a ``CONTROL`` value written then reaches the core
@@ -1244,9 +1297,50 @@ reset must be sent again whole. A flush request that has not yet reached the cor
 core keeps its last controls and its counters, and takes the defaults within eight ``ring_clk``
 cycles after the ring leaves reset.
 
+A sweep in the core goes on through a ring reset. ``STATUS[0]`` reads 1 from the ring reset until
+the node's first exchange with the core after it, at e3 or e4. The busy flag that this exchange
+brings can date from before the ring reset, which errs toward 1, so a running sweep is never
+missed. With no sweep running, ``STATUS[0]`` reads 0 from the edge after the second exchange, e7
+or e8, at the latest. A read counts at the edge that samples its data low flit. ``STATUS[1]`` follows the core
+reset throughout.
+
 After power-up
 --------------
 
 The tables power up undefined, and the sweep that the core reset starts clears them, so no flush
 request is needed. ``STATUS[0]`` reads 1 until that first sweep ends. The start
 redirect can be sent at e3, because predictions during the sweep use no table hits.
+
+Errata
+======
+
+``STATUS`` after a ring reset
+-----------------------------
+
+The revisions without ECO 2 (the base and ECO revisions of releases 1.0 to 1.2, and the 900 MHz
+grade of release 1.2) can report a flush complete while the core still sweeps, in two sequences
+after a ring reset. The sweep itself runs in full in both, so the tables end cleared, but training
+that a master sends on the strength of the early 0 can be lost to the sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sequence
+     - What the master sees
+     - How to avoid it
+   * - A ring reset, then two flush requests, the first sent before the node's second exchange with
+       the core after the reset (e6 or e7), which holds a flush back until then, and the second
+       with its header at e7, e8 or e9, back to back with the first or one packet behind it
+     - A ``STATUS`` read sent right behind the second request can return ``STATUS[0]`` = 0 for
+       about two ``ring_clk`` cycles, while the first request's sweep is pending or running.
+     - Send the first flush request after a ring reset with its header at e11 or later, or send
+       no second request until ``STATUS[0]`` has read 0.
+   * - A short ring reset while a sweep runs, when the request toggle was 1 at the reset
+     - A ``STATUS`` read in the first ``ring_clk`` cycles after the ring reset returns
+       ``STATUS[0]`` = 0 while the core sweeps.
+     - Read ``STATUS`` no earlier than eight ``ring_clk`` cycles after e3, by which time the first
+       exchange with the core has brought its busy flag.
+
+The ECO 2 revisions at 800 MHz and 900 MHz (``callander_bpu_eco2`` and ``callander_bpu_900_eco2``)
+correct both, as described under Ring reset alone and Control registers.

@@ -13,7 +13,8 @@ predictor, in its section on handling two taken branches per cycle.
 
 The unit is closed in ASAP7 at 800 MHz and then revised by an ECO on its routed database for the
 core's top-level budgets. A 900 MHz speed grade is the same RTL built again by the whole flow at
-1.111 ns in the ECO revision's outline and pins (section 900 MHz speed grade). Everything seen at
+1.111 ns in the ECO revision's outline and pins (section 900 MHz speed grade), and ECO 2 corrects the
+ring status on the routed databases of both (section ECO 2). Everything seen at
 the ports and registers, including the table formats and hashes, is defined in the Callander-BPU
 interface document. This document gives the structure,
 the floorplan, the clocking and the budgets from which the implementation is built.
@@ -865,6 +866,81 @@ and the drop rest on the typical-only register-file views and are estimates.
 
 The locked testbench's ring run fails at 1.111 ns, for a cause in the testbench, and its
 ``bench``, ``coverage``, ``mutants`` and ``gatesim`` items stay open (run record grade-01).
+
+ECO 2
+=====
+
+ECO 2 corrects the ring node's ``STATUS[0]`` after a ring reset, on the routed databases of the two
+revisions that carry the east-edge update bus: the ECO revision at 800 MHz, giving
+``callander_bpu_eco2``, and the 900 MHz grade, giving ``callander_bpu_900_eco2``. The base revision
+stays as released for the core's top-level timing, and the ECO revision and the grade stay
+buildable as the starts of ECO 2. Both defects are in the ``ring_clk`` half of the node
+(``rtl/bpu_ring.sv``):
+
+- After a ring reset, a flush request that waits for the fresh bundles and a second request right
+  behind it flip the toggle twice. The second flip returns the toggle to the acknowledged value while
+  the first is still on its way to the core, and with the busy copy still 0, ``STATUS[0]`` reads 0
+  for about two ``ring_clk`` cycles while the first request's sweep is pending or running.
+  ``STATUS[0]`` now also reads 1 while the launched toggle differs from the acknowledged one.
+- A short ring reset during a sweep cleared the busy copy to 0, and the first exchange after it
+  waits for the synchronized acknowledge, so a ``STATUS`` read just after the ring reset returned 0.
+  The busy copy is now set while the ring is in reset, and the first exchange refreshes it.
+
+The node does not merge a flush request into a sweep on its own copy of the busy flag, which lags the
+core by two to six ``ring_clk`` cycles. A merge on that view could let about 50 cycles of training
+survive a flush reported complete, so the core keeps deciding, and a request whose header arrives in
+the last four ``ring_clk`` cycles of a sweep (eight for one sent in the first cycles after a ring
+reset) may be served by a second sweep. The interface document states that window and both outcomes
+(Flush requests and a running sweep).
+
+The change is made as the first ECO was made. The frozen RTL, scripts and testbench stay as they
+are, and ``eco/ring_status.patch`` and ``eco/bench.patch`` are applied by make to copies in
+``build/eco2/source``. ``eco/eco2.tcl`` runs on each start's routed database. It finds the busy copy,
+the launched and acknowledged toggles and the synchronized ring reset by their register names, and
+traces the busy copy's next-state logic and its loads through the netlist. It ORs the ring reset
+into the busy copy's next state and ORs the toggles' XOR into the copy of the busy flag that the
+status logic reads, on the polarity that each load takes. The new gates are placed on free sites
+beside their loads with every other cell locked, the changed nets are routed incrementally, and
+repair may touch only the new gates' nets. The patched RTL is synthesized for each configuration,
+and that netlist is the reference of the routed netlist's equivalence.
+
+ECO 2 keeps the first ECO's targets: no clock buffer or gate added, removed, resized or moved, any
+new flip-flop on an existing leaf and scan chain, the macros, the outline and every signal and supply
+pin in place, and at most 4% of the standard-cell instances added or moved. The change needs no new
+flip-flop.
+
+Measured
+--------
+
+Figures of the sign-off runs of run record eco2-01. Every target of the starts holds, at the starts'
+figures but for the grade's input paths, whose budget reference register moved (-1.4 ps setup at SS,
+-0.8 ps hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``callander_bpu_eco2``
+     - ``callander_bpu_900_eco2``
+   * - Cells added, moved, resized, rewired
+     - 3, 0, 0, 2 (5 of 1,315 allowed)
+     - 3, 0, 0, 2 (5 of 1,305 allowed)
+   * - Clock buffers and gates
+     - 494, unchanged
+     - 481, unchanged
+   * - Setup at SS, TT and FF
+     - +30.7, +124.8 and +176.9 ps
+     - +13.3, +96.4 and +137.5 ps
+   * - Hold at SS, TT and FF
+     - +26.0, +20.5 and +10.3 ps
+     - +28.8, +17.8 and +6.4 ps
+   * - Static drop, worst rail
+     - 1.10% (7.68 mV)
+     - 1.23% (8.62 mV)
+   * - SLVT cells of the final netlist
+     - 2.8%
+     - 8.5%
 
 Budgets
 =======

@@ -29,6 +29,8 @@ grid-01      sign-off trial  +30        0         +10 (FF)  3         0      10,
 release-1.1  release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
 grade-01     sign-off, fail  +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
 release-1.2  release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
+eco2-01      ECO 2, pass     +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
+eco2-01      ECO 2, pass     +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
 ===========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -71,3 +73,9 @@ of release 1.0 (commit 3c5b982) are in its history.
 The row release-1.2 is the speed grade's: that release run rebuilt the grade's layout of grade-01 and
 gave the same figures, and the base and ECO revisions gave those of release-1.1. Its verdict is open
 because the grade's ring run of the locked testbench stands in the pending list.
+
+The two rows eco2-01 are ECO 2 on the ECO revision (800 MHz, first row) and on the speed grade (900 MHz,
+second row), each a script on its start's routed database, timed at its own period. They were signed
+off in the working build folder with ``--record``, and ``signoff.csv`` holds their figures from those
+runs (commit 333a482) until a release run renews them. Run record ring-01 gives the ECO 2 testbench's
+runs on the frozen and the patched RTL, and has no row.

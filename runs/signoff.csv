@@ -31,6 +31,22 @@ callander_bpu_900,setup_slack_ns,0.014726
 callander_bpu_900,synth_cells,26923
 callander_bpu_900,timed_endpoints,35848
 callander_bpu_900,wire_length_um,328259
+callander_bpu_900_eco2,bench_blocks_per_cycle,1
+callander_bpu_900_eco2,bench_cycles,17167
+callander_bpu_900_eco2,bench_redirect_cycles_max,3
+callander_bpu_900_eco2,cell_area_um2,5102.66
+callander_bpu_900_eco2,core_area_um2,19629.9
+callander_bpu_900_eco2,die_area_um2,20885.6
+callander_bpu_900_eco2,excepted_endpoints,13676
+callander_bpu_900_eco2,exceptions,9
+callander_bpu_900_eco2,hold_slack_ns,0.006442
+callander_bpu_900_eco2,max_delays_ns,7.361
+callander_bpu_900_eco2,period_ns,1.111
+callander_bpu_900_eco2,power_mw,160.828
+callander_bpu_900_eco2,setup_slack_ns,0.01333
+callander_bpu_900_eco2,synth_cells,26934
+callander_bpu_900_eco2,timed_endpoints,35848
+callander_bpu_900_eco2,wire_length_um,328282
 callander_bpu_eco,bench_blocks_per_cycle,1
 callander_bpu_eco,bench_cycles,17114
 callander_bpu_eco,bench_redirect_cycles_max,3
@@ -47,3 +63,19 @@ callander_bpu_eco,setup_slack_ns,0.030748
 callander_bpu_eco,synth_cells,26871
 callander_bpu_eco,timed_endpoints,35848
 callander_bpu_eco,wire_length_um,334159
+callander_bpu_eco2,bench_blocks_per_cycle,1
+callander_bpu_eco2,bench_cycles,17114
+callander_bpu_eco2,bench_redirect_cycles_max,3
+callander_bpu_eco2,cell_area_um2,5098.31
+callander_bpu_eco2,core_area_um2,19629.9
+callander_bpu_eco2,die_area_um2,20885.6
+callander_bpu_eco2,excepted_endpoints,13676
+callander_bpu_eco2,exceptions,9
+callander_bpu_eco2,hold_slack_ns,0.0103
+callander_bpu_eco2,max_delays_ns,6.25
+callander_bpu_eco2,period_ns,1.25
+callander_bpu_eco2,power_mw,143.214
+callander_bpu_eco2,setup_slack_ns,0.030733
+callander_bpu_eco2,synth_cells,26785
+callander_bpu_eco2,timed_endpoints,35848
+callander_bpu_eco2,wire_length_um,334180

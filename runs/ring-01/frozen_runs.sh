@@ -56,7 +56,8 @@ xargs -P 4 -L 1 bash -c 'run_one "$@"' _ < "$work/runs.txt"
   echo "bench: $bench; RTL: frozen (design.json) and patched (design_eco2.json)"
   echo
   for log in "$work"/logs/*.log; do
-    last=$(tail -n 1 "$log" | grep -E '^BENCH (PASS|FAIL)' || echo "no verdict line")
+    last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+    last=${last:-no verdict line}
     printf '%-60s %s\n' "$(basename "$log" .log)" "$last"
   done
   echo

@@ -13,6 +13,60 @@ revision's outline and pins. The specification is in `doc/` (`doc/specification.
 ![Routed base revision of release 1.1: target buffer along the north edge, direction tables in a split
 second row, side lookup and checkpoint in the south-west corner](runs/release-1.1.png)
 
+## ECO 2, for release 1.3
+
+ECO 2 corrects the ring node's `STATUS[0]` after a ring reset, which in every earlier revision can read
+0 while a requested flush sweep still runs (an erratum, given with its workaround in
+`doc/interface.rst` and `doc/integration.rst`). It is made as the update-bus ECO was: the frozen RTL and
+testbench stay, `eco/ring_status.patch` (three gates' worth of logic in `rtl/bpu_ring.sv`) and
+`eco/bench.patch` are applied by make to copies, and `eco/eco2.tcl` edits the routed databases of the
+ECO revision and of the 900 MHz grade by query, giving `callander_bpu_eco2` at 800 MHz and
+`callander_bpu_900_eco2` at 900 MHz. These two are the parts to build a core with; the base revision
+stays as released for top-level timing, and the ECO revision and the grade stay buildable as their
+starts. The interface document now states the flush window (a request whose header arrives in the last
+four `ring_clk` cycles of a running sweep may be served by one second sweep) and `STATUS[0]` after a
+ring reset. The patched testbench runs the clock exactly at 1.111 ns, which the locked testbench could
+not, so the 900 MHz part can be signed off.
+
+Status, from run records eco2-01 and ring-01 (sign-off runs on commit 333a482, in the working build folder):
+
+- `callander_bpu_eco2` and `callander_bpu_900_eco2` each give SIGNOFF PASS (30 passed, nothing pending)
+  in a full sign-off run with `--record`; their rows are in `runs/signoff.csv`. Those runs were made in
+  the working build folder, not from a clean checkout, and without `--release`, so the two parts are not
+  yet released.
+- ECO 2 adds three gates to each start (OR2, XOR2, OR2, all RVT) and rewires two pins; no cell moved or
+  resized, the clock buffers and gates are unchanged (494 and 481), every pin and the outline are where
+  the start has them, and 5 standard cells are touched of the 1,315 and 1,305 allowed (0.02% against
+  4%). The equivalence tool proves both routed netlists equal to the patched RTL.
+- On the patched RTL every run of the patched testbench passes at 1.25 and 1.111 ns, with coverage
+  (566 of 566 lines, 291 of 292 branches), mutants (28 of 30, 20 of 20 in control logic) and gate-level
+  runs on both ECO 2 configurations. On the frozen RTL the new status cases of `ring_reset` fail at both
+  periods (14 errors each), and the RTL patch taken back is a planted fault of both configurations,
+  caught by that run.
+- Timing of the parts: setup +30.7 ps and hold +10.3 ps (FF) at 800 MHz, as in the ECO revision; setup
+  +13.3 ps and hold +6.4 ps (FF) at 900 MHz, 1.4 and 0.8 ps below the grade because the register that
+  the input budgets count from moved (run record eco2-01).
+
+![The three gates that ECO 2 adds (red) in the routed 800 MHz layout, round the ring node](runs/eco2-01.png)
+
+What stays open:
+
+- The release run of release 1.3, below.
+- The testbench holds updates back while the outcome of a flush request near the end of a sweep is open,
+  so the ranges that the interface document gives for counters 4 and 5 after a second sweep with updates
+  in flight are stated but not reached, and no directed case sends a request in the eight-cycle window
+  that follows a ring reset (run record ring-01).
+- Each GDS is now written with empty time stamps, and a second write of the 800 MHz ECO 2 layout gave the
+  same file (SHA-256 cd85afe6...); a release run has not yet shown it for every hand-off file.
+- The standing estimates of release 1.2 below (typical-only register-file views, black-box LVS, stock DRC
+  classes unjudged, no dynamic drop, the two surviving mutants argued equivalent) hold for ECO 2 too.
+
+Release 1.3's clean-checkout release run (`make signoff RECORD=1 SIGNOFF_JOBS=2`, then `signoff run
+--release` on the base, the ECO revision and both ECO 2 configurations, and `make handoff`) has not run
+yet: nine full sign-off runs at about an hour each, two at a time, did not fit in the time left after
+the ECO. Until it runs, release 1.2 below is the last release, and the figures of ECO 2 are those of the
+trial runs.
+
 ## Release 1.2
 
 Release 1.2 adds a third configuration, the 900 MHz speed grade `callander_bpu_900`: the frozen RTL
@@ -102,6 +156,27 @@ serves the core's top-level timing; the ECO revision, built by a script on the b
 
 ## Targets and results
 
+### ECO 2, 800 and 900 MHz
+
+Figures from run record eco2-01 (sign-off runs on commit 333a482 in the working build folder). ECO 2's
+targets are those of the first ECO, against its start; every other target is its start's, in the
+locked limits that its configuration includes.
+
+| Target | `callander_bpu_eco2` (800 MHz) | `callander_bpu_900_eco2` (900 MHz) |
+|---|---|---|
+| `STATUS[0]` reads 1 while a requested sweep runs, also after a ring reset (design review F1, F2) | all 12 runs of the patched testbench pass; its F1 and F2 cases fail on the frozen RTL | the same at 1.111 ns |
+| No clock buffer or gate added, removed, resized or moved | 494, unchanged | 481, unchanged |
+| New flip-flops on an existing leaf and chain | none needed | none needed |
+| Macros, outline, every signal and supply pin in place | all 311 pins and the outline equal the start's (`make check-abstracts`, comparison) | the same |
+| At most 4% of standard cells added or moved | 3 added, 0 moved, 0 resized, 2 rewired: 5 of 1,315 (0.02%) | 3, 0, 0, 2: 5 of 1,305 (0.02%) |
+| Final netlist equal to the patched RTL | proved (equivalence tool; sign-off equiv and rtl) | proved |
+| Setup at SS with 5% OCV, hold at SS and FF | +30.7 ps; +26.0 and +10.3 ps | +13.3 ps; +28.8 and +6.4 ps |
+| Port budgets of the start | redirect 685 ps, update 625 ps, fetch 810 ps: met | fetch 722.15 ps, redirect 685, update 625: met |
+| SLVT at most 28% | 2.8% of the final netlist | 8.5% |
+| Static drop, the block's 1.5% per rail | 1.10% (7.68 mV), worst rail | 1.23% (8.62 mV) |
+| Scan shift through every chain, four-state reset | 9 chains, 6,217 flops, 0 mismatches; reset passed | the same |
+| Coverage and mutants on the patched copy | 566/566 lines, 291/292 branches; 28/30 and 20/20 mutants | the same |
+
 ### Speed grade, 900 MHz
 
 Figures are from the release run release-1.2 on commit 4fff97b, which rebuilt the layout of the trial
@@ -163,14 +238,16 @@ configuration, synthesis, the layout flow through placement, the placed-design c
 proof of the placed netlist against the RTL, the sign-off command's early checks on the placed DEF, the
 floorplan and scan check, and the project's own scan, reset and SLVT checks; then, for the speed grade,
 synthesis at 1.111 ns, placement, the placed-design checks, the sign-off command's early checks on the
-grade's placed DEF (`make grade-early`), and the floorplan and scan check. A trial of `.ci/run` from
+grade's placed DEF (`make grade-early`), and the floorplan and scan check; and the sign-off command's
+design and bench checks on `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source`
+writes. A trial of `.ci/run` from
 a clean clone of commit a55eace, with an empty HOME on an otherwise idle machine, passed in 828 s; it
 took 597 s before the grade's steps (release 1.1).
 
 Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
-`make views`, `make handoff` (the hand-off folders of all three configurations), `make check-views` and
+`make views`, `make handoff` (the hand-off folders of all five configurations), `make check-views` and
 `make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts, of
 the revisions' signal pins against release 1.0's tables in `checks/release-1.0`, and of the grade's
 outline and every pin against the ECO revision's abstract; `make previous-abstracts` rebuilds the tables
@@ -179,11 +256,15 @@ of releases 1.0 and 1.1 from their commits),
 `make drop-report` (the clock trees, the hold buffers by the endpoints that they serve, the endpoints of
 `scan_en` in shift mode with their slack, the worst path of each group of paths, and the static drop of
 the last sign-off run by place, register file and supply pin, with its map), `make signoff` (builds the
-three configurations and the hand-off, then runs the full sign-off of each, the own checks on their final
+five configurations and the hand-off, then runs the full sign-off of each, the own checks on their final
 netlists and the read-back, outside CI; `RECORD=1` renews `runs/signoff.csv`), for the ECO revision
 `make eco`, `make eco-except` (rewrites the frozen check's exceptions from the comparison after the base
-changes) and `make eco-signoff`, and for the speed grade `make grade-layout`, `make grade-signoff` and
-`make grade-X`, which makes the base's target X for the grade in `build/grade_900`.
+changes) and `make eco-signoff`, for the speed grade `make grade-layout`, `make grade-signoff` and
+`make grade-X`, which makes the base's target X for the grade in `build/grade_900`, and for ECO 2
+`make eco2` (both revisions' layouts and the patched RTL's synthesis), `make eco2-source` (the patched
+copies in `build/eco2/source`), and for each revision R of `eco2` and `eco2_900` `make R-compare`,
+`R-except`, `R-equivalence`, `R-checks`, `R-check-floorplan`, `R-picture` and `R-signoff`;
+`make signoff SIGNOFF_JOBS=2` runs two configurations' sign-off at a time.
 `tests/check_faults.sh` plants each fault of the project's own checks in a copy and shows the check
 failing on it.
 
@@ -206,10 +287,10 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift`, with one top file per configuration that gives its period and budgets |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check, the tree, hold and group reports, and the speed grade's stages and pin table |
-| `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets |
+| `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets; ECO 2: the RTL and testbench patches, its script on the routed databases of the ECO revision and the grade, its make rules and picture |
 | `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views, and the abstracts of releases 1.0 and 1.1 as generated tables |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the base, the ECO revision and the speed grade, the specification's locked limits, pending items |
+| `signoff/` | sign-off configurations of the base, the ECO revision, the speed grade and the two ECO 2 revisions, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and run records, with the probe and trace scripts of run records grade-01 and timing-02 |
+| `runs/` | run table and run records, with the probe and trace scripts of run records grade-01, timing-02 and ring-01 |
 | `tests/` | test inputs that the project writes (`tests/cases/`), the faults planted for its own checks among them, and the script that runs those faults; no test input is taken from elsewhere, so there is no `tests/fixtures/` |
