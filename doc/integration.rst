@@ -624,12 +624,12 @@ The added cells are ``eco2_busy_reset`` (OR2x2), ``eco2_flush_xor`` (XOR2x1) and
 ``eco2_status_gate_true`` (OR2x2), all RVT, so the SLVT share (2.8% and 8.5%), the power (143.2 and
 160.8 mW) and the static drop (1.10% and 1.23% on the worst rail) are those of the starts. The
 equivalence tool proves each routed netlist equal to the patched RTL. The timing models agree with
-flat timing within 1.1 ps, as the starts' do. At 800 MHz every slack lies within 0.2 ps of the ECO revision's. At
-900 MHz the input paths from ``pred_ready`` lose 1.4 ps of setup at SS (+13.3 ps) and 0.8 ps of hold
-at FF (+6.4 ps), because the register that the constraints pick as the reference of the input
-budgets, the one nearest the mean clock arrival, changed and sits 1.4 ps later in clock arrival; the
-paths themselves are unchanged (run record eco2-01). These figures come from the sign-off runs of
-run record eco2-01.
+flat timing within 1.1 ps, as the starts' do. At 800 MHz every slack lies within 0.2 ps of the ECO
+revision's. At 900 MHz the input paths from ``pred_ready`` lose 1.4 ps of setup at SS (+13.3 ps) and
+0.8 ps of hold at FF (+6.4 ps), because the register that the constraints pick as the reference of
+the input budgets, the one nearest the mean clock arrival, changed and sits 1.4 ps later in clock
+arrival; the paths themselves are unchanged (run record eco2-01). These figures come from the
+sign-off runs of run record eco2-01, which the release run of release 1.3 (commit 2d6c6ea) gave again.
 
 Erratum
 -------

@@ -1299,9 +1299,9 @@ cycles after the ring leaves reset.
 
 A sweep in the core goes on through a ring reset. ``STATUS[0]`` reads 1 from the ring reset until
 the node's first exchange with the core after it, at e3 or e4. The busy flag that this exchange
-brings can date from before the ring reset, which errs toward 1, so a running sweep is never
-missed. With no sweep running, ``STATUS[0]`` reads 0 from the edge after the second exchange, e7
-or e8, at the latest. A read counts at the edge that samples its data low flit. ``STATUS[1]`` follows the core
+brings can date from before the ring reset, which errs toward 1, so a running sweep is never missed.
+With no sweep running, ``STATUS[0]`` reads 0 from the edge after the second exchange, e7 or e8, at
+the latest. A read counts at the edge that samples its data low flit. ``STATUS[1]`` follows the core
 reset throughout.
 
 After power-up

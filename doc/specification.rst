@@ -912,7 +912,8 @@ flip-flop.
 Measured
 --------
 
-Figures of the sign-off runs of run record eco2-01. Every target of the starts holds, at the starts'
+Figures of the sign-off runs of run record eco2-01, which the release run of release 1.3 (commit
+2d6c6ea) gave again. Every target of the starts holds, at the starts'
 figures but for the grade's input paths, whose budget reference register moved (-1.4 ps setup at SS,
 -0.8 ps hold at FF).
 

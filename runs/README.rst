@@ -31,6 +31,8 @@ grade-01     sign-off, fail  +15        0         +7 (FF)   1         0      10,
 release-1.2  release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
 eco2-01      ECO 2, pass     +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
 eco2-01      ECO 2, pass     +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
+release-1.3  release, pass   +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
+release-1.3  release, pass   +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
 ===========  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -79,3 +81,7 @@ second row), each a script on its start's routed database, timed at its own peri
 off in the working build folder with ``--record``, and ``signoff.csv`` holds their figures from those
 runs (commit 333a482) until a release run renews them. Run record ring-01 gives the ECO 2 testbench's
 runs on the frozen and the patched RTL, and has no row.
+
+The rows release-1.3 are the two ECO 2 revisions again, from a clean checkout of commit 2d6c6ea with
+``--release``; every figure equals that of eco2-01, and the base and ECO revisions' ``--release`` runs
+gave release 1.1's figures.

@@ -8,32 +8,44 @@ bimodal base and four tagged direction tables over a 512-bit global history, a s
 the first two blocks after a redirect, a 48-entry return stack, and history checkpoints for 32 blocks in
 flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MHz, with 22 register-file
 macros, in a base and an ECO revision, and as a 900 MHz speed grade, `callander_bpu_900`, in the ECO
-revision's outline and pins. The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
+revision's outline and pins; ECO 2 corrects the ring status on both the ECO revision and the grade
+(`callander_bpu_eco2`, `callander_bpu_900_eco2`). The specification is in `doc/` (`doc/specification.rst`,
+`doc/interface.rst`).
 
 ![Routed base revision of release 1.1: target buffer along the north edge, direction tables in a split
 second row, side lookup and checkpoint in the south-west corner](runs/release-1.1.png)
 
-## ECO 2, for release 1.3
+## Release 1.3
 
-ECO 2 corrects the ring node's `STATUS[0]` after a ring reset, which in every earlier revision can read
-0 while a requested flush sweep still runs (an erratum, given with its workaround in
-`doc/interface.rst` and `doc/integration.rst`). It is made as the update-bus ECO was: the frozen RTL and
-testbench stay, `eco/ring_status.patch` (three gates' worth of logic in `rtl/bpu_ring.sv`) and
-`eco/bench.patch` are applied by make to copies, and `eco/eco2.tcl` edits the routed databases of the
-ECO revision and of the 900 MHz grade by query, giving `callander_bpu_eco2` at 800 MHz and
-`callander_bpu_900_eco2` at 900 MHz. These two are the parts to build a core with; the base revision
-stays as released for top-level timing, and the ECO revision and the grade stay buildable as their
+Release 1.3 hands over the two ECO 2 revisions, `callander_bpu_eco2` at 800 MHz and
+`callander_bpu_900_eco2` at 900 MHz, the parts to build a core with, and the base revision, which stays
+as released for top-level timing. ECO 2 corrects the ring node's `STATUS[0]` after a ring reset, which in
+every earlier revision can read 0 while a requested flush sweep still runs (an erratum, given with its
+workaround in `doc/interface.rst` and `doc/integration.rst`). It is made as the update-bus ECO was: the
+frozen RTL and testbench stay, `eco/ring_status.patch` (three gates' worth of logic in `rtl/bpu_ring.sv`)
+and `eco/bench.patch` are applied by make to copies, and `eco/eco2.tcl` edits the routed databases of the
+ECO revision and of the 900 MHz grade by query. The ECO revision and the grade stay buildable as the
 starts. The interface document now states the flush window (a request whose header arrives in the last
-four `ring_clk` cycles of a running sweep may be served by one second sweep) and `STATUS[0]` after a
-ring reset. The patched testbench runs the clock exactly at 1.111 ns, which the locked testbench could
-not, so the 900 MHz part can be signed off.
+four `ring_clk` cycles of a running sweep may be served by one second sweep) and `STATUS[0]` after a ring
+reset. The patched testbench runs the clock exactly at 1.111 ns, which the locked testbench could not, so
+the 900 MHz part is signed off.
 
-Status, from run records eco2-01 and ring-01 (sign-off runs on commit 333a482, in the working build folder):
+All five revisions are handed over in `build/handoff/` (`base`, `eco`, `900`, `eco2`, `eco2-900`), each
+with its routed database, DEF, GDS, LEF abstract, timing models at SS, TT and FF with their reference
+arrivals, routed netlist, SPEF, the constraints of both modes and a manifest, and the ECOs with their
+comparison against their start.
 
-- `callander_bpu_eco2` and `callander_bpu_900_eco2` each give SIGNOFF PASS (30 passed, nothing pending)
-  in a full sign-off run with `--record`; their rows are in `runs/signoff.csv`. Those runs were made in
-  the working build folder, not from a clean checkout, and without `--release`, so the two parts are not
-  yet released.
+Status, from the release run release-1.3 on commit 2d6c6ea (a clean clone with an empty build folder; the
+base's `--release` run repeated at 51e183b):
+
+- `callander_bpu_eco2` and `callander_bpu_900_eco2` give SIGNOFF PASS with the release bars (31 passed,
+  nothing pending, record 18 of 18), and so do the ECO revision (31 passed) and the base revision (30
+  passed, after a fault's list of needed files was completed at 51e183b and its run repeated). Every
+  figure of the ECO 2 revisions equals that of run record eco2-01, and the base and ECO revisions gave
+  release 1.1's figures (their rows of `runs/signoff.csv` unchanged).
+- The ECO 2 revisions' own checks (floorplan and scan rules, scan shift, four-state reset, SLVT,
+  equivalence), `make check-abstracts`, `make check-views` and 15 of 15 own faults passed in the same
+  clone.
 - ECO 2 adds three gates to each start (OR2, XOR2, OR2, all RVT) and rewires two pins; no cell moved or
   resized, the clock buffers and gates are unchanged (494 and 481), every pin and the outline are where
   the start has them, and 5 standard cells are touched of the 1,315 and 1,305 allowed (0.02% against
@@ -41,33 +53,39 @@ Status, from run records eco2-01 and ring-01 (sign-off runs on commit 333a482, i
 - On the patched RTL every run of the patched testbench passes at 1.25 and 1.111 ns, with coverage
   (566 of 566 lines, 291 of 292 branches), mutants (28 of 30, 20 of 20 in control logic) and gate-level
   runs on both ECO 2 configurations. On the frozen RTL the new status cases of `ring_reset` fail at both
-  periods (14 errors each), and the RTL patch taken back is a planted fault of both configurations,
-  caught by that run.
+  periods (14 errors each, run record ring-01), and the RTL patch taken back is a planted fault of both
+  configurations, caught by that run.
 - Timing of the parts: setup +30.7 ps and hold +10.3 ps (FF) at 800 MHz, as in the ECO revision; setup
   +13.3 ps and hold +6.4 ps (FF) at 900 MHz, 1.4 and 0.8 ps below the grade because the register that
-  the input budgets count from moved (run record eco2-01).
+  the input budgets count from changed (run record eco2-01).
+- Every hand-off file of the five revisions repeats from build to build, the GDS included, which is now
+  written with empty time stamps; the base and ECO revisions' files equal release 1.1's and the grade's
+  release 1.2's, but for the GDS stamps.
 
 ![The three gates that ECO 2 adds (red) in the routed 800 MHz layout, round the ring node](runs/eco2-01.png)
 
 What stays open:
 
-- The release run of release 1.3, below.
+- The release run did not run `make signoff RECORD=1` before its `--release` runs: its five full
+  sign-off runs and the four `--release` runs did not fit together in the time left after the ECO. The
+  `--release` runs therefore compared their figures with the rows committed in `runs/signoff.csv`,
+  release 1.1's for the base and ECO revisions and those of run record eco2-01 (full sign-off runs of the
+  same layouts, with `--record`, in the working build folder) for the two ECO 2 revisions, and the grade of
+  release 1.2 was built as a start but not signed off again.
 - The testbench holds updates back while the outcome of a flush request near the end of a sweep is open,
   so the ranges that the interface document gives for counters 4 and 5 after a second sweep with updates
   in flight are stated but not reached, and no directed case sends a request in the eight-cycle window
   that follows a ring reset (run record ring-01).
-- Each GDS is now written with empty time stamps, and a second write of the 800 MHz ECO 2 layout gave the
-  same file (SHA-256 cd85afe6...); a release run has not yet shown it for every hand-off file.
 - The standing estimates of release 1.2 below (typical-only register-file views, black-box LVS, stock DRC
-  classes unjudged, no dynamic drop, the two surviving mutants argued equivalent) hold for ECO 2 too.
+  classes unjudged, no dynamic drop, the two surviving mutants argued equivalent) hold for ECO 2 too. The
+  900 MHz grade of release 1.2 keeps its listed misses in `signoff/pending`; its ECO 2 revision replaces it.
 
-Release 1.3's clean-checkout release run (`make signoff RECORD=1 SIGNOFF_JOBS=2`, then `signoff run
---release` on the base, the ECO revision and both ECO 2 configurations, and `make handoff`) has not run
-yet: nine full sign-off runs at about an hour each, two at a time, did not fit in the time left after
-the ECO. Until it runs, release 1.2 below is the last release, and the figures of ECO 2 are those of the
-trial runs.
+## Earlier releases
 
-## Release 1.2
+### Release 1.2
+
+As released. Release 1.3 has since stated the flush window in the interface document and writes each
+GDS with empty time stamps, so two of the open points below are settled there.
 
 Release 1.2 adds a third configuration, the 900 MHz speed grade `callander_bpu_900`: the frozen RTL
 (`RAS_DEPTH` 48) built again by the whole flow at 1.111 ns, from synthesis on, in its own build folder
@@ -141,7 +159,7 @@ What stays open or rests on estimates:
   and not proved so by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued
   unreachable in the same record. At 900 MHz coverage and mutants are not measured (above).
 
-### Release 1.1
+#### Release 1.1
 
 Release 1.1 (run record release-1.1, commit c01c52b) rebuilt both 800 MHz revisions on a new power grid,
 with which the block takes at most 1.5% of the supply in static drop on each rail: 1.04% (7.26 mV) on VDD
@@ -158,7 +176,7 @@ serves the core's top-level timing; the ECO revision, built by a script on the b
 
 ### ECO 2, 800 and 900 MHz
 
-Figures from run record eco2-01 (sign-off runs on commit 333a482 in the working build folder). ECO 2's
+Figures from the release run release-1.3 on commit 2d6c6ea, which gave those of run record eco2-01. ECO 2's
 targets are those of the first ECO, against its start; every other target is its start's, in the
 locked limits that its configuration includes.
 
@@ -241,8 +259,9 @@ synthesis at 1.111 ns, placement, the placed-design checks, the sign-off command
 grade's placed DEF (`make grade-early`), and the floorplan and scan check; and the sign-off command's
 design and bench checks on `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source`
 writes. A trial of `.ci/run` from
-a clean clone of commit a55eace, with an empty HOME on an otherwise idle machine, passed in 828 s; it
-took 597 s before the grade's steps (release 1.1).
+a clean clone of commit 333a482, with an empty HOME, passed in 1,116 s while the release run's build
+shared the machine; it took 828 s before the ECO 2 step (commit a55eace, idle machine) and 597 s before
+the grade's steps (release 1.1).
 
 Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
