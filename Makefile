@@ -22,7 +22,8 @@ PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_DIR := $(BUILD)/equivalence
 CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
               $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place \
-              $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/grade_900 $(BUILD)/signoff_900
+              $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/grade_900 $(BUILD)/signoff_900 \
+              $(BUILD)/compact $(BUILD)/signoff_compact
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
@@ -42,6 +43,7 @@ include flow/layout.mk
 include eco/eco.mk
 include flow/grade.mk
 include eco/eco2.mk
+include flow/compact.mk
 include flow/handoff.mk
 
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
@@ -163,27 +165,42 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) checks
+	$(MAKE) -j 2 ci-grade ci-compact
+
+# the speed grade's and the compact derivative's flows through placement, side by side
+.PHONY: ci-grade ci-compact
+ci-grade:
 	$(MAKE) grade-synth
 	$(MAKE) grade-place
 	$(MAKE) grade-check-place
 	$(MAKE) grade-early
 	$(MAKE) grade-check-floorplan
 
+ci-compact: $(ECO2_SOURCES)
+	$(MAKE) compact-synth
+	$(MAKE) compact-place
+	$(MAKE) compact-check-place
+	$(MAKE) compact-early
+	$(MAKE) compact-check-floorplan
+
 # the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
 # SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The sign-off of the ECO revision, the speed
-# grade and the two ECO 2 revisions follows, then the read-back of the five configurations' views and abstracts.
-# The ECOs, the grade and the hand-off are built first, since the faults of the sign-off runs damage hand-off files.
-# SIGNOFF_JOBS runs that many configurations' sign-off at once; a run takes about 15 GB and 12 threads at its peak.
+# grade, the two ECO 2 revisions and the compact derivative follows, then the read-back of the six
+# configurations' views and abstracts. The ECOs, the grade, the compact derivative and the hand-off are built
+# first, since the faults of the sign-off runs damage hand-off files. SIGNOFF_JOBS runs that many configurations'
+# sign-off at once; a run takes about 15 GB and 12 threads at its peak. RELEASE=1 applies the release bars to the
+# parts handed over: the base, the two ECO 2 revisions and the compact derivative.
 SIGNOFF_JOBS ?= 1
+RELEASE_BARS = $(if $(RELEASE),--release)
 signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) eco grade eco2 eco2-source handoff
+	$(MAKE) eco grade eco2 eco2-source compact handoff
 	status=0; \
-	  $(MAKE) -k -j $(SIGNOFF_JOBS) base-signoff eco-signoff grade-signoff eco2-signoff eco2_900-signoff || status=1; \
+	  $(MAKE) -k -j $(SIGNOFF_JOBS) base-signoff eco-signoff grade-signoff eco2-signoff eco2_900-signoff compact-signoff || status=1; \
 	  $(MAKE) check-views || status=1; \
 	  $(MAKE) check-abstracts || status=1; exit $$status
 
 base-signoff: $(SIGNOFF_INPUTS)
-	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(if $(RECORD),--record) $(RELEASE_BARS) || status=$$?; \
 	  $(MAKE) check-floorplan || status=1; \
 	  $(MAKE) checks CHECK_NETLIST=$(BUILD)/final/$(TOP).v || status=1; exit $$status
 

@@ -121,6 +121,31 @@ def table_macro(path, units):
                                          for name, (direction, use, shapes) in pins.items()}}
 
 
+# each edge with the end that its pins are counted from
+EDGES = {"north": "west", "south": "west", "east": "south", "west": "south"}
+
+
+def signal_pins(macro):
+    return {pin for pin, (_, use, _) in macro["pins"].items() if use not in ("POWER", "GROUND")}
+
+
+def sides(macro):
+    width, height = macro["size"]
+    found, stray = {}, []
+    for pin in sorted(signal_pins(macro)):
+        shapes = macro["pins"][pin][2]
+        touched = set()
+        for _, x0, y0, x1, y1 in shapes:
+            touched |= {edge for edge, on in (("west", x0 == 0), ("east", x1 == width), ("south", y0 == 0),
+                                              ("north", y1 == height)) if on}
+        if len(touched) != 1:
+            stray.append(pin)
+            continue
+        edge = touched.pop()
+        found[pin] = (edge, min(x0 + x1 if edge in ("north", "south") else y0 + y1 for _, x0, y0, x1, y1 in shapes))
+    return found, stray
+
+
 def describe(outline, units):
     cell, width, height, kind, others = outline
     return f"{cell} {width / units:g} by {height / units:g} {kind}" + "".join(f", {other}" for other in others)
@@ -136,8 +161,9 @@ def where(shapes, units):
 def main():
     parser = argparse.ArgumentParser(description="pins of a block's abstract against its routed DEF, of the "
                                                  "ECO's abstract against the base's, of each abstract's signal "
-                                                 "pins against a previous release's table, and of a revision's "
-                                                 "every pin against another's")
+                                                 "pins against a previous release's table, of a revision's "
+                                                 "every pin against another's, and of a revision's signal pins "
+                                                 "against another's edges and order")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--revision", action="append", nargs=3, required=True, metavar=("NAME", "LEF", "DEF"))
     parser.add_argument("--base", help="revision that the others may differ from only in the moved pins")
@@ -147,6 +173,9 @@ def main():
     parser.add_argument("--previous-label", default="the previous release")
     parser.add_argument("--equal", action="append", nargs=2, default=[], metavar=("NAME", "OTHER"),
                         help="revision whose outline and every pin, supply pins included, must equal OTHER's")
+    parser.add_argument("--order", action="append", nargs=2, default=[], metavar=("NAME", "OTHER"),
+                        help="revision in another outline whose signal pins must lie on OTHER's edges and in "
+                             "OTHER's order along each edge")
     args = parser.parse_args()
 
     files = [path for _, lef, layout in args.revision for path in (lef, layout)]
@@ -179,9 +208,9 @@ def main():
         if len(failures) == count:
             print(f"PASS  {name}: every pin of the DEF on the same layer and at the same place in the abstract")
 
-    # the other revisions against the base, outside the moved pins; a revision held equal to another is
-    # compared with that one only, since its obstructions may differ from the base's
-    held = {name for name, _ in args.equal}
+    # the other revisions against the base, outside the moved pins; a revision held equal to another or to
+    # another's order is compared with that one only, since its obstructions or outline may differ from the base's
+    held = {name for name, _ in args.equal + args.order}
     if args.base:
         base = macros[args.base]
         for name, macro in macros.items():
@@ -265,6 +294,40 @@ def main():
             supply = sum(use in ("POWER", "GROUND") for _, use, _ in macro["pins"].values())
             print(f"PASS  {name}: the outline and all {len(macro['pins'])} pins, {supply} of them supply pins, "
                   f"equal those of {other}'s abstract")
+
+    # a revision in another outline against another's signal pins, each on the same edge and every edge in the
+    # same order; positions differ with the outline and are not compared
+    for name, other in args.order:
+        for revision in (name, other):
+            if revision not in macros:
+                sys.exit(f"abstract_pins: no revision {revision} for --order {name} {other}")
+        placed, stray = sides(macros[name])
+        reference, reference_stray = sides(macros[other])
+        for revision, pins in ((name, stray), (other, reference_stray)):
+            for pin in pins:
+                failures.append(f"{name}: signal pin {pin} of {revision}'s abstract is not on exactly one edge")
+        ours, theirs = signal_pins(macros[name]), signal_pins(macros[other])
+        for pin in sorted(ours | theirs):
+            if pin not in theirs:
+                failures.append(f"{name}: signal pin {pin} is not in {other}'s abstract")
+            elif pin not in ours:
+                failures.append(f"{name}: signal pin {pin} of {other}'s abstract is missing")
+            elif pin in placed and pin in reference and placed[pin][0] != reference[pin][0]:
+                failures.append(f"{name}: signal pin {pin} is on the {placed[pin][0]} edge, "
+                                f"on the {reference[pin][0]} edge in {other}'s abstract")
+        for edge, end in EDGES.items():
+            here, there = ([pin for pin in sorted(pins, key=lambda pin: (pins[pin][1], pin)) if pins[pin][0] == edge]
+                           for pins in (placed, reference))
+            if here == there:
+                print(f"PASS  {name}: the {len(here)} signal pins of the {edge} edge in {other}'s order "
+                      f"from the {end} end")
+                continue
+            index = next(index for index in range(max(len(here), len(there)))
+                         if index >= min(len(here), len(there)) or here[index] != there[index])
+            found = here[index] if index < len(here) else "no pin"
+            expected = there[index] if index < len(there) else "no pin"
+            failures.append(f"{name}: signal pins of the {edge} edge out of {other}'s order, pin {index + 1} "
+                            f"from the {end} end is {found}, {expected} in {other}'s abstract")
 
     for failure in failures:
         print(f"FAIL  {failure}")

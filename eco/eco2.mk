@@ -163,7 +163,7 @@ $(1)-picture: $(ECO2_DIR_$(1))/callander_bpu.png
 # the sign-off run, then the project's floorplan and scan rules, its scan, reset and SLVT checks, and the
 # equivalence of the routed netlist with the patched RTL
 $(1)-signoff: $$(ECO2_FILES_$(1)) $(ECO2_DIR_$(1))/synth/$(TOP).v $(ECO2_DIR_$(1))/comparison.txt
-	status=0; signoff run $(ECO2_CONFIG_$(1)) --out $(BUILD)/signoff_$(1) $$(if $$(RECORD),--record) || status=$$$$?; \
+	status=0; signoff run $(ECO2_CONFIG_$(1)) --out $(BUILD)/signoff_$(1) $$(if $$(RECORD),--record) $$(RELEASE_BARS) || status=$$$$?; \
 	  $(MAKE) $(1)-check-floorplan || status=1; \
 	  $(MAKE) $(1)-checks || status=1; \
 	  $(MAKE) $(1)-equivalence || status=1; exit $$$$status

@@ -193,6 +193,10 @@ def check_outline(report, floorplan, cells, targets):
     aspect = (floorplan.die[2] - floorplan.die[0]) / (floorplan.die[3] - floorplan.die[1])
     report.item("outline 3:2, long side north", abs(aspect / outline["aspect"] - 1) <= outline["aspect_tolerance"],
                 f"{floorplan.die[2] - floorplan.die[0]:.3f} x {floorplan.die[3] - floorplan.die[1]:.3f} um")
+    if "max_die_area_um2" in outline:
+        die_area = (floorplan.die[2] - floorplan.die[0]) * (floorplan.die[3] - floorplan.die[1])
+        report.item("die area within the outline goal", die_area <= outline["max_die_area_um2"],
+                    f"{die_area:.1f} um2, at most {outline['max_die_area_um2']}")
     unplaced = [name for name, c in floorplan.components.items() if c["status"] == "UNPLACED" and cells[c["master"]]["class"] == "BLOCK"]
     report.item("every macro placed at the floorplan", not unplaced, ", ".join(unplaced[:3]))
     return core
@@ -326,9 +330,16 @@ def check_keepouts(report, design, macros, core, targets):
     report.item("soft blockages over the channel mouths", mouths > 0 and not bare,
                 f"{mouths} mouths" + (f", bare: {'; '.join(bare[:3])}" if bare else ""))
 
-    reserve = [b for b in soft if b[2] >= core[2] - EPSILON and b[2] - b[0] >= targets["reserve"]["width_um"] - EPSILON]
-    report.item("ECO reserve along the east edge", len(reserve) >= 1,
-                ", ".join(f"{b[0]:.1f}..{b[2]:.1f} x {b[1]:.1f}..{b[3]:.1f}" for b in reserve))
+    reserve = []
+    if "reserve" in targets:
+        reserve = [b for b in soft if b[2] >= core[2] - EPSILON and b[2] - b[0] >= targets["reserve"]["width_um"] - EPSILON]
+        report.item("ECO reserve along the east edge", len(reserve) >= 1,
+                    ", ".join(f"{b[0]:.1f}..{b[2]:.1f} x {b[1]:.1f}..{b[3]:.1f}" for b in reserve))
+    else:
+        # no reserve in these targets: no wide soft blockage may keep cells off the east edge either
+        wide = [b for b in soft if b[2] >= core[2] - EPSILON and b[2] - b[0] > 2 * layout["mouth_depth_um"]]
+        report.item("no ECO reserve, as the targets give", not wide,
+                    ", ".join(f"{b[0]:.1f}..{b[2]:.1f} x {b[1]:.1f}..{b[3]:.1f}" for b in wide))
 
     # the grid stays off the pins: no M5 strap over the pin edge of a macro
     blocked = []
@@ -409,6 +420,47 @@ def check_pins(report, design, targets):
                     f"{len(names)} pins" + (f", {'; '.join(wrong[:3])}" if wrong else ""))
     lost = [name for name in sides if name not in owner]
     report.item("every pin in an interface", not lost, ", ".join(lost[:3]))
+
+    # pins in the order of a table, by edge, from the edge's west or south end
+    if "order" in targets["pins"]:
+        wanted = table_order(targets["pins"]["order"])
+        for side in ("north", "south", "east", "west"):
+            here = [name for name, _ in sorted(((name, x if side in ("north", "south") else y)
+                                                for name, (edge, x, y, _) in sides.items() if edge == side),
+                                               key=lambda item: item[1])]
+            wrong = next((f"{a} in the table, {b} here at position {index}" for index, (a, b) in enumerate(zip(wanted[side], here))
+                          if a != b), "")
+            if not wrong and len(here) != len(wanted[side]):
+                wrong = f"{len(wanted[side])} pins in the table, {len(here)} here"
+            report.item(f"{side} pins in the order of {targets['pins']['order']}", not wrong,
+                        f"{len(here)} pins" + (f"; {wrong}" if wrong else ""))
+
+
+def table_order(path):
+    # signal pins of an abstract's table by edge, in order from the edge's west or south end
+    outline = None
+    pins = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "outline":
+            outline = (float(words[2]), float(words[3]))
+        elif words and words[0] == "pin" and words[3] not in ("POWER", "GROUND"):
+            pins.append((words[1], *map(float, words[5:9])))
+    if outline is None or not pins:
+        raise ValueError(f"no outline or no signal pins in {path}")
+    sides = {"north": [], "south": [], "east": [], "west": []}
+    for name, x1, y1, x2, y2 in pins:
+        if x1 <= EPSILON:
+            sides["west"].append((y1 + y2, name))
+        elif x2 >= outline[0] - EPSILON:
+            sides["east"].append((y1 + y2, name))
+        elif y1 <= EPSILON:
+            sides["south"].append((x1 + x2, name))
+        elif y2 >= outline[1] - EPSILON:
+            sides["north"].append((x1 + x2, name))
+        else:
+            raise ValueError(f"{name} lies inside the outline of {path}")
+    return {side: [name for _, name in sorted(found)] for side, found in sides.items()}
 
 
 # buffers and inverters, the clock inverters that repair may place on data nets among them

@@ -119,6 +119,33 @@ def size_outline(targets, needed, row_pieces, tap_area, north_height, phase):
     return core, rows, sites, taps
 
 
+def smallest_outline(targets, needed, row_pieces, tap_area, heights, attempt):
+    # Rows are added one at a time from the stacked macro heights up, with the die at 3:2, until the arrangement
+    # holds every rule and the cells fit under the utilization ceiling. The misfit of the last row count that
+    # failed names the rule that binds.
+    outline = targets["outline"]
+    margin = outline["core_margin_um"]
+    aspect = outline["aspect"]
+    per_site = SITE_WIDTH
+    misfit = None
+    for rows in range(math.floor(heights / ROW_HEIGHT), math.floor(heights / ROW_HEIGHT) + 400):
+        height = rows * ROW_HEIGHT
+        sites = round((aspect * (height + 2 * margin) - 2 * margin) / per_site)
+        core = (margin, margin, round(margin + sites * per_site, 4), round(margin + height, 4))
+        per_row = 2 * row_pieces + (core[2] - core[0]) / (2 * outline["tap_distance_um"])
+        taps = rows * per_row * tap_area
+        utilization = (needed + taps) / ((core[2] - core[0]) * height)
+        try:
+            plan = attempt(core)
+            if utilization > outline["max_utilization"]:
+                raise Misfit(f"the cells fill {100 * utilization:.1f}% of the core, over {100 * outline['max_utilization']:.0f}%")
+        except Misfit as error:
+            misfit = (rows, core, str(error))
+            continue
+        return core, rows, sites, taps, plan, misfit
+    fail("no outline up to 400 rows above the macro stack holds every rule")
+
+
 def abstract_outline(path):
     # the outline line of an abstract's table: cell, width and height in um, class
     for line in Path(path).read_text().splitlines():
@@ -221,9 +248,35 @@ def macro_demand(instances, cells, twins):
     return demand
 
 
+def kind_of(names):
+    # channels of one kind serve the same number of macros of one unit, such as the four tagged tables
+    return (unit_of(names[0]), len(names))
+
+
+def measured_size(names, height, rules, halo):
+    # The placed cells of the busiest channel of the kind in the measured design, and its hold buffers with the
+    # margin, over the macro height at the planned occupancy. Twin channels carry the same logic, and the placer
+    # spreads it unevenly between them, so each is sized for the fullest.
+    kind = kind_of(names)
+    alike = [c for c in rules["measured"] if kind_of(c["macros"]) == kind]
+    if not alike:
+        fail(f"no measured channel of the kind of {names[0]}")
+    placed = max(c["placed_um2"] for c in alike)
+    hold = max(c["hold_buffer_um2"] for c in alike) * (1 + rules["hold_buffer_margin"])
+    buffers = max(c["hold_buffers"] for c in alike)
+    area = placed + hold
+    rows = max(area / (rules["occupancy"] * height), rules["min_rows_um"])
+    width = snap_up(rows + 2 * halo, 0.0, SITE_WIDTH)
+    return {"macros": names, "write_pins": None, "registers": None, "placed_um2": round(placed, 1),
+            "hold_buffers": round(buffers, 1), "area_um2": round(area, 1), "width": round(width, 4),
+            "occupancy": round(area / ((width - 2 * halo) * height), 3)}
+
+
 def channel_size(names, demand, height, cells, rules, halo):
     # write registers (shared ones by their share of pins) and the hold buffers of every live write pin, over
     # the macro height at the planned occupancy; the halos on both sides stay free for the pin wires
+    if "measured" in rules:
+        return measured_size(names, height, rules, halo)
     buffer = cells[rules["hold_buffer"]]["size"]
     pins = sum(demand[name]["write_pins"] for name in names)
     hold = pins * rules["hold_buffers_per_input"] * buffer[0] * buffer[1]
@@ -348,10 +401,13 @@ def arrange(core, macros, cells, lef_side, phases, demand, targets):
         raise Misfit("the second row reaches the south edge")
 
     # the ECO reserve runs along the east edge from above the update registers to the second row
-    reserve = targets["reserve"]
-    reserve_box = [round(core[2] - reserve["width_um"], 4), round(core[1] + reserve["bottom_um"], 4), core[2], round(second_y - halo, 4)]
-    if reserve_box[3] - reserve_box[1] < reserve["min_height_um"]:
-        raise Misfit(f"the ECO reserve is {reserve_box[3] - reserve_box[1]:.1f} um tall, under {reserve['min_height_um']:.1f}")
+    reserve_box = None
+    if "reserve" in targets:
+        reserve = targets["reserve"]
+        reserve_box = [round(core[2] - reserve["width_um"], 4), round(core[1] + reserve["bottom_um"], 4), core[2],
+                       round(second_y - halo, 4)]
+        if reserve_box[3] - reserve_box[1] < reserve["min_height_um"]:
+            raise Misfit(f"the ECO reserve is {reserve_box[3] - reserve_box[1]:.1f} um tall, under {reserve['min_height_um']:.1f}")
 
     return {"macros": placed, "channels": channels, "north_y": north_y, "second_y": second_y, "south_y": south_y,
             "select": select, "centre": centre, "reserve": reserve_box,
@@ -426,9 +482,15 @@ def main():
     rules["min_rows_um"] = min_channel(cells, targets) - 2 * layout["halo_um"]
     tracks = read_tracks(args.tracks)
     gaps = size_gaps(targets, macros, demand, tracks)
-    reserve = targets["reserve"]
-    eco_cells = reserve["eco_share"] * len([1 for master, _ in instances.values() if cells[master]["class"] != "BLOCK"])
-    reserve["min_height_um"] = eco_cells * buffer[0] * buffer[1] / (reserve["density"] * reserve["width_um"])
+    if "reserve" in targets:
+        reserve = targets["reserve"]
+        eco_cells = reserve["eco_share"] * len([1 for master, _ in instances.values() if cells[master]["class"] != "BLOCK"])
+        reserve["min_height_um"] = eco_cells * buffer[0] * buffer[1] / (reserve["density"] * reserve["width_um"])
+    if "measured" in rules:
+        measured = Path(rules["measured"])
+        rules["measured"] = tomllib.loads(measured.read_text())["channel"]
+        print(f"channels sized from {measured}: the fullest placed channel of each kind, its hold buffers "
+              f"{1 + rules['hold_buffer_margin']:g} times, at {100 * rules['occupancy']:.0f}% of the rows")
 
     lef_side = {master: pin_edge(cells[master]) for master, _ in UNITS.values()}
     for master, side in lef_side.items():
@@ -438,20 +500,38 @@ def main():
     phases = {master: pin_phase(cells[master], tracks) for master, _ in UNITS.values()}
 
     # outline and arrangement, with the row pieces counted again on the arrangement; the same arrangement must
-    # also fit the outlines of 10% less and 10% more standard-cell area. An outline taken from an abstract is
-    # fixed, so only its own arrangement is made.
+    # also fit the outlines of the size margin's less and more standard-cell area. An outline taken from an
+    # abstract is fixed, so only its own arrangement is made. The smallest outline is searched on the netlist's
+    # own area, and the margin's areas must then fit in it.
     die_size = abstract_outline(outline["abstract"]) if "abstract" in outline else None
+    smallest = outline.get("fit") == "smallest"
+    size_margin = outline.get("size_margin", 0.1)
     results = {}
-    for scale in (1.0,) if die_size else (1.0, 0.9, 1.1):
+    binding = None
+
+    def attempt(core):
+        return arrange(core, macros, cells, lef_side, phases, demand, targets)
+
+    stack = sum(cells[master]["size"][1] for master in (big, big, "fakeregfile_32x46"))
+    for scale in (1.0,) if die_size else (1.0, 1.0 - size_margin, 1.0 + size_margin):
         needed = (standard + growth) * scale + macro_area
         pieces = outline["row_pieces"]
         for _ in range(3):
             if die_size:
                 core, rows, sites, taps = fixed_outline(targets, needed, pieces, tap[0] * tap[1], die_size)
+            elif smallest and scale == 1.0:
+                core, rows, sites, taps, plan, binding = smallest_outline(targets, needed, pieces, tap[0] * tap[1], stack, attempt)
+            elif smallest:
+                core, rows, sites = results[1.0][:3]
+                per_row = 2 * pieces + (core[2] - core[0]) / (2 * outline["tap_distance_um"])
+                taps = rows * per_row * tap[0] * tap[1]
             else:
                 core, rows, sites, taps = size_outline(targets, needed, pieces, tap[0] * tap[1], cells[big]["size"][1], phases[big])
             try:
-                plan = arrange(core, macros, cells, lef_side, phases, demand, targets)
+                plan = attempt(core)
+                utilization = (needed + taps) / ((core[2] - core[0]) * (core[3] - core[1]))
+                if smallest and utilization > outline["max_utilization"]:
+                    raise Misfit(f"the cells fill {100 * utilization:.1f}% of the core, over {100 * outline['max_utilization']:.0f}%")
             except Misfit as error:
                 fail(f"with {scale:.0%} of the standard-cell area (core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um): {error}")
             counted = row_pieces(plan, core, layout["halo_um"])
@@ -459,10 +539,18 @@ def main():
                 break
             pieces = counted
         results[scale] = (core, rows, sites, taps, needed, plan)
+        reserve_text = "no ECO reserve" if plan["reserve"] is None else \
+            f"ECO reserve {plan['reserve'][3] - plan['reserve'][1]:.1f} um tall"
         print(f"{scale:.0%} of the standard cells: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, select "
               f"{plan['select'][2] - plan['select'][0]:.1f} um, centre {plan['centre'][2] - plan['centre'][0]:.1f} um, "
-              f"gaps {plan['gaps']['north']:.1f} and {plan['gaps']['south']:.1f} um, ECO reserve "
-              f"{plan['reserve'][3] - plan['reserve'][1]:.1f} um tall")
+              f"gaps {plan['gaps']['north']:.1f} and {plan['gaps']['south']:.1f} um, {reserve_text}, utilization "
+              f"{100 * (needed + taps) / ((core[2] - core[0]) * (core[3] - core[1])):.1f}%")
+    if smallest:
+        rows = results[1.0][1]
+        if binding is None:
+            fail(f"the search started at {rows} rows, which already fit, so no rule was seen to bind")
+        print(f"smallest outline at {rows} rows; binding rule, at {binding[0]} rows (core {binding[1][2] - binding[1][0]:.3f} x "
+              f"{binding[1][3] - binding[1][1]:.3f} um): {binding[2]}")
 
     core, rows, sites, taps, needed, plan = results[1.0]
     margin = outline["core_margin_um"]
@@ -475,6 +563,11 @@ def main():
           f"{gaps['south_um']:.1f} um over the checkpoint ({gaps['south_nets']} nets) at {gaps['tracks_per_um']} tracks an um")
     for channel in plan["channels"]:
         x1, y1, x2, y2 = channel["box"]
+        if channel["write_pins"] is None:
+            print(f"channel {x1:.1f}..{x2:.1f} x {y1:.1f}..{y2:.1f}: {channel['placed_um2']} um2 placed and "
+                  f"{channel['hold_buffers']} hold buffers measured, {channel['area_um2']} um2 with the margin, "
+                  f"{channel['width']:.2f} um wide, {100 * channel['occupancy']:.0f}% of its rows")
+            continue
         print(f"channel {x1:.1f}..{x2:.1f} x {y1:.1f}..{y2:.1f}: {channel['write_pins']} write pins, {channel['registers']} "
               f"registers, {channel['area_um2']} um2, {channel['width']:.2f} um wide, {100 * channel['occupancy']:.0f}% of its rows")
 
@@ -501,13 +594,16 @@ def main():
                      f"-location {{{macro['x']:g} {macro['y']:g}}} -orientation {macro['orient']}\n")
     (out / "macros.tcl").write_text("".join(lines))
     lines = [source]
-    for box in mouths + [plan["reserve"]]:
+    for box in mouths + ([plan["reserve"]] if plan["reserve"] else []):
         lines.append(f"create_blockage -region {{{' '.join(f'{v:g}' for v in box)}}} -soft\n")
     (out / "keepouts.tcl").write_text("".join(lines))
     (out / "channels.tcl").write_text(source + "set channels {\n" +
                                       "".join(f"  {{{' '.join(f'{v:g}' for v in c['box'])}}}\n" for c in plan["channels"]) + "}\n" +
-                                      f"set channel_density {round(100 * rules['occupancy'])}\n")
+                                      f"set channel_density {round(100 * rules['occupancy'])}\n" +
+                                      (f"set place_density {targets['placement']['density']}\n" if "placement" in targets else ""))
 
+    if binding:
+        plan["binding"] = {"rows": binding[0], "core": [round(v, 3) for v in binding[1]], "rule": binding[2]}
     plan.update({"die": die, "core": core, "rows": rows, "sites": sites, "mouths": mouths, "gap_demand": gaps,
                  "min_channel_um": round(2 * layout["halo_um"] + rules["min_rows_um"], 4),
                  "margins": {f"{scale:.1f}": {"core": [round(v, 3) for v in result[0]], "select": result[5]["select"],

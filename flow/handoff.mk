@@ -1,6 +1,6 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_REVISIONS := base eco $(GRADE) eco2 eco2-$(GRADE)
+HANDOFF_REVISIONS := base eco $(GRADE) eco2 eco2-$(GRADE) compact
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_COPIES := callander_bpu.odb callander_bpu.def callander_bpu.gds callander_bpu.lef callander_bpu.v \
@@ -16,21 +16,25 @@ HANDOFF_FINAL_eco := $(ECO_FINAL_DIR)
 HANDOFF_FINAL_$(GRADE) := $(GRADE_FINAL_DIR)
 HANDOFF_FINAL_eco2 := $(ECO2_FINAL_eco2)
 HANDOFF_FINAL_eco2-$(GRADE) := $(ECO2_FINAL_eco2_$(GRADE))
+HANDOFF_FINAL_compact := $(COMPACT_FINAL_DIR)
 HANDOFF_SDC_base := $(LAYOUT_SDC)
 HANDOFF_SDC_eco := $(ECO_SDC)
 HANDOFF_SDC_$(GRADE) := $(GRADE_SDC)
 HANDOFF_SDC_eco2 := $(ECO_SDC)
 HANDOFF_SDC_eco2-$(GRADE) := $(GRADE_SDC)
+HANDOFF_SDC_compact := $(COMPACT_SDC)
 HANDOFF_SDC_FILES_base := $(LAYOUT_SDC_FILES)
 HANDOFF_SDC_FILES_eco := $(ECO_SDC_FILES)
 HANDOFF_SDC_FILES_$(GRADE) := $(GRADE_SDC) $(filter-out %/$(TOP).sdc,$(LAYOUT_SDC_FILES))
 HANDOFF_SDC_FILES_eco2 := $(ECO2_SDC_FILES_eco2)
 HANDOFF_SDC_FILES_eco2-$(GRADE) := $(ECO2_SDC_FILES_eco2_$(GRADE))
+HANDOFF_SDC_FILES_compact := $(COMPACT_SDC_FILES)
 HANDOFF_EXTRA_base :=
 HANDOFF_EXTRA_eco := comparison.txt
 HANDOFF_EXTRA_$(GRADE) :=
 HANDOFF_EXTRA_eco2 := comparison.txt
 HANDOFF_EXTRA_eco2-$(GRADE) := comparison.txt
+HANDOFF_EXTRA_compact :=
 HANDOFF_LIBS_ss = $(SLOW_LIBS)
 HANDOFF_LIBS_tt = $(TYPICAL_LIBS)
 HANDOFF_LIBS_ff = $(FAST_LIBS)
@@ -109,6 +113,7 @@ VIEW_BUDGETS_eco := pred_*=810 redirect_*=685 update_*=625 ring_*=4000 *=500
 VIEW_BUDGETS_$(GRADE) := pred_*=722.15 redirect_*=685 update_*=625 ring_*=4000 *=500
 VIEW_BUDGETS_eco2 := $(VIEW_BUDGETS_eco)
 VIEW_BUDGETS_eco2-$(GRADE) := $(VIEW_BUDGETS_$(GRADE))
+VIEW_BUDGETS_compact := $(VIEW_BUDGETS_eco)
 view_revision = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_model = $(or $(VIEW_MODEL_$(1)),$(HANDOFF_DIR)/$(call view_revision,$(1))/callander_bpu_$(call view_corner,$(1)).lib)
@@ -150,8 +155,9 @@ check-views: checks/view_wrapper.py checks/port_timing.tcl checks/compare_views.
 
 # every pin of each abstract where the routed DEF has it, the ECO's abstract against the base's, the outline and
 # signal pins of the base and the ECO against release 1.0's tables of them, which the core's floorplan was made
-# from, the speed grade's outline and every pin against the ECO's abstract, whose pins its floorplan takes, and
-# each ECO 2 revision's against its start's
+# from, the speed grade's outline and every pin against the ECO's abstract, whose pins its floorplan takes,
+# each ECO 2 revision's against its start's, and the compact derivative's signal pins against the ECO's edges and
+# their order along each edge, since its smaller outline moves every pin
 abstract_lef = $(or $(ABSTRACT_LEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.lef)
 abstract_def = $(or $(ABSTRACT_DEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.def)
 PREVIOUS_RELEASE := 1.0
@@ -160,6 +166,7 @@ ABSTRACT_PREVIOUS_eco ?= checks/release-$(PREVIOUS_RELEASE)/callander_bpu_eco.tx
 ABSTRACT_EQUAL_$(GRADE) := eco
 ABSTRACT_EQUAL_eco2 := eco
 ABSTRACT_EQUAL_eco2-$(GRADE) := $(GRADE)
+ABSTRACT_ORDER_compact := eco
 check-abstracts: checks/abstract_pins.py
 	python3 checks/abstract_pins.py --cell $(TOP) \
 	  $(foreach revision,$(HANDOFF_REVISIONS), \
@@ -167,7 +174,8 @@ check-abstracts: checks/abstract_pins.py
 	  --base base $(addprefix --moved ,$(foreach pattern,$(ECO_MOVED_PINS),'$(pattern)')) \
 	  $(foreach revision,$(filter base eco,$(HANDOFF_REVISIONS)),--previous $(revision) $(ABSTRACT_PREVIOUS_$(revision))) \
 	  --previous-label 'release $(PREVIOUS_RELEASE)' \
-	  $(foreach revision,$(HANDOFF_REVISIONS),$(if $(ABSTRACT_EQUAL_$(revision)),--equal $(revision) $(ABSTRACT_EQUAL_$(revision))))
+	  $(foreach revision,$(HANDOFF_REVISIONS),$(if $(ABSTRACT_EQUAL_$(revision)),--equal $(revision) $(ABSTRACT_EQUAL_$(revision)))) \
+	  $(foreach revision,$(HANDOFF_REVISIONS),$(if $(ABSTRACT_ORDER_$(revision)),--order $(revision) $(ABSTRACT_ORDER_$(revision))))
 
 # Each release's abstracts are built by its own commit's hand-off rules in build/previous/RELEASE and written as
 # tables to checks/release-RELEASE. Only the sources there are laid anew: the build folder is kept, so that the

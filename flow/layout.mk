@@ -48,8 +48,8 @@ route-picture: $(ROUTE_DIR)/callander_bpu.png
 # a configuration's own constraints file, and the files that every configuration shares
 LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(filter-out $(dir $(LAYOUT_SDC))callander_bpu%.sdc,$(wildcard $(dir $(LAYOUT_SDC))*.sdc))
 
-# an abstract whose outline and pins the targets take
-LAYOUT_ABSTRACTS := $(sort $(shell sed -n 's/^abstract = "\(.*\)"$$/\1/p' $(LAYOUT_TARGETS)))
+# tables that the targets take: an abstract's outline and pins, a pin order, measured channel contents
+LAYOUT_ABSTRACTS := $(sort $(shell sed -nE 's/^(abstract|order|measured) = "(.*)"$$/\2/p' $(LAYOUT_TARGETS)))
 
 # a stage is redone when the content of its inputs or its settings change, not their dates
 $(FLOORPLAN_DIR)/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(FLOORPLAN_SCRIPTS) $(LAYOUT_ABSTRACTS) $(LAYOUT_LEFS) \
@@ -61,7 +61,7 @@ $(FLOORPLAN_DIR)/callander_bpu.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	$(LAYOUT_PYTHON) flow/floorplan.py --netlist $(LAYOUT_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --targets $(LAYOUT_TARGETS) --out $(FLOORPLAN_DIR)/plan
 	$(LAYOUT_PYTHON) flow/pins.py --netlist $(LAYOUT_NETLIST) --plan $(FLOORPLAN_DIR)/plan/floorplan.json \
-	  --targets $(LAYOUT_TARGETS) --out $(FLOORPLAN_DIR)/plan
+	  --targets $(LAYOUT_TARGETS) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --out $(FLOORPLAN_DIR)/plan
 	$(call run_stage,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/callander_bpu.odb $(LAYOUT_SDC_FILES) $(PLACE_SCRIPTS) FORCE
@@ -191,6 +191,23 @@ group-report: export GROUP_DATABASE := $(FINAL_DIR)/callander_bpu.odb
 group-report: export GROUP_SPEF := $(FINAL_DIR)/callander_bpu.spef
 group-report: export GROUP_OUT := $(REPORT_DIR)/groups.txt
 group-report: export LAYOUT_SDC := $(LAYOUT_SDC)
+
+# the first global route of the clocked design, as the route stage runs it, by gcell and layer against the
+# tracks that the supply straps and the register files leave; the router's overflow line is found in its log by
+# ROUTE_OVERFLOW_PATTERN
+CONGESTION_DIR := $(REPORT_DIR)/congestion
+.PHONY: congestion-map
+congestion-map: $(CTS_DIR)/callander_bpu.odb flow/congestion.tcl flow/congestion_map.py
+	@mkdir -p $(CONGESTION_DIR)
+	$(call run_stage,flow/congestion.tcl,$(CONGESTION_DIR)/global_route.log)
+	python3 flow/congestion_map.py --segments $(CONGESTION_DIR)/segments.txt --def $(FLOORPLAN_DIR)/callander_bpu.def \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --plan $(FLOORPLAN_DIR)/plan/floorplan.json --settings flow/settings.tcl \
+	  --overflow $(CONGESTION_DIR)/overflow.txt --log $(CONGESTION_DIR)/global_route.log \
+	  --overflow-pattern '$(ROUTE_OVERFLOW_PATTERN)' --png $(REPORT_DIR)/congestion.png | tee $(REPORT_DIR)/congestion.txt
+
+congestion-map: export CONGESTION_DATABASE := $(CTS_DIR)/callander_bpu.odb
+congestion-map: export CONGESTION_OUT := $(CONGESTION_DIR)
+congestion-map: export LAYOUT_SDC := $(LAYOUT_SDC)
 
 HOLD_SESSIONS := slow_func slow_shift fast_func fast_shift
 hold-report: $(FINAL_DIR)/callander_bpu.def flow/hold_report.tcl flow/hold_summary.py

@@ -93,5 +93,10 @@ python3 tests/cases/abstract_pin_moved.py build/handoff/eco2-900/callander_bpu.l
 expect_failure abstract_eco2_supply_moved "FAIL  eco2-900: pin VDD has" check-abstracts \
   ABSTRACT_LEF_eco2-900="$faults/abstracts/callander_bpu_eco2-900.lef"
 
+# the compact abstract with two neighbours of the south edge swapped, which must keep the ECO's order on each edge
+python3 tests/cases/abstract_pin_swapped.py build/handoff/compact/callander_bpu.lef "$faults/abstracts/callander_bpu_compact.lef"
+expect_failure compact_pin_order_swapped "FAIL  compact: signal pins of the south edge out of eco's order" check-abstracts \
+  ABSTRACT_LEF_compact="$faults/abstracts/callander_bpu_compact.lef"
+
 echo "faults: $misses missed"
 exit $((misses > 0))
