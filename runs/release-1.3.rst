@@ -3,7 +3,7 @@ release-1.3: ECO 2 at 800 and 900 MHz from a clean checkout
 
 Release 1.3 hands over the two ECO 2 revisions, ``callander_bpu_eco2`` at 800 MHz and
 ``callander_bpu_900_eco2`` at 900 MHz, with the base revision for the core's top-level timing. The
-release run built everything from a clean clone of commit 2d6c6ea in ``/work/rel13`` with an empty build
+release run built everything from a clean clone of commit 2d6c6ea with an empty build
 folder, at 4 threads: ``make eco grade eco2 eco2-source handoff`` (the base, the ECO revision, the
 grade, both ECO 2 revisions and the patched RTL's synthesis, then the five hand-off folders; 927 s),
 ``signoff run --release`` on ``callander_bpu_eco2``, ``callander_bpu_900_eco2``, ``callander_bpu`` and
