@@ -34,6 +34,8 @@ EQUIV_RUN_ON = tools/eqcheck $(1) $(2)/stages $(@D) '$(RAS_DEPTH)' $(3)
 # placed design checks
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+# the global router's own count of gcell edges over capacity, as its log words it
+ROUTE_OVERFLOW_PATTERN := (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 VIEW_HOOKS := tools/view_hooks.tcl
