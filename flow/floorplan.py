@@ -604,6 +604,10 @@ def main():
 
     if binding:
         plan["binding"] = {"rows": binding[0], "core": [round(v, 3) for v in binding[1]], "rule": binding[2]}
+    if "grid" in targets:
+        (out / "grid.tcl").write_text(source + f"set own_grid_cells {{{' '.join(targets['grid']['own_grid_cells'])}}}\n")
+    else:
+        (out / "grid.tcl").unlink(missing_ok=True)
     plan.update({"die": die, "core": core, "rows": rows, "sites": sites, "mouths": mouths, "gap_demand": gaps,
                  "min_channel_um": round(2 * layout["halo_um"] + rules["min_rows_um"], 4),
                  "margins": {f"{scale:.1f}": {"core": [round(v, 3) for v in result[0]], "select": result[5]["select"],

@@ -193,16 +193,16 @@ group-report: export GROUP_OUT := $(REPORT_DIR)/groups.txt
 group-report: export LAYOUT_SDC := $(LAYOUT_SDC)
 
 # the first global route of the clocked design, as the route stage runs it, by gcell and layer against the
-# tracks that the supply straps and the register files leave; the router's overflow line is found in its log by
-# ROUTE_OVERFLOW_PATTERN
+# tracks that the supply straps, the register files and the cells leave, with a map; the tool layer's
+# ROUTE_OVERFLOW_PATTERN finds the router's own count of overflowing edges in the log
 CONGESTION_DIR := $(REPORT_DIR)/congestion
 .PHONY: congestion-map
 congestion-map: $(CTS_DIR)/callander_bpu.odb flow/congestion.tcl flow/congestion_map.py
 	@mkdir -p $(CONGESTION_DIR)
 	$(call run_stage,flow/congestion.tcl,$(CONGESTION_DIR)/global_route.log)
 	python3 flow/congestion_map.py --segments $(CONGESTION_DIR)/segments.txt --def $(FLOORPLAN_DIR)/callander_bpu.def \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) --plan $(FLOORPLAN_DIR)/plan/floorplan.json --settings flow/settings.tcl \
-	  --overflow $(CONGESTION_DIR)/overflow.txt --log $(CONGESTION_DIR)/global_route.log \
+	  --placed $(CTS_DIR)/callander_bpu.def $(addprefix --lef ,$(LAYOUT_LEFS)) --plan $(FLOORPLAN_DIR)/plan/floorplan.json \
+	  --settings flow/settings.tcl --log $(CONGESTION_DIR)/global_route.log --overflow $(CONGESTION_DIR)/overflow.txt \
 	  --overflow-pattern '$(ROUTE_OVERFLOW_PATTERN)' --png $(REPORT_DIR)/congestion.png | tee $(REPORT_DIR)/congestion.txt
 
 congestion-map: export CONGESTION_DATABASE := $(CTS_DIR)/callander_bpu.odb

@@ -9,7 +9,7 @@ mkdir -p "$faults"
 # the built netlists and DEFs are taken as they are, so that no check here starts synthesis, layout or the ECO
 keep="-o place -o build/synth/callander_bpu.v -o build/floorplan/callander_bpu.odb -o build/final/callander_bpu.def \
   -o build/eco/final/callander_bpu.def -o build/grade_900/final/callander_bpu.def -o build/eco2/final/callander_bpu.def \
-  -o build/eco2_900/final/callander_bpu.def"
+  -o build/eco2_900/final/callander_bpu.def -o build/compact/place/callander_bpu.odb -o build/compact/final/callander_bpu.def"
 misses=0
 
 expect_failure() {
@@ -97,6 +97,15 @@ expect_failure abstract_eco2_supply_moved "FAIL  eco2-900: pin VDD has" check-ab
 python3 tests/cases/abstract_pin_swapped.py build/handoff/compact/callander_bpu.lef "$faults/abstracts/callander_bpu_compact.lef"
 expect_failure compact_pin_order_swapped "FAIL  compact: signal pins of the south edge out of eco's order" check-abstracts \
   ABSTRACT_LEF_compact="$faults/abstracts/callander_bpu_compact.lef"
+
+# the compact floorplan with two neighbours of the south edge swapped, and with its die grown past the goal
+mkdir -p "$faults/compact"
+python3 tests/cases/def_pin_swapped.py build/compact/place/callander_bpu.def "$faults/compact/swapped.def"
+expect_failure compact_def_pin_swapped "FAIL  south pins in the order" compact-check-floorplan \
+  CHECK_PLACED_DEF="$faults/compact/swapped.def"
+python3 tests/cases/die_grown.py build/compact/floorplan/callander_bpu.def "$faults/compact/grown.def"
+expect_failure compact_die_grown "FAIL  die area within the outline goal" compact-check-floorplan \
+  CHECK_FLOORPLAN_DEF="$faults/compact/grown.def"
 
 echo "faults: $misses missed"
 exit $((misses > 0))
