@@ -142,11 +142,12 @@ $(VIEW_FILES): export VIEW_DATABASE := $(FINAL_DIR)/callander_bpu.odb
 $(VIEW_FILES): export VIEW_SDC := $(VIEW_DIR)/model.sdc
 $(VIEW_FILES): export VIEW_SPEF := $(FINAL_DIR)/callander_bpu.spef
 
-# the floorplan and scan rules, on the placed design; CHECK_PLACED_DEF can name a damaged copy
+# the floorplan and scan rules, on the placed design; CHECK_PLACED_DEF and CHECK_FLOORPLAN_DEF can name damaged copies
 CHECK_PLACED_DEF ?= $(PLACE_DIR)/callander_bpu.def
+CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/callander_bpu.def
 check-floorplan: $(PLACE_DIR)/callander_bpu.odb
 	$(LAYOUT_PYTHON) flow/check_floorplan.py --targets $(LAYOUT_TARGETS) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(LAYOUT_LEFS)) --floorplan $(FLOORPLAN_DIR)/callander_bpu.def --placed $(CHECK_PLACED_DEF)
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --floorplan $(CHECK_FLOORPLAN_DEF) --placed $(CHECK_PLACED_DEF)
 
 $(FLOORPLAN_DIR)/callander_bpu.odb $(PLACE_DIR)/callander_bpu.odb: export LAYOUT_NETLIST := $(LAYOUT_NETLIST)
 $(FLOORPLAN_DIR)/callander_bpu.odb $(PLACE_DIR)/callander_bpu.odb: export LAYOUT_SDC := $(LAYOUT_SDC)

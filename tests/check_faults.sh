@@ -98,11 +98,15 @@ python3 tests/cases/abstract_pin_swapped.py build/handoff/compact/callander_bpu.
 expect_failure compact_pin_order_swapped "FAIL  compact: signal pins of the south edge out of eco's order" check-abstracts \
   ABSTRACT_LEF_compact="$faults/abstracts/callander_bpu_compact.lef"
 
-# the compact floorplan with two neighbours of the south edge swapped, and with its die grown past the goal
+# the compact floorplan with two neighbours of the south edge swapped, with an ECO reserve that its targets
+# leave out, and with its die grown past the goal
 mkdir -p "$faults/compact"
 python3 tests/cases/def_pin_swapped.py build/compact/place/callander_bpu.def "$faults/compact/swapped.def"
 expect_failure compact_def_pin_swapped "FAIL  south pins in the order" compact-check-floorplan \
   CHECK_PLACED_DEF="$faults/compact/swapped.def"
+python3 tests/cases/east_blockage.py build/compact/place/callander_bpu.def "$faults/compact/reserve.def"
+expect_failure compact_eco_reserve "FAIL  no ECO reserve" compact-check-floorplan \
+  CHECK_PLACED_DEF="$faults/compact/reserve.def"
 python3 tests/cases/die_grown.py build/compact/floorplan/callander_bpu.def "$faults/compact/grown.def"
 expect_failure compact_die_grown "FAIL  die area within the outline goal" compact-check-floorplan \
   CHECK_FLOORPLAN_DEF="$faults/compact/grown.def"
