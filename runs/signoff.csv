@@ -47,6 +47,22 @@ callander_bpu_900_eco2,setup_slack_ns,0.01333
 callander_bpu_900_eco2,synth_cells,26934
 callander_bpu_900_eco2,timed_endpoints,35848
 callander_bpu_900_eco2,wire_length_um,328282
+callander_bpu_compact,bench_blocks_per_cycle,1
+callander_bpu_compact,bench_cycles,17114
+callander_bpu_compact,bench_redirect_cycles_max,3
+callander_bpu_compact,cell_area_um2,5053.72
+callander_bpu_compact,core_area_um2,16771
+callander_bpu_compact,die_area_um2,17933.2
+callander_bpu_compact,excepted_endpoints,13676
+callander_bpu_compact,exceptions,9
+callander_bpu_compact,hold_slack_ns,0.00931
+callander_bpu_compact,max_delays_ns,6.25
+callander_bpu_compact,period_ns,1.25
+callander_bpu_compact,power_mw,143.106
+callander_bpu_compact,setup_slack_ns,0.024082
+callander_bpu_compact,synth_cells,26819
+callander_bpu_compact,timed_endpoints,35848
+callander_bpu_compact,wire_length_um,312735
 callander_bpu_eco,bench_blocks_per_cycle,1
 callander_bpu_eco,bench_cycles,17114
 callander_bpu_eco,bench_redirect_cycles_max,3
