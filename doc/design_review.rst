@@ -413,3 +413,74 @@ which were corrected before the testbench runs of ECO 2 were recorded. Runs name
      - minor
      - Both places now say two round trips, about six ``ring_clk`` cycles.
      - Window case of ``ring``, which polls ``STATUS`` until it reads 0 after each serving sweep.
+
+Review of the compact derivative
+================================
+
+The plan for the compact derivative, the ECO 2 revision's function in the smallest 3:2 outline that
+the floorplan rules allow, was reviewed by working the outline, the row gaps, the channels and the
+select region at the plan's 65% utilization. Each finding changed the plan as its fix column gives.
+The last column names the run that covers each one and what it measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The plan sized a 3:2 core for 65% utilization. A macro row stands only on placement rows at
+       which its pins meet their tracks, every 2.16 um, so the north gap is 7.44 or 9.6 um, and its
+       146 nets need 9.6. At 65% the core is then too short for the 9.5 um gap over the checkpoint as
+       well. The macro rows, the checkpoint and both gaps need about 105 um of core height.
+     - serious
+     - The outline is the smallest 3:2 die at which every floorplan rule holds, which the floorplan
+       script finds by adding rows from the stacked macro heights up, about 164.0 by 109.3 um at about
+       61%. The goal is a die of at most 18,000 um2.
+     - Run record compact-outline: the search stops at 389 rows, die 163.998 by 109.350 um
+       (17,933.2 um2, 14.1% under the ECO revision), 61.1% expected and 60.94% at the floorplan. At 388
+       rows the gap over the checkpoint is 9.1 um against 9.5. The floorplan script takes no outline with a
+       gap under its need, and the floorplan check holds the outline, the die area and the utilization (61 +- 1%).
+   * - C2
+     - Channels sized for one hold buffer a pin come to 6.38 um. Release 1.1 places the tag compare in
+       the tagged tables' channels, which fill up to 27.4% of their 8.96 um rows before hold buffers
+       (about 46 um2), and at 6.38 um the 44% cap allows 35 um2.
+     - serious
+     - Each channel is sized from release 1.1's placed occupancy of the same channel, the fullest of
+       its kind, plus twice the hold buffers that the routed base put at its macros' write inputs,
+       at 44%. The tagged tables' channels are 7.67 um.
+     - Run record compact-place-01: at the first placement (density 0.60) the channels fill 15.3% to
+       40.0% of their rows before hold repair, the tagged tables' 24.5% to 30.1%. Run record
+       compact-closure, hold buffers by channel after the clock tree:
+       in the final layout the hold buffers at each channel's macros' write inputs are 5, 33, 66 and 84 in the north row's channels west to east (sized for 34, 85, 85 and 34), 4 at the side lookup (14), 60 at the checkpoint (114) and 39, 42, 18 and 3 at the tagged tables (114 each); only the east edge channel holds more than it was sized for, and it is 16% full.
+   * - C3
+     - The plan's spare cells serve no function and take area in an outline that is meant to be
+       small.
+     - serious
+     - None added. The derivative has no spare cells and no ECO reserve, and a change of function is
+       made by building it again.
+     - The floorplan check's item that no ECO reserve keeps cells off the east edge, and the cell counts
+       of run record compact-01 against the ECO 2 revision:
+       26,819 synthesized and 32,238 placed in the compact derivative, against 26,785 and 32,877 in ``callander_bpu_eco2``.
+   * - C4
+     - A 3:2 core with a 2.16 um margin on every side gives a 1.479:1 die, outside the floorplan
+       check's 1% of 3:2.
+     - minor
+     - The die is sized at 3:2 and the core lies 2.16 um inside it: 163.998 by 109.350 um, 1.4998:1.
+     - The floorplan check's outline item (run record compact-outline)
+   * - C5
+     - At 65% the select region narrows from 78.3 um to about 61 um, and its wires would need about
+       135% of its tracks.
+     - minor
+     - At 61% it keeps 66.8 um. A global route with the congestion map
+       (``make compact-congestion-map``) decides whether that holds.
+     - Run records compact-place-01 (first trial) and compact-closure (final layout), the congestion
+       map of each first global route (``make compact-congestion-map``). In the final layout the
+       select region's worst gcell edge uses 100% of the adjusted horizontal capacity and 85% of the
+       vertical, the 99th percentile 92% and 73%. The router counts 23 gcell edges one track over
+       the adjusted capacity at the first route, all with free tracks, seven of them inside the
+       select region at the foot of its logic and six on its west and east edges, and 9 after repair.
+       Detailed routing left no violation, so the logic was not spread.

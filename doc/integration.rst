@@ -9,7 +9,9 @@ database, moves the update bus to the east edge and meets the tighter budgets fo
 on that side. The speed grade, ``callander_bpu_900``, is the same RTL built again at 1.111 ns in the
 ECO revision's outline and pins (section 900 MHz speed grade). ECO 2 corrects the ring status after a
 ring reset on the routed databases of both, giving ``callander_bpu_eco2`` and
-``callander_bpu_900_eco2``, the parts to build a core with (section ECO 2). The ports, registers and
+``callander_bpu_900_eco2``, the parts to build a core with (section ECO 2). The compact derivative,
+``callander_bpu_compact``, is the ECO 2 function built again in a 14% smaller outline for a new core
+floorplan (section Compact derivative). The ports, registers and
 their behaviour are defined in the Callander-BPU interface document, and the floorplan and budgets in
 the Callander-BPU specification.
 
@@ -25,9 +27,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds one folder for each revision, ``build/handoff/base``,
-``build/handoff/eco``, ``build/handoff/900``, ``build/handoff/eco2`` and ``build/handoff/eco2-900``.
-The files of the base revision and of the speed grade are copied from their final stages and those of
-the ECOs from their own final stages, so all five are made by the same scripts. Each file is renewed
+``build/handoff/eco``, ``build/handoff/900``, ``build/handoff/eco2``, ``build/handoff/eco2-900`` and
+``build/handoff/compact``. The files of the base revision, the speed grade and the compact derivative are
+copied from their final stages and those of the ECOs from their own final stages, so all six are made by
+the same scripts. Each file is renewed
 when the content it is made from changes.
 
 .. list-table::
@@ -654,3 +657,128 @@ latest, so a master that polls ``STATUS`` right after a ring reset sees one or t
 A flush request whose header arrives in the last four ``ring_clk`` cycles of a running sweep (eight
 in the first cycles after a ring reset) may be served by a second sweep, in every revision; the
 interface document states the window under Flush requests and a running sweep.
+
+Compact derivative
+==================
+
+The compact derivative, ``callander_bpu_compact``, is the ECO 2 revision's function at 800 MHz in a
+smaller outline, for a new core floorplan. It is built by the whole flow from synthesis on
+(``make compact``). Its netlist, placement, clock tree and hold buffers are its own, and it is not an
+ECO of any other revision. Its function, clocks and budgets are those of ``callander_bpu_eco2``.
+The outline and the pin positions differ, so a core floorplan made for the ECO or ECO 2 revision
+cannot take it, and the core's floorplan, pin connections and grid are made for it.
+
+Its hand-off folder, ``build/handoff/compact``, holds the same files as the base's, made by the same
+rules: the routed database and DEF, GDS, LEF abstract, timing models at SS, TT and FF with their
+reference arrivals, routed netlist, SPEF, the constraints of both modes, and the manifest. It has no
+comparison file, since it is not made from another revision's database.
+
+Outline and pins
+----------------
+
+The die measures 163.998 by 109.350 um (17,933.2 um2, against 20,885.6 um2 for the ECO revision), and
+the core, 2.16 um inside it, 159.678 by 105.030 um. Every signal pin is on the edge on which the ECO
+revision has it, and the pins of each edge stand in the ECO revision's order from the edge's west or
+south end, and each bus keeps its bit order. The positions differ. Each edge's pins are centred on the
+stretch that the floorplan gives their interfaces, and pins on the north and south edges are on M5
+and those on the west and east edges on M4, each on its own track. The LEF abstract gives every pin's
+layer and position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 27 27
+
+   * - Group
+     - Pins
+     - Edge
+     - Compact derivative, stretch and pins (um)
+     - ECO revision, pins (um)
+   * - Fetch: ``pred_ready``, ``pred_valid`` and the ``pred_*`` payload
+     - 68
+     - North
+     - 54.661 to 109.337, pins 64.716 to 99.276
+     - 62.6 to 97.2
+   * - Redirect: ``redirect_valid`` and the ``redirect_*`` payload
+     - 59
+     - South
+     - 59.922 to 81.999, pins 60.252 to 81.660
+     - 67.0 to 88.4
+   * - Update: ``update_valid`` and the ``update_*`` payload
+     - 125
+     - East
+     - 0 to 20.0, pins 4.044 to 15.948
+     - 3.2 to 15.1
+   * - Register ring, clocks, resets and test
+     - 57
+     - West
+     - 32.160 to 71.440, pins 32.268 to 71.436
+     - 32.2 to 79.8, the ring 44.7 to 49.7
+   * - Supplies ``VDD`` and ``VSS``
+     - 2
+     - M8 straps
+     - Across the core, 1.6 um wide, each rail every 5.4 um: 19 shapes on VDD and 20 on VSS, from the
+       south edge row to the north edge row
+     - 21 shapes on VDD and 22 on VSS
+
+The north, south and east pins keep the ECO revision's spacing, and the west pins stand at 0.821 of
+it, because their stretch is shorter. The ring pins stand among the clock, reset and test pins in the
+ECO revision's order. ``make check-abstracts`` holds the derivative's signal pins to the ECO
+revision's edges and to its order along each edge, and does not compare positions.
+
+Budgets and views
+-----------------
+
+The timing models and constraints carry the ECO revision's clocks and budgets: ``clk`` at 1.25 ns in
+``func`` and 10 ns in ``shift``, ``ring_clk`` at 10 ns, fetch 810 ps in and out, redirect inputs
+685 ps, update inputs 625 ps, the ring 4 ns and every other port 500 ps. The budgets count from the
+derivative's own reference register, whose arrivals its ``_reference.txt`` files give at each corner
+(``hash.history_q[100]``, late and early 282.5 and 242.0 ps at SS, 157.9 and 136.0 ps at FF).
+``make check-views`` reads its models back against the same budgets as the ECO revision's
+(within 0.9 ps of flat timing at SS, TT and FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``callander_bpu_eco2``
+     - ``callander_bpu_compact``
+   * - Function, clocks and budgets
+     - The patched RTL, the ECO revision's
+     - The same
+   * - Die
+     - 177.012 by 117.990 um
+     - 163.998 by 109.350 um
+   * - Signal pins
+     - 309, the ECO revision's
+     - 309, on the same edges in the same order, at other positions
+   * - Supply pin shapes, VDD and VSS
+     - 21 and 22
+     - 19 and 20
+   * - Clock buffers and gates
+     - 494
+     - 480
+   * - Hold buffers
+     - 1,693
+     - 1,605
+   * - Power on the workload run, TT
+     - 143.2 mW
+     - 143.1 mW
+   * - Static drop, worst rail
+     - 1.10% (7.68 mV)
+     - 1.09% (7.62 mV)
+   * - ECO reserve
+     - 20 um along the east edge
+     - None
+
+The derivative carries the same 6,217 flip-flops on nine chains, stitched by its placement
+(332 to 736 flip-flops a chain). It has the same register files with the same
+powers for the drop, and the block's share of the drop is 1.5% as in the other revisions. The core's
+grid must join each of its M8 supply pins, as for the other revisions.
+
+It has no ECO reserve and no spare cells, so a later change of function is made by building it again
+rather than by an ECO on its routed database.
+
+The erratum under ECO 2 does not apply to the derivative, which is built from the corrected RTL. Its
+``STATUS[0]`` after a ring reset behaves as in the ECO 2 revisions, and the flush window that the
+interface document states under Flush requests and a running sweep applies to it as to every revision.

@@ -14,7 +14,9 @@ predictor, in its section on handling two taken branches per cycle.
 The unit is closed in ASAP7 at 800 MHz and then revised by an ECO on its routed database for the
 core's top-level budgets. A 900 MHz speed grade is the same RTL built again by the whole flow at
 1.111 ns in the ECO revision's outline and pins (section 900 MHz speed grade), and ECO 2 corrects the
-ring status on the routed databases of both (section ECO 2). Everything seen at
+ring status on the routed databases of both (section ECO 2). The compact derivative is the ECO 2
+function built again in the smallest outline that the floorplan rules allow (section Compact
+derivative). Everything seen at
 the ports and registers, including the table formats and hashes, is defined in the Callander-BPU
 interface document. This document gives the structure,
 the floorplan, the clocking and the budgets from which the implementation is built.
@@ -23,7 +25,9 @@ Level and units
 ===============
 
 There is one level, ``callander_bpu``, implemented flat. The base revision and the ECO revision
-each have their own sign-off configuration, and both include the same locked limits.
+each have their own sign-off configuration, and both include the same locked limits. The speed grade
+and the compact derivative include locked limits of their own, and the ECO 2 revisions those of their
+starts.
 
 .. list-table::
    :header-rows: 1
@@ -942,6 +946,379 @@ figures but for the grade's input paths, whose budget reference register moved (
    * - SLVT cells of the final netlist
      - 2.8%
      - 8.5%
+
+Compact derivative
+==================
+
+The compact derivative, ``callander_bpu_compact``, is the function of the ECO 2 revision at 800 MHz,
+implemented again from synthesis on in the smallest 3:2 outline that the floorplan rules allow, for a
+new core floorplan. Its RTL is the patched copy that make builds for ECO 2, the frozen RTL with
+``eco/ring_status.patch``. It is a new block and not an ECO. Its netlist, floorplan, placement, clock
+tree, hold buffers and routing are its own, made by the whole flow in ``build/compact``
+(``make compact-X`` makes stage X for it) under its own design description and sign-off
+configuration, which includes a copy of the locked limits. The other revisions are built as released.
+
+The derivative keeps the ECO 2 revision's function, clocks and budgets, and the edge of every pin with
+the order of the pins along each edge. The outline and the pin positions are new. A core floorplan made
+for the ECO or ECO 2 revision cannot take it, because its die is 14.1% smaller than the ECO revision's.
+
+Clocking and budgets
+--------------------
+
+Every clock, mode and budget is the ECO revision's, as the table in section 900 MHz speed grade gives
+it: ``clk`` at 1.25 ns in ``func`` and 10 ns in ``shift``, ``ring_clk`` at 10 ns, fetch 810 ps in and
+out, redirect inputs 685 ps, update inputs 625 ps, the ring 4 ns and every other port 500 ps. The
+uncertainty, the bound between the clocks, the 350 ps insertion delay, the register-file powers for
+the drop and the block's 1.5% share of the drop are also the ECO revision's.
+
+Outline
+-------
+
+The outline is searched rather than sized for a utilization. The floorplan script starts from the
+stacked macro heights, the two macro rows of 33.6 um and the checkpoint's 16.8 um (84.0 um, 311
+rows), and adds one placement row at a time. For each row count it takes the number of sites that
+brings the die nearest 3:2, with the core 2.16 um inside the die on every side, and lays the
+arrangement of section Floorplan out in that core. The first row count at which every rule of the
+arrangement holds and the cells fill at most 65% of the core is taken. The rule that failed one row
+lower is reported as the binding rule. The areas are counted as in section Floorplan, on the
+synthesized netlist of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, 26,819 as synthesized
+     - 4,099
+   * - Growth of the 6,217 flip-flops into scan flip-flops
+     - 453
+   * - Tap and endcap cells
+     - 140
+   * - Macros
+     - 5,550
+   * - Total
+     - 10,242
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Core
+     - 159.678 by 105.030 um, 389 rows of 2,957 sites
+   * - Die
+     - 163.998 by 109.350 um (1.4998:1), 17,933.2 um2
+   * - Die area against the ECO revision (20,885.6 um2)
+     - 14.1% less
+   * - Utilization expected by the floorplan script
+     - 61.1%
+   * - Utilization at the floorplan
+     - 60.94%
+   * - Utilization of the signed-off design
+     - 63.9%
+
+At 388 rows (core 159.300 by 104.760 um) the second row leaves 9.1 um above the checkpoint, under the
+9.5 um that this gap needs. The gap over the checkpoint is therefore the binding rule. The utilization
+ceiling does not bind, since the cells fill 61.1% of the core at 389 rows. The two macro rows, the
+checkpoint and the two gaps need about 105 um of core height, which a core sized for 65% does not
+have.
+
+The floorplan check holds the utilization at the floorplan to 61 +- 1%, the die to 3:2 within 1%, and
+the die area to at most 18,000 um2, the goal of the derivative's configuration. Coordinates in this
+section are in um from the south-west corner of the die.
+
+Regions
+-------
+
+The macros keep the groups, pairs and pin sides of section Floorplan (Regions and Macro arrangement),
+with the channels below between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Region
+     - Extent
+   * - Select region, from the foot of the north row to the core edge
+     - x 48.6 to 115.4, y 73.4 to 107.2 (66.8 by 33.8 um)
+   * - North row, the target buffer
+     - y 73.4 to 107.0
+   * - Second row, the direction tables
+     - y 30.2 to 63.8
+   * - Centre, between the two parts of the second row
+     - x 74.7 to 104.5 (29.8 um)
+   * - South-west, side lookup and checkpoint
+     - x 2.2 to 53.5, from y 2.2
+   * - South-east corner
+     - Update pins on the east edge within 20 um of the corner, update registers beside them
+   * - West, between the side lookup and the north row
+     - Ring node, counters, synchronizers, clock, reset, ring and test pins
+
+The select region is 66.8 um wide, against the floorplan script's minimum of 60 um and 78.3 um in the
+other 800 MHz revisions. The centre is 29.8 um wide, against the minimum of 20 um. Whether the
+narrower select region holds the loop's wires is judged on the congestion map of a global route
+(``make compact-congestion-map``), whose figures run record compact-place-01 gives.
+
+Channels
+--------
+
+Each channel is sized from what the same channel holds in release 1.1's base revision as make builds
+it, instead of from three hold buffers on every live write pin. The channel takes the area of the
+placed cells on its rows before hold repair, from the fullest channel of its kind, and twice the area
+of the hold buffers that the routed base put at its macros' write inputs, from the channel of its kind
+with the most. Twin channels carry the same logic, which placement spreads unevenly between them, so
+each is sized for the fullest. The factor of two on the hold buffers allows for the denser rows and
+shorter wires of the smaller outline. Each hold buffer is followed through any other hold buffers to
+the write pins that it reaches, and is shared among the channels of those macros. The routed base
+holds 360 hold buffers whose output reaches a macro write pin, and 279 of them serve macros that face a
+channel.
+
+The rows must take that area at 44% occupancy over the macro height, with the 2 um halo on each side,
+and the width is rounded up to the site grid. The narrowest channel holds one register, its three
+buffers and two endcaps between the halos, 6.43 um on the site grid. The measured areas are written by
+the channel demand script (``make compact-channels``) into a table that is committed, so that the
+derivative's floorplan does not wait for the base to be routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 14 10 12
+
+   * - Channel
+     - Placed in release 1.1 (um2)
+     - Hold buffers in release 1.1
+     - Area (um2)
+     - Width (um)
+     - Occupancy
+     - Width in release 1.1 (um)
+   * - Target buffer, along the core edge (two)
+     - 6.5
+     - 16.8
+     - 8.9
+     - 6.43 (narrowest)
+     - 11%
+     - 6.43
+   * - Target buffer, ways 1 and 2, ways 5 and 6
+     - 24.8
+     - 42.3
+     - 31.4
+     - 6.43 (narrowest)
+     - 38%
+     - 7.18
+   * - Side lookup
+     - 35.5
+     - 7.0
+     - 36.5
+     - 6.97
+     - 44%
+     - 11.02
+   * - Checkpoint
+     - 31.0
+     - 57.0
+     - 39.4
+     - 9.34
+     - 44%
+     - 12.37
+   * - Tagged table halves (four)
+     - 45.3
+     - 57.0
+     - 53.9
+     - 7.67
+     - 44%
+     - 8.96
+
+Hold buffers shared between channels count by their share and need not come to whole numbers. The
+placed areas include whatever placement put on the channel's rows in release 1.1, such as the tag
+compare in the tagged tables' channels. In the final placement the channels fill
+6.6% to 35.1% (the tagged tables' 18.8% to 29.6%)
+of their rows before hold repair.
+
+Row gaps
+--------
+
+The gaps carry the nets of section Floorplan, Row gaps: 146 under the north row, which need 8.0 um,
+and 173 over the checkpoint, which need 9.5 um. The second row stands only on placement rows at which
+its pins meet their M4 tracks, and these recur every 2.16 um, so the north gap can be 7.44 or 9.6 um.
+It is 9.6 um. The gap over the checkpoint is 11.3 um at 389 rows and binds the outline, as given
+under Outline.
+
+Pins
+----
+
+Every signal pin stays on the edge on which the ECO revision has it, and the pins of each edge keep the
+ECO revision's order. Each edge's pins are centred on the stretch that its interfaces take here, at
+the ECO revision's spacing, scaled down where the stretch is shorter than the ECO revision's row of
+pins. Each pin then takes the next free track at least 0.096 um past the previous one. Pins on the
+north and south edges are on M5 and those on the west and east edges on M4, each on its own track.
+Positions are along the edge from its west or south end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 16 38 16
+
+   * - Interface
+     - Edge
+     - Stretch (um)
+     - Derived from
+     - Pins (um)
+   * - Fetch (``pred_*``), 68 pins
+     - North
+     - 54.661 to 109.337
+     - The middle third of the edge, inside the select region
+     - 64.716 to 99.276
+   * - Redirect (``redirect_*``), 59 pins
+     - South
+     - 59.922 to 81.999
+     - One narrowest channel east of the last checkpoint macro (53.5) to the middle of the edge
+     - 60.252 to 81.660
+   * - Update (``update_*``), 125 pins
+     - East
+     - 0 to 20.0
+     - The first 20 um from the south-east corner
+     - 4.044 to 15.948
+   * - Ring, clocks, resets and test, 57 pins
+     - West
+     - 32.160 to 71.440
+     - Between the halos of the side lookup and the north row
+     - 32.268 to 71.436
+
+The ring pins stand among the clock, reset and test pins, as in the ECO revision, and the west edge is
+one stretch for all of them. Its pins are at 0.821 of the ECO revision's spacing, and those of the other edges at the
+ECO revision's spacing. The floorplan check holds every edge to the ECO revision's order.
+
+Power grid
+----------
+
+The grid is that of section Power grid, laid over the smaller core. The supply pins are M8 straps every
+5.4 um on each rail across the core, 19 shapes on VDD and 20 on VSS. Both side lookup register files
+also get the grid of the checkpoint register files (M6 straps at 2.16 um and M7 straps at 3.2 um over
+the macro).
+
+In this outline the second side lookup register file (``side.g_macro[1]``) stood between two M7
+straps of the core grid, which are 10.8 um apart. It draws about 8 mA on each rail, and at the first
+routed trial it had the worst drop on both rails, 9.58 mV (1.37%) on VDD and 9.28 mV on VSS. On VDD it
+was fed through 19 M5 to M6 vias and no M6 to M7 via. The drop analysis needs routed parasitics (on
+the first placement it stopped with "extraction found no routed net"), so the grid was judged at that
+trial (run record compact-route-01). With both side lookup register files on the checkpoint's grid,
+the worst drop is
+7.62 mV (1.09%) on VDD at the target buffer's group 0 way 1, as in release 1.1, and 6.73 mV (0.96%) on VSS at a register-file clock buffer beside the checkpoint, with the side lookup's register files at 3.0 mV.
+
+Placement
+---------
+
+Global placement spreads the standard cells to a target density of 0.73, where the other revisions
+use 0.60. The rows here are about 55% full on average, and at 0.60 the loop's logic in the select
+region could not cluster. A target of 0.73 keeps the headroom of about 18 points over the average row
+density that 0.60 gives in the other 800 MHz revisions. The table gives the loop from
+``select.block_q[93]`` to ``select.block_q[74]`` at placement, which makes no timing repair (repair
+starts at the clock tree), and the worst setup slack after the repair at global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target density
+     - Loop at placement, SS
+     - Worst setup after repair at global route, SS
+   * - 0.60
+     - -83.8 ps
+     - +3.9 ps
+   * - 0.73
+     - -41.4 ps
+     - +14.7 ps
+
+ECO reserve and spare cells
+---------------------------
+
+The derivative has no ECO reserve and no spare cells. Every cell must serve the function, since room
+kept for a later change would enlarge the outline that the derivative exists to shrink. A change of
+function is therefore made by building the derivative again, not by an ECO on its routed database.
+The floorplan check fails if a soft blockage more than 6 um wide keeps cells off the east edge.
+
+Size margin
+-----------
+
+The floorplan script lays the same outline and arrangement out again for 97% and 103% of the
+standard-cell area, and fails if any rule or the 65% ceiling fails for either. A change of 3% moves
+the utilization by about 0.8 points, which keeps it in the floorplan check's band of 61 +- 1%. For
+the patched netlist the script gives these figures (run record compact-outline):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 12 12 16 16
+
+   * - Standard-cell area
+     - Core (um)
+     - Select (um)
+     - Centre (um)
+     - Gaps (um)
+     - Utilization
+   * - 97%
+     - 159.678 by 105.030
+     - 66.8
+     - 29.8
+     - 9.6 and 11.3
+     - 60.3%
+   * - 100%
+     - 159.678 by 105.030
+     - 66.8
+     - 29.8
+     - 9.6 and 11.3
+     - 61.1%
+   * - 103%
+     - 159.678 by 105.030
+     - 66.8
+     - 29.8
+     - 9.6 and 11.3
+     - 61.9%
+
+Measured at sign-off
+--------------------
+
+The first routed trial, at a placement density of 0.60 and on the core grid alone, passed 29 of the 30
+checks of the sign-off command, the one failure being the comparison with recorded figures, of which
+the part had none yet. Its setup at SS was +16.2 ps and its hold at FF +9.9 ps, DRC found no
+violation (39,103 markers in the stock classes that are not judged) and LVS passed (run record
+compact-route-01). The figures below are those of the signed-off design, from its whole sign-off
+run with ``--record`` on the layout of commit 43495bd (run record compact-01), which the release run
+repeated (run record release-1.4). Figures of paths through a register file, the power and the drop rest on the
+typical-only register-file views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Item
+     - Limit
+     - Measured
+   * - Setup at SS, TT and FF
+     - 0 ps
+     - +24.1, +120.2 and +171.1 ps, from ``pred_ready`` to ``dir.held_row_q[17]`` at SS
+   * - Hold at SS, TT and FF
+     - 0 ps
+     - +27.3, +17.5 and +9.3 ps
+   * - Setup in shift mode at SS
+     - 0 ps
+     - +178.2 ps
+   * - Insertion delay (mean clock arrival at the port registers, SS)
+     - 350 ps
+     - 258.5 ps
+   * - Skew at the port registers, SS
+     - 62.5 ps
+     - 13.8 ps
+   * - Static IR drop, the block's share
+     - 1.5%
+     - 1.09% (7.62 mV) and 0.96% (6.73 mV)
+   * - Power on the workload run, TT
+     -
+     - 143.1 mW
+   * - SLVT cells
+     - 28%
+     - 4.3% (2.0% synthesized)
+   * - Standard cells
+     -
+     - 32,238, of which 1,605 hold buffers
 
 Budgets
 =======

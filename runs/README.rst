@@ -6,34 +6,39 @@ reached and its main figures. Slack is at the slow corner (SS, 0.63 V, 100 C) an
 square micrometres, and a dash marks a figure that the stage does not give. Every figure rests on the
 typical-only register-file views, so it is an estimate until sign-off times the routed design.
 
-===========  ==============  =========  ========  ========  ========  =====  =====================
-Run          Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
-===========  ==============  =========  ========  ========  ========  =====  =====================
-synth-01     synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
-place-01     placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
-cts-01       clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
-route-01     detailed route  +9         0         +10 (FF)  10        2,544  10,746
-route-02     routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
-signoff-01   sign-off        +31        0         +4 (FF)   \-        0      10,778
-signoff-02   sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-signoff-03   sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-eco-01       ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-signoff-04   sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
-signoff-05   sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
-eco-02       ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
-cts-02       routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
-signoff-06   sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-eco-03       ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-release-1.0  release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-grid-01      sign-off trial  +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
-release-1.1  release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
-grade-01     sign-off, fail  +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
-release-1.2  release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
-eco2-01      ECO 2, pass     +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
-eco2-01      ECO 2, pass     +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
-release-1.3  release, pass   +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
-release-1.3  release, pass   +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
-===========  ==============  =========  ========  ========  ========  =====  =====================
+================  ==============  =========  ========  ========  ========  =====  =====================
+Run               Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
+================  ==============  =========  ========  ========  ========  =====  =====================
+synth-01          synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
+place-01          placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
+cts-01            clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
+route-01          detailed route  +9         0         +10 (FF)  10        2,544  10,746
+route-02          routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
+signoff-01        sign-off        +31        0         +4 (FF)   \-        0      10,778
+signoff-02        sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-03        sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+eco-01            ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-04        sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
+signoff-05        sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
+eco-02            ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
+cts-02            routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
+signoff-06        sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+eco-03            ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+release-1.0       release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+grid-01           sign-off trial  +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+release-1.1       release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+grade-01          sign-off, fail  +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
+release-1.2       release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
+eco2-01           ECO 2, pass     +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
+eco2-01           ECO 2, pass     +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
+release-1.3       release, pass   +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
+release-1.3       release, pass   +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
+compact-outline   floorplan       \-         \-        \-        \-        \-     10,220 (26,819 cells)
+compact-place-01  placement       -84        -290      \-        12        \-     \-
+compact-route-01  sign-off, fail  +16        0         +10 (FF)  4         0      10,750 (32,415 cells)
+compact-closure   routed, t2      +30        0         +9 (FF)   11        0      10,755 (32,164 cells)
+compact-closure   routed, t3      +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
+================  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
 Timed without buffering of the wide nets, the same netlist misses by 215 ps (TNS 7.2 ns), as the
@@ -85,3 +90,13 @@ runs on the frozen and the patched RTL, and has no row.
 The rows release-1.3 are the two ECO 2 revisions again, from a clean checkout of commit 2d6c6ea with
 ``--release``; every figure equals that of eco2-01, and the base and ECO revisions' ``--release`` runs
 gave release 1.1's figures.
+
+The rows compact-outline to compact-closure belong to the compact derivative, the ECO 2 function built
+from synthesis on at 800 MHz in the smallest 3:2 outline. The floorplan row gives the design area and the
+synthesized cells at the floorplan stage. The placement row is that of the first trial, t1, at a placement
+density of 0.60. Its overflow is that of its first global route, before repair, and its area was not
+kept. Row compact-route-01 is t1's full sign-off run, which failed only on the record check, since
+``signoff.csv`` had no row of the derivative yet. The two rows compact-closure are trials t2 (density
+0.73) and t3 (the committed targets, which add the side lookup's grid). Their slack comes from sign-off
+runs of some checks only, their DRC is the router's, and the cell count of t2 was taken from its final
+DEF.
