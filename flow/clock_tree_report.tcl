@@ -323,5 +323,79 @@ foreach clock_name {clk ring_clk} {
   }
 }
 
+# registers at the ports: each input straight into a register's data pin, each output straight from a
+# register, through buffers and inverters alone, since the port budgets count from their mean arrival
+proc port_input_registers {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 8} {
+    return $found
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend found {*}[port_input_registers [output_net $inst] [expr {$depth + 1}]]
+    } elseif {[regexp {^(SDF|DFF)} $master] && [[$load getMTerm] getName] eq "D"} {
+      lappend found [$inst findITerm CLK]
+    }
+  }
+  return $found
+}
+
+proc port_output_register {net depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return {}
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      return [port_output_register [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      return [list [$inst findITerm CLK]]
+    }
+  }
+  return {}
+}
+
+puts $report "\n== port registers (ps)"
+foreach clock_name {clk ring_clk} {
+  set clocks [dict create]
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk ring_clk} || [string match scan_* $name] || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($clock_name eq "ring_clk") != [string match ring_* $name]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set registers [port_input_registers [$bterm getNet] 0]
+    } else {
+      set registers [port_output_register [$bterm getNet] 0]
+    }
+    if {[llength $registers] > 0} {
+      incr ports
+    }
+    foreach iterm $registers {
+      dict set clocks [[$iterm getInst] getName] [clock_arrival $iterm]
+    }
+  }
+  set values [dict values $clocks]
+  if {[llength $values] == 0} {
+    error "no register at the ports of $clock_name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set farthest [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
+  puts $report [format "%s: %d ports, %d registers, %s, farthest from the mean %.1f" $clock_name $ports \
+    [llength $values] [spread $values] $farthest]
+}
 close $report
 puts "wrote $::env(TREE_OUT)"
