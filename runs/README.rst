@@ -38,6 +38,8 @@ compact-place-01  placement       -84        -290      \-        12        \-   
 compact-route-01  sign-off, fail  +16        0         +10 (FF)  4         0      10,750 (32,415 cells)
 compact-closure   routed, t2      +30        0         +9 (FF)   11        0      10,755 (32,164 cells)
 compact-closure   routed, t3      +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
+compact-01        sign-off, pass  +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
+release-1.4       release, pass   +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
 ================  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -99,4 +101,6 @@ kept. Row compact-route-01 is t1's full sign-off run, which failed only on the r
 ``signoff.csv`` had no row of the derivative yet. The two rows compact-closure are trials t2 (density
 0.73) and t3 (the committed targets, which add the side lookup's grid). Their slack comes from sign-off
 runs of some checks only, their DRC is the router's, and the cell count of t2 was taken from its final
-DEF.
+DEF. Row compact-01 is the whole sign-off run of the final layout with ``--record`` in the working build
+folder, and row release-1.4 the compact part's ``--release`` run from a clean clone of commit 43495bd; the
+other revisions' rows of that release, which gave their released figures, are in run record release-1.4.

@@ -9,15 +9,93 @@ the first two blocks after a redirect, a 48-entry return stack, and history chec
 flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MHz, with 22 register-file
 macros, in a base and an ECO revision, and as a 900 MHz speed grade, `callander_bpu_900`, in the ECO
 revision's outline and pins; ECO 2 corrects the ring status on both the ECO revision and the grade
-(`callander_bpu_eco2`, `callander_bpu_900_eco2`). The specification is in `doc/` (`doc/specification.rst`,
-`doc/interface.rst`).
+(`callander_bpu_eco2`, `callander_bpu_900_eco2`). The compact derivative, `callander_bpu_compact`, is the
+ECO 2 function built again at 800 MHz in the smallest outline that the floorplan rules allow. The
+specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
 
-![Routed base revision of release 1.1: target buffer along the north edge, direction tables in a split
-second row, side lookup and checkpoint in the south-west corner](runs/release-1.1.png)
+![Routed ECO 2 revision (left) and compact derivative (right) at one scale: target buffer along the north
+edge, direction tables in a split second row, side lookup and checkpoint in the south-west
+corner](runs/compact-01.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 hands over the two ECO 2 revisions, `callander_bpu_eco2` at 800 MHz and
+Release 1.4 adds the compact derivative, `callander_bpu_compact`: the function, clocks and budgets of
+`callander_bpu_eco2` (the frozen RTL with `eco/ring_status.patch`, held to the locked testbench with
+`eco/bench.patch`), implemented again from synthesis on in its own build folder (`build/compact`,
+`design_compact.json`, `make compact-X`) in a die of 163.998 x 109.350 um, 14.1% smaller than the other
+800 MHz revisions'. Each core holds one unit and a die 96 cores, so the part saves 2,952 um2 a core and
+0.283 mm2 a die. The floorplan script finds the outline: it stacks the rows from the macro heights up and
+takes the first row count at which every rule of the arrangement holds; the gap over the checkpoint binds
+(9.1 um at 388 rows against the 9.5 um that its nets need). The channels are sized from what release 1.1's
+base placed in them and the hold buffers that it put at their write inputs, there is no ECO reserve and no
+spare cell, and every pin keeps the ECO revision's edge and its order along the edge. How a core places it
+is in `doc/integration.rst`, its floorplan and derivation in `doc/specification.rst`.
+
+The parts handed over are the base revision, for the core's top-level timing, the two ECO 2 revisions and
+the compact derivative. All six configurations are built by `make signoff` and handed over in
+`build/handoff/` (`base`, `eco`, `900`, `eco2`, `eco2-900`, `compact`), each with its routed database,
+DEF, GDS, LEF abstract, timing models at SS, TT and FF with their reference arrivals, routed netlist, SPEF,
+the constraints of both modes and a manifest.
+
+Status, from the release run release-1.4 on commit 43495bd (a clean clone with an empty build folder):
+
+- `callander_bpu_compact` gives SIGNOFF PASS with the release bars (30 passed, nothing pending, record
+  18 of 18, faults 2 of 2), die 17,933.2 um2 against the goal of at most 18,000, and so do
+  `callander_bpu_eco2` (31 passed), `callander_bpu_900_eco2` (31 passed) and the base revision
+  (30 passed, faults 11 of 11). The record runs of `make signoff RECORD=1` gave SIGNOFF PASS for the base, the ECO
+  revision and both ECO 2 revisions with their rows of `runs/signoff.csv` unchanged, so those revisions
+  give their released figures. Two record runs, the compact derivative's and the grade's, were killed
+  by the kernel when a CI trial beside three sign-off runs took the memory; each was started again by its
+  own make target in the same clone: the compact derivative's passed with its rows unchanged, and the
+  grade's, at its third start, gave SIGNOFF OPEN with exactly its listed misses of release 1.2 and its
+  rows unchanged (it hands nothing over).
+- The floorplan and scan rules, scan shift through the 9 chains (0 mismatches), the four-state reset
+  check and the SLVT share passed on all six final netlists, `make check-abstracts` passed (the compact
+  abstract's 309 signal pins on the ECO revision's edges and in its order), `make check-views` read all
+  six revisions' timing models back within 0.9 ps of flat timing at SS, TT and FF, and
+  `tests/check_faults.sh` caught 19 of 19 faults of the project's own checks.
+- Every hand-off file of the base, ECO, grade and ECO 2 revisions equals release 1.3's manifests, and the
+  compact derivative's equal the working build's (run record compact-01), GDS included.
+- The compact part is the first routed trial's arrangement with two changes that the trials' reports
+  showed the need for: a placement density that lets the next-block loop's logic cluster in rows that are
+  55% full (the placed loop had missed by 84 ps), and the checkpoint's own grid over the side lookup's
+  register files, one of which stood between two M7 straps and had the worst drop (1.37%, now 0.43%)
+  (run records compact-place-01, compact-route-01, compact-closure).
+
+![Congestion of the compact derivative's first global route, 0 to 120% of each gcell's adjusted
+capacity, with the select region in magenta](runs/compact-closure-congestion.png)
+
+What stays open:
+
+- The release's record pass was one `make signoff RECORD=1` only in part (two runs killed and run again,
+  above), and the release bars came in separate `signoff run --release` runs, since the command takes
+  `--release` and `--record` only in separate runs (run record release-1.4).
+- Sign-off's power and drop analysis needs routed parasitics, so the drop at the first placement could not
+  be taken as planned; it was measured at the first routed trial, whose grid and macros were the same
+  (run record compact-place-01).
+- The congestion map's own capacity model reads 3 to 11% more room than the router's, and counts 11 edges
+  over capacity at the compact part's first global route where the router counts 23, each one track over
+  the adjusted capacity with free tracks; the router's list is the one used (run record compact-closure).
+  Detailed routing left no violation.
+- In the final placement the loop missed by 79.8 ps before the clock tree (the grid's straps moved the
+  placement), and repair after the tree closed it; the compact part signs off 6.6 ps below the ECO 2
+  revision at SS (+24.1 ps, `pred_ready` to a direction table's held row). One channel, at the east end of
+  the north row, holds 84 hold buffers where it was sized for 34, and is 16% full.
+- The own measure of the port registers' arrivals (`make tree-report`) takes the mean of the early and
+  late arrival, and gives 11.3 ps from the mean where the sign-off command's port skew is 13.8 ps.
+- The testbench gaps of release 1.3 stay: counters 4 and 5 after a second sweep with updates in flight
+  are stated but not reached, and no directed case sends a flush request in the eight-cycle window after
+  a ring reset.
+- The standing estimates: typical-only register-file views (timing through them, power and drop), LVS
+  with the register files as black boxes, stock-class DRC markers not judged (40,340 in the compact part),
+  no dynamic drop, and the two surviving mutants argued equivalent in release 1.0, not proved. The 1.2
+  grade keeps its listed misses in `signoff/pending`; its ECO 2 revision replaces it.
+
+## Earlier releases
+
+### Release 1.3
+
+Release 1.3 handed over the two ECO 2 revisions, `callander_bpu_eco2` at 800 MHz and
 `callander_bpu_900_eco2` at 900 MHz, the parts to build a core with, and the base revision, which stays
 as released for top-level timing. ECO 2 corrects the ring node's `STATUS[0]` after a ring reset, which in
 every earlier revision can read 0 while a requested flush sweep still runs (an erratum, given with its
@@ -79,8 +157,6 @@ What stays open:
 - The standing estimates of release 1.2 below (typical-only register-file views, black-box LVS, stock DRC
   classes unjudged, no dynamic drop, the two surviving mutants argued equivalent) hold for ECO 2 too. The
   900 MHz grade of release 1.2 keeps its listed misses in `signoff/pending`; its ECO 2 revision replaces it.
-
-## Earlier releases
 
 ### Release 1.2
 
@@ -159,7 +235,7 @@ What stays open or rests on estimates:
   and not proved so by a tool, and one branch in `rtl/bpu_update.sv` (line 434) is not covered, argued
   unreachable in the same record. At 900 MHz coverage and mutants are not measured (above).
 
-#### Release 1.1
+### Release 1.1
 
 Release 1.1 (run record release-1.1, commit c01c52b) rebuilt both 800 MHz revisions on a new power grid,
 with which the block takes at most 1.5% of the supply in static drop on each rail: 1.04% (7.26 mV) on VDD
@@ -173,6 +249,30 @@ serves the core's top-level timing; the ECO revision, built by a script on the b
 (redirect 685 ps, update 625 ps).
 
 ## Targets and results
+
+### Compact derivative, 800 MHz
+
+Figures from the release run release-1.4 on commit 43495bd, which gave those of the whole
+sign-off run with `--record` in the working build folder on commit 43495bd's layout (run record
+compact-01). The targets are the ECO revision's, in the locked limits that the configuration includes, with
+the outline goal of at most 18,000 um2.
+
+| Target | Measured | Against `callander_bpu_eco2` |
+|---|---|---|
+| Smallest 3:2 outline at which the floorplan rules hold, found by the script; die at most 18,000 um2 | 163.998 x 109.350 um, 17,933.2 um2, 389 rows; the gap over the checkpoint binds | 20,885.6 um2: 2,952 um2 (14.1%) less a core, 0.283 mm2 a die of 96 cores |
+| Utilization counted as in the specification | 60.94% at the floorplan, 63.9% signed off | 52.04%, 54.9% |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +24.1 ps (`pred_ready` to `dir.held_row_q[17]`); +120.2 ps at TT, +171.1 ps at FF | +30.7, +124.8, +176.9 ps |
+| Hold at SS and FF, 8 ps uncertainty | +27.3 ps at SS, +9.3 ps at FF (+17.5 ps at TT) | +26.0, +10.3 ps |
+| Budgets: fetch 810 ps in and out, redirect 685 ps, update 625 ps, ring 4 ns | met in both modes at every corner; port-register skew 13.8 ps | 24.6 ps |
+| Insertion delay at most 350 ps | 258.5 ps mean clock arrival at SS; 480 clock buffers and gates | 269.4 ps; 494 |
+| Pins: the ECO revision's edges and order; supply pins on M8 | all 309 signal pins on the ECO's edges in its order along each edge (`make check-abstracts`); 19 VDD and 20 VSS straps every 5.4 um | the ECO's places |
+| Full scan in 9 chains, four-state reset | 9 chains, 6,217 flops, 0 mismatches in the shift simulation; reset passed | the same |
+| SLVT at most 28% | 4.3% of the final netlist (2.0% synthesized) | 2.8% |
+| Static drop, the block's 1.5% per rail | 1.09% (7.62 mV) on VDD, 0.96% (6.73 mV) on VSS, at 143.1 mW | 1.10% (7.68 mV), 143.2 mW |
+| Signals on M1 to M7 | M2 to M7 used | the same |
+| One block per cycle, redirect within 7 cycles, the ECO 2 testbench | 1.0 blocks per cycle, 3 cycles; 12 of 12 runs, 566/566 lines, 291/292 branches, 28/30 and 20/20 mutants | the same |
+| Cells | 26,819 synthesized, 32,238 placed with 1,605 hold buffers; wire 312,735 um | 26,785, 32,877, 1,693; 334,180 um |
+| Hand-off views true to the layout | timing models within 0.9 ps of flat timing at SS, TT and FF | 0.9 ps |
 
 ### ECO 2, 800 and 900 MHz
 
@@ -256,33 +356,41 @@ configuration, synthesis, the layout flow through placement, the placed-design c
 proof of the placed netlist against the RTL, the sign-off command's early checks on the placed DEF, the
 floorplan and scan check, and the project's own scan, reset and SLVT checks; then, for the speed grade,
 synthesis at 1.111 ns, placement, the placed-design checks, the sign-off command's early checks on the
-grade's placed DEF (`make grade-early`), and the floorplan and scan check; and the sign-off command's
-design and bench checks on `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source`
-writes. A trial of `.ci/run` from
-a clean clone of commit 333a482, with an empty HOME, passed in 1,116 s while the release run's build
-shared the machine; it took 828 s before the ECO 2 step (commit a55eace, idle machine) and 597 s before
-the grade's steps (release 1.1).
+grade's placed DEF (`make grade-early`), and the floorplan and scan check; beside those, the same
+steps for the compact derivative (`make compact-synth`, `compact-place`, `compact-check-place`,
+`compact-early`, `compact-check-floorplan`); and the sign-off command's design and bench checks on
+`callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes. A trial of `.ci/run`
+from a clean clone of commit 9a420e9, with an empty HOME, passed in 1,067 s while a sign-off run shared
+the machine; the speed grade's and the compact derivative's steps run side by side. It took 1,116 s at
+release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's steps.
 
 Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
-`make views`, `make handoff` (the hand-off folders of all five configurations), `make check-views` and
+`make views`, `make handoff` (the hand-off folders of all six configurations), `make check-views` and
 `make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts, of
 the revisions' signal pins against release 1.0's tables in `checks/release-1.0`, and of the grade's
-outline and every pin against the ECO revision's abstract; `make previous-abstracts` rebuilds the tables
+outline and every pin against the ECO revision's abstract, and of the compact derivative's signal pins
+against the ECO revision's edges and order; `make previous-abstracts` rebuilds the tables
 of releases 1.0 and 1.1 from their commits),
 `make tree-report`, `make hold-report`, `make scan-enable-report`, `make group-report` and
 `make drop-report` (the clock trees, the hold buffers by the endpoints that they serve, the endpoints of
 `scan_en` in shift mode with their slack, the worst path of each group of paths, and the static drop of
-the last sign-off run by place, register file and supply pin, with its map), `make signoff` (builds the
-five configurations and the hand-off, then runs the full sign-off of each, the own checks on their final
-netlists and the read-back, outside CI; `RECORD=1` renews `runs/signoff.csv`), for the ECO revision
+the last sign-off run by place, register file and supply pin, with its map), `make congestion-map` (the
+first global route of the clocked design by gcell and layer, with its map), `make signoff` (builds the six
+configurations and the hand-off, then runs the full sign-off of each, the own checks on their final
+netlists and the read-back, outside CI; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` gives the
+base, the two ECO 2 revisions and the compact derivative the release bars; the sign-off command takes the
+two in separate runs), for the ECO revision
 `make eco`, `make eco-except` (rewrites the frozen check's exceptions from the comparison after the base
 changes) and `make eco-signoff`, for the speed grade `make grade-layout`, `make grade-signoff` and
 `make grade-X`, which makes the base's target X for the grade in `build/grade_900`, and for ECO 2
 `make eco2` (both revisions' layouts and the patched RTL's synthesis), `make eco2-source` (the patched
 copies in `build/eco2/source`), and for each revision R of `eco2` and `eco2_900` `make R-compare`,
-`R-except`, `R-equivalence`, `R-checks`, `R-check-floorplan`, `R-picture` and `R-signoff`;
+`R-except`, `R-equivalence`, `R-checks`, `R-check-floorplan`, `R-picture` and `R-signoff`, for the
+compact derivative `make compact` (its layout and views), `make compact-signoff`, `make compact-X`, which
+makes the base's target X for it in `build/compact`, and `make compact-channels` (the table of release
+1.1's channel contents that sizes its channels);
 `make signoff SIGNOFF_JOBS=2` runs two configurations' sign-off at a time.
 `tests/check_faults.sh` plants each fault of the project's own checks in a copy and shows the check
 failing on it.
@@ -305,11 +413,11 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register files' simulation models |
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift`, with one top file per configuration that gives its period and budgets |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check, the tree, hold and group reports, and the speed grade's stages and pin table |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check, the tree, hold, group, drop and congestion reports, the speed grade's stages and pin table, and the compact derivative's stages, targets and channel table |
 | `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets; ECO 2: the RTL and testbench patches, its script on the routed databases of the ECO revision and the grade, its make rules and picture |
 | `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views, and the abstracts of releases 1.0 and 1.1 as generated tables |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the base, the ECO revision, the speed grade and the two ECO 2 revisions, the specification's locked limits, pending items |
+| `signoff/` | sign-off configurations of the base, the ECO revision, the speed grade, the two ECO 2 revisions and the compact derivative, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records, with the probe and trace scripts of run records grade-01, timing-02 and ring-01 |
 | `tests/` | test inputs that the project writes (`tests/cases/`), the faults planted for its own checks among them, and the script that runs those faults; no test input is taken from elsewhere, so there is no `tests/fixtures/` |
