@@ -1227,6 +1227,14 @@ starts at the clock tree), and the worst setup slack after the repair at global 
    * - 0.73
      - -41.4 ps
      - +14.7 ps
+   * - 0.73, with the side lookup's grid (the final layout)
+     - -79.8 ps
+     - +11.1 ps
+
+The grid's new straps are blockages to the placer, which then found another placement at the same
+density, in which the loop missed by about as much as at 0.60. The repair after the clock tree closed
+it in both (+21.9 and +22.8 ps at SS), and the final layout signs off at +24.1 ps (run record
+compact-closure).
 
 ECO reserve and spare cells
 ---------------------------
