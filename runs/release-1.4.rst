@@ -138,7 +138,7 @@ What was not run
 - The release bars came in separate ``signoff run --release`` runs into their own folders rather than
   through make's ``RELEASE=1``, so that the record runs' folders stayed for this record; the own checks
   that make runs after each sign-off ran once, after the record runs.
-- A trial of ``.ci/run`` on commit 2c2093f was stopped when it took the memory of the release run; the
-  last whole trial is that of commit 9a420e9 (1,067 s, passed). The commits after it change documents,
-  run records, the tree report's script and the own faults script, none of which CI runs.
+- A trial of ``.ci/run`` on commit 2c2093f was stopped when it took the memory of the release run. After
+  the release run, a trial on commit cfe5d9a (this record's first commit) passed in 1,018 s from a clean
+  clone with an empty HOME.
 - The 1.2 grade keeps its listed misses in ``signoff/pending``; it hands nothing over.

@@ -360,9 +360,10 @@ grade's placed DEF (`make grade-early`), and the floorplan and scan check; besid
 steps for the compact derivative (`make compact-synth`, `compact-place`, `compact-check-place`,
 `compact-early`, `compact-check-floorplan`); and the sign-off command's design and bench checks on
 `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes. A trial of `.ci/run`
-from a clean clone of commit 9a420e9, with an empty HOME, passed in 1,067 s while a sign-off run shared
-the machine; the speed grade's and the compact derivative's steps run side by side. It took 1,116 s at
-release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's steps.
+from a clean clone of commit cfe5d9a, with an empty HOME, on an idle machine, passed in 1,018 s (1,067 s
+at 9a420e9 beside a sign-off run); the speed grade's and the compact derivative's steps run side by side.
+It took 1,116 s at release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's
+steps.
 
 Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
