@@ -46,6 +46,9 @@ PLACE_CHECK_RUN = tools/check_place $(PLACE_DEF) $(SDC) $(BUILD)/checks $(wildca
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RUN = python3 tools/bench.py $(DESIGN) $(BUILD)/sim $(MACRO_MODELS) $(SIM_CELLS)
+# the workload run with the enable counters bound into the register-file wrappers
+DUTY_RUN = poppy sim --top callander_bpu_tb --threads $(THREADS) $(DUTY_SOURCES) checks/enable_duty.sv $(MACRO_MODELS) \
+             -v $(SIM_CELLS) $(DUTY_PLUSARGS)
 
 # own checks in four states; the kit ships cell models for RVT alone, so netlists run from a copy renamed to RVT
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
