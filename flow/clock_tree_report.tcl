@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_libraries
+# one corner in the session, since the arrivals of several loaded corners can mix
+set corner $::env(TREE_CORNER)
+set corner_libs [dict create ss SLOW_LIBS tt TYPICAL_LIBS ff FAST_LIBS]
+if {![dict exists $corner_libs $corner]} {
+  error "unknown corner $corner"
+}
+foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
 read_db $::env(TREE_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -28,7 +36,8 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set report [open $::env(TREE_OUT) w]
 puts $report "database $::env(TREE_DATABASE)"
-puts $report "parasitics $parasitics, slow corner, propagated clocks"
+puts $report "corner $corner"
+puts $report "parasitics $parasitics, propagated clocks"
 puts $report [format "die %.1f x %.1f um" [expr {[$die dx] / $micron}] [expr {[$die dy] / $micron}]]
 
 proc output_net {inst} {
@@ -396,6 +405,98 @@ foreach clock_name {clk ring_clk} {
   set farthest [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
   puts $report [format "%s: %d ports, %d registers, %s, farthest from the mean %.1f" $clock_name $ports \
     [llength $values] [spread $values] $farthest]
+}
+
+# register files: both clock pins, and the registers that launch the write inputs
+# Repair puts hold buffers on the write inputs, so the walk back to the registers passes them as well as
+# buffers and inverters.
+proc write_launchers {inst} {
+  set launchers [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(wdata_in|wmask_in|waddr_in|wen_in)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$cell findITerm A] getNet]
+        continue
+      }
+      if {[regexp {^(SDF|DFF)} $master]} {
+        dict set launchers [$cell getName] [$cell findITerm CLK]
+      }
+      break
+    }
+  }
+  return [dict values $launchers]
+}
+
+proc pin_clock {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "$name is on no net"
+  }
+  set clocks [get_property [sta_pin $iterm] clocks]
+  if {[llength $clocks] != 1} {
+    error "$name is reached by [llength $clocks] clocks"
+  }
+  return [get_full_name $clocks]
+}
+
+set regfile_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+set columns {rclk wclk skew regs reg_mean reg_min reg_max to_wclk farthest}
+set row_format "%-52s %-18s %8s %8s %7s %5s %8s %8s %8s %8s %8s %s"
+puts $report "\n== register-file clock pins (ps)"
+puts $report "skew is wclk less rclk, to_wclk the write registers' mean less wclk, farthest the register farthest from wclk"
+puts $report [format $row_format instance master {*}$columns problem]
+set regfiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $regfile_masters} {
+    dict set regfiles [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+foreach name [lsort -dictionary [dict keys $regfiles]] {
+  set inst [dict get $regfiles $name]
+  set figures [dict create]
+  foreach column $columns {
+    dict set figures $column -
+  }
+  set problem ""
+  if {[catch {
+    set clocks [lmap pin {rclk wclk} {pin_clock $inst $pin}]
+    if {[lindex $clocks 0] ne [lindex $clocks 1]} {
+      error "rclk is on clock [lindex $clocks 0] and wclk on [lindex $clocks 1]"
+    }
+    set rclk [clock_arrival [$inst findITerm rclk]]
+    set wclk [clock_arrival [$inst findITerm wclk]]
+    dict set figures rclk [format %.1f $rclk]
+    dict set figures wclk [format %.1f $wclk]
+    dict set figures skew [format %.1f [expr {$wclk - $rclk}]]
+
+    set registers [write_launchers $inst]
+    if {[llength $registers] == 0} {
+      error "no register drives its write inputs through buffers and inverters"
+    }
+    set values [lmap iterm $registers {clock_arrival $iterm}]
+    lassign [spread $values] - low - mean - high
+    set farthest 0.0
+    foreach value $values {
+      if {abs($value - $wclk) >= abs($farthest)} {
+        set farthest [expr {$value - $wclk}]
+      }
+    }
+    dict set figures regs [llength $values]
+    dict set figures reg_mean $mean
+    dict set figures reg_min $low
+    dict set figures reg_max $high
+    dict set figures to_wclk [format %.1f [expr {$mean - $wclk}]]
+    dict set figures farthest [format %.1f $farthest]
+  } message]} {
+    set problem $message
+  }
+  puts $report [string trimright [format $row_format $name [[$inst getMaster] getName] {*}[dict values $figures] $problem]]
 }
 close $report
 puts "wrote $::env(TREE_OUT)"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Global-route usage against track capacity by gcell, layer and floorplan region, with a map."""
+"""Global-route usage against the router's own adjusted capacity by gcell, layer and floorplan region, with a map."""
 
 import argparse
 import json
+import os
 import re
 import struct
 import sys
@@ -22,90 +23,44 @@ DIGITS = {
 
 
 def read_lefs(paths):
-    layers = {}
+    directions = {}
     macros = {}
     for path in paths:
         layer = None
         macro = None
-        section = None
         for line in open(path):
             words = line.replace(";", " ").split()
             if not words:
                 continue
             if macro is None and words[0] == "LAYER" and len(words) == 2:
-                layer = {"name": words[1], "type": None, "direction": None, "width": None}
+                layer = {"name": words[1], "type": None, "direction": None}
             elif layer is not None and words[0] == "TYPE":
                 layer["type"] = words[1]
             elif layer is not None and words[0] == "DIRECTION" and layer["direction"] is None:
                 layer["direction"] = words[1]
-            elif layer is not None and words[0] == "WIDTH" and layer["width"] is None:
-                layer["width"] = float(words[1])
             elif layer is not None and words[:2] == ["END", layer["name"]]:
                 if layer["type"] == "ROUTING":
-                    layers[layer["name"]] = layer
+                    directions[layer["name"]] = layer["direction"]
                 layer = None
             elif words[0] == "MACRO":
-                macro = {"class": None, "size": None, "obs": [], "pins": []}
+                macro = {"class": None, "size": None}
                 macros[words[1]] = macro
-                section = None
             elif macro is None:
                 continue
             elif words[0] == "CLASS" and macro["class"] is None:
                 macro["class"] = words[1]
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
-            elif words[0] in ("OBS", "PORT"):
-                section = words[0].lower()
-            elif section and words[0] == "LAYER":
-                shape_layer = words[1]
-            elif section and words[0] == "RECT":
-                macro["obs" if section == "obs" else "pins"].append((shape_layer, *map(float, words[1:5])))
-            elif section and words == ["END"]:
-                section = None
             elif words[0] == "END" and len(words) > 1 and words[1] in macros and macros[words[1]] is macro:
                 macro = None
-    return layers, macros
+    return directions, macros
 
 
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-
-    tracks = {}
-    for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+)", text, re.M):
-        values = tracks.setdefault((layer, axis), set())
-        values.update(int(start) + index * int(step) for index in range(int(count)))
-    tracks = {key: np.array(sorted(values)) for key, values in tracks.items()}
-
-    placed = read_components(text)
-
-    vias = {}
-    if "\nVIAS" in text:
-        section = text[text.index("\nVIAS"):text.index("END VIAS")]
-        for name, body in re.findall(r"- (\S+)(.*?);", section, re.S):
-            vias[name] = via_shapes(body)
-
-    shapes = []
-    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
-    point = r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)"
-    wire = re.compile(rf"(?:ROUTED|NEW) (\w+) (\d+)(?: \+ SHAPE \w+)? {point}(?: {point}| (\S+))")
-    wires = wire.findall(section)
-    if len(wires) != len(re.findall(r"(?:ROUTED|NEW) \w+ \d+", section)) or "+ RECT" in section or "+ POLYGON" in section:
-        sys.exit(f"{path}: a supply shape of a form that is not read here")
-    for layer, width, x1, y1, x2, y2, via in wires:
-        x1, y1 = int(x1), int(y1)
-        if via:
-            if vias.get(via) is None:
-                sys.exit(f"{path}: via {via} is not read")
-            for via_layer, box in vias[via]:
-                shapes.append((via_layer, x1 + box[0], y1 + box[1], x1 + box[2], y1 + box[3]))
-            continue
-        x2 = x1 if x2 == "*" else int(x2)
-        y2 = y1 if y2 == "*" else int(y2)
-        half = int(width) // 2
-        shapes.append((layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
-    return units, die, tracks, placed, shapes
+    return units, die, read_components(text)
 
 
 def read_components(text):
@@ -121,56 +76,17 @@ def read_components(text):
     return placed
 
 
-def via_shapes(body):
-    boxes = [(layer, tuple(map(int, values))) for layer, *values in
-             re.findall(r"\+ RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)]
-    if boxes:
-        return boxes
-    layers = re.search(r"\+ LAYERS (\w+) \w+ (\w+)", body)
-    cut = re.search(r"\+ CUTSIZE (\d+) (\d+)", body)
-    spacing = re.search(r"\+ CUTSPACING (\d+) (\d+)", body)
-    enclosure = re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", body)
-    rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
-    if not (layers and cut and spacing and enclosure) or re.search(r"\+ (?:ORIGIN|OFFSET|PATTERN)", body):
-        return None
-    rows, columns = map(int, rowcol.groups()) if rowcol else (1, 1)
-    cut_x, cut_y = map(int, cut.groups())
-    space_x, space_y = map(int, spacing.groups())
-    width = columns * cut_x + (columns - 1) * space_x
-    height = rows * cut_y + (rows - 1) * space_y
-    bottom_x, bottom_y, top_x, top_y = map(int, enclosure.groups())
-    result = []
-    for layer, ex, ey in ((layers.group(1), bottom_x, bottom_y), (layers.group(2), top_x, top_y)):
-        half_x, half_y = width // 2 + ex, height // 2 + ey
-        result.append((layer, (-half_x, -half_y, half_x, half_y)))
-    return result
-
-
-def placed_shapes(placed, macros, units, layers):
-    # register files block by their obstructions, cells by their obstructions and pins
+def block_boxes(placed, macros, units):
     boxes = []
-    shapes = []
     for name, master, x, y, orient in placed:
         macro = macros.get(master)
-        if macro is None:
+        if macro is None or macro["class"] != "BLOCK":
             continue
-        width, height = (round(value * units) for value in macro["size"])
-        x, y = int(x), int(y)
         if orient not in ("N", "FN", "S", "FS"):
             sys.exit(f"{name}: orientation {orient} is not handled")
-        block = macro["class"] == "BLOCK"
-        if block:
-            boxes.append((name.replace("\\", ""), x, y, x + width, y + height))
-        for layer, *rect in macro["obs"] if block else macro["obs"] + macro["pins"]:
-            if layer not in layers:
-                continue
-            x1, y1, x2, y2 = (round(value * units) for value in rect)
-            if orient in ("FN", "S"):
-                x1, x2 = width - x2, width - x1
-            if orient in ("FS", "S"):
-                y1, y2 = height - y2, height - y1
-            shapes.append((layer, x + x1, y + y1, x + x2, y + y2))
-    return boxes, shapes
+        width, height = (round(value * units) for value in macro["size"])
+        boxes.append((name.replace("\\", ""), int(x), int(y), int(x) + width, int(y) + height))
+    return boxes
 
 
 def read_settings(path):
@@ -203,79 +119,89 @@ def read_segments(path, layers):
     return segments, nets
 
 
+def read_router_grid(path, layers):
+    lines = {}
+    tables = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            try:
+                if len(words) > 1 and words[0] in ("x", "y"):
+                    lines[words[0]] = np.array([float(word) for word in words[1:]])
+                elif len(words) > 3 and words[1] in ("capacity", "usage"):
+                    tables.setdefault((words[0], words[1]), {})[int(words[2])] = [float(word) for word in words[3:]]
+                else:
+                    raise ValueError
+            except ValueError:
+                sys.exit(f"{path}: line not read: {line.strip()[:80]}")
+    if set(lines) != {"x", "y"}:
+        sys.exit(f"{path}: the gcell grid's lines are missing")
+    columns, rows = len(lines["x"]), len(lines["y"])
+    result = {"capacity": {}, "usage": {}}
+    for layer in layers:
+        for kind in result:
+            table = tables.get((layer, kind), {})
+            if sorted(table) != list(range(rows)) or any(len(values) != columns for values in table.values()):
+                sys.exit(f"{path}: the {kind} of {layer} is not {rows} rows of {columns} gcells")
+            values = np.array([table[row] for row in range(rows)])
+            if (values != np.round(values)).any() or (values < 0).any():
+                sys.exit(f"{path}: the {kind} of {layer} holds values that are not whole tracks")
+            result[kind][layer] = values.astype(np.int32)
+    for values in lines.values():
+        if (values != np.round(values)).any() or (np.diff(values) <= 0).any():
+            sys.exit(f"{path}: the gcell grid's lines are not rising whole database units")
+    return lines["x"].astype(np.int64), lines["y"].astype(np.int64), result["capacity"], result["usage"]
+
+
 class Grid:
-    def __init__(self, die, step):
-        self.step = step
+    def __init__(self, x_lines, y_lines, die):
+        if x_lines[0] != die[0] or y_lines[0] != die[1] or x_lines[-1] >= die[2] or y_lines[-1] >= die[3]:
+            sys.exit(f"the router's gcell grid does not start at the die's corner {die[:2]} and end inside it")
         self.die = die
-        self.columns = (die[2] - die[0]) // step
-        self.rows = (die[3] - die[1]) // step
-        self.x_edges = np.append(die[0] + step * np.arange(self.columns), die[2])
-        self.y_edges = np.append(die[1] + step * np.arange(self.rows), die[3])
-        self.x_centres = (self.x_edges[:-1] + self.x_edges[1:]) / 2
-        self.y_centres = (self.y_edges[:-1] + self.y_edges[1:]) / 2
+        self.step = int(x_lines[1] - x_lines[0])
+        self.columns = len(x_lines)
+        self.rows = len(y_lines)
+        self.x_edges = np.append(x_lines, die[2])
+        self.y_edges = np.append(y_lines, die[3])
+        self.x_centres = (self.x_edges[:-1] + self.x_edges[1:]) // 2
+        self.y_centres = (self.y_edges[:-1] + self.y_edges[1:]) // 2
 
     def column(self, x):
-        return min((x - self.die[0]) // self.step, self.columns - 1)
+        return np.clip(np.searchsorted(self.x_edges, x, side="right") - 1, 0, self.columns - 1)
 
     def row(self, y):
-        return min((y - self.die[1]) // self.step, self.rows - 1)
-
-
-def gcell_step(segments, die):
-    centres = sorted({x for wires in segments.values() for wire in wires for x in (wire[0], wire[2])})
-    steps = np.diff(centres)
-    if not len(steps):
-        sys.exit("too few wires to find the gcell size")
-    step = int(steps.min())
-    if (centres[0] - die[0]) * 2 != step:
-        sys.exit(f"gcell centres start at {centres[0]}, which does not fit a grid of {step} from the die's corner")
-    return step
+        return np.clip(np.searchsorted(self.y_edges, y, side="right") - 1, 0, self.rows - 1)
 
 
 def layer_usage(grid, wires, horizontal):
     # usage of the edge between a gcell and the next one east (horizontal) or north (vertical)
-    if horizontal:
-        usage = np.zeros((grid.rows, grid.columns), dtype=np.int32)
-        for x1, y1, x2, y2 in wires:
-            first, last = sorted((grid.column(x1), grid.column(x2)))
-            row = grid.row(y1)
-            usage[row, first] += 1
-            usage[row, last] -= 1
-        return np.cumsum(usage, axis=1)[:, :-1]
     usage = np.zeros((grid.rows, grid.columns), dtype=np.int32)
-    for x1, y1, x2, y2 in wires:
-        first, last = sorted((grid.row(y1), grid.row(y2)))
-        column = grid.column(x1)
-        usage[first, column] += 1
-        usage[last, column] -= 1
-    return np.cumsum(usage, axis=0)[:-1, :]
+    if wires:
+        x1, y1, x2, y2 = np.array(wires).T
+        if horizontal:
+            ends = grid.column(x1), grid.column(x2)
+            row = grid.row(y1)
+            np.add.at(usage, (row, np.minimum(*ends)), 1)
+            np.add.at(usage, (row, np.maximum(*ends)), -1)
+        else:
+            ends = grid.row(y1), grid.row(y2)
+            column = grid.column(x1)
+            np.add.at(usage, (np.minimum(*ends), column), 1)
+            np.add.at(usage, (np.maximum(*ends), column), -1)
+    return edges_of(np.cumsum(usage, axis=1 if horizontal else 0), horizontal)
 
 
-def layer_capacity(grid, tracks, width, blockages, horizontal):
-    # A track counts for an edge unless a shape of the layer, widened by half a wire, covers it where it crosses
-    # the boundary between the two gcells. Shapes are not counted over the whole span between the gcell centres,
-    # because that left hundreds of edges over capacity at the register files' pins where the router has none.
-    if horizontal:
-        boundaries, bounds, spans = grid.x_edges[1:-1], grid.y_edges, grid.rows
-    else:
-        boundaries, bounds, spans = grid.y_edges[1:-1], grid.x_edges, grid.columns
-    blocked = np.zeros((len(tracks), len(boundaries)), dtype=bool)
-    half = width / 2
-    for x1, y1, x2, y2 in blockages:
-        across = (y1, y2) if horizontal else (x1, x2)
-        along = (x1, x2) if horizontal else (y1, y2)
-        first = np.searchsorted(tracks, across[0] - half, side="right")
-        last = np.searchsorted(tracks, across[1] + half, side="left")
-        start = np.searchsorted(boundaries, along[0], side="right")
-        end = np.searchsorted(boundaries, along[1], side="left")
-        if first < last and start < end:
-            blocked[first:last, start:end] = True
-    span_of_track = np.clip(np.searchsorted(bounds, tracks, side="right") - 1, 0, spans - 1)
-    inside = (tracks >= bounds[0]) & (tracks < bounds[-1])
-    free = (~blocked & inside[:, None]).astype(np.int32)
-    capacity = np.zeros((spans, len(boundaries)), dtype=np.int32)
-    np.add.at(capacity, span_of_track, free)
-    return capacity if horizontal else capacity.T
+def edges_of(values, horizontal):
+    # each gcell holds the edge to its east (horizontal) or north (vertical) neighbour
+    return values[:, :-1] if horizontal else values[:-1, :]
+
+
+def check_segment_ends(grid, segments, path):
+    ends = np.array([(wire[0], wire[1]) for wires in segments.values() for wire in wires] +
+                    [(wire[2], wire[3]) for wires in segments.values() for wire in wires])
+    off = ~np.isin(ends[:, 0], grid.x_centres) | ~np.isin(ends[:, 1], grid.y_centres)
+    if off.any():
+        sys.exit(f"{path}: {int(off.sum())} wire ends lie off the centres of the router's gcells")
 
 
 def regions_of(plan, units):
@@ -401,77 +327,85 @@ def percent_text(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--segments", required=True, help="global route segments of the router")
-    parser.add_argument("--def", dest="def_file", required=True, help="floorplan DEF: tracks, macros, supply straps")
-    parser.add_argument("--placed", required=True, help="DEF of the routed design's cells, for their pins and obstructions")
-    parser.add_argument("--lef", action="append", default=[], help="technology, cell and register file LEFs")
+    parser.add_argument("--gcells", required=True, help="the router's gcell grid with capacity and usage by layer")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the clocked design: die, register files")
+    parser.add_argument("--lef", action="append", default=[], help="LEFs: layer directions and register file sizes")
     parser.add_argument("--plan", required=True, help="floorplan plan JSON")
     parser.add_argument("--settings", required=True, help="layout settings: routing layers and adjustment")
     parser.add_argument("--log", required=True, help="log of the global route")
     parser.add_argument("--overflow", required=True, help="the router's congestion report file")
-    parser.add_argument("--overflow-pattern", default="",
+    parser.add_argument("--overflow-pattern", required=True,
                         help="regular expression for the router's overflow line: edges, then tracks")
     parser.add_argument("--png", required=True)
     args = parser.parse_args()
 
-    layers, macros = read_lefs(args.lef)
-    units, die, tracks, placed, shapes = read_def(args.def_file)
+    directions, macros = read_lefs(args.lef)
+    units, die, placed = read_def(args.def_file)
     route_layers, adjustment = read_settings(args.settings)
     plan = json.load(open(args.plan))
+    missing = [layer for layer in route_layers if layer not in directions]
+    if missing:
+        sys.exit(f"no LEF gives the direction of {', '.join(missing)}")
+    x_lines, y_lines, router_capacity, router_usage = read_router_grid(args.gcells, route_layers)
+    grid = Grid(x_lines, y_lines, die)
     segments, nets = read_segments(args.segments, route_layers)
-    grid = Grid(die, gcell_step(segments, die))
-    blocks = {name for name, macro in macros.items() if macro["class"] == "BLOCK"}
-    boxes, obstructions = placed_shapes([item for item in placed if item[1] in blocks], macros, units, route_layers)
-    cells = [item for item in read_components(open(args.placed).read()) if item[1] not in blocks]
-    _, cell_shapes = placed_shapes(cells, macros, units, route_layers)
+    check_segment_ends(grid, segments, args.segments)
+    boxes = block_boxes(placed, macros, units)
 
-    # usage and capacity of every edge, by layer
+    # The router's usage also counts the tracks that blockages and the layer adjustment take. The wires of each
+    # edge are taken off it to find those tracks, and the router's capacity less them is the adjusted capacity.
     usage, capacity = {}, {}
     for layer in route_layers:
-        horizontal = layers[layer]["direction"] == "HORIZONTAL"
-        positions = tracks.get((layer, "Y" if horizontal else "X"))
-        if positions is None:
-            sys.exit(f"{args.def_file}: no tracks for {layer}")
-        blockages = [shape[1:] for shape in shapes + obstructions + cell_shapes if shape[0] == layer]
+        horizontal = directions[layer] == "HORIZONTAL"
         usage[layer] = layer_usage(grid, segments[layer], horizontal)
-        free = layer_capacity(grid, positions, round(layers[layer]["width"] * units), blockages, horizontal)
-        capacity[layer] = (free, np.floor(free * (1 - adjustment) + 1e-9).astype(np.int32))
+        taken = edges_of(router_usage[layer], horizontal) - usage[layer]
+        capacity[layer] = edges_of(router_capacity[layer], horizontal) - taken
+        if (taken < 0).any():
+            sys.exit(f"{args.segments}: {int((taken < 0).sum())} edges of {layer} carry more wires than the "
+                     f"router's usage")
+        if (capacity[layer] < 0).any():
+            sys.exit(f"{args.gcells}: {int((capacity[layer] < 0).sum())} edges of {layer} have more tracks taken "
+                     f"than the router's capacity")
 
-    print(f"gcells {grid.columns} x {grid.rows} of {grid.step / units:.2f} um, {nets} nets, "
-          f"layers {route_layers[0]} to {route_layers[-1]} at {adjustment:.0%} adjustment, "
-          f"{len(boxes)} register files, {len(shapes)} supply shapes, {len(cell_shapes)} cell shapes")
+    print(f"gcells {grid.columns} x {grid.rows} of {grid.step / units:.2f} um on the router's own grid, {nets} nets, "
+          f"layers {route_layers[0]} to {route_layers[-1]} at {adjustment:.0%} adjustment, {len(boxes)} register files")
 
     # comparison by layer with the router's own tables
+    faults = []
     text, resources, congestion = read_router_log(args.log)
     print("\nby layer, tracks summed over the edges, against the router's resource and final congestion tables")
-    print(f"{'layer':6s} {'dir':3s} {'free':>8s} {'router':>8s} {'adjusted':>9s} {'router':>8s} "
-          f"{'usage':>8s} {'router':>8s} {'over':>5s} {'router':>7s}")
+    print(f"{'layer':6s} {'dir':3s} {'adjusted':>9s} {'router':>8s} {'usage':>8s} {'router':>8s} "
+          f"{'over':>5s} {'router':>7s} {'edges over':>10s}")
     over_edges = {}
     for layer in route_layers:
-        free, adjusted = capacity[layer]
-        over = usage[layer] - adjusted
+        over = usage[layer] - capacity[layer]
         over_edges[layer] = over > 0
-        router = resources.get(layer, (-1, -1))
-        demand = congestion.get(layer, (-1, -1, -1))
-        direction = "H" if layers[layer]["direction"] == "HORIZONTAL" else "V"
-        print(f"{layer:6s} {direction:3s} {free.sum():8d} {router[0]:8d} {adjusted.sum():9d} {router[1]:8d} "
-              f"{usage[layer].sum():8d} {demand[1]:8d} {int(over[over > 0].sum()):5d} {demand[2]:7d}")
+        figures = (int(capacity[layer].sum()), int(usage[layer].sum()), int(over[over > 0].sum()))
+        router = (resources.get(layer, (-1, -1))[1], *congestion.get(layer, (-1, -1, -1))[1:])
+        direction = "H" if directions[layer] == "HORIZONTAL" else "V"
+        print(f"{layer:6s} {direction:3s} {figures[0]:9d} {router[0]:8d} {figures[1]:8d} {router[1]:8d} "
+              f"{figures[2]:5d} {router[2]:7d} {int(over_edges[layer].sum()):10d}")
+        for name, here, there in zip(("adjusted capacity", "usage", "tracks over capacity"), figures, router):
+            if here != there:
+                faults.append(f"{layer} {name}: {here} here, {there} in the router's table")
 
     # the edges of each direction, with its layers summed
-    directions = {}
+    directions_summed = {}
     for direction, name in (("H", "HORIZONTAL"), ("V", "VERTICAL")):
-        chosen = [layer for layer in route_layers if layers[layer]["direction"] == name]
+        chosen = [layer for layer in route_layers if directions[layer] == name]
         used = sum(usage[layer] for layer in chosen)
-        room = sum(capacity[layer][1] for layer in chosen)
+        room = sum(capacity[layer] for layer in chosen)
         if direction == "H":
             x = np.broadcast_to(grid.x_edges[1:-1][None, :], used.shape)
             y = np.broadcast_to(grid.y_centres[:, None], used.shape)
         else:
             x = np.broadcast_to(grid.x_centres[None, :], used.shape)
             y = np.broadcast_to(grid.y_edges[1:-1][:, None], used.shape)
-        directions[direction] = {
+        directions_summed[direction] = {
             "layers": chosen, "used": used, "room": room, "share": share_of(used, room),
-            "layer_share": np.stack([share_of(usage[layer], capacity[layer][1]) for layer in chosen]),
-            "over": sum(over_edges[layer].astype(np.int32) for layer in chosen), "x": x, "y": y}
+            "layer_share": np.stack([share_of(usage[layer], capacity[layer]) for layer in chosen]),
+            "over": sum(over_edges[layer].astype(np.int32) for layer in chosen),
+            "tracks": sum((usage[layer] - capacity[layer]).clip(min=0) for layer in chosen), "x": x, "y": y}
 
     regions = regions_of(plan, units)
     names = [name for name, _ in regions] + ["rest of the die"]
@@ -479,12 +413,12 @@ def main():
           "single layer edge, and layer edges over capacity")
     print(f"{'region':16s} {'H worst':>8s} {'H 99%':>6s} {'H layer':>12s} {'H over':>6s}   "
           f"{'V worst':>8s} {'V 99%':>6s} {'V layer':>12s} {'V over':>6s}")
-    for direction in directions.values():
+    for direction in directions_summed.values():
         direction["region"] = region_index(regions, direction["x"], direction["y"])
     edges_over = 0
     for number, name in enumerate(names):
         columns = []
-        for direction in directions.values():
+        for direction in directions_summed.values():
             inside = direction["region"] == number
             values = direction["share"][inside]
             values = values[~np.isnan(values)]
@@ -499,44 +433,57 @@ def main():
             high = percent_text(np.percentile(values, 99)) if len(values) else "-"
             columns.append(f"{worst:>8s} {high:>6s} {worst_layer:>12s} {count:6d}")
         print(f"{name:16s} {columns[0]}   {columns[1]}")
-    tracks_over = sum(int((usage[layer] - capacity[layer][1]).clip(min=0).sum()) for layer in route_layers)
+    tracks_over = sum(int(direction["tracks"].sum()) for direction in directions_summed.values())
 
     # the router's own count of overflowing edges
-    print()
-    router_over = sum(value[2] for value in congestion.values())
-    verdict = "they agree" if router_over == tracks_over else f"they differ by {tracks_over - router_over:+d}"
-    print(f"tracks over capacity: {tracks_over} here on {edges_over} layer edges, {router_over} in the router's final "
-          f"congestion table; {verdict}")
-    if args.overflow_pattern:
-        found = re.findall(args.overflow_pattern, text)
-        if not found:
-            sys.exit(f"{args.log}: no line matches the overflow pattern {args.overflow_pattern}")
-        router_edges, router_tracks = (int(value) for value in found[-1])
-        verdict = ("they agree" if (router_edges, router_tracks) == (edges_over, tracks_over) else
-                   f"they differ by {edges_over - router_edges:+d} edges and {tracks_over - router_tracks:+d} tracks")
-        print(f"edges over capacity: {edges_over} here by {tracks_over} tracks, {router_edges} by {router_tracks} "
-              f"tracks in the router's overflow line; {verdict}")
-    else:
-        print("edges over capacity: not compared with the router's own overflow line, since no pattern for it was given")
+    found = re.findall(args.overflow_pattern, text)
+    if not found:
+        sys.exit(f"{args.log}: no line matches the overflow pattern {args.overflow_pattern}")
+    router_edges, router_tracks = (int(value) for value in found[-1])
+    print(f"\nedges over capacity: {edges_over} here by {tracks_over} tracks, {router_edges} by {router_tracks} tracks "
+          f"in the router's overflow line")
+    if (edges_over, tracks_over) != (router_edges, router_tracks):
+        faults.append(f"edges over capacity: {edges_over} here by {tracks_over} tracks, the router's overflow line "
+                      f"{router_edges} by {router_tracks}")
 
-    # the gcells of the router's congestion report, each against the neighbouring edge of equal usage
+    # every gcell of the router's congestion report, and no other gcell over capacity
     entries = read_overflow_report(args.overflow, units)
     print(f"\nthe router's congestion report: {len(entries)} gcells, with the direction's layers summed")
-    print(f"{'dir':3s} {'gcell at um':>16s} {'router usage/room':>18s} {'here':>10s}")
-    for kind, router_capacity, router_usage, _, x1, y1, x2, y2 in entries:
-        direction = directions[kind]
-        column, row = grid.column((x1 + x2) // 2), grid.row((y1 + y2) // 2)
-        sides = [(row, column - 1), (row, column)] if kind == "H" else [(row - 1, column), (row, column)]
-        sides = [side for side in sides if 0 <= min(side) and side[0] < direction["used"].shape[0] and
-                 side[1] < direction["used"].shape[1]]
-        side = next((side for side in sides if direction["used"][side] == router_usage), sides[-1])
-        here = f"{direction['used'][side]}/{direction['room'][side]}"
-        print(f"{kind:3s} {f'({x1 / units:.2f}, {y1 / units:.2f})':>16s} {f'{router_usage}/{router_capacity}':>18s} "
-              f"{here:>10s}")
+    print(f"{'dir':3s} {'gcell at um':>16s} {'router usage/room/over':>23s} {'here':>12s}")
+    reported = set()
+    for kind, router_room, router_used, router_over, x1, y1, x2, y2 in entries:
+        direction = directions_summed[kind]
+        place = (grid.row((y1 + y2) // 2), grid.column((x1 + x2) // 2))
+        reported.add((kind, place))
+        here = "no edge"
+        if place[0] < direction["used"].shape[0] and place[1] < direction["used"].shape[1]:
+            here = f"{direction['used'][place]}/{direction['room'][place]}/{direction['tracks'][place]}"
+        there = f"{router_used}/{router_room}/{router_over}"
+        print(f"{kind:3s} {f'({x1 / units:.2f}, {y1 / units:.2f})':>16s} {there:>23s} {here:>12s}")
+        if here != there:
+            faults.append(f"{kind} gcell at ({x1 / units:.2f}, {y1 / units:.2f}) um: {here} here, {there} in the "
+                          f"router's congestion report")
+    for kind, direction in directions_summed.items():
+        for row, column in zip(*np.nonzero(direction["tracks"])):
+            if (kind, (row, column)) not in reported:
+                faults.append(f"{kind} gcell at ({grid.x_edges[column] / units:.2f}, {grid.y_edges[row] / units:.2f}) "
+                              f"um: {direction['tracks'][row, column]} tracks over here, not in the router's "
+                              f"congestion report")
+
+    # A map that disagrees with the router is not drawn, and an older one at the same path is removed.
+    if faults:
+        print("\ndifferences from the router's own figures:")
+        for fault in faults:
+            print(f"  {fault}")
+        if os.path.exists(args.png):
+            os.remove(args.png)
+        sys.exit(f"congestion map FAILED: {len(faults)} {'difference' if len(faults) == 1 else 'differences'} from "
+                 f"the router's own figures, no map written")
+    print("\nall figures agree with the router's own tables, overflow line and congestion report")
 
     # map of the worse direction at each gcell, from the edges on both of its sides
     worst = np.full((grid.rows, grid.columns), np.nan)
-    for kind, direction in directions.items():
+    for kind, direction in directions_summed.items():
         share = direction["share"]
         sides = np.full((grid.rows, grid.columns), np.nan)
         for shift in (0, 1):
@@ -548,6 +495,7 @@ def main():
     picture(args.png, worst, grid, boxes, [value * units for value in plan["select"]])
     print(f"\nmap: {args.png}, the worse direction at each gcell, {PIXELS} pixels a gcell, colour scale 0 to "
           f"{SCALE_TOP:.0f}%, register files in white, select region in magenta, no capacity in grey")
+
 
 if __name__ == "__main__":
     main()

@@ -171,14 +171,32 @@ $(FINAL_DIR)/callander_bpu.def: export LAYOUT_OUT := $(FINAL_DIR)
 # session a corner
 REPORT_DIR := $(LAYOUT_BUILD)/reports
 .PHONY: tree-report hold-report scan-enable-report
-tree-report: $(FINAL_DIR)/callander_bpu.def flow/clock_tree_report.tcl
+
+# bound on the skew between a register file's rclk and wclk at every corner, derived in the specification
+MACRO_CLOCK_PIN_SKEW_PS := 8
+
+# the trees one session a corner, then each register file's clock pins held to the bound at all three
+TREE_CORNERS := ss tt ff
+tree-report: $(FINAL_DIR)/callander_bpu.def flow/clock_tree_report.tcl flow/macro_clock_report.tcl
 	@mkdir -p $(REPORT_DIR)
-	$(call run_stage,flow/clock_tree_report.tcl,$(REPORT_DIR)/tree.log)
-	@grep -A 12 '== clk levels' $(REPORT_DIR)/tree.txt
+	@for corner in $(TREE_CORNERS); do \
+	  TREE_CORNER=$$corner TREE_OUT=$(REPORT_DIR)/tree_$$corner.txt \
+	    $(PNR_RUN) flow/clock_tree_report.tcl > $(REPORT_DIR)/tree_$$corner.log 2>&1 || \
+	    { tail -n 20 $(REPORT_DIR)/tree_$$corner.log; echo "flow/clock_tree_report.tcl failed, see $(REPORT_DIR)/tree_$$corner.log"; exit 1; }; \
+	done
+	@grep -A 12 '== clk levels' $(REPORT_DIR)/tree_ss.txt
+	@status=0; $(PNR_RUN) flow/macro_clock_report.tcl > $(REPORT_DIR)/tree_regfiles.log 2>&1 || status=$$?; \
+	  grep -E '^([A-Z]{2}:|TREE) ' $(REPORT_DIR)/tree_regfiles.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^TREE PASS' $(REPORT_DIR)/tree_regfiles.log; then \
+	    grep -q '^TREE FAIL' $(REPORT_DIR)/tree_regfiles.log || tail -n 20 $(REPORT_DIR)/tree_regfiles.log; \
+	    echo "register-file clock pins failed, see $(REPORT_DIR)/tree_regfiles.txt"; exit 1; \
+	  fi
 
 tree-report: export TREE_DATABASE := $(FINAL_DIR)/callander_bpu.odb
 tree-report: export TREE_SPEF := $(FINAL_DIR)/callander_bpu.spef
-tree-report: export TREE_OUT := $(REPORT_DIR)/tree.txt
+tree-report: export TREE_REPORTS := $(foreach corner,$(TREE_CORNERS),$(corner) $(REPORT_DIR)/tree_$(corner).txt)
+tree-report: export TREE_SUMMARY_OUT := $(REPORT_DIR)/tree_regfiles.txt
+tree-report: export MACRO_CLOCK_PIN_SKEW_PS := $(MACRO_CLOCK_PIN_SKEW_PS)
 tree-report: export LAYOUT_SDC := $(LAYOUT_SDC)
 
 # the worst setup path of each group of the next-block loop and its ports, at the slow corner
@@ -194,15 +212,16 @@ group-report: export GROUP_OUT := $(REPORT_DIR)/groups.txt
 group-report: export LAYOUT_SDC := $(LAYOUT_SDC)
 
 # the first global route of the clocked design, as the route stage runs it, by gcell and layer against the
-# tracks that the supply straps, the register files and the cells leave, with a map; the tool layer's
-# ROUTE_OVERFLOW_PATTERN finds the router's own count of overflowing edges in the log
+# router's own adjusted capacity, with a map
+# The map is not drawn, and the rule fails, where a figure differs from the router's tables, its congestion
+# report or the overflow line that the tool layer's ROUTE_OVERFLOW_PATTERN finds in the log.
 CONGESTION_DIR := $(REPORT_DIR)/congestion
 .PHONY: congestion-map
 congestion-map: $(CTS_DIR)/callander_bpu.odb flow/congestion.tcl flow/congestion_map.py
 	@mkdir -p $(CONGESTION_DIR)
 	$(call run_stage,flow/congestion.tcl,$(CONGESTION_DIR)/global_route.log)
-	python3 flow/congestion_map.py --segments $(CONGESTION_DIR)/segments.txt --def $(FLOORPLAN_DIR)/callander_bpu.def \
-	  --placed $(CTS_DIR)/callander_bpu.def $(addprefix --lef ,$(LAYOUT_LEFS)) --plan $(FLOORPLAN_DIR)/plan/floorplan.json \
+	python3 flow/congestion_map.py --segments $(CONGESTION_DIR)/segments.txt --gcells $(CONGESTION_DIR)/gcells.txt \
+	  --def $(CTS_DIR)/callander_bpu.def $(addprefix --lef ,$(LAYOUT_LEFS)) --plan $(FLOORPLAN_DIR)/plan/floorplan.json \
 	  --settings flow/settings.tcl --log $(CONGESTION_DIR)/global_route.log --overflow $(CONGESTION_DIR)/overflow.txt \
 	  --overflow-pattern '$(ROUTE_OVERFLOW_PATTERN)' --png $(REPORT_DIR)/congestion.png | tee $(REPORT_DIR)/congestion.txt
 

@@ -111,5 +111,17 @@ python3 tests/cases/die_grown.py build/compact/floorplan/callander_bpu.def "$fau
 expect_failure compact_die_grown "FAIL  die area within the outline goal" compact-check-floorplan \
   CHECK_FLOORPLAN_DEF="$faults/compact/grown.def"
 
+# the compact final database with one register file's wclk moved from its clock buffer to the clock port's net
+# The place-and-route tool writes the copy, run through make, so that its command stays in the tool layer.
+mkdir -p "$faults/regfile_wclk_moved"
+FAULT_DATABASE=build/compact/final/callander_bpu.odb FAULT_OUT="$faults/regfile_wclk_moved/callander_bpu.odb" \
+  make --no-print-directory --eval 'regfile-wclk-moved: ; $(PNR_RUN) tests/cases/regfile_wclk_moved.tcl' \
+  regfile-wclk-moved > "$faults/regfile_wclk_moved/damage.log" 2>&1
+# The report runs in this make on the compact's folder and constraints, since the compact's own make would not
+# keep its final DEF.
+expect_failure regfile_wclk_moved "TREE FAIL" tree-report LAYOUT_BUILD=build/compact \
+  LAYOUT_SDC=constraints/callander_bpu_compact.sdc TREE_DATABASE="$faults/regfile_wclk_moved/callander_bpu.odb" \
+  REPORT_DIR="$faults/regfile_wclk_moved"
+
 echo "faults: $misses missed"
 exit $((misses > 0))
