@@ -23,7 +23,7 @@ EQUIV_DIR := $(BUILD)/equivalence
 CLEAN_DIRS := $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/lint $(BUILD)/sim $(BUILD)/checks \
               $(BUILD)/signoff_ci $(BUILD)/signoff_early $(BUILD)/signoff $(BUILD)/floorplan $(BUILD)/place \
               $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/grade_900 $(BUILD)/signoff_900 \
-              $(BUILD)/compact $(BUILD)/signoff_compact
+              $(BUILD)/compact $(BUILD)/signoff_compact $(BUILD)/low_power $(BUILD)/signoff_low_power
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
@@ -44,6 +44,7 @@ include eco/eco.mk
 include flow/grade.mk
 include eco/eco2.mk
 include flow/compact.mk
+include flow/low_power.mk
 include flow/handoff.mk
 
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_FINAL)
@@ -165,10 +166,10 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) checks
-	$(MAKE) -j 2 ci-grade ci-compact
+	$(MAKE) -j 3 ci-grade ci-compact ci-low-power
 
-# the speed grade's and the compact derivative's flows through placement, side by side
-.PHONY: ci-grade ci-compact
+# the speed grade's, the compact derivative's and the low-power revision's flows through placement, side by side
+.PHONY: ci-grade ci-compact ci-low-power
 ci-grade:
 	$(MAKE) grade-synth
 	$(MAKE) grade-place
@@ -183,19 +184,27 @@ ci-compact: $(ECO2_SOURCES)
 	$(MAKE) compact-early
 	$(MAKE) compact-check-floorplan
 
+ci-low-power: $(LOW_POWER_SOURCES) $(ECO2_SOURCES)
+	$(MAKE) low-power-synth
+	$(MAKE) low-power-place
+	$(MAKE) low-power-check-place
+	$(MAKE) low-power-early
+	$(MAKE) low-power-check-floorplan
+
 # the full sign-off run, then the project's own checks: floorplan and scan rules, and scan shift, reset and
 # SLVT share on the final netlist; RECORD=1 renews runs/signoff.csv. The sign-off of the ECO revision, the speed
-# grade, the two ECO 2 revisions and the compact derivative follows, then the read-back of the six
-# configurations' views and abstracts. The ECOs, the grade, the compact derivative and the hand-off are built
-# first, since the faults of the sign-off runs damage hand-off files. SIGNOFF_JOBS runs that many configurations'
-# sign-off at once; a run takes about 15 GB and 12 threads at its peak. RELEASE=1 applies the release bars to the
-# parts handed over: the base, the two ECO 2 revisions and the compact derivative.
+# grade, the two ECO 2 revisions, the compact derivative and the low-power revision follows, then the read-back
+# of the seven configurations' views and abstracts. The ECOs, the grade, the compact derivative, the low-power
+# revision and the hand-off are built first, since the faults of the sign-off runs damage hand-off files.
+# SIGNOFF_JOBS runs that many configurations' sign-off at once; a run takes about 15 GB and 12 threads at its
+# peak. RELEASE=1 applies the release bars to the parts handed over: the base, the two ECO 2 revisions, the
+# compact derivative and the low-power revision.
 SIGNOFF_JOBS ?= 1
 RELEASE_BARS = $(if $(RELEASE),--release)
 signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) eco grade eco2 eco2-source compact handoff
+	$(MAKE) eco grade eco2 eco2-source compact low-power handoff
 	status=0; \
-	  $(MAKE) -k -j $(SIGNOFF_JOBS) base-signoff eco-signoff grade-signoff eco2-signoff eco2_900-signoff compact-signoff || status=1; \
+	  $(MAKE) -k -j $(SIGNOFF_JOBS) base-signoff eco-signoff grade-signoff eco2-signoff eco2_900-signoff compact-signoff low-power-signoff || status=1; \
 	  $(MAKE) check-views || status=1; \
 	  $(MAKE) check-abstracts || status=1; exit $$status
 

@@ -28,11 +28,33 @@ foreach iterm [$core_clock getITerms] {
 }
 puts "core clock: [llength $register_clock_pins] ungated registers, [llength $macro_clock_pins] register-file clock pins"
 
+# Register-file clock pins behind a clock gate of their own: the gate whose output drives nothing but that
+# pin. The low-power revision has them, the other revisions none.
+set regfile_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] || [$inst findITerm rclk] eq "NULL"} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set net [[$inst findITerm $name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
+      dict set regfile_gates [$inst getName] $name [$driver getInst]
+    }
+  }
+}
+puts "core clock: [dict size $regfile_gates] register files with gated clock pins"
+
 # The tree builder puts the register files on a tree of their own, which clocks them ahead of the
 # registers and eats the setup of their read enable and address. They are taken off the clock for the build
-# and hung on the register tree after it.
+# and hung on the register tree after it, and so are their own clock gates.
 foreach iterm $macro_clock_pins {
   $iterm disconnect
+}
+dict for {name pins} $regfile_gates {
+  dict for {pin gate} $pins {
+    [$gate findITerm CLK] disconnect
+  }
 }
 
 # trees
@@ -90,6 +112,13 @@ proc ungated_feed {register} {
 # registers, and the tree is then evened out with the register files in it.
 set micron [$block getDbUnitsPerMicron]
 set feed_loads [dict create]
+# A gate and a buffer of one size and threshold voltage keep the two pins of a register file within 3 ps at SS
+# and FF on the feeds' 35 to 76 ps slews, where other pairs that match on a sharp edge part by up to 35 ps. The
+# SLVT pair brings the gated pin within about 15 ps of the write registers' clock at FF. The faster gates are
+# 2.59 um wide and do not fit the 2.4 um that a narrow channel leaves between its halos. Repair leaves both
+# cells alone, since a resized or faster buffer on one pin undoes the match.
+set regfile_gate_cell ICGx5_ASAP7_75t_SL
+set regfile_pin_buffer BUFx5_ASAP7_75t_SL
 foreach inst [$block getInsts] {
   if {![$inst isBlock] || [$inst findITerm rclk] eq "NULL"} {
     continue
@@ -116,14 +145,38 @@ foreach inst [$block getInsts] {
     error "register file [$inst getName]: no free clock net feeds the registers of its write inputs"
   }
   dict incr feed_loads [$chosen getName]
-  foreach name {rclk wclk} {
-    [$inst findITerm $name] connect $chosen
+  if {![dict exists $regfile_gates [$inst getName]]} {
+    foreach name {rclk wclk} {
+      [$inst findITerm $name] connect $chosen
+    }
+    insert_buffer -buffer_cell $regfile_clock_buffer \
+      -load_pins [lmap name {rclk wclk} {get_pins [$inst getName]/$name}] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name clkbuf_regfile -net_name clknet_regfile
+  } else {
+    # A gate takes the place of the buffer on its pin, beside the pins and on the same net, and an ungated
+    # pin gets a buffer of its own whose delay matches the gate's at every corner, so that both pins and
+    # the write registers' clock keep one arrival.
+    set gated [dict get $regfile_gates [$inst getName]]
+    dict for {name gate} $gated {
+      [$gate findITerm CLK] connect $chosen
+      $gate swapMaster [[ord::get_db] findMaster $regfile_gate_cell]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set_dont_touch [get_cells [$gate getName]]
+    }
+    foreach name {rclk wclk} {
+      if {![dict exists $gated $name]} {
+        [$inst findITerm $name] connect $chosen
+        insert_buffer -buffer_cell $regfile_pin_buffer -load_pins [get_pins [$inst getName]/$name] \
+          -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+          -buffer_name clkbuf_regfile -net_name clknet_regfile
+        set buffer [[[[$inst findITerm $name] getNet] getFirstOutput] getInst]
+        set_dont_touch [get_cells [$buffer getName]]
+      }
+    }
   }
-  insert_buffer -buffer_cell $regfile_clock_buffer \
-    -load_pins [lmap name {rclk wclk} {get_pins [$inst getName]/$name}] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name clkbuf_regfile -net_name clknet_regfile
-  puts [format "register file %s: clock buffer on %s, which feeds %d of its %d write-input pins' registers" \
+  puts [format "register file %s: clock on %s, which feeds %d of its %d write-input pins' registers" \
     [$inst getName] [$chosen getName] $shared [llength [write_launchers $inst]]]
 }
 detailed_placement

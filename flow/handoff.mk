@@ -1,6 +1,6 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_REVISIONS := base eco $(GRADE) eco2 eco2-$(GRADE) compact
+HANDOFF_REVISIONS := base eco $(GRADE) eco2 eco2-$(GRADE) compact low_power
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_COPIES := callander_bpu.odb callander_bpu.def callander_bpu.gds callander_bpu.lef callander_bpu.v \
@@ -17,24 +17,28 @@ HANDOFF_FINAL_$(GRADE) := $(GRADE_FINAL_DIR)
 HANDOFF_FINAL_eco2 := $(ECO2_FINAL_eco2)
 HANDOFF_FINAL_eco2-$(GRADE) := $(ECO2_FINAL_eco2_$(GRADE))
 HANDOFF_FINAL_compact := $(COMPACT_FINAL_DIR)
+HANDOFF_FINAL_low_power := $(LOW_POWER_FINAL_DIR)
 HANDOFF_SDC_base := $(LAYOUT_SDC)
 HANDOFF_SDC_eco := $(ECO_SDC)
 HANDOFF_SDC_$(GRADE) := $(GRADE_SDC)
 HANDOFF_SDC_eco2 := $(ECO_SDC)
 HANDOFF_SDC_eco2-$(GRADE) := $(GRADE_SDC)
 HANDOFF_SDC_compact := $(COMPACT_SDC)
+HANDOFF_SDC_low_power := $(LOW_POWER_SDC)
 HANDOFF_SDC_FILES_base := $(LAYOUT_SDC_FILES)
 HANDOFF_SDC_FILES_eco := $(ECO_SDC_FILES)
 HANDOFF_SDC_FILES_$(GRADE) := $(GRADE_SDC) $(filter-out %/$(TOP).sdc,$(LAYOUT_SDC_FILES))
 HANDOFF_SDC_FILES_eco2 := $(ECO2_SDC_FILES_eco2)
 HANDOFF_SDC_FILES_eco2-$(GRADE) := $(ECO2_SDC_FILES_eco2_$(GRADE))
 HANDOFF_SDC_FILES_compact := $(COMPACT_SDC_FILES)
+HANDOFF_SDC_FILES_low_power := $(LOW_POWER_SDC_FILES)
 HANDOFF_EXTRA_base :=
 HANDOFF_EXTRA_eco := comparison.txt
 HANDOFF_EXTRA_$(GRADE) :=
 HANDOFF_EXTRA_eco2 := comparison.txt
 HANDOFF_EXTRA_eco2-$(GRADE) := comparison.txt
 HANDOFF_EXTRA_compact :=
+HANDOFF_EXTRA_low_power :=
 HANDOFF_LIBS_ss = $(SLOW_LIBS)
 HANDOFF_LIBS_tt = $(TYPICAL_LIBS)
 HANDOFF_LIBS_ff = $(FAST_LIBS)
@@ -114,8 +118,10 @@ VIEW_BUDGETS_$(GRADE) := pred_*=722.15 redirect_*=685 update_*=625 ring_*=4000 *
 VIEW_BUDGETS_eco2 := $(VIEW_BUDGETS_eco)
 VIEW_BUDGETS_eco2-$(GRADE) := $(VIEW_BUDGETS_$(GRADE))
 VIEW_BUDGETS_compact := $(VIEW_BUDGETS_eco)
-view_revision = $(word 1,$(subst _, ,$(1)))
-view_corner = $(word 2,$(subst _, ,$(1)))
+VIEW_BUDGETS_low_power := $(VIEW_BUDGETS_eco)
+# a case is the revision and the corner, joined by the last underscore
+view_corner = $(lastword $(subst _, ,$(1)))
+view_revision = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 view_model = $(or $(VIEW_MODEL_$(1)),$(HANDOFF_DIR)/$(call view_revision,$(1))/callander_bpu_$(call view_corner,$(1)).lib)
 VIEW_TIMING = $(VIEW_CHECK_TOOL) -no_init -no_splash -exit -threads $(THREADS) checks/port_timing.tcl
 
@@ -156,8 +162,9 @@ check-views: checks/view_wrapper.py checks/port_timing.tcl checks/compare_views.
 # every pin of each abstract where the routed DEF has it, the ECO's abstract against the base's, the outline and
 # signal pins of the base and the ECO against release 1.0's tables of them, which the core's floorplan was made
 # from, the speed grade's outline and every pin against the ECO's abstract, whose pins its floorplan takes,
-# each ECO 2 revision's against its start's, and the compact derivative's signal pins against the ECO's edges and
-# their order along each edge, since its smaller outline moves every pin
+# each ECO 2 revision's against its start's, the compact derivative's signal pins against the ECO's edges and
+# their order along each edge, since its smaller outline moves every pin, and the low-power revision's outline
+# and every pin against the compact derivative's abstract, whose pins its floorplan takes
 abstract_lef = $(or $(ABSTRACT_LEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.lef)
 abstract_def = $(or $(ABSTRACT_DEF_$(1)),$(HANDOFF_DIR)/$(1)/callander_bpu.def)
 PREVIOUS_RELEASE := 1.0
@@ -167,6 +174,7 @@ ABSTRACT_EQUAL_$(GRADE) := eco
 ABSTRACT_EQUAL_eco2 := eco
 ABSTRACT_EQUAL_eco2-$(GRADE) := $(GRADE)
 ABSTRACT_ORDER_compact := eco
+ABSTRACT_EQUAL_low_power := compact
 check-abstracts: checks/abstract_pins.py
 	python3 checks/abstract_pins.py --cell $(TOP) \
 	  $(foreach revision,$(HANDOFF_REVISIONS), \
@@ -181,17 +189,21 @@ check-abstracts: checks/abstract_pins.py
 # tables to checks/release-RELEASE. Only the sources there are laid anew: the build folder is kept, so that the
 # content stamps skip every stage that is up to date.
 PREVIOUS_BUILD := $(BUILD)/previous
-PREVIOUS_RELEASES := 1.0 1.1
+PREVIOUS_RELEASES := 1.0 1.1 1.4
 PREVIOUS_COMMIT_1.0 := 3c5b982
 PREVIOUS_COMMIT_1.1 := c01c52b
+PREVIOUS_COMMIT_1.4 := 43495bd
 PREVIOUS_REVISIONS_1.0 := base eco
 PREVIOUS_REVISIONS_1.1 := eco
+PREVIOUS_REVISIONS_1.4 := compact
 PREVIOUS_TITLE_base := base
 PREVIOUS_TITLE_eco := ECO
+PREVIOUS_TITLE_compact := compact derivative
 # abstract sums in the releases' manifests
 PREVIOUS_SHA256_1.0_base := b4e36d3064d4c24a9fa8f5bed67f934ef6e95a7bc2c6c3d7f4b28f5b445c3e7d
 PREVIOUS_SHA256_1.0_eco := 4391b5d955f60789341d26d892fb15189a778493e32d2fba2fd976ac0ea196d4
 PREVIOUS_SHA256_1.1_eco := 855b6495f3f6c941a6d04dd055cb9dfc6dbe2bed8a69c1cd7272dbd30e247bfc
+PREVIOUS_SHA256_1.4_compact := 5d856ecc8a1e90b82ae0b1534f2d00c218fa129ad5fddc89469e9463729771b6
 
 define previous_rules
 .PHONY: previous-abstracts-$(1)
