@@ -199,6 +199,19 @@ tree-report: export TREE_SUMMARY_OUT := $(REPORT_DIR)/tree_regfiles.txt
 tree-report: export MACRO_CLOCK_PIN_SKEW_PS := $(MACRO_CLOCK_PIN_SKEW_PS)
 tree-report: export LAYOUT_SDC := $(LAYOUT_SDC)
 
+# the register files' write inputs at FF on the final layout: their hold buffers by register file and by
+# place, the clock gap and data delay behind them, and each register file's clock feed; CAUSE_MACROS
+# names register files whose every pin is listed
+.PHONY: hold-cause
+hold-cause: $(FINAL_DIR)/callander_bpu.def flow/hold_channel_cause.tcl
+	@mkdir -p $(REPORT_DIR)
+	$(call run_stage,flow/hold_channel_cause.tcl,$(REPORT_DIR)/hold_cause.log)
+
+hold-cause: export CAUSE_DATABASE := $(FINAL_DIR)/callander_bpu.odb
+hold-cause: export CAUSE_SPEF := $(FINAL_DIR)/callander_bpu.spef
+hold-cause: export CAUSE_OUT := $(REPORT_DIR)/hold_cause.txt
+hold-cause: export LAYOUT_SDC := $(LAYOUT_SDC)
+
 # the worst setup path of each group of the next-block loop and its ports, at the slow corner
 .PHONY: group-report
 group-report: $(FINAL_DIR)/callander_bpu.def flow/group_report.tcl
