@@ -478,9 +478,78 @@ The last column names the run that covers each one and what it measured.
      - At 61% it keeps 66.8 um. A global route with the congestion map
        (``make compact-congestion-map``) decides whether that holds.
      - Run records compact-place-01 (first trial) and compact-closure (final layout), the congestion
-       map of each first global route (``make compact-congestion-map``). In the final layout the
-       select region's worst gcell edge uses 100% of the adjusted horizontal capacity and 85% of the
-       vertical, the 99th percentile 92% and 73%. The router counts 23 gcell edges one track over
+       map of each first global route (``make compact-congestion-map``). On the router's own adjusted
+       capacity, which the map takes since release 1.5 (the first map read 3 to 11% more room), the
+       final layout's select region has its worst gcell edge at 118% of the horizontal capacity and 94%
+       of the vertical, the 99th percentile at 100% and 74%. The router counts 23 gcell edges one track over
        the adjusted capacity at the first route, all with free tracks, seven of them inside the
        select region at the foot of its logic and six on its west and east edges, and 9 after repair.
        Detailed routing left no violation, so the logic was not spread.
+
+Review of the low-power revision
+================================
+
+The plan for the low-power revision, the compact derivative with its register-file clocks gated by the
+macros' own enables, was reviewed against the register-file and clock-gate Liberty views. The review
+recomputed the clock-pin power (2.152 mW a running pin, 94.7 mW for all 44), the stated macro power
+(38.8 mW) and the leakage (2.84 mW), and found the bound of 113.0 mW and the expected 100 to 106 mW
+sound, as it found the enables' timing, scan, the mode changes, both resets, the stalled fetch and the
+drop. Each finding changed the plan as its fix column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - A gate added in front of ``wclk`` delays the macro's capture clock by its own delay, 32 to 84 ps
+       at FF and 68 to 199 ps at SS from the largest gate to the smallest, while the write registers'
+       clock stays. Every write input loses that much hold, and two or three more buffers on each of
+       the 544 inputs on one side of the north row need 1.9 to 2.8 um of channel that the fixed outline
+       does not have.
+     - serious
+     - The gate takes the place of the macro's own clock buffer on ``wclk``, beside the pins and on the
+       same net, and the tree brings ``wclk``, ``rclk`` and the write registers' clock to one arrival:
+       an SLVT ``ICGx5`` on the gated pin and an SLVT ``BUFx5`` on an ungated one, both left alone by
+       repair (specification, section Clock balance).
+     - ``make tree-report`` on the final layout: the write registers' mean clock within 15.2 ps of
+       ``wclk`` before or 15.9 ps after it at SS, 10.1 and 6.8 ps at FF (compact: 8.1 before and 25.8
+       after at SS). Run record low-power-place-01: 286.3 hold buffers at the write inputs of the final
+       layout against the compact derivative's 354.2, every channel but the west edge (36.3 against 34)
+       within its sizing. Sign-off hold at FF +7.3 ps, at a target buffer write input (run record low-power-01).
+   * - L2
+     - The checkpoint is written for every block and read for every update, so its six gates would save
+       little of their 12.9 mW, add 294 write inputs to L1's hold and delay the start of the history
+       restore.
+     - minor
+     - The checkpoint's clocks stay ungated, and a pin whose enable is high in most cycles is left
+       ungated.
+     - Run record low-power-duty: on the workload the checkpoint writes in 76.8% and reads in 69.6% of
+       the cycles, every gated pin's enable is high in 5.8% or less, and the duty count fails on a gated
+       pin over 50%.
+   * - L3
+     - The plan took the read gates' enables from ``redirect_pending`` and the update queue's count,
+       which need not equal the macro's read enable. A read in a cycle that the gate's logic missed
+       returns the last read's data.
+     - minor
+     - Every gate's enable is the net on the macro's own enable pin, in the wrapper itself.
+     - The locked testbench on the low-power copy in every sign-off run (12 of 12 runs, and on the synthesized
+       and final netlists from three random starts and all ones), the
+       equivalence proof against that copy (sign-off's equiv and rtl checks), and the sign-off fault that
+       ties one write gate's enable low, which the bench catches.
+   * - L4
+     - At the side lookup both clock pins are gated, so nothing fixes their order, and a write after
+       one mispredict can meet the next redirect's read of the same row, which the interface document
+       says returns the old row.
+     - minor
+     - Each register file's two clock pins stay within 8 ps of each other at every corner, the
+       specification's hold uncertainty, as they stand within 0.6 ps on the shared net of the released
+       parts.
+     - ``make tree-report`` at all 22 register files: pairs within 2.7 ps at SS, 2.3 at TT and 1.6 at FF,
+       the side lookup's within 0.4 ps. It fails on a pair outside the bound, and was seen to fail on
+       a compact layout with one ``wclk`` moved to the clock port's net (``tests/check_faults.sh``,
+       "TREE FAIL", 265.7 ps at SS).

@@ -782,3 +782,60 @@ rather than by an ECO on its routed database.
 The erratum under ECO 2 does not apply to the derivative, which is built from the corrected RTL. Its
 ``STATUS[0]`` after a ring reset behaves as in the ECO 2 revisions, and the flush window that the
 interface document states under Flush requests and a running sweep applies to it as to every revision.
+
+Low-power revision
+==================
+
+The low-power revision, ``callander_bpu_low_power``, is the compact derivative with its register-file
+clocks gated by the macros' own enables. It has the compact derivative's function, clocks, budgets,
+outline and every pin, supply pins included, so a core swaps the two parts in one slot without a
+change to its floorplan, pin connections or grid. ``make check-abstracts`` holds the low-power
+abstract to the compact derivative's in the outline and every pin's layer and rectangles. The parts
+differ inside: the netlist, placement, clock tree, hold buffers and routing are the low-power
+revision's own, made by the whole flow from synthesis on (``make low-power``).
+
+Its hand-off folder, ``build/handoff/low_power``, holds the same files as the compact derivative's,
+made by the same rules, with its manifest. The timing models carry the same budgets, counted from the
+revision's own reference register, whose arrivals its ``_reference.txt`` files give at each corner.
+
+To swap it for the compact derivative, the core replaces the LEF, the timing models, the netlist and
+the SPEF of the compact derivative by those of ``build/handoff/low_power``, and times again with the
+low-power models. The port budgets are the same, and ``make check-views`` reads the revision's models
+back against them (within 0.7 ps of flat timing at SS, TT and FF). The scan chains keep their ports and length (nine chains, 332 to 736
+flip-flops), but their order follows the revision's own placement, so the core's test patterns are
+made again from the revision's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``callander_bpu_compact``
+     - ``callander_bpu_low_power``
+   * - Function, clocks, budgets, outline and pins
+     - The ECO 2 function, the ECO revision's budgets
+     - The same; every pin where the compact derivative has it
+   * - Reference register of the budgets, late and early arrival at SS, FF
+     - ``hash.history_q[100]``, 282.5 and 242.0 ps, 157.9 and 136.0 ps
+     - ``ras.g_entry[29].value_q[0]``, 257.6 and 220.3 ps, 147.8 and 127.5 ps
+   * - Clock buffers and gates
+     - 395 and 73
+     - 423 and 94
+   * - Hold buffers
+     - 1,605
+     - 1,647
+   * - Power on the workload run, TT
+     - 143.1 mW
+     - 99.0 mW
+   * - Static drop, worst rail
+     - 1.09% (7.62 mV)
+     - 0.99% (6.95 mV)
+   * - Setup at SS, hold at FF
+     - +24.1 ps, +9.3 ps
+     - +31.8 ps, +7.3 ps
+
+Power on the workload is the figure that changes. A core's power budget for the unit falls by about
+44.1 mW (30.8%), of which almost all is the register files' clock pins. The static drop is within the same
+1.5% share. The register files' read data, when no read was made in a cycle, stays at the last read's
+value on a gated read clock, where the compact derivative leaves it unknown; nothing at the ports
+depends on it.

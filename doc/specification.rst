@@ -1328,6 +1328,207 @@ typical-only register-file views and are estimates.
      -
      - 32,238, of which 1,605 hold buffers
 
+Low-power revision
+==================
+
+The low-power revision, ``callander_bpu_low_power``, is the compact derivative's next revision. It has
+the same function, clocks, budgets, outline and pins, so that a core floorplan made for the compact
+derivative takes it in the same slot, and it gates the register files' clock pins by the enables that
+the design already has. Its RTL is a copy that make builds in ``build/low_power/source``: the ECO 2
+copy of the ring node, then ``eco/low_power.patch`` on copies of the register-file wrappers and the
+modules that instantiate them. The frozen RTL and the ECO 2 copy stay as they are. The revision is
+built by the whole flow in ``build/low_power`` (``make low-power-X`` makes stage X for it) under its
+own design description and sign-off configuration, which includes a copy of the locked limits. The
+locked testbench with the locked ECO 2 patch runs on the copy unchanged.
+
+Power budget
+------------
+
+Each register-file clock pin charges 1.345 pJ on every edge, which is 2.15 mW for a pin that runs
+at 800 MHz, whether the macro reads or writes. In the compact derivative both pins of all 22 macros
+run in every cycle, 94.7 mW of its 143.1 mW on the workload. A gated pin runs only in the cycles in
+which its enable is high, so its power is its enable's duty times 2.15 mW. The duties below are
+counted on the workload run of the RTL (``make low-power-duty``, run record low-power-duty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Compact derivative
+     - Low-power revision, budget
+     - Low-power revision, signed off
+   * - Register-file clock pins that run every cycle
+     - 94.7 mW (44 pins)
+     - 49.5 mW (23 pins)
+     - 49.5 mW
+   * - Gated register-file clock pins
+     - none
+     - 1.3 mW (21 pins at 2.3% to 5.8%)
+     - 1.3 mW
+   * - Register files' stated power (2.0, 1.2 and 0.8 mW a macro)
+     - 38.8 mW
+     - 38.8 mW
+     - 38.8 mW
+   * - Register files' leakage
+     - 2.8 mW
+     - 2.8 mW
+     - 2.8 mW
+   * - Clock tree, gates included
+     - 1.9 mW
+     - about the same
+     - 1.7 mW
+   * - Sequential and combinational cells
+     - 4.5 mW
+     - about the same
+     - 4.5 mW
+   * - Total on the workload
+     - 143.1 mW
+     - about 99 mW, at most 115 mW
+     - 99.0 mW
+
+The pins that run every cycle are the loop's 17 read clocks and the checkpoint's six clock pins.
+The plan's bounds from the write conditions alone, at least 7 of 8 target buffer write clocks and 7
+of 9 direction table write clocks stopped, give 15.1 mW each. On the workload 16.8 and 18.9 mW are
+stopped, and the side lookup's four pins stop another 8.1 mW of its 8.6 mW.
+
+Gating
+------
+
+Each gated pin has a ``bpu_clock_gate`` of its own in the register-file wrapper, with ``scan_en`` on
+its test enable, as every other gate has. Its enable is the net on the macro's own enable pin, so the
+pin pulses exactly at the edges at which the macro writes or reads. The wrappers take a parameter for
+each pin (``GATE_READ``, ``GATE_WRITE``), which the instantiating module sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 24 12 12
+
+   * - Register files
+     - Count
+     - Read clock
+     - Write clock
+     - Read duty
+     - Write duty
+   * - Target buffer
+     - 8
+     - ungated
+     - gated by ``write_enable_q[w]``
+     - 100%
+     - 2.4%
+   * - Direction tables, base and tagged
+     - 9
+     - ungated
+     - gated by ``write_enable_q``, ``write_low_q`` or ``write_high_q``
+     - 100%
+     - 2.3%
+   * - Side lookup
+     - 2
+     - gated by ``read``
+     - gated by ``write_enable_q``
+     - 5.0%
+     - 5.8%
+   * - Checkpoint
+     - 3
+     - ungated
+     - ungated
+     - 69.6%
+     - 76.8%
+
+The checkpoint is written for every block and read for every update, so its enables are high in most
+cycles and gates would save little, and a gate would also delay the start of the history restore. The
+loop reads the target buffer and the direction tables in every cycle with an address that settles
+after ``pred_ready``, which leaves no time for a gate's enable, and a stalled loop re-reads its held
+row, which must see a training write to that row between the two reads. A pin whose enable is high
+in most cycles is left ungated, and the duty count fails on a gated pin over 50%.
+
+A gate that stops a clock pin leaves the macro's read data as it was, where the ungated pin with a low
+read enable leaves it unknown. The select logic takes the side lookup's data only in the cycle after
+a redirect's read, and the compact derivative passes its four-state and gate-level runs with that data
+unknown after every edge without a read, so the difference does not reach a port.
+
+Clock balance
+-------------
+
+The clock-tree stage hangs each register file's clock drivers on the ungated net that feeds most of
+the registers launching its write inputs, as in section Clocking. In the other revisions one buffer
+drives both pins. In this revision the gate takes the place of that buffer on its pin: it is placed at
+the pins and hung on the same net, and an ungated pin of a gated macro gets a buffer of its own. The
+tree then brings each macro's ``wclk``, its ``rclk`` and the clock of its write registers to one
+arrival.
+
+The gate is an ``ICGx5`` and the ungated pin's buffer a ``BUFx5``, both SLVT. The gates with faster
+arcs are 2.59 um wide and do not fit the 2.4 um that a narrow channel leaves between its halos. On a
+sharp input edge an RVT ``ICGx5`` and ``BUFx5`` match within 0.6 ps, but on the feeds' 35 to 76 ps
+slews at SS the gate is 30 to 40 ps slower, while a gate and a buffer of one size and threshold
+voltage stay within 3 ps at SS and FF. The SLVT pair also brings the gated pin within about 15 ps of
+the write registers' clock at FF, where the RVT gate was 30 ps after it. Repair leaves both cells
+alone, because a resized or faster buffer on one pin undoes the match (run record
+low-power-place-01).
+
+The two clock pins of a register file must stay within 8 ps of each other at SS, TT and FF, in
+either order. A read and a training write to one row in the same cycle return the old row
+(interface document, section Ordering), and the register-file views have no collision arc, so they give no time by which a
+write edge may lead a read edge and still leave the old row to the read. In the released parts the
+two pins share one net and are within 0.6 ps. The bound is the specification's hold uncertainty,
+the margin that every same-edge check keeps for clock differences that the views do not show: a pin
+pair within it orders its read and write no worse than any register pair that passes hold. The same
+bound holds at the side lookup, where both pins are gated and a write after one mispredict can meet
+the read of the next redirect on the same row. ``make tree-report`` measures both pins and the write
+registers' clock of all 22 register files at each corner and fails on a pair outside the bound.
+
+Scan is unchanged. No flip-flop is added, and in shift mode ``scan_en`` holds every gate open, so the
+macro clocks run as before. The loop's paths keep their read clocks on ungated drivers.
+
+Measured at sign-off
+--------------------
+
+The figures below are those of the signed-off design, from its whole sign-off run with ``--record`` in
+the working build folder on the layout of commit 377b8e2 (run record low-power-01). Figures of paths
+through a register file, the power and the drop rest on the typical-only register-file views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Item
+     - Limit
+     - Measured
+   * - Power on the workload run, TT
+     - 115 mW
+     - 99.0 mW (compact derivative 143.1 mW)
+   * - Setup at SS, TT and FF
+     - 0 ps
+     - +31.8, +126.6 and +174.3 ps, from ``pred_ready`` to ``dir.held_row_q[3]`` at SS
+   * - Hold at SS, TT and FF
+     - 0 ps
+     - +33.1, +20.4 and +7.3 ps
+   * - Setup in shift mode at SS
+     - 0 ps
+     - +113.4 ps
+   * - A register file's two clock pins, SS, TT and FF
+     - 8 ps
+     - 2.7, 2.3 and 1.6 ps at the worst register file
+   * - Write registers' mean clock against ``wclk``, SS
+     -
+     - 15.2 ps before to 15.9 ps after
+   * - Insertion delay (mean clock arrival at the port registers, SS)
+     - 350 ps
+     - 237.6 ps
+   * - Skew at the port registers, SS
+     - 62.5 ps
+     - 15.2 ps
+   * - Static IR drop, the block's share
+     - 1.5%
+     - 0.99% (6.95 mV) and 0.73% (5.13 mV)
+   * - SLVT cells
+     - 28%
+     - 1.9% (2.6% synthesized)
+   * - Standard cells
+     -
+     - 32,848, of which 1,647 hold buffers and 94 clock gates
+
 Budgets
 =======
 

@@ -6,41 +6,46 @@ reached and its main figures. Slack is at the slow corner (SS, 0.63 V, 100 C) an
 square micrometres, and a dash marks a figure that the stage does not give. Every figure rests on the
 typical-only register-file views, so it is an estimate until sign-off times the routed design.
 
-================  ==============  =========  ========  ========  ========  =====  =====================
-Run               Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
-================  ==============  =========  ========  ========  ========  =====  =====================
-synth-01          synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
-place-01          placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
-cts-01            clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
-route-01          detailed route  +9         0         +10 (FF)  10        2,544  10,746
-route-02          routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
-signoff-01        sign-off        +31        0         +4 (FF)   \-        0      10,778
-signoff-02        sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-signoff-03        sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-eco-01            ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
-signoff-04        sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
-signoff-05        sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
-eco-02            ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
-cts-02            routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
-signoff-06        sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-eco-03            ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-release-1.0       release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
-grid-01           sign-off trial  +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
-release-1.1       release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
-grade-01          sign-off, fail  +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
-release-1.2       release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
-eco2-01           ECO 2, pass     +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
-eco2-01           ECO 2, pass     +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
-release-1.3       release, pass   +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
-release-1.3       release, pass   +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
-compact-outline   floorplan       \-         \-        \-        \-        \-     10,220 (26,819 cells)
-compact-place-01  placement       -84        -290      \-        12        \-     \-
-compact-route-01  sign-off, fail  +16        0         +10 (FF)  4         0      10,750 (32,415 cells)
-compact-closure   routed, t2      +30        0         +9 (FF)   11        0      10,755 (32,164 cells)
-compact-closure   routed, t3      +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
-compact-01        sign-off, pass  +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
-release-1.4       release, pass   +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
-================  ==============  =========  ========  ========  ========  =====  =====================
+===================  ==============  =========  ========  ========  ========  =====  =====================
+Run                  Stage reached   WNS        TNS       Hold WNS  Overflow  DRC    Area
+===================  ==============  =========  ========  ========  ========  =====  =====================
+synth-01             synthesis       +2 (est.)  0 (est.)  \-        \-        \-     8,639 (3,255 cells)
+place-01             placement       +25        0         -9 (FF)   1         \-     10,315 (4,765 cells)
+cts-01               clock tree      +1         0         +10 (FF)  \-        \-     10,669 (32,122 cells)
+route-01             detailed route  +9         0         +10 (FF)  10        2,544  10,746
+route-02             routed          +22        0         +10 (FF)  8         0      10,815 (33,738 cells)
+signoff-01           sign-off        +31        0         +4 (FF)   \-        0      10,778
+signoff-02           sign-off        +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-03           sign-off, pass  +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+eco-01               ECO, pass       +25        0         +10 (FF)  \-        0      10,815 (33,738 cells)
+signoff-04           sign-off, fail  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
+signoff-05           sign-off, pass  +31        0         +10 (FF)  \-        0      10,980 (35,762 cells)
+eco-02               ECO, pass       +32        0         +10 (FF)  \-        0      10,982 (35,786 cells)
+cts-02               routed          +20        0         +11 (FF)  1         \-     10,748 (32,825 cells)
+signoff-06           sign-off, pass  +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+eco-03               ECO, pass       +29        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+release-1.0          release, pass   +30        0         +11 (FF)  \-        0      10,748 (32,825 cells)
+grid-01              sign-off trial  +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+release-1.1          release, pass   +30        0         +10 (FF)  3         0      10,773 (32,874 cells)
+grade-01             sign-off, fail  +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
+release-1.2          release, open   +15        0         +7 (FF)   1         0      10,778 (32,637 cells)
+eco2-01              ECO 2, pass     +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
+eco2-01              ECO 2, pass     +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
+release-1.3          release, pass   +31        0         +10 (FF)  \-        0      10,773 (32,877 cells)
+release-1.3          release, pass   +13        0         +6 (FF)   \-        0      10,778 (32,640 cells)
+compact-outline      floorplan       \-         \-        \-        \-        \-     10,220 (26,819 cells)
+compact-place-01     placement       -84        -290      \-        12        \-     \-
+compact-route-01     sign-off, fail  +16        0         +10 (FF)  4         0      10,750 (32,415 cells)
+compact-closure      routed, t2      +30        0         +9 (FF)   11        0      10,755 (32,164 cells)
+compact-closure      routed, t3      +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
+compact-01           sign-off, pass  +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
+release-1.4          release, pass   +24        0         +9 (FF)   9         0      10,722 (32,238 cells)
+low-power-duty       RTL simulation  \-         \-        \-        \-        \-     \-
+low-power-place-01   placement       +16        0         \-        24        \-     \-
+low-power-place-01   clock tree, t4  +22        0         +10 (FF)  \-        \-     \-
+low-power-route-01   sign-off trial  +20        0         +10 (FF)  9         0      10,824
+low-power-01         sign-off, pass  +32        0         +7 (FF)   4         0      10,781 (32,848 cells)
+===================  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
 Timed without buffering of the wide nets, the same netlist misses by 215 ps (TNS 7.2 ns), as the
@@ -104,3 +109,11 @@ runs of some checks only, their DRC is the router's, and the cell count of t2 wa
 DEF. Row compact-01 is the whole sign-off run of the final layout with ``--record`` in the working build
 folder, and row release-1.4 the compact part's ``--release`` run from a clean clone of commit 43495bd; the
 other revisions' rows of that release, which gave their released figures, are in run record release-1.4.
+
+The rows low-power-duty to low-power-01 belong to the low-power revision, the compact derivative with its
+register-file clocks gated by the macros' own enables, in the compact outline and pins. The duty row is
+the count of the enables on the workload run of the RTL. The rows low-power-place-01 give the placement,
+whose overflow is that of t4's first global route, and t4's clock tree after repair, on placement
+estimates. Row low-power-route-01 is the first routed trial, t2, timed by sign-off runs of the power,
+drop and slack checks only, with the overflow of its repaired global route. Row low-power-01 is the whole
+sign-off run of the final layout with ``--record`` in the working build folder, on commit 377b8e2.

@@ -95,3 +95,19 @@ callander_bpu_eco2,setup_slack_ns,0.030733
 callander_bpu_eco2,synth_cells,26785
 callander_bpu_eco2,timed_endpoints,35848
 callander_bpu_eco2,wire_length_um,334180
+callander_bpu_low_power,bench_blocks_per_cycle,1
+callander_bpu_low_power,bench_cycles,17114
+callander_bpu_low_power,bench_redirect_cycles_max,3
+callander_bpu_low_power,cell_area_um2,5112.7
+callander_bpu_low_power,core_area_um2,16771
+callander_bpu_low_power,die_area_um2,17933.2
+callander_bpu_low_power,excepted_endpoints,13718
+callander_bpu_low_power,exceptions,9
+callander_bpu_low_power,hold_slack_ns,0.007301
+callander_bpu_low_power,max_delays_ns,6.25
+callander_bpu_low_power,period_ns,1.25
+callander_bpu_low_power,power_mw,99.0103
+callander_bpu_low_power,setup_slack_ns,0.031835
+callander_bpu_low_power,synth_cells,27275
+callander_bpu_low_power,timed_endpoints,35911
+callander_bpu_low_power,wire_length_um,314100

@@ -10,12 +10,69 @@ flight. It is implemented as one flat level, `callander_bpu`, in ASAP7 at 800 MH
 macros, in a base and an ECO revision, and as a 900 MHz speed grade, `callander_bpu_900`, in the ECO
 revision's outline and pins; ECO 2 corrects the ring status on both the ECO revision and the grade
 (`callander_bpu_eco2`, `callander_bpu_900_eco2`). The compact derivative, `callander_bpu_compact`, is the
-ECO 2 function built again at 800 MHz in the smallest outline that the floorplan rules allow. The
-specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`).
+ECO 2 function built again at 800 MHz in the smallest outline that the floorplan rules allow, and the
+low-power revision, `callander_bpu_low_power`, is the compact derivative with its register-file clocks
+gated by the macros' own enables. The specification is in `doc/` (`doc/specification.rst`,
+`doc/interface.rst`).
 
-![Routed ECO 2 revision (left) and compact derivative (right) at one scale: target buffer along the north
-edge, direction tables in a split second row, side lookup and checkpoint in the south-west
-corner](runs/compact-01.png)
+![Routed compact derivative (left) and low-power revision (right) at one scale: target buffer along the
+north edge, direction tables in a split second row, side lookup and checkpoint in the south-west
+corner](runs/low-power-01.png)
+
+## Since release 1.4: the low-power revision
+
+The low-power revision, `callander_bpu_low_power`, is the compact derivative's function, outline and every
+pin, so that a core swaps it for the compact part in one slot, at 99.0 mW on the workload against the
+compact part's 143.1 mW (44.1 mW, 30.8% less; the goal is at most 115 mW). The compact part's register
+files charge both clock pins in every cycle. `eco/low_power.patch`, which make applies to copies after the
+ECO 2 patch (`make low-power-source`, `build/low_power`, `design_low_power.json`, `make low-power-X`),
+puts a clock gate enabled by the macro's own enable on the write clocks of the target buffer, the
+direction tables and the side lookup, and on the side lookup's read clocks. The checkpoint's clocks and the
+loop's read clocks stay ungated. On the workload the gated write enables are high in 2.3% to 5.8% of the
+cycles and the checkpoint's in 77% (`make low-power-duty`). The clock-tree stage puts each gate where the
+macro's clock buffer was and gives an ungated pin of a gated macro a buffer of the same size and threshold
+voltage, so each macro's two pins stay within 2.7 ps of each other (the specification's bound is 8 ps)
+and its write registers' clock within 16 ps; the write inputs hold 286 hold buffers against the compact
+part's 354. How a core swaps the parts is in `doc/integration.rst`, the power budget, gating and clock
+balance in `doc/specification.rst`, and the trials in run records low-power-duty, low-power-place-01,
+low-power-route-01 and low-power-01.
+
+Status, from runs in the working build folder on the layout of commit 377b8e2 (not yet a release run):
+
+- `callander_bpu_low_power` gives SIGNOFF PASS (29 passed, nothing pending, faults 3 of 3) in its whole
+  sign-off run with `--record` (run record low-power-01), power 99.0 mW, setup +31.8 ps at SS and hold
+  +7.3 ps at FF, drop 0.99% (6.95 mV). A `signoff run --release` of the same layout gave SIGNOFF PASS
+  (30 passed, record 18 of 18, faults 3 of 3).
+- `make check-abstracts` holds its outline and all 311 pins to the compact abstract (and fails on one pin
+  moved: "FAIL  low_power: pin pred_valid has ..."), the floorplan and scan rules pass at 61.10%, and scan
+  shift through 9 chains, the four-state reset and the SLVT share (1.9%) pass on its final netlist.
+  `make check-views` read all seven revisions' timing models back within 1.1 ps of flat timing at SS, TT
+  and FF (the low-power revision's within 0.7 ps), and `tests/check_faults.sh` caught 20 of 20 faults of
+  the project's own checks, among them one `wclk` moved to the clock port's net ("TREE FAIL").
+- In the same working build, the six released configurations rebuilt from these sources gave clock-tree
+  databases equal to their earlier ones, so every later stage stood as built, and their hand-off files
+  match the sums that runs/ records (the GDS of base, ECO and grade aside, whose sums release 1.4 did not
+  list).
+- The congestion map now takes the router's own adjusted capacity and fails where any figure differs from
+  the router's (it counts the compact part's 23 edges over capacity, where it counted 11), and the east
+  channel's 84 hold buffers in the compact part are traced to way 3's clock hanging on a feed 119 um away
+  (run record low-power-place-01).
+
+What stays open for release 1.5:
+
+- The release run itself: one `make signoff RECORD=1` of all seven configurations from a clean clone, then
+  `--release` on the base, both ECO 2 revisions, the compact derivative and the low-power revision, started
+  at the beginning of a session with nothing beside it. A low-power sign-off run's processes held up to
+  15.3 GB resident at once.
+- A third mutant survives on the low-power copy (number 15, a target buffer way's `wen_in` held at 1, which
+  its gated `wclk` makes unobservable in the functional mode): argued equivalent, not proved, like
+  numbers 6 and 23.
+- The west edge channel of the north row holds 36.3 hold buffers where it was sized for 34, and the feed of
+  each register file's clock is still chosen by its write registers alone, with no bound on its wire to the
+  macro (run record low-power-place-01).
+- CI takes 1,263 s on an idle machine with the low-power revision's steps (trial of commit 25f1f85), against
+  1,018 s at release 1.4, a little over the 20 minutes it aims at.
+- The standing estimates below, and the release 1.4 items that do not concern the low-power revision.
 
 ## Release 1.4
 
@@ -73,10 +130,10 @@ What stays open:
 - Sign-off's power and drop analysis needs routed parasitics, so the drop at the first placement could not
   be taken as planned; it was measured at the first routed trial, whose grid and macros were the same
   (run record compact-place-01).
-- The congestion map's own capacity model reads 3 to 11% more room than the router's, and counts 11 edges
-  over capacity at the compact part's first global route where the router counts 23, each one track over
-  the adjusted capacity with free tracks; the router's list is the one used (run record compact-closure).
-  Detailed routing left no violation.
+- The congestion map's own capacity model read 3 to 11% more room than the router's, and counted 11 edges
+  over capacity at the compact part's first global route where the router counts 23 (run record
+  compact-closure); since release 1.4 the map takes the router's own capacity (above). Detailed routing
+  left no violation.
 - In the final placement the loop missed by 79.8 ps before the clock tree (the grid's straps moved the
   placement), and repair after the tree closed it; the compact part signs off 6.6 ps below the ECO 2
   revision at SS (+24.1 ps, `pred_ready` to a direction table's held row). One channel, at the east end of
@@ -250,6 +307,27 @@ serves the core's top-level timing; the ECO revision, built by a script on the b
 
 ## Targets and results
 
+### Low-power revision, 800 MHz
+
+Figures are from the whole sign-off run with `--record` of `callander_bpu_low_power` in the working build
+folder on the layout of commit 377b8e2 (run record low-power-01), against the compact derivative's of
+release 1.4. The targets are the compact part's locked limits with a power goal of at most 115 mW.
+
+| Target | Measured | Against `callander_bpu_compact` |
+|---|---|---|
+| Power on the workload at most 115 mW | 99.0 mW: 49.5 mW in the 23 clock pins that run every cycle, 1.3 mW in the 21 gated ones, 38.8 mW stated register-file power, 2.8 mW their leakage, 6.2 mW the cells | 143.1 mW (94.7 mW in 44 clock pins) |
+| The compact part's outline and every pin | 163.998 x 109.350 um, all 311 pins equal the compact abstract (`make check-abstracts`) | the same |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +31.8 ps (`pred_ready` to `dir.held_row_q[3]`); +126.6 ps at TT, +174.3 ps at FF | +24.1, +120.2, +171.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | +33.1 ps at SS, +7.3 ps at FF (+20.4 ps at TT) | +27.3, +9.3 ps |
+| A register file's two clock pins within 8 ps at SS, TT and FF (specification) | within 2.7, 2.3 and 1.6 ps; write registers' mean clock 15.2 ps before to 15.9 ps after `wclk` at SS (`make tree-report`) | 0.6 ps (one net); 8.1 before to 25.8 after |
+| Insertion delay at most 350 ps | 237.6 ps; 423 clock buffers and 94 gates | 258.5 ps; 395 and 73 |
+| Budgets: fetch 810 ps, redirect 685 ps, update 625 ps, ring 4 ns | met in both modes at every corner; port-register skew 15.2 ps | 13.8 ps |
+| Full scan in 9 chains, four-state reset | 9 chains, 6,217 flops, 0 mismatches; reset passed | the same |
+| SLVT at most 28% | 1.9% of the final netlist (2.6% synthesized) | 4.3% |
+| Static drop, the block's 1.5% per rail | 0.99% (6.95 mV) on VDD, 0.73% (5.13 mV) on VSS | 1.09%, 0.96% |
+| One block per cycle, redirect within 7 cycles, the ECO 2 testbench unchanged | 1.0 blocks per cycle, 3 cycles; 12 of 12 runs; 100% of lines, 99.7% of branches; 27 of 30 and 20 of 20 mutants | 28 of 30 and 20 of 20 |
+| Cells | 27,275 synthesized, 32,848 placed with 1,647 hold buffers; wire 314,100 um | 26,819, 32,238, 1,605; 312,735 um |
+
 ### Compact derivative, 800 MHz
 
 Figures from the release run release-1.4 on commit 43495bd, which gave those of the whole
@@ -358,31 +436,38 @@ floorplan and scan check, and the project's own scan, reset and SLVT checks; the
 synthesis at 1.111 ns, placement, the placed-design checks, the sign-off command's early checks on the
 grade's placed DEF (`make grade-early`), and the floorplan and scan check; beside those, the same
 steps for the compact derivative (`make compact-synth`, `compact-place`, `compact-check-place`,
-`compact-early`, `compact-check-floorplan`); and the sign-off command's design and bench checks on
+`compact-early`, `compact-check-floorplan`) and for the low-power revision (`make low-power-synth`,
+`low-power-place`, `low-power-check-place`, `low-power-early`, `low-power-check-floorplan`); and the
+sign-off command's design and bench checks on
 `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes. A trial of `.ci/run`
-from a clean clone of commit cfe5d9a, with an empty HOME, on an idle machine, passed in 1,018 s (1,067 s
-at 9a420e9 beside a sign-off run); the speed grade's and the compact derivative's steps run side by side.
-It took 1,116 s at release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's
+from a clean clone of commit 25f1f85, with an empty HOME, on an idle machine, passed in 1,263 s (1,409 s
+at 377b8e2 beside a sign-off run).
+The speed grade's, the compact derivative's and the low-power revision's steps run side by side. A trial
+from a clean clone of commit cfe5d9a on an idle machine passed in 1,018 s before the low-power steps; it
+took 1,116 s at release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's
 steps.
 
 Other targets:
 `make lint`, `make bench`, `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make early`, `make check-floorplan`, `make checks`, `make cts`, `make route`, `make final`,
-`make views`, `make handoff` (the hand-off folders of all six configurations), `make check-views` and
+`make views`, `make handoff` (the hand-off folders of all seven configurations), `make check-views` and
 `make check-abstracts` (the read-back of the timing models and abstracts against the routed layouts, of
 the revisions' signal pins against release 1.0's tables in `checks/release-1.0`, and of the grade's
 outline and every pin against the ECO revision's abstract, and of the compact derivative's signal pins
-against the ECO revision's edges and order; `make previous-abstracts` rebuilds the tables
-of releases 1.0 and 1.1 from their commits),
+against the ECO revision's edges and order, and of the low-power revision's outline and every pin
+against the compact derivative's abstract; `make previous-abstracts` rebuilds the tables of releases
+1.0, 1.1 and 1.4 from their commits), `make low-power-duty` (the register files' enable duty on the
+workload),
 `make tree-report`, `make hold-report`, `make scan-enable-report`, `make group-report` and
-`make drop-report` (the clock trees, the hold buffers by the endpoints that they serve, the endpoints of
+`make drop-report` (the clock trees with every register file's two clock pins and its write registers'
+clock at SS, TT and FF, held to the specification's 8 ps, the hold buffers by the endpoints that they serve, the endpoints of
 `scan_en` in shift mode with their slack, the worst path of each group of paths, and the static drop of
 the last sign-off run by place, register file and supply pin, with its map), `make congestion-map` (the
-first global route of the clocked design by gcell and layer, with its map), `make signoff` (builds the six
-configurations and the hand-off, then runs the full sign-off of each, the own checks on their final
-netlists and the read-back, outside CI; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` gives the
-base, the two ECO 2 revisions and the compact derivative the release bars; the sign-off command takes the
-two in separate runs), for the ECO revision
+first global route of the clocked design by gcell and layer on the router's own adjusted capacity, with
+its map), `make signoff` (builds the seven configurations and the hand-off, then runs the full sign-off of
+each, the own checks on their final netlists and the read-back, outside CI; `RECORD=1` renews
+`runs/signoff.csv`, and `RELEASE=1` gives the base, the two ECO 2 revisions, the compact derivative and
+the low-power revision the release bars; the sign-off command takes the two in separate runs), for the ECO revision
 `make eco`, `make eco-except` (rewrites the frozen check's exceptions from the comparison after the base
 changes) and `make eco-signoff`, for the speed grade `make grade-layout`, `make grade-signoff` and
 `make grade-X`, which makes the base's target X for the grade in `build/grade_900`, and for ECO 2
