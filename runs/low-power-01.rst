@@ -149,3 +149,14 @@ and 20 of 20 in control logic are caught (compact: 28 of 30 and 20 of 20). They 
 way's ``wen_in`` held at 1, which the gate on its ``wclk`` makes unobservable in the functional mode,
 since the macro sees a write clock edge only when its enable is high. It is argued here and not
 proved.
+
+Hand-off
+--------
+
+``make handoff`` built ``build/handoff/low_power`` with every view and its manifest, beside the six other
+revisions' folders of the same working build. ``runs/low-power-01/handoff-manifests.txt`` keeps the seven
+manifests (written by ``flow/manifest.py`` at commit 804bfad). The compact derivative's files equal the
+sums that run record release-1.4 lists, and the ECO 2 revisions' those of run record release-1.3; the
+base, ECO and grade revisions' files equal the sums that earlier records list, whose GDS sums no record
+gives. Their clock-tree databases, rebuilt after the clock-tree stage gained the low-power revision's path,
+equalled the earlier ones byte for byte, so no later stage was redone.
