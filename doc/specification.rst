@@ -1364,7 +1364,7 @@ counted on the workload run of the RTL (``make low-power-duty``, run record low-
      - 49.5 mW
    * - Gated register-file clock pins
      - none
-     - 1.3 mW (21 pins at 2.3% to 5.8%)
+     - 1.3 mW (21 pins at 1.7% to 5.8%)
      - 1.3 mW
    * - Register files' stated power (2.0, 1.2 and 0.8 mW a macro)
      - 38.8 mW
@@ -1388,8 +1388,8 @@ counted on the workload run of the RTL (``make low-power-duty``, run record low-
      - 99.0 mW
 
 The pins that run every cycle are the loop's 17 read clocks and the checkpoint's six clock pins.
-The plan's bounds from the write conditions alone, at least 7 of 8 target buffer write clocks and 7
-of 9 direction table write clocks stopped, give 15.1 mW each. On the workload 16.8 and 18.9 mW are
+The bounds from the update unit's write conditions alone, at least 7 of 8 target buffer write clocks
+and 7 of 9 direction table write clocks stopped, give 15.1 mW each. On the workload 16.8 and 18.9 mW are
 stopped, and the side lookup's four pins stop another 8.1 mW of its 8.6 mW.
 
 Gating

@@ -2,7 +2,7 @@ low-power-duty: enable duty of the register files on the workload
 =================================================================
 
 Before layout, the read and write enables of all 22 register files were counted on the workload run
-of the locked testbench (``+test=workload +seed=1``), on the RTL, to check the gating plan's bounds and
+of the locked testbench (``+test=workload +seed=1``), on the RTL, to check the specification's bounds and
 to find any pin whose enable is high in most cycles. ``make low-power-duty`` runs the workload in the
 simulator with ``checks/enable_duty.sv`` bound into each register-file wrapper, which counts the clock
 edges and the edges with ``ren`` or ``wen`` high, and ``checks/enable_duty.py`` turns the counts into
@@ -30,7 +30,7 @@ Each target buffer way is written in 2.3% to 2.5% of the cycles, and each direct
 (tagged table 2, low half) to 3.3% (tagged table 0, low half). The side lookup is read in 5.0% of the
 cycles (861 redirects) and written in 5.8% (988 writes). The checkpoint is written for every block
 (13,141 of 17,115 edges) and read for every update (11,917), so its enables are high in most cycles
-and it stays ungated, as the plan has it. The loop's read enables are high in every cycle.
+and it stays ungated, as the specification has it. The loop's read enables are high in every cycle.
 
 The 43.9 mW stopped takes the compact derivative's 143.1 mW to an expected 99.2 mW, less the gates'
 own power, against the goal of 115 mW.
@@ -40,7 +40,7 @@ The check itself
 
 The script fails on a log without ``BENCH PASS``, on a line it cannot read, on a count of register
 files other than 22, on a gated pin whose enable is high in half the cycles or more, and on a unit
-whose gates save less than the plan's bound. It was seen to fail on two damaged inputs: the log with
+whose gates save less than the specification's bound. It was seen to fail on two damaged inputs: the log with
 one checkpoint line removed ("21 register files counted, the design has 22") and the checkpoint's
 write clocks named as gated ("write enable high in 76.8% of cycles, and its clock is gated", DUTY
 FAIL).

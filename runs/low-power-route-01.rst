@@ -62,7 +62,7 @@ The instance report's largest consumers besides the register files are clock buf
       22.1  BUFx16f_ASAP7_75t_R        clkbuf_leaf_14_clk
       17.8  BUFx16f_ASAP7_75t_SL       clkbuf_leaf_9__07665_
 
-Of the 99.0 mW, 88.3 mW is the register files' stated power and the pins that the plan keeps running
+Of the 99.0 mW, 88.3 mW is the register files' stated power and the pins that the specification keeps running
 (the loop's 17 read clocks, 36.6 mW, and the checkpoint's six pins, 12.9 mW, run record low-power-duty
 for why). No other consumer has a cause that a change could remove, so no change to power followed
 this trial. The change after it, trial t4, is the clock balance of run record low-power-place-01, and
