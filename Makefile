@@ -158,7 +158,12 @@ ci: check-tools
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) eco2-source
-	signoff run $(ECO2_CONFIG_eco2) --only design,bench --out $(BUILD)/signoff_ci_eco2
+	$(MAKE) -j 2 ci-eco2 ci-base
+	$(MAKE) -j 3 ci-grade ci-compact ci-low-power
+
+# the base's flow through placement with its checks, and beside it the ECO 2 testbench on the patched copy
+.PHONY: ci-base ci-eco2
+ci-base:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-place
@@ -166,7 +171,9 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) checks
-	$(MAKE) -j 3 ci-grade ci-compact ci-low-power
+
+ci-eco2: $(ECO2_SOURCES)
+	signoff run $(ECO2_CONFIG_eco2) --only design,bench --out $(BUILD)/signoff_ci_eco2
 
 # the speed grade's, the compact derivative's and the low-power revision's flows through placement, side by side
 .PHONY: ci-grade ci-compact ci-low-power
