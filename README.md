@@ -70,8 +70,6 @@ What stays open for release 1.5:
 - The west edge channel of the north row holds 36.3 hold buffers where it was sized for 34, and the feed of
   each register file's clock is still chosen by its write registers alone, with no bound on its wire to the
   macro (run record low-power-place-01).
-- CI takes 1,263 s on an idle machine with the low-power revision's steps (trial of commit 25f1f85), against
-  1,018 s at release 1.4, a little over the 20 minutes it aims at.
 - The standing estimates below, and the release 1.4 items that do not concern the low-power revision.
 
 ## Release 1.4
@@ -439,10 +437,11 @@ steps for the compact derivative (`make compact-synth`, `compact-place`, `compac
 `compact-early`, `compact-check-floorplan`) and for the low-power revision (`make low-power-synth`,
 `low-power-place`, `low-power-check-place`, `low-power-early`, `low-power-check-floorplan`); and the
 sign-off command's design and bench checks on
-`callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes. A trial of `.ci/run`
-from a clean clone of commit 25f1f85, with an empty HOME, on an idle machine, passed in 1,263 s (1,409 s
-at 377b8e2 beside a sign-off run).
-The speed grade's, the compact derivative's and the low-power revision's steps run side by side. A trial
+`callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes, which run beside the
+base's flow. The speed grade's, the compact derivative's and the low-power revision's steps run side by
+side. A trial of `.ci/run` from a clean clone of commit 9bab071, with an empty HOME, on an idle machine,
+passed in 920 s; with the ECO 2 testbench after the base's flow it took 1,263 s at 25f1f85 (1,409 s at
+377b8e2 beside a sign-off run). A trial
 from a clean clone of commit cfe5d9a on an idle machine passed in 1,018 s before the low-power steps; it
 took 1,116 s at release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's
 steps.
