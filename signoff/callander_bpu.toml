@@ -181,4 +181,4 @@ name = "abstract_pin_moved"
 build = "python3 tests/cases/abstract_pin_moved.py build/handoff/eco/callander_bpu.lef build/handoff/eco/callander_bpu.lef"
 command = "make check-abstracts"
 says = "FAIL  eco: redirect_valid"
-needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def", "build/handoff/eco2/callander_bpu.lef", "build/handoff/eco2/callander_bpu.def", "build/handoff/eco2-900/callander_bpu.lef", "build/handoff/eco2-900/callander_bpu.def", "build/handoff/compact/callander_bpu.lef", "build/handoff/compact/callander_bpu.def"]
+needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def", "build/handoff/eco2/callander_bpu.lef", "build/handoff/eco2/callander_bpu.def", "build/handoff/eco2-900/callander_bpu.lef", "build/handoff/eco2-900/callander_bpu.def", "build/handoff/compact/callander_bpu.lef", "build/handoff/compact/callander_bpu.def", "build/handoff/low_power/callander_bpu.lef", "build/handoff/low_power/callander_bpu.def"]

@@ -107,4 +107,4 @@ name = "grade_supply_pin_moved"
 build = "python3 tests/cases/abstract_pin_moved.py build/handoff/900/callander_bpu.lef build/handoff/900/callander_bpu.lef VDD"
 command = "make check-abstracts"
 says = "FAIL  900: pin VDD has"
-needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def", "build/handoff/eco2/callander_bpu.lef", "build/handoff/eco2/callander_bpu.def", "build/handoff/eco2-900/callander_bpu.lef", "build/handoff/eco2-900/callander_bpu.def", "build/handoff/compact/callander_bpu.lef", "build/handoff/compact/callander_bpu.def"]
+needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def", "build/handoff/eco2/callander_bpu.lef", "build/handoff/eco2/callander_bpu.def", "build/handoff/eco2-900/callander_bpu.lef", "build/handoff/eco2-900/callander_bpu.def", "build/handoff/compact/callander_bpu.lef", "build/handoff/compact/callander_bpu.def", "build/handoff/low_power/callander_bpu.lef", "build/handoff/low_power/callander_bpu.def"]

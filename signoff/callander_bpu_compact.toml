@@ -119,4 +119,4 @@ name = "compact_pin_order_swapped"
 build = "python3 tests/cases/abstract_pin_swapped.py build/handoff/compact/callander_bpu.lef build/handoff/compact/callander_bpu.lef"
 command = "make check-abstracts"
 says = "FAIL  compact: signal pins of the south edge out of eco's order"
-needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def", "build/handoff/eco2/callander_bpu.lef", "build/handoff/eco2/callander_bpu.def", "build/handoff/eco2-900/callander_bpu.lef", "build/handoff/eco2-900/callander_bpu.def", "build/handoff/compact/callander_bpu.lef", "build/handoff/compact/callander_bpu.def"]
+needs = ["build/handoff/base/callander_bpu.lef", "build/handoff/base/callander_bpu.def", "build/handoff/eco/callander_bpu.lef", "build/handoff/eco/callander_bpu.def", "build/handoff/900/callander_bpu.lef", "build/handoff/900/callander_bpu.def", "build/handoff/eco2/callander_bpu.lef", "build/handoff/eco2/callander_bpu.def", "build/handoff/eco2-900/callander_bpu.lef", "build/handoff/eco2-900/callander_bpu.def", "build/handoff/compact/callander_bpu.lef", "build/handoff/compact/callander_bpu.def", "build/handoff/low_power/callander_bpu.lef", "build/handoff/low_power/callander_bpu.def"]
