@@ -45,6 +45,7 @@ low-power-place-01   placement       +16        0         \-        24        \-
 low-power-place-01   clock tree, t4  +22        0         +10 (FF)  \-        \-     \-
 low-power-route-01   sign-off trial  +20        0         +10 (FF)  9         0      10,824
 low-power-01         sign-off, pass  +32        0         +7 (FF)   4         0      10,781 (32,848 cells)
+release-1.5          release, pass   +32        0         +7 (FF)   4         0      10,781 (32,848 cells)
 ===================  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -116,4 +117,7 @@ the count of the enables on the workload run of the RTL. The rows low-power-plac
 whose overflow is that of t4's first global route, and t4's clock tree after repair, on placement
 estimates. Row low-power-route-01 is the first routed trial, t2, timed by sign-off runs of the power,
 drop and slack checks only, with the overflow of its repaired global route. Row low-power-01 is the whole
-sign-off run of the final layout with ``--record`` in the working build folder, on commit 377b8e2.
+sign-off run of the final layout with ``--record`` in the working build folder, on commit 377b8e2. Row
+release-1.5 is the low-power revision's ``--release`` run at commit 1605284 in a clean clone of commit
+f3940a7 whose build folder the record pass had filled; the other revisions' rows of that release, which
+gave their released figures, are in run record release-1.5.

@@ -19,60 +19,80 @@ gated by the macros' own enables. The specification is in `doc/` (`doc/specifica
 north edge, direction tables in a split second row, side lookup and checkpoint in the south-west
 corner](runs/low-power-01.png)
 
-## Since release 1.4: the low-power revision
+## Release 1.5
 
-The low-power revision, `callander_bpu_low_power`, is the compact derivative's function, outline and every
-pin, so that a core swaps it for the compact part in one slot, at 99.0 mW on the workload against the
-compact part's 143.1 mW (44.1 mW, 30.8% less; the goal is at most 115 mW). The compact part's register
-files charge both clock pins in every cycle. `eco/low_power.patch`, which make applies to copies after the
-ECO 2 patch (`make low-power-source`, `build/low_power`, `design_low_power.json`, `make low-power-X`),
-puts a clock gate enabled by the macro's own enable on the write clocks of the target buffer, the
-direction tables and the side lookup, and on the side lookup's read clocks. The checkpoint's clocks and the
-loop's read clocks stay ungated. On the workload the gated write enables are high in 2.3% to 5.8% of the
-cycles and the checkpoint's in 77% (`make low-power-duty`). The clock-tree stage puts each gate where the
-macro's clock buffer was and gives an ungated pin of a gated macro a buffer of the same size and threshold
-voltage, so each macro's two pins stay within 2.7 ps of each other (the specification's bound is 8 ps)
-and its write registers' clock within 16 ps; the write inputs hold 286 hold buffers against the compact
-part's 354. How a core swaps the parts is in `doc/integration.rst`, the power budget, gating and clock
-balance in `doc/specification.rst`, and the trials in run records low-power-duty, low-power-place-01,
+Release 1.5 adds the low-power revision, `callander_bpu_low_power`: the compact derivative's function,
+outline and every pin, so that a core swaps it for the compact part in one slot, at 99.0 mW on the
+workload against the compact part's 143.1 mW (44.1 mW, 30.8% less; the goal is at most 115 mW). The
+compact part's register files charge both clock pins in every cycle. `eco/low_power.patch`, which make
+applies to copies after the ECO 2 patch (`make low-power-source`, `build/low_power`,
+`design_low_power.json`, `make low-power-X`), puts a clock gate enabled by the macro's own enable on the
+write clocks of the target buffer, the direction tables and the side lookup, and on the side lookup's
+read clocks. The checkpoint's clocks and the loop's read clocks stay ungated. On the workload the gated
+write enables are high in 2.3% to 5.8% of the cycles and the checkpoint's in 77% (`make
+low-power-duty`). The clock-tree stage puts each gate where the macro's clock buffer was and gives an
+ungated pin of a gated macro a buffer of the same size and threshold voltage, so each macro's two pins
+stay within 2.7 ps of each other (the specification's bound is 8 ps) and its write registers' clock
+within 16 ps; the write inputs hold 286 hold buffers against the compact part's 354. How a core swaps
+the parts is in `doc/integration.rst`, the power budget, gating and clock balance in
+`doc/specification.rst`, and the trials in run records low-power-duty, low-power-place-01,
 low-power-route-01 and low-power-01.
 
-Status, from runs in the working build folder on the layout of commit 377b8e2 (not yet a release run):
+The parts handed over are the base revision, for the core's top-level timing, the two ECO 2 revisions,
+the compact derivative and the low-power revision. All seven configurations are built by `make signoff`
+and handed over in `build/handoff/` (`base`, `eco`, `900`, `eco2`, `eco2-900`, `compact`, `low_power`),
+each with its routed database, DEF, GDS, LEF abstract, timing models at SS, TT and FF with their
+reference arrivals, routed netlist, SPEF, the constraints of both modes and a manifest.
 
-- `callander_bpu_low_power` gives SIGNOFF PASS (29 passed, nothing pending, faults 3 of 3) in its whole
-  sign-off run with `--record` (run record low-power-01), power 99.0 mW, setup +31.8 ps at SS and hold
-  +7.3 ps at FF, drop 0.99% (6.95 mV). A `signoff run --release` of the same layout gave SIGNOFF PASS
-  (30 passed, record 18 of 18, faults 3 of 3).
-- `make check-abstracts` holds its outline and all 311 pins to the compact abstract (and fails on one pin
-  moved: "FAIL  low_power: pin pred_valid has ..."), the floorplan and scan rules pass at 61.10%, and scan
-  shift through 9 chains, the four-state reset and the SLVT share (1.9%) pass on its final netlist.
-  `make check-views` read all seven revisions' timing models back within 1.1 ps of flat timing at SS, TT
-  and FF (the low-power revision's within 0.7 ps), and `tests/check_faults.sh` caught 20 of 20 faults of
-  the project's own checks, among them one `wclk` moved to the clock port's net ("TREE FAIL").
-- In the same working build, the six released configurations rebuilt from these sources gave clock-tree
-  databases equal to their earlier ones, so every later stage stood as built, and their hand-off files
-  match the sums that runs/ records (the GDS of base, ECO and grade aside, whose sums release 1.4 did not
-  list).
-- The congestion map now takes the router's own adjusted capacity and fails where any figure differs from
-  the router's (it counts the compact part's 23 edges over capacity, where it counted 11), and the east
-  channel's 84 hold buffers in the compact part are traced to way 3's clock hanging on a feed 119 um away
-  (run record low-power-place-01).
+Status, from the release run release-1.5: a clean clone of commit f3940a7 with an empty build folder for
+the build and the record runs, and the release bars in the same clone at commit 1605284, which adds two
+files to three faults' lists of needed files and changes nothing that is built:
 
-What stays open for release 1.5:
+- `callander_bpu_low_power` gives SIGNOFF PASS with the release bars (30 passed, nothing pending, record
+  18 of 18, faults 3 of 3, the locked limits compared), power 99.0 mW against the goal of at most 115 mW,
+  setup +31.8 ps at SS, hold +7.3 ps at FF, insertion delay 237.6 ps, drop 0.99% (6.95 mV), and so do
+  the compact derivative (30 passed, faults 2 of 2), `callander_bpu_eco2` and `callander_bpu_900_eco2`
+  (31 passed each, frozen 8 of 8) and the base revision (30 passed, faults 11 of 11).
+- The record pass, one `make signoff RECORD=1 SIGNOFF_JOBS=3` of all seven configurations (2 h 49 min),
+  left every row of `runs/signoff.csv` unchanged, so the six released configurations give their released
+  figures and the low-power revision those of run record low-power-01. It gave SIGNOFF PASS for the
+  low-power revision, the ECO revision and both ECO 2 revisions, and SIGNOFF FAIL for the base, the grade
+  and the compact derivative on one fault each, whose list of needed files lacked the low-power
+  revision's LEF and DEF (below).
+- The floorplan and scan rules, scan shift through the 9 chains (0 mismatches), the four-state reset
+  check and the SLVT share passed on all seven final netlists; `make check-views` read all seven
+  revisions' timing models back within 1.1 ps of flat timing at SS, TT and FF, `make check-abstracts`
+  passed with the low-power abstract byte-equal to the compact one, and `tests/check_faults.sh` caught
+  20 of 20 faults of the project's own checks.
+- Every hand-off file of the seven revisions equals the working build's manifests of run record
+  low-power-01; the compact derivative's equal release 1.4's and the ECO 2 revisions' release 1.3's, and
+  the base, ECO and grade revisions' files equal their releases' but for the GDS stamps that those
+  releases wrote. Run record release-1.5 lists the new sums.
 
-- The release run itself: one `make signoff RECORD=1` of all seven configurations from a clean clone, then
-  `--release` on the base, both ECO 2 revisions, the compact derivative and the low-power revision, started
-  at the beginning of a session with nothing beside it. A low-power sign-off run's processes held up to
-  15.3 GB resident at once.
+What stays open:
+
+- The release's record pass gave SIGNOFF FAIL for the base, the grade and the compact derivative on one
+  fault each: their abstract faults did not copy the low-power revision's LEF and DEF, which `make
+  check-abstracts` reads since the revision was added. Commit 1605284 lists them, and the release bars
+  and a faults run of the grade at that commit passed; there was no second record pass (run record
+  release-1.5). Four record runs found no locked limits to compare; the release bars compared them.
 - A third mutant survives on the low-power copy (number 15, a target buffer way's `wen_in` held at 1, which
   its gated `wclk` makes unobservable in the functional mode): argued equivalent, not proved, like
   numbers 6 and 23.
 - The west edge channel of the north row holds 36.3 hold buffers where it was sized for 34, and the feed of
   each register file's clock is still chosen by its write registers alone, with no bound on its wire to the
   macro (run record low-power-place-01).
-- The standing estimates below, and the release 1.4 items that do not concern the low-power revision.
+- The testbench gaps of release 1.3 stay: counters 4 and 5 after a second sweep with updates in flight
+  are stated but not reached, and no directed case sends a flush request in the eight-cycle window after
+  a ring reset.
+- The standing estimates: typical-only register-file views (timing through them, power and drop), LVS
+  with the register files as black boxes, stock-class DRC markers not judged (42,078 in the low-power
+  revision), no dynamic drop. The 1.2 grade keeps its listed misses in `signoff/pending`; its ECO 2
+  revision replaces it.
 
-## Release 1.4
+## Earlier releases
+
+### Release 1.4
 
 Release 1.4 adds the compact derivative, `callander_bpu_compact`: the function, clocks and budgets of
 `callander_bpu_eco2` (the frozen RTL with `eco/ring_status.patch`, held to the locked testbench with
@@ -145,8 +165,6 @@ What stays open:
   with the register files as black boxes, stock-class DRC markers not judged (40,340 in the compact part),
   no dynamic drop, and the two surviving mutants argued equivalent in release 1.0, not proved. The 1.2
   grade keeps its listed misses in `signoff/pending`; its ECO 2 revision replaces it.
-
-## Earlier releases
 
 ### Release 1.3
 
@@ -307,9 +325,9 @@ serves the core's top-level timing; the ECO revision, built by a script on the b
 
 ### Low-power revision, 800 MHz
 
-Figures are from the whole sign-off run with `--record` of `callander_bpu_low_power` in the working build
-folder on the layout of commit 377b8e2 (run record low-power-01), against the compact derivative's of
-release 1.4. The targets are the compact part's locked limits with a power goal of at most 115 mW.
+Figures are from release run release-1.5 (its record run, built from commit f3940a7, and its release bar
+at 1605284), equal to those of the whole sign-off run with `--record` in the working build on the layout
+of commit 377b8e2 (run record low-power-01), against the compact derivative's of releases 1.4 and 1.5. The targets are the compact part's locked limits with a power goal of at most 115 mW.
 
 | Target | Measured | Against `callander_bpu_compact` |
 |---|---|---|
@@ -500,9 +518,9 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `constraints/` | SDC by clock and interface, modes `func` and `shift`, with one top file per configuration that gives its period and budgets |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final and hand-off scripts, the floorplan check, the tree, hold, group, drop and congestion reports, the speed grade's stages and pin table, and the compact derivative's stages, targets and channel table |
 | `eco/` | the ECO revision: its script on the base's routed database, the comparison with the base, its pin targets; ECO 2: the RTL and testbench patches, its script on the routed databases of the ECO revision and the grade, its make rules and picture |
-| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views, and the abstracts of releases 1.0 and 1.1 as generated tables |
+| `checks/` | the project's own scan shift, four-state reset and SLVT share checks, the read-back of the hand-off views and abstracts, the count of the register files' enable duty, and the abstracts of releases 1.0, 1.1 and 1.4 as generated tables |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the base, the ECO revision, the speed grade, the two ECO 2 revisions and the compact derivative, the specification's locked limits, pending items |
+| `signoff/` | sign-off configurations of the base, the ECO revision, the speed grade, the two ECO 2 revisions, the compact derivative and the low-power revision, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records, with the probe and trace scripts of run records grade-01, timing-02 and ring-01 |
 | `tests/` | test inputs that the project writes (`tests/cases/`), the faults planted for its own checks among them, and the script that runs those faults; no test input is taken from elsewhere, so there is no `tests/fixtures/` |
