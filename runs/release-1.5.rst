@@ -15,6 +15,7 @@ so the release bars come in runs of their own, as in release 1.4.
 .. image:: low-power-01.png
    :alt: the routed compact derivative (left) and the routed low-power revision (right) at one scale, as
          run record low-power-01 drew them; the release run's DEF and GDS of both are byte-equal to those
+         of that record's working build
 
 ``SIGNOFF_JOBS`` is 3 from the measured peak of one sign-off run, 15.3 GB resident over its processes
 (run record low-power-01), against the machine's 47 GB. The machine's use, sampled every 30 seconds,
@@ -104,13 +105,15 @@ Own checks and read-back
 The own checks that make runs after each record run passed on all seven final netlists, the three whose
 faults failed included: the floorplan and scan rules ("all passed", 7 of 7), scan shift through the 9
 chains with 0 mismatches (7 of 7), the four-state reset check on the RTL and the final netlist (14 of
-14), the SLVT share (7 of 7; the low-power revision 2.6% synthesized, 1.9% final) and the ECO
-comparisons (6 of 6). ``make check-views`` read the timing models of all seven revisions back at SS, TT
+14), the SLVT share (7 of 7; the low-power revision 2.6% synthesized, 1.9% final) and the
+comparisons of the ECO revision and both ECO 2 revisions with their starts (COMPARISON PASS, each twice:
+for the hand-off and after its sign-off). ``make check-views`` read the timing models of all seven revisions back at SS, TT
 and FF within 1.1 ps of flat timing on every interface (the low-power revision's within 0.7 ps; VIEWS
 PASS), and ``make check-abstracts`` passed (ABSTRACTS PASS), with the low-power abstract's outline and
-all 311 pins equal to the compact abstract's. ``tests/check_faults.sh``, run in the clone after the release bars, caught 20 of 20 faults of
-the project's own checks ("faults: 0 missed", 5 minutes), one ``wclk`` moved to the clock port's net among
-them ("TREE FAIL: ... rclk and wclk 265.7 ps apart at SS, over 8 ps").
+all 311 pins equal to the compact abstract's. ``tests/check_faults.sh``, run in the clone after the
+release bars, caught 20 of 20 faults of the project's own checks ("faults: 0 missed", 5 minutes), one
+``wclk`` moved to the clock port's net among them ("TREE FAIL: ... rclk and wclk 265.7 ps apart at SS,
+over 8 ps").
 
 Hand-off
 --------
