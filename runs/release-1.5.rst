@@ -38,6 +38,8 @@ low-power revision with ``--release``, whose own fault lists those files, but ha
 configurations' faults after the change. Commit 1605284 adds the two files to the three lists and changes
 nothing else. The clone was fast-forwarded to it after those three record runs had ended, and every release
 bar ran at 1605284; the grade, which hands nothing over, had its faults run again with ``--only faults``.
+After the release bars, the three record runs were made again in the same clone at 1605284, each by its
+own make target with ``RECORD=1``, started six minutes apart (peak 36.7 GB), and gave the verdicts below.
 No built file depends on the sign-off configurations, so the clone's builds and hand-off files stood.
 
 The first four record runs to start (the grade, the compact derivative, the low-power revision and the
@@ -85,7 +87,20 @@ Release bars at commit 1605284 (``signoff run --release``, nothing may be open, 
    SIGNOFF PASS callander_bpu_eco2: 31 passed; not applicable: antenna, rebuilt, levels
    SIGNOFF PASS callander_bpu_900_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
-The grade's faults at 1605284 (``signoff run signoff/callander_bpu_900.toml --only faults``):
+The three record runs made again at 1605284 (``make base-signoff RECORD=1``, ``make grade-signoff
+RECORD=1``, ``make compact-signoff RECORD=1``, 20:36 to 21:24 UTC), each with its own checks after it
+(floorplan and scan rules, scan shift, four-state reset and SLVT, all passed), the locked limits compared
+(3 of 3) and its faults passing (11 of 11, 1 of 1, 2 of 2); ``runs/signoff.csv`` stayed unchanged:
+
+::
+
+   SIGNOFF PASS callander_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN callander_bpu_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS callander_bpu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The grade's open items are exactly its listed misses of release 1.2. Before them, the grade's faults at
+1605284 alone (``signoff run signoff/callander_bpu_900.toml --only faults``):
 
 ::
 
@@ -185,10 +200,13 @@ compact derivative's 143.1 mW the revision draws 44.1 mW (30.8%) less.
 What was not run
 ----------------
 
-- The record pass was one ``make signoff RECORD=1``, but three of its seven runs failed on their faults
-  (above); their faults passed in the release bars at 1605284 and, for the grade, in a run of
-  ``--only faults``, not in a second record pass.
-- Four record runs compared no locked limits (above); the release bars compared them for all five parts
-  handed over.
-- No trial of ``.ci/run`` ran beside the release run.
+- The record pass was one ``make signoff RECORD=1`` at f3940a7, but three of its seven runs failed on
+  their faults (above); those three record runs were made again at 1605284 by their own make targets,
+  after the release bars, and not by a second whole ``make signoff``.
+- The first record runs of the low-power revision and the 900 MHz ECO 2 revision compared no locked
+  limits (above); their release bars compared them, as did the grade's and the compact derivative's
+  record runs made again.
+- No trial of ``.ci/run`` ran beside the release run. After it, a trial from a clean clone of commit
+  f4cff40 (this record's first commit), with an empty HOME, on an idle machine, passed in 1,043 s (920 s
+  at 9bab071).
 - The 1.2 grade keeps its listed misses in ``signoff/pending``; it hands nothing over.

@@ -58,7 +58,9 @@ files to three faults' lists of needed files and changes nothing that is built:
   figures and the low-power revision those of run record low-power-01. It gave SIGNOFF PASS for the
   low-power revision, the ECO revision and both ECO 2 revisions, and SIGNOFF FAIL for the base, the grade
   and the compact derivative on one fault each, whose list of needed files lacked the low-power
-  revision's LEF and DEF (below).
+  revision's LEF and DEF (below). Made again at 1605284, those three record runs gave SIGNOFF PASS for
+  the base and the compact derivative (29 passed each) and SIGNOFF OPEN for the grade with exactly its
+  listed misses of release 1.2, all faults passing and the rows unchanged.
 - The floorplan and scan rules, scan shift through the 9 chains (0 mismatches), the four-state reset
   check and the SLVT share passed on all seven final netlists; `make check-views` read all seven
   revisions' timing models back within 1.1 ps of flat timing at SS, TT and FF, `make check-abstracts`
@@ -73,9 +75,10 @@ What stays open:
 
 - The release's record pass gave SIGNOFF FAIL for the base, the grade and the compact derivative on one
   fault each: their abstract faults did not copy the low-power revision's LEF and DEF, which `make
-  check-abstracts` reads since the revision was added. Commit 1605284 lists them, and the release bars
-  and a faults run of the grade at that commit passed; there was no second record pass (run record
-  release-1.5). Four record runs found no locked limits to compare; the release bars compared them.
+  check-abstracts` reads since the revision was added. Commit 1605284 lists them; the release bars and
+  the three record runs made again at that commit passed, but no second whole `make signoff` was made
+  (run record release-1.5). The first record runs of the low-power and 900 MHz ECO 2 revisions found no
+  locked limits to compare; their release bars compared them.
 - A third mutant survives on the low-power copy (number 15, a target buffer way's `wen_in` held at 1, which
   its gated `wclk` makes unobservable in the functional mode): argued equivalent, not proved, like
   numbers 6 and 23.
@@ -457,8 +460,8 @@ steps for the compact derivative (`make compact-synth`, `compact-place`, `compac
 sign-off command's design and bench checks on
 `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes, which run beside the
 base's flow. The speed grade's, the compact derivative's and the low-power revision's steps run side by
-side. A trial of `.ci/run` from a clean clone of commit 9bab071, with an empty HOME, on an idle machine,
-passed in 920 s; with the ECO 2 testbench after the base's flow it took 1,263 s at 25f1f85 (1,409 s at
+side. A trial of `.ci/run` from a clean clone of commit f4cff40 (release 1.5), with an empty HOME, on an
+idle machine, passed in 1,043 s, and one of commit 9bab071 in 920 s; with the ECO 2 testbench after the base's flow it took 1,263 s at 25f1f85 (1,409 s at
 377b8e2 beside a sign-off run). A trial
 from a clean clone of commit cfe5d9a on an idle machine passed in 1,018 s before the low-power steps; it
 took 1,116 s at release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's
