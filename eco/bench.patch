@@ -278,14 +278,199 @@
    task automatic wait_core(int count);
      repeat (count) @(negedge clk);
    endtask
-@@ -3004,7 +3120,82 @@
+@@ -2798,6 +2914,167 @@
+     case_end();
+   endtask
+ 
++  // the updates of the four oldest of eight blocks queued behind ignored redirects, which hold the read port from
++  // before a flush request until its sweep has surely ended
++  task automatic case_sweep_queue();
++    accepted_t block;
++    accepted_t blocks [8];
++    pred_t     shown;
++    bit [47:0] start;
++    bit [4:0]  stray;
++    bit [31:0] untrained;
++    bit [31:0] value;
++    packet_t   flush;
++    int        held;
++    int        sweep_low;
++    int        sweep_high;
++    int        waited;
++    case_begin("updates queued when a flush sweep begins");
++    restart_core();
++    start = directed_shown.start;
++
++    // blocks m and m+1 retire first, so that each later update has the records of the two before it
++    take(block);
++    take(block);
++    retire_all();
++    repeat (100)
++      tick();
++    ring_read(2, 4, untrained);
++
++    // each block ends in a branch at its last byte that is not taken, so the path and the path tags stay as
++    // predicted whatever is trained
++    for (int i = 0; i < 8; i++) begin
++      take(blocks[i]);
++      case_check(directed_shown.kind == KIND_NONE && directed_shown.length == 5'd31,
++                 $sformatf("bench: block %0d of eight is predicted with kind %0d, expected a sequential block", i,
++                           directed_shown.kind));
++      directed_flight[i].kind = KIND_COND;
++      directed_flight[i].target = blocks[i].start + 48'h200;
++    end
++
++    // ignored redirects from cycle c until the sweep has surely ended, the four oldest updates in cycles c+1 to
++    // c+4 and the flush request at c+10
++    stray = model.alloc + 5'd8;
++    flush = ring_request(3, 0, 32'(random.next()));
++    flush.gap = 0;
++    held = 0;
++    sweep_low = -1;
++    sweep_high = -1;
++    while ((held <= 10 || !ring_answers.exists(flush.tag) || sweep_pending) && held < 600) begin
++      drive_redirect(stray, start, KIND_JUMP, 1, 0, -1);
++      if (held >= 1 && held <= 4)
++        drive_oldest_update();
++      if (held == 10)
++        ring_queue.push_back(flush);
++      if (sweep_pending && sweep_low < 0) begin
++        sweep_low = sweep_start_low;
++        sweep_high = sweep_start_high;
++      end
++      tick();
++      held++;
++    end
++    $display("directed %s: read port held for %0d cycles from cycle %0d, sweep beginning in cycles %0d to %0d",
++             case_name, held, cycle - held, sweep_low, sweep_high);
++    case_check(ring_answers.exists(flush.tag) && !ring_answers[flush.tag].status,
++               "flush request not answered, or answered with status 1");
++    ring_answers.delete(flush.tag);
++    case_check(model.waiting_count() == 4 && model.stale_updates == 4 && sweep_low > cycle - held + 6,
++               "bench: the four oldest updates were not waiting when the sweep began");
++
++    // the four read their checkpoints, then the other four updates follow
++    retire_all();
++    check_counters("after the updates queued when the sweep began");
++    ring_read(2, 4, value);
++    case_check(value == untrained + 32'd4,
++               $sformatf("counter 4 rose by %0d over the eight updates, expected 4 for the updates queued when the sweep began",
++                         value - untrained));
++
++    // a start at m again, with the history cleared, reads the rows that the eight updates trained
++    quiet();
++    drive_redirect(last_retired_id + 5'd1, start, KIND_JUMP, 1, 1, -1);
++    tick();
++    await_offer(8, waited);
++    take(block);
++    take(block);
++    for (int i = 0; i < 8; i++) begin
++      take(block);
++      shown = directed_shown;
++      case_check(shown.start == blocks[i].start,
++                 $sformatf("bench: block %0d of eight starts at %h after the start, expected %h", i, shown.start,
++                           blocks[i].start));
++      if (i < 4)
++        case_check(shown.kind == KIND_NONE && shown.source == 2'd0,
++                   $sformatf("block %0d of eight, whose update was queued when the sweep began, is predicted with kind %0d from source %0d, expected a target buffer miss",
++                             i, shown.kind, shown.source));
++      else
++        case_check(shown.kind == KIND_COND && shown.length == 5'd31 && shown.source == 2'd1,
++                   $sformatf("block %0d of eight, updated after the sweep, is predicted with kind %0d length %0d from source %0d, expected its branch at length 31 from the target buffer",
++                             i, shown.kind, shown.length, shown.source));
++    end
++    retire_all();
++    case_end();
++  endtask
++
++  // block m+2 ends in a jump on ten visits, then the jump is gone and on twenty more the core redirects m+2 to its
++  // fall-through and sends its update of kind NONE with mispredict set in the same cycle
++  task automatic case_btb_removal();
++    accepted_t block;
++    accepted_t third;
++    pred_t     shown;
++    bit [47:0] start;
++    bit [47:0] target;
++    bit [47:0] fall_through;
++    int        waited;
++    case_begin("target buffer entry of a jump that has gone");
++    restart_core();
++    start = directed_shown.start;
++    target = fresh_start(0);
++    fall_through = start + 48'd96;
++    for (int visit = 0; visit < 30; visit++) begin
++      if (visit > 0) begin
++        quiet();
++        drive_redirect(last_retired_id + 5'd1, start, KIND_JUMP, 1, 1, -1);
++        tick();
++        await_offer(8, waited);
++      end
++      take(block);
++      take(block);
++      take(third);
++      shown = directed_shown;
++      case_check(shown.start == start + 48'd64,
++                 $sformatf("bench: block m+2 starts at %h on visit %0d, expected %h", shown.start, visit,
++                           start + 48'd64));
++      if (visit >= 1 && visit <= 10)
++        case_check(shown.kind == KIND_JUMP && shown.length == 5'd5 && shown.taken,
++                   $sformatf("block m+2 is predicted with kind %0d length %0d on visit %0d, expected the jump at length 5",
++                             shown.kind, shown.length, visit));
++      if (visit >= 11)
++        case_check(shown.kind == KIND_NONE && shown.length == 5'd31,
++                   $sformatf("block m+2 is predicted with kind %0d length %0d on visit %0d, after the update that found the jump gone, expected kind NONE at length 31",
++                             shown.kind, shown.length, visit));
++
++      // m and m+1 retire, then m+2 with its redirect when it has one
++      // The redirect waits until the training writes of m and m+1 have landed, since its side lookup read could meet one.
++      drive_oldest_update();
++      tick();
++      drive_oldest_update();
++      tick();
++      quiet();
++      if (visit >= 10) begin
++        drive_redirect(third.id, fall_through, KIND_NONE, 0, 0, 31);
++        resolve_flight(third.id, fall_through, KIND_NONE, 0, 31, 0);
++      end else if (shown.kind != KIND_JUMP || shown.length != 5'd5) begin
++        drive_redirect(third.id, target, KIND_JUMP, 1, 0, 5);
++        resolve_flight(third.id, target, KIND_JUMP, 1, 5, 0);
++      end else
++        directed_flight[0].target = target;
++      drive_oldest_update();
++      tick();
++    end
++    retire_all();
++    case_end();
++  endtask
++
+   task automatic directed_tests();
+     if (test_name != "calls" && test_name != "exceptions" && test_name != "redirects" && test_name != "limit" &&
+         test_name != "training")
+@@ -2823,8 +3100,14 @@
+         case_interrupt_queued(1);
+       end
+       "redirects": case_two_redirects();
+-      "training": case_untrained_count();
+-      default: case_full_occupancy();
++      "training": begin
++        case_untrained_count();
++        case_btb_removal();
++      end
++      default: begin
++        case_full_occupancy();
++        case_sweep_queue();
++      end
+     endcase
+     // the random part begins from a core reset of its own
+     request_core_low = 1;
+@@ -3004,9 +3287,84 @@
        end
        wait_core(3000);
      end
 +    case_flush_window();
-+    foreign_percent = 0;
-+  endtask
-+
+     foreign_percent = 0;
+   endtask
+ 
 +  // a second flush request stepped over the last 40 ns of the first one's sweep, at each phase of the loop
 +  task automatic case_flush_window();
 +    int first_step;
@@ -295,7 +480,7 @@
 +    keep_background = background_percent;
 +    keep_foreign = foreign_percent;
 +    background_percent = 0;
-     foreign_percent = 0;
++    foreign_percent = 0;
 +    // from before the window to after the latest end, since the first sweep begins 15 to 35 ns after its header
 +    first_step = int'($floor((128.0 * period_ns - FLUSH_WINDOW_NS) / ring_period_ns));
 +    last_step = int'($ceil((128.0 * period_ns + 60.0) / ring_period_ns));
@@ -358,10 +543,12 @@
 +             sent_header_time[ring_next_tag - 1] - first_time);
 +    while (sweep_pending)
 +      wait_core(1);
-   endtask
- 
++  endtask
++
    task automatic test_core_reset();
-@@ -3037,6 +3228,116 @@
+     bit [31:0] value;
+     response_t response;
+@@ -3037,6 +3395,116 @@
      // each ring reset with a control value the core must keep until the ring is back
      for (int i = 0; i < 6; i++)
        ring_reset_with(i % 2 == 0 ? 32'h0000_001F : 32'h0000_01F7);
@@ -478,3 +665,11 @@
    endtask
  
    task automatic ring_reset_with(bit [31:0] setting);
+@@ -3173,6 +3641,7 @@
+ 
+     code = new(seed_value ^ 64'hC0FFEE, style, nest_indirect_percent, nest_side_call_percent);
+     model = new(exact_mode);
++    model.corrected_training = 1;
+     ring_model = new();
+     ready_to_run = 1;
+     $display("test %s seed %0d period %0.3f ns, %s model, %0d branches", test_name, seed, period_ns,

@@ -6,6 +6,7 @@ from pathlib import Path
 CLOCK_CELL = re.compile(r"^(BUF|INV|ICG|CKINV|HB)")
 REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF|fakeregfile)")
 NOT_COUNTED = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+FLIP_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
 
 def statements(text, section):
@@ -116,8 +117,18 @@ def main():
             tree_faults.append(f"added {name} {eco_tree[name][0]}")
         elif base_tree[name] != eco_tree[name]:
             tree_faults.append(f"changed {name}: {where(base_tree[name])} to {where(eco_tree[name])}")
+    # a new flip-flop may join an existing leaf: pins of cells that the base lacks are set aside on a net that
+    # the base has, and every other pin must be the base's
+    joined = []
     for name in sorted(set(base_clock) | set(eco_clock)):
-        if base_clock.get(name) != eco_clock.get(name):
+        base_members = base_clock.get(name)
+        eco_members = eco_clock.get(name)
+        if base_members is not None and eco_members is not None:
+            new_flops = {(inst, pin) for inst, pin in eco_members - base_members
+                         if inst not in base_cells and inst in eco_cells and FLIP_FLOP.match(eco_cells[inst][0])}
+            joined += [f"{inst} on {name}" for inst, _ in sorted(new_flops)]
+            eco_members = eco_members - new_flops
+        if base_members != eco_members:
             tree_faults.append(f"clock net {name} has other pins")
 
     # standard cells added, removed, resized or moved
@@ -165,6 +176,7 @@ def main():
         f"clock tree: {tree}",
     ]
     tree_lines = [f"  {fault}" for fault in tree_faults]
+    tree_lines += [f"  new flip-flop {flop}" for flop in joined]
     counts = [
         f"standard cells in the base: {len(base_counted)} (fill and taps aside)",
         f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}"

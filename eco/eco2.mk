@@ -1,18 +1,27 @@
-# ECO 2: the ring node's status fixes, on the routed databases of the ECO revision and of the 900 MHz grade.
-# The frozen RTL and testbench stay as they are, and make patches copies of the two files that change.
+# ECO 2: the ring node's status fixes, then the mends of the sweep's training, of target buffer entries whose
+# branch has gone and of the counter snapshot's crossing, on the routed databases of the ECO revision and of the
+# 900 MHz grade. The frozen RTL and testbench stay as they are, and make patches copies of the files that change.
 ECO2_SOURCE := $(BUILD)/eco2/source
-ECO2_RTL_PATCH := eco/ring_status.patch
+ECO2_RTL_PATCHES := eco/ring_status.patch eco/training_snapshot.patch
+ECO2_PATCHED := bpu_ring.sv bpu_ring_core.sv bpu_update.sv
+ECO2_RTL_SOURCES := $(addprefix $(ECO2_SOURCE)/rtl/,$(ECO2_PATCHED))
 ECO2_BENCH_PATCH := eco/bench.patch
-ECO2_SOURCES := $(ECO2_SOURCE)/rtl/bpu_ring.sv $(ECO2_SOURCE)/tb/callander_bpu_tb.sv
+ECO2_SOURCES := $(ECO2_RTL_SOURCES) $(ECO2_SOURCE)/tb/callander_bpu_tb.sv
 
 .PHONY: eco2-source
 
 eco2-source: $(ECO2_SOURCES)
 
-$(ECO2_SOURCE)/rtl/bpu_ring.sv: rtl/bpu_ring.sv $(ECO2_RTL_PATCH)
-	@mkdir -p $(@D)
-	patch --quiet --output=- rtl/bpu_ring.sv $(ECO2_RTL_PATCH) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(ECO2_RTL_SOURCES) &: $(addprefix rtl/,$(ECO2_PATCHED)) $(ECO2_RTL_PATCHES)
+	rm -rf $(ECO2_SOURCE)/new
+	mkdir -p $(ECO2_SOURCE)/new/rtl $(ECO2_SOURCE)/rtl
+	cp $(addprefix rtl/,$(ECO2_PATCHED)) $(ECO2_SOURCE)/new/rtl
+	for patch in $(ECO2_RTL_PATCHES); do patch --quiet -p1 -d $(ECO2_SOURCE)/new < $$patch; done
+	@for file in $(ECO2_PATCHED); do \
+	  cmp -s $(ECO2_SOURCE)/new/rtl/$$file $(ECO2_SOURCE)/rtl/$$file || \
+	    mv -f $(ECO2_SOURCE)/new/rtl/$$file $(ECO2_SOURCE)/rtl/$$file; \
+	done
+	rm -rf $(ECO2_SOURCE)/new
 
 $(ECO2_SOURCE)/tb/callander_bpu_tb.sv: tb/callander_bpu_tb.sv $(ECO2_BENCH_PATCH)
 	@mkdir -p $(@D)
@@ -45,8 +54,10 @@ ECO2_FLOORPLAN_eco2_900 := $(GRADE_BUILD)/floorplan/callander_bpu.def
 # already place the update bus on the east edge, to those targets.
 ECO2_FLOORPLAN_RULES_eco2 := --eco $(ECO_TARGETS) --base $(FINAL_DIR)/callander_bpu.def
 ECO2_FLOORPLAN_RULES_eco2_900 :=
-ECO2_CHAINS_eco2 := $(BUILD)/cts/scan_chains.txt
-ECO2_CHAINS_eco2_900 := $(GRADE_BUILD)/cts/scan_chains.txt
+ECO2_BASE_CHAINS_eco2 := $(BUILD)/cts/scan_chains.txt
+ECO2_BASE_CHAINS_eco2_900 := $(GRADE_BUILD)/cts/scan_chains.txt
+ECO2_CHAINS_eco2 := $(ECO2_DIR_eco2)/mend/scan_chains.txt
+ECO2_CHAINS_eco2_900 := $(ECO2_DIR_eco2_900)/mend/scan_chains.txt
 ECO2_SCRIPTS := eco/eco2.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
 .PHONY: eco2 eco2-layout $(foreach revision,$(ECO2_REVISIONS),$(revision)-synth $(revision)-compare \
@@ -56,7 +67,7 @@ define eco2_rules
 ECO2_FINAL_$(1) := $(ECO2_DIR_$(1))/final
 ECO2_FILES_$(1) := $(addprefix $(ECO2_DIR_$(1))/final/$(TOP),.def .gds .odb .v .sdc .spef .lef _ss.lib _tt.lib _ff.lib)
 
-$(1)-synth: $(ECO2_SOURCE)/rtl/bpu_ring.sv
+$(1)-synth: $(ECO2_RTL_SOURCES)
 	$(ECO2_SYNTH_MAKE_$(1)) synth
 
 $(ECO2_DIR_$(1))/synth/$(TOP).v: $(1)-synth ;
@@ -71,13 +82,26 @@ $(ECO2_DIR_$(1))/route/callander_bpu.odb: $(ECO2_DIR_$(1))/route/inputs.sha256
 	$$(call eco_stage,eco/eco2.tcl,$$(@D)/eco2.log,ECO_START=$(ECO2_START_$(1))/callander_bpu.odb \
 	  ECO_SPEF=$(ECO2_START_$(1))/callander_bpu.spef ECO_SDC=$(ECO2_SDC_$(1)) ECO_OUT=$$(@D) ROUTE_THREADS=$(ROUTE_THREADS))
 
+# the mends of the sweep's training, of stale target buffer entries and of the snapshot's crossing, on the
+# ECO 2 database, with the start's scan chains extended by the flops that they add
+$(ECO2_DIR_$(1))/mend/inputs.sha256: $(ECO2_DIR_$(1))/route/callander_bpu.odb $(ECO2_BASE_CHAINS_$(1)) \
+  $(ECO2_SDC_FILES_$(1)) eco/mend.tcl flow/settings.tcl $(LAYOUT_HOOKS) FORCE
+	$$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(ECO2_DIR_$(1))/mend/callander_bpu.odb: $(ECO2_DIR_$(1))/mend/inputs.sha256
+	mkdir -p $$(@D)
+	$$(call eco_stage,eco/mend.tcl,$$(@D)/mend.log,ECO_START=$(ECO2_DIR_$(1))/route/callander_bpu.odb \
+	  ECO_SDC=$(ECO2_SDC_$(1)) ECO_OUT=$$(@D) MEND_CHAINS=$(ECO2_BASE_CHAINS_$(1)) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(ECO2_CHAINS_$(1)): $(ECO2_DIR_$(1))/mend/callander_bpu.odb ;
+
 # final database, netlist, constraints, parasitics and abstract, by the base's own stage
-$(ECO2_DIR_$(1))/final/inputs.sha256: $(ECO2_DIR_$(1))/route/callander_bpu.odb $(ECO2_SDC_FILES_$(1)) $(FINAL_SCRIPTS) FORCE
+$(ECO2_DIR_$(1))/final/inputs.sha256: $(ECO2_DIR_$(1))/mend/callander_bpu.odb $(ECO2_SDC_FILES_$(1)) $(FINAL_SCRIPTS) FORCE
 	$$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(ECO2_DIR_$(1))/final/callander_bpu.def: $(ECO2_DIR_$(1))/final/inputs.sha256
 	mkdir -p $$(@D)
-	$$(call eco_stage,flow/finish.tcl,$$(@D)/finish.log,LAYOUT_ROUTED=$(ECO2_DIR_$(1))/route/callander_bpu.odb \
+	$$(call eco_stage,flow/finish.tcl,$$(@D)/finish.log,LAYOUT_ROUTED=$(ECO2_DIR_$(1))/mend/callander_bpu.odb \
 	  LAYOUT_SDC=$(ECO2_SDC_$(1)) LAYOUT_OUT=$$(@D))
 
 $(addprefix $(ECO2_DIR_$(1))/final/callander_bpu,.odb .v .sdc .spef .lef): $(ECO2_DIR_$(1))/final/callander_bpu.def ;
@@ -137,7 +161,7 @@ $(1)-checks: $(ECO2_DIR_$(1))/final/callander_bpu.v $(ECO2_DIR_$(1))/synth/$(TOP
 	  SLVT_NETLISTS="$(ECO2_DIR_$(1))/synth/$(TOP).v $(ECO2_DIR_$(1))/final/callander_bpu.v"
 
 # the routed netlist against the patched RTL, with the patched synthesis's stages as hints
-ECO2_RTL_$(1) := $(patsubst rtl/bpu_ring.sv,$(ECO2_SOURCE)/rtl/bpu_ring.sv,$(SYNTH_RTL))
+ECO2_RTL_$(1) := $(foreach file,$(SYNTH_RTL),$(if $(filter $(notdir $(file)),$(ECO2_PATCHED)),$(ECO2_SOURCE)/rtl/$(notdir $(file)),$(file)))
 $(ECO2_DIR_$(1))/equivalence/final/inputs.sha256: $(ECO2_DIR_$(1))/final/callander_bpu.v $(ECO2_DIR_$(1))/synth/$(TOP).v \
   $(ECO2_DESIGN_$(1)) $$(ECO2_RTL_$(1)) $(EQUIV_FILES) FORCE
 	$$(call stamp,$(EQUIV_VERSION) RAS_DEPTH=$(RAS_DEPTH) $(SLOW_LIBS) $(MACRO_LIBS))

@@ -863,7 +863,8 @@ package bpu_ref_pkg;
     // block j from the records of j-2 (index) and j-1 (path tag)
     function void train(bit [47:0] index_start, history_t index_history, bit index_mispredict,
                         bit [47:0] tag_start, bit tag_taken, bit [4:0] tag_length, bit [2:0] tag_kind,
-                        bit [43:0] tag_target, update_t update, meta_t meta, bit [8:0] control);
+                        bit [43:0] tag_target, update_t update, meta_t meta, bit [8:0] control,
+                        bit remove_gone);
       bit [10:0] tag;
       bit [6:0]  row;
       bit [2:0]  way;
@@ -884,6 +885,10 @@ package bpu_ref_pkg;
           victim = victim + 3'd1;
         btb[way][row] = {1'b1, tag, update.length, update.kind, update.target[43:0]};
       end
+
+      // a hit whose exit has gone clears its way, and the victim stays
+      if (control[3] && remove_gone && update.kind == KIND_NONE && meta.btb_hit && update.mispredict)
+        btb[meta.btb_way][row] = {1'b0, tag, update.length, update.kind, update.target[43:0]};
 
       if (update.kind == KIND_COND && meta.provider <= 3'd4) begin
         counter = meta.provider_ctr;
@@ -1106,6 +1111,12 @@ package bpu_ref_pkg;
     int         last_train_cycle;
     int         side_write_cycle [64];
     int         trained;
+    int         stale_updates;
+    bit         sweep_marked;
+
+    // set for the revisions built from the mended RTL
+    // The base, ECO and 1.2 grade revisions keep the old training rules.
+    bit         corrected_training;
 
     // controls and sweep as the core sees them
     bit [8:0]   control;
@@ -1156,6 +1167,7 @@ package bpu_ref_pkg;
       foreach (side_write_cycle[i])
         side_write_cycle[i] = -100;
       trained = 0;
+      corrected_training = 0;
       snapshot_next = 0;
       foreach (snapshots[i]) begin
         snapshots[i].stamp = 0;
@@ -1206,6 +1218,8 @@ package bpu_ref_pkg;
       fills.delete();
       waiting.delete();
       waiting_order.delete();
+      stale_updates = 0;
+      sweep_marked = 0;
       records.delete();
       update_order = 0;
       tables.victim = '0;
@@ -1718,6 +1732,16 @@ package bpu_ref_pkg;
       longint  order;
       update = registered_update;
 
+      // updates waiting when a sweep begins are not trained
+      // No update is registered while the start is uncertain, so the queue in the first cycle that the sweep
+      // may run is the one that it meets.
+      if (sweep == 0)
+        sweep_marked = 0;
+      else if (!sweep_marked) begin
+        sweep_marked = 1;
+        stale_updates = waiting.size();
+      end
+
       if (!port_busy && waiting.size() > 0)
         read_checkpoint(waiting.pop_front(), waiting_order.pop_front());
       if (!update.valid)
@@ -1775,7 +1799,11 @@ package bpu_ref_pkg;
       record_t record_1;
       record_t record_2;
       checkpoint_t checkpoint;
+      bit stale;
       checkpoint = checkpoints[update.id];
+      stale = stale_updates > 0;
+      if (stale)
+        stale_updates--;
       free_id(update.id);
       last_read_cycle = cycle;
       record_1 = record_at(order - 1);
@@ -1784,7 +1812,7 @@ package bpu_ref_pkg;
       if (!control_certain(2))
         fail("bench: update trained while the update enable crosses");
       if (record_1.valid && record_2.valid && !update.exception && !record_1.exception && control[2] &&
-          sweep_next == 0) begin
+          sweep_next == 0 && !(corrected_training && stale)) begin
         trained++;
         tables_zero = 0;
         last_train_cycle = cycle;
@@ -1795,7 +1823,7 @@ package bpu_ref_pkg;
           end else begin
             tables.train(record_2.start, record_2.history, record_2.mispredict, record_1.start,
                          record_1.taken, record_1.length, record_1.kind, record_1.target, update,
-                         checkpoint.meta, control);
+                         checkpoint.meta, control, corrected_training);
             if (record_2.mispredict)
               side_write_cycle[side_row(record_1.start)] = cycle;
             if (record_2.mispredict && (second_cycle || (holds && b.is_m)) &&

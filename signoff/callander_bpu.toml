@@ -86,7 +86,7 @@ reason = "control bundle, held from the request toggle until its acknowledge and
 scheme = "qualified"
 from = ["ring.core_side.snapshot*"]
 modes = ["func", "shift"]
-reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
+reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request; a core reset loads the snapshot outside the handshake, an erratum of this revision that the ECO 2 revisions, the compact derivative and the low-power revision correct"
 
 # insertion delay of the core clock, the specification's 350 ps
 [[goal]]

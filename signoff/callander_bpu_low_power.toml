@@ -87,7 +87,7 @@ reason = "control bundle, held from the request toggle until its acknowledge and
 scheme = "qualified"
 from = ["ring.core_side.snapshot*"]
 modes = ["func", "shift"]
-reason = "counter snapshot and flush busy flag, held from the acknowledge toggle until the next request and taken on ring_clk when the synchronized acknowledge equals the request"
+reason = "counter snapshot and flush busy flag, loaded on clk only in an exchange of the loop (the synchronized request differs from the acknowledge, which follows it in a core reset too), so held from the acknowledge toggle until the next request, and taken on ring_clk when the synchronized acknowledge equals the request, from the second exchange after a ring reset"
 
 # insertion delay of the core clock, the specification's 350 ps
 [[goal]]
@@ -107,10 +107,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, so the RTL leaves scan_in unread and scan_out tied low"
 
-# the ring's ECO 2 patch taken back on the copy, which the directed ring runs catch
+# both RTL patches taken back on the copy, which the directed ring runs catch
 [[fault]]
 name = "low_power_ring_status_patch_reversed"
-build = "patch --quiet --reverse build/low_power/source/rtl/bpu_ring.sv eco/ring_status.patch"
+build = "patch --quiet --reverse -p1 -d build/eco2/source < eco/training_snapshot.patch && cp build/eco2/source/rtl/bpu_ring.sv build/low_power/source/rtl/bpu_ring.sv && patch --quiet --reverse build/low_power/source/rtl/bpu_ring.sv eco/ring_status.patch"
+fails = "bench"
+
+# the training and snapshot fixes taken back on the copy, which the directed sweep and target buffer runs catch
+[[fault]]
+name = "low_power_training_snapshot_patch_reversed"
+build = "patch --quiet --reverse -p1 -d build/eco2/source < eco/training_snapshot.patch && cp build/eco2/source/rtl/bpu_ring.sv build/low_power/source/rtl/bpu_ring.sv"
 fails = "bench"
 
 # a write clock gate whose enable is stuck low loses the training writes, which the workload's checks catch

@@ -63,12 +63,15 @@ expect_failure eco_clock_buffer_moved "COMPARISON FAIL: clock tree changed" eco-
 expect_failure eco_cells_moved "standard cells touched, over the" eco-compare \
   ECO_CHECK_DEF="$faults/eco_cells_moved/callander_bpu.def" ECO_COMPARISON="$faults/eco_cells_moved/comparison.txt"
 
-# ECO 2 DEF copies: a clock buffer moved, against each start
+# ECO 2 DEF copies: a clock buffer moved, and a new buffer on a clock leaf, which new flip-flops may join,
+# against each start
 for revision in eco2 eco2_900; do
-  python3 tests/cases/eco_faults.py clock_buffer_moved build/$revision/final/callander_bpu.def \
-    "$faults/${revision}_clock_buffer_moved/callander_bpu.def"
-  expect_failure ${revision}_clock_buffer_moved "COMPARISON FAIL: clock tree changed" $revision-compare \
-    ECO2_CHECK_DEF_$revision="$faults/${revision}_clock_buffer_moved/callander_bpu.def"
+  for mode in clock_buffer_moved buffer_on_leaf; do
+    python3 tests/cases/eco_faults.py $mode build/$revision/final/callander_bpu.def \
+      "$faults/${revision}_$mode/callander_bpu.def"
+    expect_failure ${revision}_$mode "COMPARISON FAIL: clock tree changed" $revision-compare \
+      ECO2_CHECK_DEF_$revision="$faults/${revision}_$mode/callander_bpu.def"
+  done
 done
 
 # hand-off copies: a setup arc of the base's slow timing model shifted, and a pin of the ECO's abstract moved

@@ -5,6 +5,8 @@
 #   clock_buffer_moved DEF OUT: one buffer of the clock tree moved by ten sites, which the comparison must
 #     report as a changed clock tree
 #   cells_moved DEF OUT: one standard cell in ten off the clock nets moved by one site, over the 4% allowed
+#   buffer_on_leaf DEF OUT: a new buffer on a leaf net of the clock tree, which the comparison must report as
+#     a changed clock tree although new flip-flops may join a leaf
 # OUT may be the input itself, so that a check reading its usual file sees the damage
 import re
 import sys
@@ -72,6 +74,17 @@ elif mode == "clock_buffer_moved":
         sys.exit(f"no buffer on a clock net in {source}")
     shift([buffer], 10 * SITE)
     print(f"clock buffer {buffer} moved by ten sites in {target}")
+elif mode == "buffer_on_leaf":
+    leaf = re.search(r"^(    - (clknet_leaf_\S+)(?: \( [^)]+ \))+)", text, re.M)
+    if not leaf:
+        sys.exit(f"no clock leaf net in {source}")
+    text = text[:leaf.end(1)] + " ( eco_fault_buffer A )" + text[leaf.end(1):]
+    anchor = re.search(r"^    - \S+ \S+ \+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;", text, re.M)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    text = (text[:count.start()] + f"COMPONENTS {int(count.group(1)) + 1} ;\n"
+            + f"    - eco_fault_buffer BUFx2_ASAP7_75t_R + PLACED ( {anchor.group(1)} {anchor.group(2)} ) {anchor.group(3)} ;"
+            + text[count.end():])
+    print(f"buffer eco_fault_buffer added on {leaf.group(2)} in {target}")
 elif mode == "cells_moved":
     on_clock = set(clock_instances())
     cells = [name for name, master in re.findall(r"^    - (\S+) (\S+) .*\+ PLACED ", text, re.M)
