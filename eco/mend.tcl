@@ -191,41 +191,47 @@ proc copy_gate {inst} {
 
 proc untie_reset {inst pin} {
   set target [$inst findITerm $pin]
-  set reset_nets [dict create]
-  set seen [dict create]
-  set nets [list [$target getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    if {[dict exists $::reset_values [$net getName]]} {
-      dict set reset_nets [$net getName] $net
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![combinational [$driver getInst]]} {
-      continue
-    }
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend nets [$input getNet]
+  for {set round 0} {$round < 8} {incr round} {
+    set reset_nets [dict create]
+    set seen [dict create]
+    set nets [list [$target getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {[dict exists $::reset_values [$net getName]]} {
+        dict set reset_nets [$net getName] $net
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![combinational [$driver getInst]]} {
+        continue
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
       }
     }
+    if {[dict size $reset_nets] == 0} {
+      if {$round == 0} {
+        error "[$inst getName]/$pin reads no core reset"
+      }
+      return
+    }
+    dict for {name net} $reset_nets {
+      set value [dict get $::reset_values $name]
+      set tie [add_cell [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] $inst]
+      set level [add_net]
+      [$tie findITerm [expr {$value ? "H" : "L"}]] connect $level
+      lappend ::rewired_nets $level
+      substitute_in_cone [list $target] $net $level
+    }
   }
-  if {[dict size $reset_nets] == 0} {
-    error "[$inst getName]/$pin reads no core reset"
-  }
-  dict for {name net} $reset_nets {
-    set value [dict get $::reset_values $name]
-    set tie [add_cell [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] $inst]
-    set level [add_net]
-    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $level
-    lappend ::rewired_nets $level
-    substitute_in_cone [list $target] $net $level
-  }
+  error "[$inst getName]/$pin still reads the core reset after eight rounds"
 }
 
 # In the cone of the target pins, every path from the net 'from' is moved to the net 'to'. A gate whose

@@ -31,6 +31,23 @@ report_corner_slack
 report_design_area
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/limits.txt
 
+# The last hold repair can put a small buffer in front of a net of many loads and leave its slew over the
+# limit, so the design is repaired once more where a limit is still violated.
+set limits_file [open $out/limits.txt]
+set violations [regexp -all {VIOLATED} [read $limits_file]]
+close $limits_file
+if {$violations > 0} {
+  puts "$violations limits violated after repair, repaired again"
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_limits.txt
+  estimate_parasitics -global_routing
+  puts "after the limit repair at global route:"
+  report_corner_slack
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/limits.txt
+}
+
 # Where an M5 track crosses a register file's pin column, the router reaches the pins by V4 vias whose M4
 # ends break the line-end spacing to the macro's own M4 obstruction, 76 nm inside its edge. A V4 blockage
 # over each pin column leaves the router the M4 access from the channel that the other macros get.
