@@ -553,3 +553,52 @@ drop. Each finding changed the plan as its fix column gives.
        the side lookup's within 0.4 ps. It fails on a pair outside the bound, and was seen to fail on
        a compact layout with one ``wclk`` moved to the clock port's net (``tests/check_faults.sh``,
        "TREE FAIL", 265.7 ps at SS).
+
+Review of the training and snapshot fixes
+=========================================
+
+The fixes of the sweep's training, of stale target buffer entries and of the counter snapshot's crossing
+were reviewed against the requirements, the interface document and the fixed RTL. The review worked the
+request and acknowledge loop edge by edge through core resets of every allowed length, ring resets at each
+phase of the loop, overlapping resets and both power-up orders, and checked the stale count and the removal
+against models of its own over 3 seeds of 200,000 cycles, with random resets, redirect bursts of up to 200
+cycles and second sweeps over waiting updates. It found no torn copy of the snapshot (against 21 to 44 a run
+on the frozen RTL), no flush started twice, started with no request or lost where the interface keeps it,
+and every update trained or counted exactly once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The busy flag that an exchange loads in reset was taken from the core's busy flag, which the first
+       edge of a reset has not set yet. A flush launched just before a two-cycle core reset, whose
+       exchange falls on that edge, gave ``STATUS[0]`` = 0 for about 30 ns while the reset's sweep, which
+       serves the request, ran.
+     - serious
+     - The busy flag of the snapshot keeps its reset term: it is loaded with the busy flag, the starting
+       flush or the core reset.
+     - The review's directed case reads 1 throughout with the fix. The ECO keeps the reset input of that
+       flag's gate, and the routed netlists are proved equal to the fixed RTL.
+   * - T2
+     - The acknowledge has no reset, so in a four-state simulation of a netlist whose ring reset pin is
+       held for the minimum of two periods, ``ready`` is unknown at the first edge after the ring reset
+       and the unknown circulates in the loop; ``STATUS`` and counter reads then carry unknowns.
+       Silicon is not affected, because the acknowledge takes the request's defined value within three
+       core cycles.
+     - minor
+     - None. The project's own four-state reset check holds both reset pins for 30 ns and sees no
+       unknown; the case stays listed.
+     - ``make checks`` on every final netlist (reset check passes).
+   * - T3
+     - A row can hold one block in two ways, when a miss allocates a way before an earlier update of
+       the same block has trained. A removal clears only the way that hit, so each further copy costs
+       its own mispredict.
+     - minor
+     - None. The interface document states it under Training.
+     - None.

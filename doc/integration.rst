@@ -8,12 +8,12 @@ revision serves the core's first top-level timing run. The ECO revision is made 
 database, moves the update bus to the east edge and meets the tighter budgets for branch resolution
 on that side. The speed grade, ``callander_bpu_900``, is the same RTL built again at 1.111 ns in the
 ECO revision's outline and pins (section 900 MHz speed grade). ECO 2 corrects the ring status after a
-ring reset on the routed databases of both, giving ``callander_bpu_eco2`` and
-``callander_bpu_900_eco2``, the parts to build a core with (section ECO 2). The compact derivative,
-``callander_bpu_compact``, is the ECO 2 function built again in a 14% smaller outline for a new core
-floorplan (section Compact derivative). The ports, registers and
-their behaviour are defined in the Callander-BPU interface document, and the floorplan and budgets in
-the Callander-BPU specification.
+ring reset and fixes three faults of the training and of the counter snapshot, on the routed databases
+of both, giving ``callander_bpu_eco2`` and ``callander_bpu_900_eco2``, the parts to build a core with
+(section ECO 2). The compact derivative, ``callander_bpu_compact``, is the ECO 2 function built again
+in a 14% smaller outline for a new core floorplan (section Compact derivative). The ports, registers
+and their behaviour are defined in the Callander-BPU interface document, and the floorplan and
+budgets in the Callander-BPU specification.
 
 Figures in these notes are those of release 1.1, from the release run of commit c01c52b (run record
 release-1.1), which the release run of release 1.2 (commit 4fff97b, run record release-1.2) gave again,
@@ -580,22 +580,27 @@ pin stay where they are, so only the update bus needs a new connection at the to
 ECO 2
 =====
 
-ECO 2 corrects the ring node's ``STATUS[0]`` after a ring reset (see Erratum below) on the routed
-databases of the ECO revision and of the speed grade, giving ``callander_bpu_eco2`` at 800 MHz and
-``callander_bpu_900_eco2`` at 900 MHz. These are the parts to build a core with. The base revision
-stays as released for the core's top-level timing. Each ECO 2 revision has the outline, macros,
-clock tree and every signal and supply pin of its start, so it drops into its start's slot with no
-change to the core's floorplan, pins or grid, and its timing models, constraints and budgets are read
-as its start's. ``make check-abstracts`` holds each abstract, all 311 pins with the supply pins
-included, equal to its start's.
+ECO 2 corrects the ring node's ``STATUS[0]`` after a ring reset and fixes three faults of the
+training and of the counter snapshot (see Errata below), on the routed databases of the ECO revision
+and of the speed grade, giving ``callander_bpu_eco2`` at 800 MHz and ``callander_bpu_900_eco2`` at
+900 MHz. These are the parts to build a core with. The base revision stays as released for the
+core's top-level timing. Each ECO 2 revision has the outline, macros, clock tree and every signal
+and supply pin of its start, so it drops into its start's slot with no change to the core's
+floorplan, pins or grid, and its timing models, constraints and budgets are read as its start's.
+``make check-abstracts`` holds each abstract, all 311 pins with the supply pins included, equal to
+its start's.
 
-The change is three gates in the ``ring_clk`` half of the ring node. The busy copy's next state is
-ORed with the synchronized ring reset, and the copy of the busy flag that the status logic reads is
-ORed with the XOR of the launched and acknowledged flush toggles. They are placed on free sites
-beside their loads, with every other cell where it was, and only their nets and the nets whose pins
-they joined were routed again. Their hand-off folders, ``build/handoff/eco2`` and
-``build/handoff/eco2-900``, hold the same files as the other revisions' and the comparison with the
-start.
+The ring status fix is three gates in the ``ring_clk`` half of the ring node. The busy copy's next
+state is ORed with the synchronized ring reset, and the copy of the busy flag that the status logic
+reads is ORed with the XOR of the launched and acknowledged flush toggles. They are placed on free
+sites beside their loads, with every other cell where it was, and only their nets and the nets whose
+pins they joined were routed again. The training and snapshot fix changes the update unit and both
+halves of the ring node, as the specification describes under ECO 2, and adds four flip-flops to the
+update unit. The hand-off folders, ``build/handoff/eco2`` and ``build/handoff/eco2-900``, hold the
+same files as the other revisions' and the comparison with the start.
+
+The table and the figures after it are those of the ring status fix alone, from the sign-off runs of
+run record eco2-01, which the release run of release 1.3 (commit 2d6c6ea) gave again.
 
 .. list-table::
    :header-rows: 1
@@ -631,15 +636,14 @@ flat timing within 1.1 ps, as the starts' do. At 800 MHz every slack lies within
 revision's. At 900 MHz the input paths from ``pred_ready`` lose 1.4 ps of setup at SS (+13.3 ps) and
 0.8 ps of hold at FF (+6.4 ps), because the register that the constraints pick as the reference of
 the input budgets, the one nearest the mean clock arrival, changed and sits 1.4 ps later in clock
-arrival; the paths themselves are unchanged (run record eco2-01). These figures come from the
-sign-off runs of run record eco2-01, which the release run of release 1.3 (commit 2d6c6ea) gave again.
+arrival; the paths themselves are unchanged (run record eco2-01).
 
-Erratum
--------
+Errata
+------
 
-The base and ECO revisions of releases 1.0 to 1.2 and the 900 MHz grade of release 1.2 can report a
-flush as complete while the core still sweeps. The sweep itself runs in full, so the tables end
-cleared, but training that a master sends on the strength of the early 0 can be lost to it.
+The base revision, the ECO revision and the 900 MHz grade can report a flush as complete while the
+core still sweeps. The sweep itself runs in full, so the tables end cleared, but training that a
+master sends on the strength of the early 0 can be lost to it.
 
 - After a ring reset, two flush requests sent close together, the first before the node's second
   exchange with the core (e6 or e7) and the second with its header at e7, e8 or e9: a ``STATUS``
@@ -652,11 +656,24 @@ cleared, but training that a master sends on the strength of the early 0 can be 
   A master avoids it by reading ``STATUS`` no earlier than eight ``ring_clk`` cycles after e3.
 
 The ECO 2 revisions correct both. Their ``STATUS[0]`` reads 1 from a ring reset until the node's
-first exchange with the core, at e3 or e4, and with no sweep running reads 0 from e7 or e8 at the
+second exchange with the core, at e6 or e7, and with no sweep running reads 0 from e7 or e8 at the
 latest, so a master that polls ``STATUS`` right after a ring reset sees one or two extra reads of 1.
 A flush request whose header arrives in the last four ``ring_clk`` cycles of a running sweep (eight
 in the first cycles after a ring reset) may be served by a second sweep, in every revision; the
 interface document states the window under Flush requests and a running sweep.
+
+The base revision, the ECO revision and the 900 MHz grade also carry three faults, which the
+interface document describes under Errata:
+
+- Updates that wait in the queue when a flush sweep starts are trained when redirects keep them from
+  reading their checkpoints until the sweep's last cycle, so their training survives the flush. A
+  master avoids it by sending no flush request while updates can wait behind a burst of redirects.
+- The target-buffer entry of a block whose exit branch has gone is not removed, and the block is
+  redirected at every visit until a training write replaces its way or a flush sweep clears it.
+- A counter read near the rise of a core reset can return a torn value. After a ring reset, a
+  counter read with its data low flit before e8 can return a value from before the ring reset.
+
+The ECO 2 revisions, the compact derivative and the low-power revision carry the fixes of all three.
 
 Compact derivative
 ==================
@@ -779,9 +796,11 @@ grid must join each of its M8 supply pins, as for the other revisions.
 It has no ECO reserve and no spare cells, so a later change of function is made by building it again
 rather than by an ECO on its routed database.
 
-The erratum under ECO 2 does not apply to the derivative, which is built from the corrected RTL. Its
-``STATUS[0]`` after a ring reset behaves as in the ECO 2 revisions, and the flush window that the
-interface document states under Flush requests and a running sweep applies to it as to every revision.
+Neither erratum of section ECO 2 applies to the derivative, which is built from the RTL of ECO 2. Its
+``STATUS[0]`` and counters after a ring reset behave as in the ECO 2 revisions, and the flush window
+that the interface document states under Flush requests and a running sweep applies to it as to every
+revision. The figures in this section were measured on the derivative built from the RTL with the
+ring status fix alone.
 
 Low-power revision
 ==================
@@ -792,7 +811,9 @@ outline and every pin, supply pins included, so a core swaps the two parts in on
 change to its floorplan, pin connections or grid. ``make check-abstracts`` holds the low-power
 abstract to the compact derivative's in the outline and every pin's layer and rectangles. The parts
 differ inside: the netlist, placement, clock tree, hold buffers and routing are the low-power
-revision's own, made by the whole flow from synthesis on (``make low-power``).
+revision's own, made by the whole flow from synthesis on (``make low-power``). Like the compact
+derivative it is built from the RTL of ECO 2, so neither erratum of section ECO 2 applies to it. The
+figures in this section were measured on the revision built without the training and snapshot fix.
 
 Its hand-off folder, ``build/handoff/low_power``, holds the same files as the compact derivative's,
 made by the same rules, with its manifest. The timing models carry the same budgets, counted from the

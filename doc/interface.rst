@@ -617,10 +617,11 @@ examined to form block n+2, whose start is the next start of n+1.
 - On a miss, block n+2 has length 31, kind NONE and ``taken`` 0.
 
 Hits are forced off while the predictor bit of ``CONTROL`` is clear, while a flush sweep runs and
-for two cycles after it. Then the target buffer, the tagged tables and the side lookup all read as
-misses, every block is sequential and its provider code is 7. A disabled table never hits, and a
-disabled base reads as given under Control registers. The stall does not change any of this,
-because the held block's row is read again.
+for two cycles after it. The condition is taken in the cycle that ends with the edge that loads the
+block into the block register, and for blocks m and m+1 in recovery cycle 2. Then the target buffer,
+the tagged tables and the side lookup all read as misses, every block is sequential and its provider
+code is 7. A disabled table never hits, and a disabled base reads as given under Control registers.
+The stall does not change any of this, because the held block's row is read again.
 
 Accepted blocks
 ---------------
@@ -662,11 +663,12 @@ filled, so a later block that is given the same id cannot fill it with its own a
 A return waits on a placeholder only while the placeholder is live and its id is in flight. When
 the block register holds a RETURN, the return stack is enabled, and the top (after the effects of
 every block before it) is such a placeholder, ``pred_valid`` stays low. A return waiting on a fill
-by an update at the pin in cycle u is offered from cycle u+3 with the filled address. A return
-that meets a placeholder that does not make it wait, because it was killed or its id was freed
-otherwise, takes the target of its own prediction, from its target-buffer entry (or the side
-lookup for blocks m and m+1), as with the return stack disabled. Cycles of this wait are left out
-of the throughput figure.
+by an update at the pin in cycle u is offered from cycle u+3 with the filled address. When that
+update is dropped, its id is freed in cycle u+1, so from cycle u+2 the return no longer waits and
+takes its own prediction's target. A return that meets a placeholder that does not make it wait,
+because it was killed or its id was freed otherwise, takes the target of its own prediction, from
+its target-buffer entry (or the side lookup for blocks m and m+1), as with the return stack
+disabled. Cycles of this wait are left out of the throughput figure.
 
 Redirect port
 =============
@@ -892,6 +894,7 @@ Block j is trained when all of these hold, and otherwise it is counted in counte
 - Neither j nor j-1 has ``update_exception`` set.
 - Updates are enabled.
 - No flush sweep runs in the cycle after j reads its checkpoint, in which j is trained.
+- j was not waiting in the queue when a flush sweep started.
 
 A dropped update therefore also keeps the two updates after it from being trained, and the first
 two updates after a reset are never trained.
@@ -905,7 +908,12 @@ block j. A table disabled in ``CONTROL`` is not written. The writes are:
   ``update_mispredict`` is set, way ``btb_way`` (on a hit) or the victim way (on a miss) of row
   ``btb_row`` is written with valid, the tag, ``update_length``, ``update_kind`` and
   ``update_target[43:0]``. The victim is a 3-bit counter, reset to 0, whose value is used and then
-  stepped by one at each write on a miss.
+  stepped by one at each write on a miss. When ``update_kind`` is NONE and both ``btb_hit`` and
+  ``update_mispredict`` are set, way ``btb_way`` of row ``btb_row`` is written in the same way with
+  valid clear, which removes the entry of a block whose exit branch has gone. A row can hold one
+  block in two ways, when a miss allocates a way before an earlier update of the same block has
+  trained. A removal clears the lowest hitting way, and each further way goes with its own
+  mispredicted update.
 - Direction, when ``update_kind`` is COND and the provider code is 0 to 4. The new counter is
   ``provider_ctr`` + 1 when ``update_taken`` is set and ``provider_ctr`` - 1 otherwise,
   saturating at 7 and 0. With the base as provider, base entry ``base_idx`` is written with the
@@ -952,8 +960,8 @@ are not swept.
 
 While the sweep runs, every update registered is dropped, counted in counter 5 and its id freed,
 and it still fills its placeholder. Updates already queued when the sweep starts read their
-checkpoints and free their ids but are not trained. Every swept row holds zeros when the sweep
-ends.
+checkpoints and free their ids but are not trained, also when they read their checkpoints after the
+sweep has ended. Every swept row holds zeros when the sweep ends.
 
 Flush requests and a running sweep
 ----------------------------------
@@ -1125,15 +1133,23 @@ The side lookup has no enable of its own.
 reset and the sweep that follows it. For a ring request it reads 1 from the flush response until
 the sweep that serves the request ends (see Flush requests and a running sweep), which includes the
 time in which the node has launched a flush toward the core that the core has not yet acknowledged.
-After a ring reset it reads 1 until the node has heard from the core (see Ring reset alone).
+After a ring reset it reads 1 until the node's second exchange with the core (see Ring reset
+alone).
 ``STATUS[1]`` reads 1 while the core is in reset, as seen through a synchronizer on ``ring_clk``.
 ``STATUS`` therefore reads 3 during a core reset, 1 while the sweep that follows it runs, and 0
 after that.
 
-Values cross between the clocks in a continuous request and acknowledge loop. A value written to
-``CONTROL`` takes effect in the core within eight ``ring_clk`` cycles after the data high flit
-arrives. The counter snapshots lag the core by up to two round trips of the loop, about six
-``ring_clk`` cycles, and with the core idle a counter read is exact.
+Values cross between the clocks in a continuous request and acknowledge loop. The core loads a
+snapshot of the counters and of its flush busy flag in every exchange of the loop and at no other
+time, also during a core reset, when the flag reads as set and the counts are zero from the reset's
+second cycle on. The node copies the
+snapshot at the edge at which it sees the exchange acknowledged, which is also the edge at which it
+sends its next request, so the snapshot never changes while it is copied and a counter read returns
+a value from one snapshot. After a ring reset the node takes its first copy at its second exchange
+with the core (see Ring reset alone). A value written to ``CONTROL`` takes effect in the core within
+eight ``ring_clk`` cycles after the data high flit arrives. Once the node has taken a copy, the
+counter snapshots lag the core by up to two round trips of the loop, about six ``ring_clk`` cycles,
+and with the core idle a counter read is exact.
 
 Counters
 --------
@@ -1164,7 +1180,8 @@ reset. The ring's copy reads 0 while the ring sees the core in reset.
    * - 6
      - Blocks taken by fetch with a target-buffer hit (``pred_source`` 1 or 2)
    * - 7
-     - Cycles with ``pred_ready`` high and ``pred_valid`` low
+     - Cycles with ``pred_ready`` high and ``pred_valid`` low. No cycle in which the synchronized
+       core reset is high is counted.
 
 Every update received is trained or counted in exactly one of counters 4 and 5. Counters 0, 6 and 7
 count one cycle after their event, and counter 7 is taken from registered copies of ``pred_ready``
@@ -1203,7 +1220,9 @@ the statement that the order is free.
      - Taken when it passes the acceptance rule, and then restarts the sequence. Otherwise
        ignored.
    * - Redirect in the cycle in which fetch takes a block
-     - The block taken in cycle 0 is freed in cycle 1. Its effects are overridden by the restore.
+     - The block taken in cycle 0 is freed in cycle 1. The restore overrides its history append and
+       its return-stack pointer, and an entry that it pushed stays written, as any wrong-path push
+       does.
    * - Redirect for a block in the cycle in which fetch takes it
      - The redirect is ignored and counted in counter 2.
    * - Update for a block in the cycle in which fetch takes it
@@ -1221,15 +1240,17 @@ the statement that the order is free.
    * - Ring access during a core reset
      - Read-counter and flush requests complete with status 1, zero data and no action. Register
        reads and writes complete as usual, and a ``CONTROL`` value written then reaches the core
-       after its reset ends. Near either edge of the core reset, as given under Node behaviour,
-       the outcome may be either, and the order is free.
+       within eight ``ring_clk`` cycles after the synchronized core reset falls. Near either edge
+       of the core reset, as given under Node behaviour, the outcome may be either, and the order
+       is free.
    * - ``CONTROL`` write and predictions
      - The new value takes effect in some cycle within the crossing delay, and the order against
        single predictions is free.
    * - Placeholder fill and a return
      - The return waits while the placeholder is live and its id is in flight. A fill by an update
-       at the pin in cycle u lets the return be offered from cycle u+3 with the filled address. A
-       fill of an entry that is not the top changes only that entry.
+       at the pin in cycle u lets the return be offered from cycle u+3 with the filled address. When
+       the update is dropped, the return no longer waits from cycle u+2 and takes its own
+       prediction's target. A fill of an entry that is not the top changes only that entry.
    * - Call redirect and the update of its block in cycles 0 to 2
      - The update fills the placeholder, in cycle 2 together with its push when the update is at
        the pin in cycle 0, and the return after the callee does not wait.
@@ -1250,8 +1271,9 @@ Resets
 Each reset input is asynchronous and passes a two-stage synchronizer in its own domain. A reset
 pin must stay low for at least two periods of its clock, with the clock running. No port takes a
 transfer while the logic behind it is in reset. The edges below are rising edges of the reset's
-own clock, with e1 the first that follows the rise of the pin by at least the synchronizer's setup
-time. The synchronized reset is low from e2.
+own clock, with f1 the first that follows the fall of the pin and e1 the first that follows its
+rise, each by at least the synchronizer's setup time. The synchronized reset rises at f2 and is low
+from e2.
 
 .. list-table::
    :header-rows: 1
@@ -1273,20 +1295,20 @@ time. The synchronized reset is low from e2.
 
 ``pred_valid`` is low in every cycle in which the synchronized core reset is high, and stays low
 after it until the start redirect offers block m. With the start redirect sampled at e3,
-``pred_valid`` rises after e5 and the first fetch transfer is at e6. ``ring_out_valid`` is low in
-every cycle in which the synchronized ring reset is high. Transfers that meet a falling reset pin
-within the synchronizer's two cycles may or may not take effect, and all they start is cleared by
-the reset.
+``pred_valid`` rises after e5 and the first fetch transfer is at e6. ``ring_out_valid`` can still
+carry the flit sampled at f2 in the cycle after f2, and is low from f3 until the flit taken at e3
+leaves. Transfers that meet a falling reset pin within the synchronizer's two cycles may or may not
+take effect, and all they start is cleared by the reset.
 
 Core reset alone
 ----------------
 
 A core reset empties the block register, clears the ids, the history, the return stack, the update
 queue, the retire window records, the victim counter and the counters, and returns the core's
-controls to 0x1FF until the ring's values arrive. It also starts a flush sweep (see Flush sweep),
-so the tables hold zeros when the sweep ends. The checkpoints keep their contents. The ring keeps
-running, requests that need the core complete with status 1, and ``STATUS`` reads as given under
-Control registers.
+controls to 0x1FF until the ring's values arrive, within eight ``ring_clk`` cycles after the
+synchronized core reset falls. It also starts a flush sweep (see Flush sweep), so the tables hold
+zeros when the sweep ends. The checkpoints keep their contents. The ring keeps running, requests
+that need the core complete with status 1, and ``STATUS`` reads as given under Control registers.
 
 Ring reset alone
 ----------------
@@ -1297,12 +1319,12 @@ reset must be sent again whole. A flush request that has not yet reached the cor
 core keeps its last controls and its counters, and takes the defaults within eight ``ring_clk``
 cycles after the ring leaves reset.
 
-A sweep in the core goes on through a ring reset. ``STATUS[0]`` reads 1 from the ring reset until
-the node's first exchange with the core after it, at e3 or e4. The busy flag that this exchange
-brings can date from before the ring reset, which errs toward 1, so a running sweep is never missed.
-With no sweep running, ``STATUS[0]`` reads 0 from the edge after the second exchange, e7 or e8, at
-the latest. A read counts at the edge that samples its data low flit. ``STATUS[1]`` follows the core
-reset throughout.
+A sweep in the core goes on through a ring reset. The node takes its first copy of the core's
+snapshot at its second exchange with the core after the ring reset, at e6 or e7, because the first,
+at e3 or e4, can be completed by an acknowledge from before the reset. Until then the counters read
+0 and ``STATUS[0]`` reads 1, so a running sweep is never missed. With no sweep running,
+``STATUS[0]`` reads 0 from the edge after the second exchange, e7 or e8, at the latest. A read
+counts at the edge that samples its data low flit. ``STATUS[1]`` follows the core reset throughout.
 
 After power-up
 --------------
@@ -1317,10 +1339,10 @@ Errata
 ``STATUS`` after a ring reset
 -----------------------------
 
-The revisions without ECO 2 (the base and ECO revisions of releases 1.0 to 1.2, and the 900 MHz
-grade of release 1.2) can report a flush complete while the core still sweeps, in two sequences
-after a ring reset. The sweep itself runs in full in both, so the tables end cleared, but training
-that a master sends on the strength of the early 0 can be lost to the sweep.
+The revisions without ECO 2 (the base revision, the ECO revision and the 900 MHz grade) can report
+a flush complete while the core still sweeps, in two sequences after a ring reset. The sweep itself
+runs in full in both, so the tables end cleared, but training that a master sends on the strength
+of the early 0 can be lost to the sweep.
 
 .. list-table::
    :header-rows: 1
@@ -1342,5 +1364,43 @@ that a master sends on the strength of the early 0 can be lost to the sweep.
      - Read ``STATUS`` no earlier than eight ``ring_clk`` cycles after e3, by which time the first
        exchange with the core has brought its busy flag.
 
-The ECO 2 revisions at 800 MHz and 900 MHz (``callander_bpu_eco2`` and ``callander_bpu_900_eco2``)
-correct both, as described under Ring reset alone and Control registers.
+The revisions with ECO 2 (``callander_bpu_eco2``, ``callander_bpu_900_eco2``,
+``callander_bpu_compact`` and ``callander_bpu_low_power``) correct both, as described under Ring
+reset alone and Control registers.
+
+Training and counter snapshot
+-----------------------------
+
+The base revision, the ECO revision and the 900 MHz grade also differ from this document in the
+training of the update unit and in the counter snapshot of the ring node, in these sequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sequence
+     - What is seen
+     - How to avoid it
+   * - A flush sweep starts while updates wait in the queue, and redirects hold the checkpoint read
+       port in nearly every cycle of the sweep
+     - An update that was queued when the sweep started and reads its checkpoint in the sweep's
+       last cycle or later is trained into the swept tables, and counter 4 does not count it.
+     - Send no flush request while updates can wait behind a burst of redirects.
+   * - An update with ``update_kind`` NONE and ``update_mispredict`` set for a block that hit in
+       the target buffer, because the exit branch of the entry has gone
+     - The entry is not removed. The block is predicted with the old exit, and redirected, at every
+       visit until a training write replaces its way or a flush sweep clears it.
+     - A flush request clears the entry with the rest of the tables.
+   * - A counter read near the rise of a core reset
+     - The node can copy the snapshot while the core reset loads it with zeros, and the read can
+       return a torn value, some bits of the count before the reset and some zero.
+     - Take no counter value read near a core reset, which clears the counters in any case.
+   * - A counter read after a ring reset
+     - The snapshot that the node's first exchange with the core brings (e3 or e4) can date from
+       before the ring reset, so a read before the second exchange (e6 or e7) can return a value
+       from before the reset.
+     - Send a counter read after a ring reset with its data low flit at e8 or later.
+
+``callander_bpu_eco2``, ``callander_bpu_900_eco2``, ``callander_bpu_compact`` and
+``callander_bpu_low_power`` correct all four, as described under Training, Flush sweep, Control
+registers and Ring reset alone.

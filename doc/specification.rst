@@ -13,13 +13,15 @@ predictor, in its section on handling two taken branches per cycle.
 
 The unit is closed in ASAP7 at 800 MHz and then revised by an ECO on its routed database for the
 core's top-level budgets. A 900 MHz speed grade is the same RTL built again by the whole flow at
-1.111 ns in the ECO revision's outline and pins (section 900 MHz speed grade), and ECO 2 corrects the
-ring status on the routed databases of both (section ECO 2). The compact derivative is the ECO 2
-function built again in the smallest outline that the floorplan rules allow (section Compact
-derivative). Everything seen at
-the ports and registers, including the table formats and hashes, is defined in the Callander-BPU
-interface document. This document gives the structure,
-the floorplan, the clocking and the budgets from which the implementation is built.
+1.111 ns in the ECO revision's outline and pins (section 900 MHz speed grade). ECO 2, on the routed
+databases of both, corrects the ring status and fixes the training around a flush sweep, the
+removal of stale target-buffer entries and the crossing of the counter snapshot (section ECO 2).
+The compact derivative is the ECO 2 function built again in the smallest outline that the floorplan
+rules allow (section Compact derivative), and the low-power revision is the compact derivative with
+gated register-file clocks (section Low-power revision). Everything seen at the ports and
+registers, including the table formats and hashes, is defined in the Callander-BPU interface
+document. This document gives the structure, the floorplan, the clocking and the budgets from which
+the implementation is built.
 
 Level and units
 ===============
@@ -114,7 +116,11 @@ asynchronous one. Each reset input passes a two-stage synchronizer in its own do
 interface document gives the first cycle at which each port takes a transfer after its reset.
 The only signals that cross between the two clocks are the ring's control values, the flush
 request, the core's flush-busy flag, the counter snapshots and the synchronized core reset. They
-cross in a toggle request and acknowledge loop, through ``bpu_sync`` wrappers.
+cross in a toggle request and acknowledge loop. The two toggles and the core reset pass ``bpu_sync``
+wrappers. The values are held from the toggle that offers them until the other side has answered,
+so their paths need no synchronizer, only the bound between the clocks that section 900 MHz speed
+grade gives. In the revisions built with ECO 2 this holds for the counter snapshot and its busy flag
+in a core reset too, because the core loads them only in an exchange of the loop (section ECO 2).
 
 Pipeline
 ========
@@ -206,6 +212,12 @@ The macros power up undefined, so every core reset starts the flush sweep in the
 the synchronized reset releases, and a ring request can start it later. The sweep writes zeros
 into one row of every table a cycle. Predictions read no table hits while it runs and for two
 cycles after it, so undefined read data never reaches B.
+
+Updates that wait in the queue when a sweep begins read their checkpoints but are not trained,
+however long redirects hold the read port. A trained update whose block hit in the target buffer
+but now ends at the window edge with a mispredict clears the hit way, which removes the entry of a
+branch that has gone. Section ECO 2 gives both rules, which the base revision, the ECO revision and
+the 900 MHz grade lack.
 
 Floorplan
 =========
@@ -810,8 +822,9 @@ The bound between the two clocks is set per mode. In ``func`` it is one function
 ``clk``, so it follows the period down to 1.111 ns. In ``shift`` it stays at 1.25 ns, the bound of
 the 800 MHz revisions, because ``scan_en``, given against ``ring_clk`` for chain 8, reaches every
 scan flip-flop and clock gate of ``clk`` through a tree of 335 buffers and inverters, and the
-shift mode runs both clocks at 10 ns. The synchronizer chains of the reset and ring crossings are bounded by
-the same per-mode figure.
+shift mode runs both clocks at 10 ns. The path from ``rst_n`` to its synchronizer is bounded by the
+same per-mode figure, and that from ``ring_rst_n`` by 5,000 ps in both modes, its 4 ns ring budget
+and 1 ns on chip.
 
 Paths to close
 --------------
@@ -874,12 +887,19 @@ The locked testbench's ring run fails at 1.111 ns, for a cause in the testbench,
 ECO 2
 =====
 
-ECO 2 corrects the ring node's ``STATUS[0]`` after a ring reset, on the routed databases of the two
-revisions that carry the east-edge update bus: the ECO revision at 800 MHz, giving
-``callander_bpu_eco2``, and the 900 MHz grade, giving ``callander_bpu_900_eco2``. The base revision
-stays as released for the core's top-level timing, and the ECO revision and the grade stay
-buildable as the starts of ECO 2. Both defects are in the ``ring_clk`` half of the node
-(``rtl/bpu_ring.sv``):
+ECO 2 is made on the routed databases of the two revisions that carry the east-edge update bus: the
+ECO revision at 800 MHz, giving ``callander_bpu_eco2``, and the 900 MHz grade, giving
+``callander_bpu_900_eco2``. It corrects the ring node's ``STATUS[0]`` after a ring reset and fixes
+three faults of the update unit and of the counter crossing. The base revision stays as released for
+the core's top-level timing, and the ECO revision and the grade stay buildable as the starts of
+ECO 2, so these three carry the faults, which the interface document lists under Errata. The
+compact derivative and the low-power revision are built by the whole flow from the RTL of ECO 2 and
+carry both changes.
+
+Ring status
+-----------
+
+Both defects are in the ``ring_clk`` half of the node (``rtl/bpu_ring.sv``):
 
 - After a ring reset, a flush request that waits for the fresh bundles and a second request right
   behind it flip the toggle twice. The second flip returns the toggle to the acknowledged value while
@@ -888,7 +908,8 @@ buildable as the starts of ECO 2. Both defects are in the ``ring_clk`` half of t
   ``STATUS[0]`` now also reads 1 while the launched toggle differs from the acknowledged one.
 - A short ring reset during a sweep cleared the busy copy to 0, and the first exchange after it
   waits for the synchronized acknowledge, so a ``STATUS`` read just after the ring reset returned 0.
-  The busy copy is now set while the ring is in reset, and the first exchange refreshes it.
+  The busy copy is now set while the ring is in reset and is refreshed only by an exchange with the
+  core (from the second after the ring reset, as given under Training and snapshot).
 
 The node does not merge a flush request into a sweep on its own copy of the busy flag, which lags the
 core by two to six ``ring_clk`` cycles. A merge on that view could let about 50 cycles of training
@@ -897,29 +918,77 @@ the last four ``ring_clk`` cycles of a sweep (eight for one sent in the first cy
 reset) may be served by a second sweep. The interface document states that window and both outcomes
 (Flush requests and a running sweep).
 
-The change is made as the first ECO was made. The frozen RTL, scripts and testbench stay as they
-are, and ``eco/ring_status.patch`` and ``eco/bench.patch`` are applied by make to copies in
-``build/eco2/source``. ``eco/eco2.tcl`` runs on each start's routed database. It finds the busy copy,
-the launched and acknowledged toggles and the synchronized ring reset by their register names, and
-traces the busy copy's next-state logic and its loads through the netlist. It ORs the ring reset
-into the busy copy's next state and ORs the toggles' XOR into the copy of the busy flag that the
-status logic reads, on the polarity that each load takes. The new gates are placed on free sites
-beside their loads with every other cell locked, the changed nets are routed incrementally, and
-repair may touch only the new gates' nets. The patched RTL is synthesized for each configuration,
-and that netlist is the reference of the routed netlist's equivalence.
+Training and snapshot
+---------------------
+
+The fixes change the update unit (``rtl/bpu_update.sv``) and both halves of the ring node
+(``rtl/bpu_ring_core.sv`` and ``rtl/bpu_ring.sv``):
+
+- In the starts, updates that wait in the queue when a sweep begins are trained when they read their
+  checkpoints after the sweep has ended, which a burst of redirects holding the read port allows.
+  These updates are the oldest in the queue, so a 3-bit register counts them. When a sweep begins
+  the count takes the queue's next count, so that an update registered in that cycle joins them,
+  and each checkpoint read steps it down while it is above zero. A flag registered with
+  the read keeps the retiring update from training, and counter 4 counts it. A core reset clears the
+  count with the queue. The retire window records of these updates are still written.
+- In the starts, the target buffer is written only for an exit kind other than NONE, so the entry of
+  a block whose exit branch has gone is never removed. With the fix, a trained update with kind
+  NONE, a target-buffer hit and ``update_mispredict`` set writes way ``btb_way`` of its row through
+  the write mask with valid clear, and the other fields as a training write gives them. The victim
+  counter does not step, because the way comes from the hit.
+- In the starts, a core reset clears the core's acknowledge toggle and loads the counter snapshot and
+  its busy flag at its first edge, outside the request and acknowledge loop, so the node can copy
+  them while they change. With the fix the acknowledge has no reset and follows the synchronized
+  request in every ``clk`` cycle, so an exchange is a cycle in which the two differ. The snapshot is
+  loaded in every exchange and at no other time. The busy flag is loaded with the core's busy flag,
+  the starting flush or the core reset, because the reset's first edge has not yet set the busy
+  flag that the sweep after it will hold. From the reset's second cycle the counts are zero, so the
+  node receives zeros and busy through the loop. The control bundle is still captured only out of reset. The node changes
+  its request only at the edge at which it copies the snapshot, so the snapshot is stable whenever
+  it is copied. The node copies it from its second exchange after a ring reset, because the first
+  can be completed by an acknowledge from before the reset and after power-up the core holds no
+  snapshot yet. Until then the counter copy reads 0 and the busy copy 1.
+
+Build
+-----
+
+ECO 2 is made as the first ECO was made. The frozen RTL, scripts and testbench stay as they are.
+Make applies ``eco/ring_status.patch`` and then ``eco/training_snapshot.patch`` to copies of
+``bpu_ring.sv``, ``bpu_ring_core.sv`` and ``bpu_update.sv`` in ``build/eco2/source/rtl``, and
+``eco/bench.patch`` to a copy of the testbench. For the ring status, ``eco/eco2.tcl`` runs on each
+start's routed database. It finds the busy copy, the launched and acknowledged toggles and the
+synchronized ring reset by their register names, and traces the busy copy's next-state logic and its
+loads through the netlist. It ORs the ring reset into the busy copy's next state and ORs the toggles'
+XOR into the copy of the busy flag that the status logic reads, on the polarity that each load takes.
+The new gates are placed on free sites beside their loads with every other cell locked, the changed
+nets are routed incrementally, and repair may touch only the new gates' nets. The patched RTL is
+synthesized for each configuration, and that netlist is the reference of the routed netlist's
+equivalence.
+
+For the training and snapshot fixes, ``eco/mend.tcl`` runs on the ring status ECO's routed database of
+each revision. It ties every core reset net in the cones of the acknowledge, the snapshot's clock gate
+and the 256 snapshot bits to its level out of reset, so those pins see the fixed function. In the cones
+of the node's 257 copy registers it puts a gate that also reads ``launched`` behind each comparison of
+the request with the synchronized acknowledge. It adds the count and its flag as four scan flip-flops
+on the clock leaf and scan chain of the queue's first count register, extends the chain list, and
+gates every load of the update enable but its own next state with the flag. It builds the removal from
+the retiring update's registers and the checkpoint's metadata outputs and ORs it into the target
+buffer's write enables and write clock gates, and ANDs the written valid bit with a kind other than
+NONE. A gate on these paths whose output also feeds other logic is copied, so that the other loads keep
+their function. Placement, repair and routing then run as for the ring status fix.
 
 ECO 2 keeps the first ECO's targets: no clock buffer or gate added, removed, resized or moved, any
 new flip-flop on an existing leaf and scan chain, the macros, the outline and every signal and supply
-pin in place, and at most 4% of the standard-cell instances added or moved. The change needs no new
-flip-flop.
+pin in place, and at most 4% of the standard-cell instances added or moved. The ring status fixes
+need no new flip-flop, and the training fix adds four in the update unit, the count and its flag.
 
 Measured
 --------
 
-Figures of the sign-off runs of run record eco2-01, which the release run of release 1.3 (commit
-2d6c6ea) gave again. Every target of the starts holds, at the starts'
-figures but for the grade's input paths, whose budget reference register moved (-1.4 ps setup at SS,
--0.8 ps hold at FF).
+Figures of the ring status fixes alone, from the sign-off runs of run record eco2-01, which the
+release run of release 1.3 (commit 2d6c6ea) gave again. Every target of the starts holds, at the
+starts' figures but for the grade's input paths, whose budget reference register moved (-1.4 ps
+setup at SS, -0.8 ps hold at FF).
 
 .. list-table::
    :header-rows: 1
@@ -953,10 +1022,12 @@ Compact derivative
 The compact derivative, ``callander_bpu_compact``, is the function of the ECO 2 revision at 800 MHz,
 implemented again from synthesis on in the smallest 3:2 outline that the floorplan rules allow, for a
 new core floorplan. Its RTL is the patched copy that make builds for ECO 2, the frozen RTL with
-``eco/ring_status.patch``. It is a new block and not an ECO. Its netlist, floorplan, placement, clock
-tree, hold buffers and routing are its own, made by the whole flow in ``build/compact``
-(``make compact-X`` makes stage X for it) under its own design description and sign-off
-configuration, which includes a copy of the locked limits. The other revisions are built as released.
+``eco/ring_status.patch`` and ``eco/training_snapshot.patch``. It is a new block and not an ECO. Its
+netlist, floorplan, placement, clock tree, hold buffers and routing are its own, made by the whole
+flow in ``build/compact`` (``make compact-X`` makes stage X for it) under its own design description
+and sign-off configuration, which includes a copy of the locked limits. The other revisions are built
+as released. The figures of this section were measured on the RTL with ``eco/ring_status.patch``
+alone.
 
 The derivative keeps the ECO 2 revision's function, clocks and budgets, and the edge of every pin with
 the order of the pins along each edge. The outline and the pin positions are new. A core floorplan made
@@ -1334,12 +1405,14 @@ Low-power revision
 The low-power revision, ``callander_bpu_low_power``, is the compact derivative's next revision. It has
 the same function, clocks, budgets, outline and pins, so that a core floorplan made for the compact
 derivative takes it in the same slot, and it gates the register files' clock pins by the enables that
-the design already has. Its RTL is a copy that make builds in ``build/low_power/source``: the ECO 2
-copy of the ring node, then ``eco/low_power.patch`` on copies of the register-file wrappers and the
-modules that instantiate them. The frozen RTL and the ECO 2 copy stay as they are. The revision is
-built by the whole flow in ``build/low_power`` (``make low-power-X`` makes stage X for it) under its
-own design description and sign-off configuration, which includes a copy of the locked limits. The
-locked testbench with the locked ECO 2 patch runs on the copy unchanged.
+the design already has. Its RTL is the frozen RTL with the ECO 2 copies of the update unit and of
+both halves of the ring node, and with ``eco/low_power.patch`` applied by make in
+``build/low_power/source`` to copies of the register-file wrappers and the modules that instantiate
+them. The frozen RTL and the ECO 2 copies stay as they are. The revision is built by the whole flow
+in ``build/low_power`` (``make low-power-X`` makes stage X for it) under its own design description
+and sign-off configuration, which includes a copy of the locked limits. The locked testbench with the
+locked ECO 2 patch runs on the copy unchanged. The figures of this section were measured on copies
+without ``eco/training_snapshot.patch``.
 
 Power budget
 ------------

@@ -13,9 +13,8 @@ gds = "build/eco2_900/final/callander_bpu.gds"
 [frozen]
 start = "build/grade_900/final/callander_bpu.def"
 keep = ["ports", "logic", "clock_tree", "outline", "placement", "pins", "pin_order"]
-# the registers whose next state ECO 2 changes (the busy copy, and the bit of the outgoing flit that carries
-# STATUS[0]) and any cell that its repair resizes or moves; the gates that it adds are new, so the frozen check
-# does not hold them
+# the registers whose next state ECO 2 and its fixes change, and any cell that their repair resizes or moves;
+# the gates and flip-flops that they add are new, so the frozen check does not hold them
 # The list is written by eco/frozen_except.py from the comparison (make eco2_900-except), because the cell names
 # change with each synthesis.
 except = [
@@ -100,7 +99,7 @@ except = [
   "side.write_gate.gate_cell", "update.drops_q[0]$_SDFFE_PP0P_", "update.owed_q[0]$_SDFF_PP0_", "update.owed_q[1]$_SDFF_PP0_", "update.retire_stale_q$_SDFF_PP0_", "update.stale_q[0]$_SDFFE_PP0P_", "update.stale_q[1]$_SDFFE_PP0P_", "update.stale_q[2]$_SDFFE_PP0P_",
   "update.victim_q[0]$_SDFFE_PP0P_", "update.victim_q[1]$_SDFFE_PP0P_", "update.victim_q[2]$_SDFFE_PP0P_"
 ]
-reason = "ECO 2 sets the ring node's busy copy during a ring reset and ORs the launched-but-unacknowledged flush toggle into STATUS[0], so the busy copy and the bit of the outgoing flit that carries STATUS[0] take new next-state logic"
+reason = "ECO 2 sets the ring node's busy copy during a ring reset and ORs the launched-but-unacknowledged flush toggle into STATUS[0], and its training and snapshot fixes gate training with the new stale count, add the target buffer removal, free the acknowledge and the snapshot from the core reset and take the node's copies from the second exchange, so every register that these feed takes new next-state logic (the list is the comparison's)"
 
 # register files, with the project's own models on the LEF pins
 [[macro]]
