@@ -61,7 +61,7 @@ ECO2_CHAINS_eco2_900 := $(ECO2_DIR_eco2_900)/mend/scan_chains.txt
 ECO2_SCRIPTS := eco/eco2.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
 .PHONY: eco2 eco2-layout $(foreach revision,$(ECO2_REVISIONS),$(revision)-synth $(revision)-compare \
-  $(revision)-check-floorplan $(revision)-checks $(revision)-equivalence $(revision)-except $(revision)-signoff $(revision)-picture)
+  $(revision)-check-floorplan $(revision)-checks $(revision)-equivalence $(revision)-signoff $(revision)-picture)
 
 define eco2_rules
 ECO2_FINAL_$(1) := $(ECO2_DIR_$(1))/final
@@ -172,10 +172,6 @@ $(ECO2_DIR_$(1))/equivalence/final/proved: $(ECO2_DIR_$(1))/equivalence/final/in
 	touch $$@
 
 $(1)-equivalence: $(ECO2_DIR_$(1))/equivalence/final/proved
-
-# the frozen check's exceptions in the configuration, from the comparison
-$(1)-except: $(ECO2_DIR_$(1))/comparison.txt eco/frozen_except.py
-	python3 eco/frozen_except.py --comparison $(ECO2_DIR_$(1))/comparison.txt --connections --config $(ECO2_CONFIG_$(1))
 
 # the added gates in the routed layout
 $(ECO2_DIR_$(1))/callander_bpu.png: $(ECO2_DIR_$(1))/final/callander_bpu.gds eco/eco2_picture.py
