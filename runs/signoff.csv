@@ -34,35 +34,35 @@ callander_bpu_900,wire_length_um,328259
 callander_bpu_900_eco2,bench_blocks_per_cycle,1
 callander_bpu_900_eco2,bench_cycles,17167
 callander_bpu_900_eco2,bench_redirect_cycles_max,3
-callander_bpu_900_eco2,cell_area_um2,5102.66
+callander_bpu_900_eco2,cell_area_um2,5142.32
 callander_bpu_900_eco2,core_area_um2,19629.9
 callander_bpu_900_eco2,die_area_um2,20885.6
-callander_bpu_900_eco2,excepted_endpoints,13676
+callander_bpu_900_eco2,excepted_endpoints,13684
 callander_bpu_900_eco2,exceptions,9
-callander_bpu_900_eco2,hold_slack_ns,0.006442
+callander_bpu_900_eco2,hold_slack_ns,0.006369
 callander_bpu_900_eco2,max_delays_ns,7.361
 callander_bpu_900_eco2,period_ns,1.111
-callander_bpu_900_eco2,power_mw,160.828
-callander_bpu_900_eco2,setup_slack_ns,0.01333
-callander_bpu_900_eco2,synth_cells,26934
-callander_bpu_900_eco2,timed_endpoints,35848
-callander_bpu_900_eco2,wire_length_um,328282
+callander_bpu_900_eco2,power_mw,160.85
+callander_bpu_900_eco2,setup_slack_ns,0.014535
+callander_bpu_900_eco2,synth_cells,26935
+callander_bpu_900_eco2,timed_endpoints,35868
+callander_bpu_900_eco2,wire_length_um,331030
 callander_bpu_compact,bench_blocks_per_cycle,1
-callander_bpu_compact,bench_cycles,17114
+callander_bpu_compact,bench_cycles,17090
 callander_bpu_compact,bench_redirect_cycles_max,3
-callander_bpu_compact,cell_area_um2,5053.72
+callander_bpu_compact,cell_area_um2,5048.02
 callander_bpu_compact,core_area_um2,16771
 callander_bpu_compact,die_area_um2,17933.2
-callander_bpu_compact,excepted_endpoints,13676
+callander_bpu_compact,excepted_endpoints,13684
 callander_bpu_compact,exceptions,9
-callander_bpu_compact,hold_slack_ns,0.00931
+callander_bpu_compact,hold_slack_ns,0.009582
 callander_bpu_compact,max_delays_ns,6.25
 callander_bpu_compact,period_ns,1.25
-callander_bpu_compact,power_mw,143.106
-callander_bpu_compact,setup_slack_ns,0.024082
-callander_bpu_compact,synth_cells,26819
-callander_bpu_compact,timed_endpoints,35848
-callander_bpu_compact,wire_length_um,312735
+callander_bpu_compact,power_mw,143.078
+callander_bpu_compact,setup_slack_ns,0.029393
+callander_bpu_compact,synth_cells,26785
+callander_bpu_compact,timed_endpoints,35868
+callander_bpu_compact,wire_length_um,311171
 callander_bpu_eco,bench_blocks_per_cycle,1
 callander_bpu_eco,bench_cycles,17114
 callander_bpu_eco,bench_redirect_cycles_max,3
@@ -80,21 +80,21 @@ callander_bpu_eco,synth_cells,26871
 callander_bpu_eco,timed_endpoints,35848
 callander_bpu_eco,wire_length_um,334159
 callander_bpu_eco2,bench_blocks_per_cycle,1
-callander_bpu_eco2,bench_cycles,17114
+callander_bpu_eco2,bench_cycles,17090
 callander_bpu_eco2,bench_redirect_cycles_max,3
-callander_bpu_eco2,cell_area_um2,5098.31
+callander_bpu_eco2,cell_area_um2,5137.88
 callander_bpu_eco2,core_area_um2,19629.9
 callander_bpu_eco2,die_area_um2,20885.6
-callander_bpu_eco2,excepted_endpoints,13676
+callander_bpu_eco2,excepted_endpoints,13684
 callander_bpu_eco2,exceptions,9
-callander_bpu_eco2,hold_slack_ns,0.0103
+callander_bpu_eco2,hold_slack_ns,0.010261
 callander_bpu_eco2,max_delays_ns,6.25
 callander_bpu_eco2,period_ns,1.25
-callander_bpu_eco2,power_mw,143.214
-callander_bpu_eco2,setup_slack_ns,0.030733
-callander_bpu_eco2,synth_cells,26785
-callander_bpu_eco2,timed_endpoints,35848
-callander_bpu_eco2,wire_length_um,334180
+callander_bpu_eco2,power_mw,143.245
+callander_bpu_eco2,setup_slack_ns,0.030591
+callander_bpu_eco2,synth_cells,26843
+callander_bpu_eco2,timed_endpoints,35868
+callander_bpu_eco2,wire_length_um,336929
 callander_bpu_low_power,bench_blocks_per_cycle,1
 callander_bpu_low_power,bench_cycles,17114
 callander_bpu_low_power,bench_redirect_cycles_max,3
