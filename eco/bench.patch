@@ -133,17 +133,65 @@
      end
    endfunction
  
-@@ -1227,6 +1270,9 @@
+@@ -1220,13 +1263,29 @@
+     return 2;
+   endfunction
+ 
++  // the node's copy of the core's snapshot at a header time after a ring reset: 1 none yet, 2 either, 0 taken
++  function int ring_copy_status(realtime at);
++    // e1 comes half a ring cycle after the pin rises and the copy with the second exchange at e6 or e7, so the
++    // data low flit, a cycle behind its header, finds none up to e6 and one from e8 (half a cycle of margin here)
++    if (at >= ring_fall_time + MARGIN_NS && at <= ring_rise_time + 4.0 * ring_period_ns)
++      return 1;
++    if (at >= ring_fall_time - MARGIN_NS && at <= ring_rise_time + 6.0 * ring_period_ns)
++      return 2;
++    return 0;
++  endfunction
++
+   function int flush_busy_status(realtime at);
+     foreach (busy_list[i])
+       if (at >= busy_list[i].sure_from && at <= busy_list[i].sure_to)
+         return 1;
++    if (ring_copy_status(at) == 1)
++      return 1;
      foreach (busy_list[i])
        if (at >= busy_list[i].maybe_from && at <= busy_list[i].maybe_to)
          return 2;
-+    // the node reports busy from a ring reset until its first exchange with the core
++    // either after that until the crossing bound
 +    if (at >= ring_fall_time - MARGIN_NS && at <= ring_rise_time + CROSSING_NS + MARGIN_NS)
 +      return 2;
      return 0;
    endfunction
  
-@@ -1335,18 +1381,26 @@
+@@ -1293,7 +1352,9 @@
+                 if (value[31:2] != 0 ||
+                     !status_allows(flush_busy_status(ring_header_time), value[0]) ||
+                     !status_allows(core_reset_status(ring_header_time), value[1]))
+-                  bench_fail($sformatf("STATUS read %h", value));
++                  bench_fail($sformatf("STATUS read %h with its header at %0.1f ns, expected [0] %0d and [1] %0d (2 for either)",
++                                       value, ring_header_time, flush_busy_status(ring_header_time),
++                                       core_reset_status(ring_header_time)));
+               end else if (value != 0)
+                 bench_fail($sformatf("register %0d read %h, expected 0", ring_index(header), value));
+             end
+@@ -1305,10 +1366,16 @@
+               if (ring_index(header) >= 4'd8) begin
+                 if (value != 0)
+                   bench_fail($sformatf("counter %0d read %h, expected 0", ring_index(header), value));
++              end else if (ring_copy_status(ring_header_time) == 1) begin
++                if (value != 0)
++                  bench_fail($sformatf("counter %0d read %0d before the second exchange after a ring reset, expected 0",
++                                       ring_index(header), value));
+               end else begin
+                 model.counter_window(int'(ring_index(header)), ring_header_time - CROSSING_NS - MARGIN_NS,
+                                      ring_header_time + 2.0 * period_ns, low_count, high_count,
+                                      reset_seen, found);
++                if (ring_copy_status(ring_header_time) == 2)
++                  reset_seen = 1;
+                 if (!found)
+                   bench_fail("bench: no counter history for a ring read");
+                 else if ((reset_seen && 64'(value) > high_count) ||
+@@ -1335,18 +1402,26 @@
      if (!ready_to_run)
        return;
  
@@ -170,7 +218,7 @@
      end
      if (ring_cycle_count == ring_fall_cycle + 2) begin
        ring_model.reset();
-@@ -1372,13 +1426,15 @@
+@@ -1372,13 +1447,15 @@
          ring_gap_left--;
        else if (ring_position == 0 && ring_queue.size() == 0 && random.chance(background_percent))
          ring_queue.push_back(background_request());
@@ -187,7 +235,7 @@
        end else if (ring_position == 0 && random.chance(foreign_percent)) begin
          ring_current = foreign_packet();
          ring_gap_left = random.below(3);
-@@ -1476,13 +1532,39 @@
+@@ -1476,13 +1553,39 @@
  
    function void note_flush(realtime arrival, realtime header_time);
      busy_t busy;
@@ -230,7 +278,7 @@
      sweep_start_low = cycle_at(header_time + ring_period_ns);
      sweep_start_high = cycle_at(arrival + CROSSING_NS + MARGIN_NS);
      busy.sure_from = header_time + ring_period_ns;
-@@ -1504,6 +1586,8 @@
+@@ -1504,6 +1607,8 @@
  
    function void note_reset_sweep(int first_cycle);
      sweep_pending = 1;
@@ -239,7 +287,7 @@
      sweep_start_low = first_cycle;
      sweep_start_high = first_cycle;
      busy_list[busy_list.size() - 1].sure_to = time_of(first_cycle + 128) - MARGIN_NS;
-@@ -1586,6 +1670,38 @@
+@@ -1586,6 +1691,38 @@
      ring_transfer(1, index, value, response);
    endtask
  
@@ -278,7 +326,7 @@
    task automatic wait_core(int count);
      repeat (count) @(negedge clk);
    endtask
-@@ -2798,6 +2914,167 @@
+@@ -2798,6 +2935,167 @@
      case_end();
    endtask
  
@@ -446,7 +494,7 @@
    task automatic directed_tests();
      if (test_name != "calls" && test_name != "exceptions" && test_name != "redirects" && test_name != "limit" &&
          test_name != "training")
-@@ -2823,8 +3100,14 @@
+@@ -2823,8 +3121,14 @@
          case_interrupt_queued(1);
        end
        "redirects": case_two_redirects();
@@ -463,14 +511,14 @@
      endcase
      // the random part begins from a core reset of its own
      request_core_low = 1;
-@@ -3004,9 +3287,84 @@
+@@ -3004,7 +3308,82 @@
        end
        wait_core(3000);
      end
 +    case_flush_window();
-     foreign_percent = 0;
-   endtask
- 
++    foreign_percent = 0;
++  endtask
++
 +  // a second flush request stepped over the last 40 ns of the first one's sweep, at each phase of the loop
 +  task automatic case_flush_window();
 +    int first_step;
@@ -480,7 +528,7 @@
 +    keep_background = background_percent;
 +    keep_foreign = foreign_percent;
 +    background_percent = 0;
-+    foreign_percent = 0;
+     foreign_percent = 0;
 +    // from before the window to after the latest end, since the first sweep begins 15 to 35 ns after its header
 +    first_step = int'($floor((128.0 * period_ns - FLUSH_WINDOW_NS) / ring_period_ns));
 +    last_step = int'($ceil((128.0 * period_ns + 60.0) / ring_period_ns));
@@ -543,12 +591,10 @@
 +             sent_header_time[ring_next_tag - 1] - first_time);
 +    while (sweep_pending)
 +      wait_core(1);
-+  endtask
-+
+   endtask
+ 
    task automatic test_core_reset();
-     bit [31:0] value;
-     response_t response;
-@@ -3037,6 +3395,116 @@
+@@ -3037,6 +3416,121 @@
      // each ring reset with a control value the core must keep until the ring is back
      for (int i = 0; i < 6; i++)
        ring_reset_with(i % 2 == 0 ? 32'h0000_001F : 32'h0000_01F7);
@@ -650,6 +696,10 @@
 +    ring_fall_at = ring_cycle_count + 2;
 +    ring_low_cycles = 2;
 +    wait (ring_held);
++    // The last reads start at e4 instead of e3, so the first data low flit comes at e5, after the first exchange
++    // in either phase of the loop and before the second.
++    if (delay == 5)
++      ring_send_at = ring_fall_cycle + 5;
 +    for (int i = 0; i < 6; i++) begin
 +      reads.push_back(ring_request(0, 1, 32'(random.next())));
 +      reads[i].gap = 0;
@@ -661,11 +711,12 @@
 +      if (response.data[0] && busy_until > status_after_reset_most)
 +        status_after_reset_most = busy_until;
 +    end
++    ring_send_at = 0;
 +    wait_core(100);
    endtask
  
    task automatic ring_reset_with(bit [31:0] setting);
-@@ -3173,6 +3641,7 @@
+@@ -3173,6 +3667,7 @@
  
      code = new(seed_value ^ 64'hC0FFEE, style, nest_indirect_percent, nest_side_call_percent);
      model = new(exact_mode);
