@@ -46,6 +46,10 @@ low-power-place-01   clock tree, t4  +22        0         +10 (FF)  \-        \-
 low-power-route-01   sign-off trial  +20        0         +10 (FF)  9         0      10,824
 low-power-01         sign-off, pass  +32        0         +7 (FF)   4         0      10,781 (32,848 cells)
 release-1.5          release, pass   +32        0         +7 (FF)   4         0      10,781 (32,848 cells)
+fixes-01 eco2        sign-off, pass  +31        0         +10 (FF)  \-        0      10,813 (33,452 cells)
+fixes-01 900 eco2    sign-off, pass  +15        0         +6 (FF)   \-        0      10,818 (33,213 cells)
+fixes-01 compact     sign-off, pass  +29        0         +10 (FF)  10        0      10,716 (32,050 cells)
+fixes-01 low-power   sign-off, pass  +5         0         +10 (FF)  17        0      10,794 (32,748 cells)
 ===================  ==============  =========  ========  ========  ========  =====  =====================
 
 The synthesis figures are those of the layout estimate, with the return stack at its planned depth of 32.
@@ -121,3 +125,9 @@ sign-off run of the final layout with ``--record`` in the working build folder, 
 release-1.5 is the low-power revision's ``--release`` run at commit 1605284 in a clean clone of commit
 f3940a7 whose build folder the record pass had filled; the other revisions' rows of that release, which
 gave their released figures, are in run record release-1.5.
+
+The four rows fixes-01 are the whole sign-off runs with ``--record``, in the working build folder, of the
+two ECO 2 revisions after the training and snapshot fixes' ECO on their routed databases and of the compact
+derivative and the low-power revision built again by the whole flow with the fixes. The overflow of the
+re-flowed parts is that of their final global route after repair; the ECO revisions' is not reported, since
+their routing is incremental.

@@ -96,18 +96,18 @@ callander_bpu_eco2,synth_cells,26843
 callander_bpu_eco2,timed_endpoints,35868
 callander_bpu_eco2,wire_length_um,336929
 callander_bpu_low_power,bench_blocks_per_cycle,1
-callander_bpu_low_power,bench_cycles,17114
+callander_bpu_low_power,bench_cycles,17090
 callander_bpu_low_power,bench_redirect_cycles_max,3
-callander_bpu_low_power,cell_area_um2,5112.7
+callander_bpu_low_power,cell_area_um2,5125.39
 callander_bpu_low_power,core_area_um2,16771
 callander_bpu_low_power,die_area_um2,17933.2
-callander_bpu_low_power,excepted_endpoints,13718
+callander_bpu_low_power,excepted_endpoints,13726
 callander_bpu_low_power,exceptions,9
-callander_bpu_low_power,hold_slack_ns,0.007301
+callander_bpu_low_power,hold_slack_ns,0.010416
 callander_bpu_low_power,max_delays_ns,6.25
 callander_bpu_low_power,period_ns,1.25
-callander_bpu_low_power,power_mw,99.0103
-callander_bpu_low_power,setup_slack_ns,0.031835
-callander_bpu_low_power,synth_cells,27275
-callander_bpu_low_power,timed_endpoints,35911
-callander_bpu_low_power,wire_length_um,314100
+callander_bpu_low_power,power_mw,98.9553
+callander_bpu_low_power,setup_slack_ns,0.004913
+callander_bpu_low_power,synth_cells,27083
+callander_bpu_low_power,timed_endpoints,35931
+callander_bpu_low_power,wire_length_um,313803

@@ -12,12 +12,58 @@ revision's outline and pins; ECO 2 corrects the ring status on both the ECO revi
 (`callander_bpu_eco2`, `callander_bpu_900_eco2`). The compact derivative, `callander_bpu_compact`, is the
 ECO 2 function built again at 800 MHz in the smallest outline that the floorplan rules allow, and the
 low-power revision, `callander_bpu_low_power`, is the compact derivative with its register-file clocks
-gated by the macros' own enables. The specification is in `doc/` (`doc/specification.rst`,
-`doc/interface.rst`).
+gated by the macros' own enables. The two ECO 2 revisions, the compact derivative and the low-power
+revision also carry the training and snapshot fixes below. The specification is in `doc/`
+(`doc/specification.rst`, `doc/interface.rst`).
 
 ![Routed compact derivative (left) and low-power revision (right) at one scale: target buffer along the
 north edge, direction tables in a split second row, side lookup and checkpoint in the south-west
 corner](runs/low-power-01.png)
+
+## Training and snapshot fixes
+
+Three faults were in the RTL that every revision shares: updates waiting in the queue when a flush sweep
+began were trained if they read their checkpoints after it ended, a target buffer entry whose branch had
+gone was never removed, and a core reset loaded the counter snapshot outside the request and acknowledge
+loop, so that a counter read near a core reset could return a torn value. `eco/training_snapshot.patch`,
+which make applies after the ECO 2 patch, fixes them in the parts that a core is built with: the two ECO 2
+revisions, by `eco/mend.tcl` on their ECO 2 routed databases (stage `build/<revision>/mend`), and the
+compact derivative and the low-power revision, built again by the whole flow. The frozen RTL stays as it
+is, so the base revision, the ECO revision and the 1.2 grade carry the faults, which the interface
+document lists under Errata. The rules are in `doc/interface.rst` (Training, Flush sweep, Control
+registers, Ring reset alone), the fix and its ECO in `doc/specification.rst` (section ECO 2), and the
+runs in run record fixes-01. No ECO script or patch became unneeded by the new layouts.
+
+Status, from run record fixes-01 (record runs in the working build folder on the tree of commit 59e749e;
+no release run yet):
+
+- `callander_bpu_eco2`, `callander_bpu_900_eco2` and `callander_bpu_compact` give SIGNOFF PASS (30, 30
+  and 29 passed), and so does `callander_bpu_low_power` (29 passed, 99.0 mW on the workload against the
+  goal of at most 115 mW). Their rows of `runs/signoff.csv` are renewed: setup at SS +30.6, +14.5, +29.4
+  and +4.9 ps, hold at FF +10.3, +6.4, +9.6 and +10.4 ps.
+- The two ECO 2 revisions' routed netlists are proved equal to the fixed RTL. Against their starts they add
+  578 and 576 cells and rewire 336 and 321 (2.78% and 2.75% of the 4% allowed), keep the clock tree, and
+  put their four new flip-flops on an existing leaf and scan chain.
+- The testbench's limit and training runs carry a sweep case and a removal case, and the ring core an
+  assertion that the snapshot changes only in an exchange. All three fail on the RTL without the fix and
+  pass with it; the 12 runs pass at 1.25 and 1.111 ns. The bench also holds `STATUS[0]` at 1, and counters
+  at 0, until the node's second exchange after a ring reset, which two control mutants of the record runs
+  had shown unchecked. With it the design, bench, coverage, mutant and gate-level checks of the four
+  configurations were run again (`--only`, commit 4f1c93b): all pass, 20 of 20 control mutants caught.
+- The route stage repairs once more where its limit report still lists a violation, which removed a slew
+  violation of a hold buffer in both re-flowed parts; the base rebuilds byte for byte.
+- `make check-abstracts` and `make check-views` pass on the new hand-off, and `tests/check_faults.sh`
+  caught 22 of 22 faults of the project's own checks.
+
+What stays open:
+
+- No release run was made after the fix: no whole `make signoff` from a clean clone and no `--release`
+  run. The hand-off files of the four fixed revisions differ from release 1.5's manifests.
+- A four-state netlist simulation with the ring reset held for the minimum of two periods carries an
+  unknown round the request and acknowledge loop, because the acknowledge has no reset (design review T2;
+  silicon and the project's 30 ns reset check are not affected). A row that holds one block in two ways
+  needs a mispredict for each (T3).
+- The open items of release 1.5 below stay.
 
 ## Release 1.5
 
@@ -328,69 +374,73 @@ serves the core's top-level timing; the ECO revision, built by a script on the b
 
 ### Low-power revision, 800 MHz
 
-Figures are from release run release-1.5 (its record run, built from commit f3940a7, and its release bar
-at 1605284), equal to those of the whole sign-off run with `--record` in the working build on the layout
-of commit 377b8e2 (run record low-power-01), against the compact derivative's of releases 1.4 and 1.5. The targets are the compact part's locked limits with a power goal of at most 115 mW.
+The revision was built again with the training and snapshot fixes. The power total, timing, drop, cell, scan
+and SLVT rows give the record run of run record fixes-01 (tree of commit 59e749e), the column against
+`callander_bpu_compact` that part's run of the same record; the power split and the clock balance
+rows are release 1.5's (run record low-power-01), which the new layout was not measured for
+again. The targets are the compact part's locked limits with a power goal of at most 115 mW.
 
 | Target | Measured | Against `callander_bpu_compact` |
 |---|---|---|
-| Power on the workload at most 115 mW | 99.0 mW: 49.5 mW in the 23 clock pins that run every cycle, 1.3 mW in the 21 gated ones, 38.8 mW stated register-file power, 2.8 mW their leakage, 6.2 mW the cells | 143.1 mW (94.7 mW in 44 clock pins) |
+| Power on the workload at most 115 mW | 99.0 mW (release 1.5: 49.5 mW in the 23 clock pins that run every cycle, 1.3 mW in the 21 gated ones, 38.8 mW stated register-file power, 2.8 mW their leakage, 6.2 mW the cells) | 143.1 mW (94.7 mW in 44 clock pins) |
 | The compact part's outline and every pin | 163.998 x 109.350 um, all 311 pins equal the compact abstract (`make check-abstracts`) | the same |
-| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +31.8 ps (`pred_ready` to `dir.held_row_q[3]`); +126.6 ps at TT, +174.3 ps at FF | +24.1, +120.2, +171.1 ps |
-| Hold at SS and FF, 8 ps uncertainty | +33.1 ps at SS, +7.3 ps at FF (+20.4 ps at TT) | +27.3, +9.3 ps |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +4.9 ps (`pred_ready` to `select.block_q[84]`); +113.1 ps at TT, +170.8 ps at FF | +29.4, +123.6, +174.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | +31.3 ps at SS, +10.4 ps at FF (+19.8 ps at TT) | +25.4, +9.6 ps |
 | A register file's two clock pins within 8 ps at SS, TT and FF (specification) | within 2.7, 2.3 and 1.6 ps; write registers' mean clock 15.2 ps before to 15.9 ps after `wclk` at SS (`make tree-report`) | 0.6 ps (one net); 8.1 before to 25.8 after |
-| Insertion delay at most 350 ps | 237.6 ps; 423 clock buffers and 94 gates | 258.5 ps; 395 and 73 |
+| Insertion delay at most 350 ps | 268.0 ps (sign-off's clock latency at SS) | 235.0 ps |
 | Budgets: fetch 810 ps, redirect 685 ps, update 625 ps, ring 4 ns | met in both modes at every corner; port-register skew 15.2 ps | 13.8 ps |
-| Full scan in 9 chains, four-state reset | 9 chains, 6,217 flops, 0 mismatches; reset passed | the same |
-| SLVT at most 28% | 1.9% of the final netlist (2.6% synthesized) | 4.3% |
-| Static drop, the block's 1.5% per rail | 0.99% (6.95 mV) on VDD, 0.73% (5.13 mV) on VSS | 1.09%, 0.96% |
-| One block per cycle, redirect within 7 cycles, the ECO 2 testbench unchanged | 1.0 blocks per cycle, 3 cycles; 12 of 12 runs; 100% of lines, 99.7% of branches; 27 of 30 and 20 of 20 mutants | 28 of 30 and 20 of 20 |
-| Cells | 27,275 synthesized, 32,848 placed with 1,647 hold buffers; wire 314,100 um | 26,819, 32,238, 1,605; 312,735 um |
+| Full scan in 9 chains, four-state reset | 9 chains, 6,221 flops, 0 mismatches; reset passed | the same |
+| SLVT at most 28% | 1.5% of the final netlist (2.2% synthesized) | 2.1% |
+| Static drop, the block's 1.5% per rail | 0.99% (6.95 mV), worst rail | 1.09% |
+| One block per cycle, redirect within 7 cycles, the ECO 2 testbench | 1.0 blocks per cycle, 3 cycles; 12 of 12 runs; 572/572 lines, 294/295 branches; 27 of 30 and 20 of 20 mutants | 28 of 30 and 20 of 20 |
+| Cells | 27,083 synthesized, 32,748 placed; wire 313,803 um | 26,785, 32,050; 311,171 um |
 
 ### Compact derivative, 800 MHz
 
-Figures from the release run release-1.4 on commit 43495bd, which gave those of the whole
-sign-off run with `--record` in the working build folder on commit 43495bd's layout (run record
-compact-01). The targets are the ECO revision's, in the locked limits that the configuration includes, with
+The derivative was built again with the training and snapshot fixes. The timing, drop, cell, scan, SLVT and
+testbench rows give the record run of run record fixes-01 (tree of commit 9bad66b), the column against
+`callander_bpu_eco2` that revision's run of the same record; the port-register skew and the views rows are
+release 1.4's (run record compact-01), which the new layout was not measured for again. The targets are the ECO revision's, in the locked limits that the configuration includes, with
 the outline goal of at most 18,000 um2.
 
 | Target | Measured | Against `callander_bpu_eco2` |
 |---|---|---|
 | Smallest 3:2 outline at which the floorplan rules hold, found by the script; die at most 18,000 um2 | 163.998 x 109.350 um, 17,933.2 um2, 389 rows; the gap over the checkpoint binds | 20,885.6 um2: 2,952 um2 (14.1%) less a core, 0.283 mm2 a die of 96 cores |
-| Utilization counted as in the specification | 60.94% at the floorplan, 63.9% signed off | 52.04%, 54.9% |
-| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +24.1 ps (`pred_ready` to `dir.held_row_q[17]`); +120.2 ps at TT, +171.1 ps at FF | +30.7, +124.8, +176.9 ps |
-| Hold at SS and FF, 8 ps uncertainty | +27.3 ps at SS, +9.3 ps at FF (+17.5 ps at TT) | +26.0, +10.3 ps |
+| Utilization counted as in the specification | 60.91% at the floorplan, 62.3% placed | 52.04%, 54.9% |
+| Core clock 800 MHz, setup at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +29.4 ps; +123.6 ps at TT, +174.3 ps at FF | +30.6, +126.5, +175.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | +25.4 ps at SS, +9.6 ps at FF (+17.3 ps at TT) | +26.1, +10.3 ps |
 | Budgets: fetch 810 ps in and out, redirect 685 ps, update 625 ps, ring 4 ns | met in both modes at every corner; port-register skew 13.8 ps | 24.6 ps |
-| Insertion delay at most 350 ps | 258.5 ps mean clock arrival at SS; 480 clock buffers and gates | 269.4 ps; 494 |
+| Insertion delay at most 350 ps | 235.0 ps (sign-off's clock latency at SS) | 269.9 ps |
 | Pins: the ECO revision's edges and order; supply pins on M8 | all 309 signal pins on the ECO's edges in its order along each edge (`make check-abstracts`); 19 VDD and 20 VSS straps every 5.4 um | the ECO's places |
-| Full scan in 9 chains, four-state reset | 9 chains, 6,217 flops, 0 mismatches in the shift simulation; reset passed | the same |
-| SLVT at most 28% | 4.3% of the final netlist (2.0% synthesized) | 2.8% |
-| Static drop, the block's 1.5% per rail | 1.09% (7.62 mV) on VDD, 0.96% (6.73 mV) on VSS, at 143.1 mW | 1.10% (7.68 mV), 143.2 mW |
+| Full scan in 9 chains, four-state reset | 9 chains, 6,221 flops, 0 mismatches in the shift simulation; reset passed | the same |
+| SLVT at most 28% | 2.1% of the final netlist (2.1% synthesized) | 2.7% |
+| Static drop, the block's 1.5% per rail | 1.09% (7.63 mV), worst rail, at 143.1 mW | 1.10% (7.68 mV), 143.2 mW |
 | Signals on M1 to M7 | M2 to M7 used | the same |
-| One block per cycle, redirect within 7 cycles, the ECO 2 testbench | 1.0 blocks per cycle, 3 cycles; 12 of 12 runs, 566/566 lines, 291/292 branches, 28/30 and 20/20 mutants | the same |
-| Cells | 26,819 synthesized, 32,238 placed with 1,605 hold buffers; wire 312,735 um | 26,785, 32,877, 1,693; 334,180 um |
+| One block per cycle, redirect within 7 cycles, the ECO 2 testbench | 1.0 blocks per cycle, 3 cycles; 12 of 12 runs, 572/572 lines, 294/295 branches, 28/30 and 20/20 mutants | the same |
+| Cells | 26,785 synthesized, 32,050 placed; wire 311,171 um | 26,843, 33,452; 336,929 um |
 | Hand-off views true to the layout | timing models within 0.9 ps of flat timing at SS, TT and FF | 0.9 ps |
 
 ### ECO 2, 800 and 900 MHz
 
-Figures from the release run release-1.3 on commit 2d6c6ea, which gave those of run record eco2-01. ECO 2's
+Figures of the record runs of run record fixes-01 (tree of commit 59e749e), with ECO 2's ring status fix and
+its training and snapshot fixes; the ring status fix alone gave those of run record eco2-01. ECO 2's
 targets are those of the first ECO, against its start; every other target is its start's, in the
 locked limits that its configuration includes.
 
 | Target | `callander_bpu_eco2` (800 MHz) | `callander_bpu_900_eco2` (900 MHz) |
 |---|---|---|
-| `STATUS[0]` reads 1 while a requested sweep runs, also after a ring reset (design review F1, F2) | all 12 runs of the patched testbench pass; its F1 and F2 cases fail on the frozen RTL | the same at 1.111 ns |
+| `STATUS[0]` reads 1 while a requested sweep runs, also after a ring reset (design review F1, F2); the training and snapshot fixes | all 12 runs of the patched testbench pass; its F1 and F2 cases fail on the frozen RTL, its sweep and removal cases and the snapshot assertion on the RTL without the fixes | the same at 1.111 ns |
 | No clock buffer or gate added, removed, resized or moved | 494, unchanged | 481, unchanged |
-| New flip-flops on an existing leaf and chain | none needed | none needed |
+| New flip-flops on an existing leaf and chain | 4 (the stale count and its flag) on `clknet_leaf_73_clk`, in chain 2 after `update.count_q[0]` | 4 on `clknet_leaf_44_clk`, in the same place of the chain |
 | Macros, outline, every signal and supply pin in place | all 311 pins and the outline equal the start's (`make check-abstracts`, comparison) | the same |
-| At most 4% of standard cells added or moved | 3 added, 0 moved, 0 resized, 2 rewired: 5 of 1,315 (0.02%) | 3, 0, 0, 2: 5 of 1,305 (0.02%) |
+| At most 4% of standard cells added or moved | 578 added, 0 moved, 0 resized, 336 rewired: 914 of 1,315 (2.78%) | 576, 0, 0, 321: 897 of 1,305 (2.75%) |
 | Final netlist equal to the patched RTL | proved (equivalence tool; sign-off equiv and rtl) | proved |
-| Setup at SS with 5% OCV, hold at SS and FF | +30.7 ps; +26.0 and +10.3 ps | +13.3 ps; +28.8 and +6.4 ps |
+| Setup at SS with 5% OCV, hold at SS and FF | +30.6 ps; +26.1 and +10.3 ps | +14.5 ps; +28.8 and +6.4 ps |
 | Port budgets of the start | redirect 685 ps, update 625 ps, fetch 810 ps: met | fetch 722.15 ps, redirect 685, update 625: met |
-| SLVT at most 28% | 2.8% of the final netlist | 8.5% |
+| SLVT at most 28% | 2.7% of the final netlist | 8.4% |
 | Static drop, the block's 1.5% per rail | 1.10% (7.68 mV), worst rail | 1.23% (8.62 mV) |
-| Scan shift through every chain, four-state reset | 9 chains, 6,217 flops, 0 mismatches; reset passed | the same |
-| Coverage and mutants on the patched copy | 566/566 lines, 291/292 branches; 28/30 and 20/20 mutants | the same |
+| Scan shift through every chain, four-state reset | 9 chains, 6,221 flops, 0 mismatches; reset passed | the same |
+| Coverage and mutants on the patched copy | 572/572 lines, 294/295 branches; 28/30 and 20/20 mutants | the same |
 
 ### Speed grade, 900 MHz
 
@@ -460,8 +510,9 @@ steps for the compact derivative (`make compact-synth`, `compact-place`, `compac
 sign-off command's design and bench checks on
 `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes, which run beside the
 base's flow. The speed grade's, the compact derivative's and the low-power revision's steps run side by
-side. A trial of `.ci/run` from a clean clone of commit f4cff40 (release 1.5), with an empty HOME, on an
-idle machine, passed in 1,043 s, and one of commit 9bab071 in 920 s; with the ECO 2 testbench after the base's flow it took 1,263 s at 25f1f85 (1,409 s at
+side. A trial of `.ci/run` from a clean clone of commit 9ae46d7 (the training and snapshot fixes), with an
+empty HOME, beside sign-off runs of the fixed revisions, passed in 947 s. One of commit f4cff40 (release 1.5), with an empty
+HOME, on an idle machine, passed in 1,043 s, and one of commit 9bab071 in 920 s; with the ECO 2 testbench after the base's flow it took 1,263 s at 25f1f85 (1,409 s at
 377b8e2 beside a sign-off run). A trial
 from a clean clone of commit cfe5d9a on an idle machine passed in 1,018 s before the low-power steps; it
 took 1,116 s at release 1.3 (commit 333a482), 828 s before the ECO 2 step and 597 s before the grade's
