@@ -58,7 +58,12 @@ no release run yet):
 What stays open:
 
 - No release run was made after the fix: no whole `make signoff` from a clean clone and no `--release`
-  run. The hand-off files of the four fixed revisions differ from release 1.5's manifests.
+  run. The hand-off files of the four fixed revisions differ from release 1.5's manifests. The whole
+  record runs used the bench before commit 4f1c93b; with that bench only the function checks ran again.
+- The measured figures in `doc/specification.rst` and `doc/integration.rst` for these four revisions are
+  still those of their earlier runs, which those sections name; run record fixes-01 has the new ones.
+- The low-power revision's setup margin at SS fell from +31.8 ps to +4.9 ps in the new layout (`pred_ready`
+  to `select.block_q[84]`); it meets the target, but the path was not looked into.
 - A four-state netlist simulation with the ring reset held for the minimum of two periods carries an
   unknown round the request and acknowledge loop, because the acknowledge has no reset (design review T2;
   silicon and the project's 30 ns reset check are not affected). A row that holds one block in two ways
@@ -510,8 +515,8 @@ steps for the compact derivative (`make compact-synth`, `compact-place`, `compac
 sign-off command's design and bench checks on
 `callander_bpu_eco2`, the patched RTL and testbench that `make eco2-source` writes, which run beside the
 base's flow. The speed grade's, the compact derivative's and the low-power revision's steps run side by
-side. A trial of `.ci/run` from a clean clone of commit 9ae46d7 (the training and snapshot fixes), with an
-empty HOME, beside sign-off runs of the fixed revisions, passed in 947 s. One of commit f4cff40 (release 1.5), with an empty
+side. A trial of `.ci/run` from a clean clone of commit 7a37a96 (the training and snapshot fixes), with an
+empty HOME, on an idle machine, passed in 940 s, and one of commit 9ae46d7 beside sign-off runs in 947 s. One of commit f4cff40 (release 1.5), with an empty
 HOME, on an idle machine, passed in 1,043 s, and one of commit 9bab071 in 920 s; with the ECO 2 testbench after the base's flow it took 1,263 s at 25f1f85 (1,409 s at
 377b8e2 beside a sign-off run). A trial
 from a clean clone of commit cfe5d9a on an idle machine passed in 1,018 s before the low-power steps; it
