@@ -58,6 +58,11 @@ ECO2_BASE_CHAINS_eco2 := $(BUILD)/cts/scan_chains.txt
 ECO2_BASE_CHAINS_eco2_900 := $(GRADE_BUILD)/cts/scan_chains.txt
 ECO2_CHAINS_eco2 := $(ECO2_DIR_eco2)/mend/scan_chains.txt
 ECO2_CHAINS_eco2_900 := $(ECO2_DIR_eco2_900)/mend/scan_chains.txt
+
+# the grade's chain list comes with its layout, which the grade's own make builds
+ifneq ($(LAYOUT_BUILD),$(GRADE_BUILD))
+$(ECO2_BASE_CHAINS_eco2_900): $(GRADE_FINAL_DIR)/callander_bpu.odb ;
+endif
 ECO2_SCRIPTS := eco/eco2.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
 .PHONY: eco2 eco2-layout $(foreach revision,$(ECO2_REVISIONS),$(revision)-synth $(revision)-compare \
