@@ -1137,7 +1137,8 @@ After a ring reset it reads 1 until the node's second exchange with the core (se
 alone).
 ``STATUS[1]`` reads 1 while the core is in reset, as seen through a synchronizer on ``ring_clk``.
 ``STATUS`` therefore reads 3 during a core reset, 1 while the sweep that follows it runs, and 0
-after that.
+after that. After the synchronized core reset rises, ``STATUS[0]`` can still read 0 for up to six
+``ring_clk`` cycles, until the node's copy of the busy flag shows the reset.
 
 Values cross between the clocks in a continuous request and acknowledge loop. The core loads a
 snapshot of the counters and of its flush busy flag in every exchange of the loop and at no other
