@@ -25,6 +25,9 @@ package bpu_ref_pkg;
   localparam int STYLE_CALLS   = 2;
   localparam int STYLE_HISTORY = 3;
 
+  // straight windows at the history style's entry, eight more than the longest history's 256 pairs
+  localparam int OPENING_WINDOWS = 264;
+
   typedef struct packed {
     bit        valid;
     bit [47:0] start;
@@ -305,6 +308,7 @@ package bpu_ref_pkg;
     bit [63:0] seed;
     int        style;
     bit [47:0] entry;
+    bit [47:0] head;
     bit [47:0] place;
     bit [47:0] cursor;
     bit [47:0] stack [$];
@@ -625,6 +629,12 @@ package bpu_ref_pkg;
       place = main_base;
       entry = place;
 
+      // The history style opens with straight code, run once after the start, that is longer than the
+      // longest history, so every folded history fills and loses its first bits by appends alone.
+      if (style == STYLE_HISTORY)
+        place += 48'(32 * OPENING_WINDOWS);
+      head = place;
+
       // each style has a fixed mix of segments in a random order
       case (style)
         STYLE_LOOPS:   plan = '{4, 4, 4, 3, 3, 3, 6, 0, 0};
@@ -659,7 +669,7 @@ package bpu_ref_pkg;
           default: copy_cond();
         endcase
       end
-      void'(add(gap(), KIND_JUMP, entry));
+      void'(add(gap(), KIND_JUMP, head));
     endfunction
 
     function bit direction(bpu_branch branch, bit [47:0] end_address);
