@@ -97,7 +97,8 @@ The two rows eco2-01 are ECO 2 on the ECO revision (800 MHz, first row) and on t
 second row), each a script on its start's routed database, timed at its own period. They were signed
 off in the working build folder with ``--record``, and ``signoff.csv`` holds their figures from those
 runs (commit 333a482) until a release run renews them. Run record ring-01 gives the ECO 2 testbench's
-runs on the frozen and the patched RTL, and has no row.
+runs on the frozen and the patched RTL, and has no row. Nor has run record history-opening, the
+testbench's runs on faulted copies of the hash unit.
 
 The rows release-1.3 are the two ECO 2 revisions again, from a clean checkout of commit 2d6c6ea with
 ``--release``; every figure equals that of eco2-01, and the base and ECO revisions' ``--release`` runs

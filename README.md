@@ -59,7 +59,8 @@ What stays open:
 
 - No release run was made after the fix: no whole `make signoff` from a clean clone and no `--release`
   run. The hand-off files of the four fixed revisions differ from release 1.5's manifests. The whole
-  record runs used the bench before commit 4f1c93b; with that bench only the function checks ran again.
+  record runs used the bench before commit 4f1c93b; with that bench, and with the history run's opening
+  below, only the function checks ran again.
 - The measured figures in `doc/specification.rst` and `doc/integration.rst` for these four revisions are
   still those of their earlier runs, which those sections name; run record fixes-01 has the new ones.
 - The low-power revision's setup margin at SS fell from +31.8 ps to +4.9 ps in the new layout (`pred_ready`
@@ -69,6 +70,18 @@ What stays open:
   silicon and the project's 30 ns reset check are not affected). A row that holds one block in two ways
   needs a mispredict for each (T3).
 - The open items of release 1.5 below stay.
+
+## History run
+
+The testbench's history run opens, right after its start redirect, with 264 windows of straight code,
+more than the longest history, so that every folded history fills and loses its first pairs by appends
+alone before any redirect. The run fails on a hash unit whose leaving-pair pointers are reset to a third
+of their history lengths, at 1.25 ns and on the ECO 2 copy at 1.111 ns, and on each table's pointer reset
+one pair late, while the RTL passes all 12 runs (run record history-opening, commit a643ef7). With the
+opening, the base's lock, design, bench, coverage and mutant checks pass (12 of 12 runs, 566 of 566 lines,
+291 of 292 branches, 28 of 30 and 20 of 20 mutants), and the design, bench, coverage and mutant checks of
+the two ECO 2 revisions, the compact derivative and the low-power revision give the figures of run
+record fixes-01. Gate-level runs and whole sign-off runs were not made with it.
 
 ## Release 1.5
 
@@ -581,5 +594,5 @@ names; `tools/README.rst` gives their versions and the step that each one runs.
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of the base, the ECO revision, the speed grade, the two ECO 2 revisions, the compact derivative and the low-power revision, the specification's locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and run records, with the probe and trace scripts of run records grade-01, timing-02 and ring-01 |
+| `runs/` | run table and run records, with the probe and trace scripts of run records grade-01, timing-02 and ring-01 and the fault runs of run record history-opening |
 | `tests/` | test inputs that the project writes (`tests/cases/`), the faults planted for its own checks among them, and the script that runs those faults; no test input is taken from elsewhere, so there is no `tests/fixtures/` |
